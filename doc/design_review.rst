@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. Each finding
+below came with a failing case, and the plan was fixed for every one without easing a
+requirement. A second reading of the plan against the requirements added the R2 rows.
+Later faults found by the project are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 33 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The credit was taken at the issue register and not given back when the filter
+       dropped the candidate. Eight drops left the counter at 0 with nothing outstanding,
+       and the engine stopped for good.
+     - Take the credit at the issue register and give it back at the edge after a drop.
+       A return, an issue and a drop in one cycle are all applied.
+     - Bench run with more than 8 drops in a row followed by normal issue. A bench
+       assertion in every run that outstanding requests never exceed 8.
+   * - DR-2
+     - serious
+     - The configuration link had no ready. A header sent during reset was lost, and a
+       header in the last reset cycle turned the data beat into a header, hanging the
+       mesh stop.
+     - ``cfg_req_ready`` is low while the configuration logic is in reset, and framing
+       restarts at a header.
+     - Bench reset run: configuration traffic across each reset, first-cycle access after
+       it.
+   * - DR-3
+     - serious
+     - The credit counter was on ``rst_n``. An engine reset with 8 requests outstanding set
+       it to 8, so 16 requests could be outstanding.
+     - The counter is on ``pf_rst_n`` alone and counts returns during ``rst_n``.
+     - Bench reset run: each reset alone and both together in mid-traffic.
+   * - DR-4
+     - serious
+     - Case analysis on the BIST-active bit in ``func`` left its 1,000 collar selects
+       untimed, so a far macro could miss the first write after the switch.
+     - No case analysis on the bit in ``func``. Only ``mbist`` sets it. The controller waits
+       two cycles after each switch.
+     - Sign-off timing in ``func`` and ``mbist``. Bench MBIST run: pass on a clean array and
+       a clean index afterwards.
+   * - DR-5
+     - serious
+     - One lap bit cannot mark an entry two laps old as stale, so an old set could replay
+       the current lap's misses.
+     - Age sweep in idle index-bank cycles clears ways more than one lap behind the head.
+     - Bench run that wraps the log more than twice and checks that a stale trigger starts
+       no stream.
+   * - DR-6
+     - serious
+     - Confirmation compared a trigger with the front of a stream's lookahead, so a
+       correctly predicted sequence allocated a new stream on every trigger.
+     - A prefetch hit confirms the stream its tag names. A demand miss whose index hit
+       lies in a stream's window confirms that stream.
+     - Bench run: a replayed sequence keeps one stream and its budget grows.
+   * - DR-7
+     - serious
+     - Reads in flight of a replaced stream wrote the old stream's words into the new
+       stream's lookahead.
+     - Allocation cancels the victim's grants in the bank port registers and the delayed
+       grant stages.
+     - Bench run: allocation over a live stream; the first request is the new stream's
+       own successor.
+   * - DR-8
+     - serious
+     - The floorplan gave 38% utilization, not 53%, and its stream band was over full at
+       24 streams.
+     - The outline is derived from the cell area with the halos stated. The first cut is
+       for 24 streams.
+     - Floorplan script; the project's floorplan check measures utilization on the placed
+       design.
+   * - DR-9
+     - moderate
+     - After MBIST, streams kept pointers into overwritten log entries, and reads in
+       flight at the start landed in lookaheads.
+     - MBIST start drains and invalidates every stream. MBIST end restarts as after a
+       reset, keeping configuration, status and credits.
+     - Bench run: MBIST started in mid-traffic, then traffic again.
+   * - DR-10
+     - moderate
+     - One stream sends at most one request every two cycles, so one request a cycle
+       needs three streams with budget, which the workload did not state.
+     - The specification states the ceiling. The workload replays four or more
+       interleaved sequences and also prints the single-sequence figure.
+     - ``FIGURE prefetch_issue_per_kcycle`` in the workload run.
+   * - DR-11
+     - moderate
+     - The cycle-4 bank arbitration had no budget and is the tightest stage.
+     - Stream requests and eligibility come from registers. The budget is stated, and
+       the spare cycle can register the grant.
+     - Placed timing at SS; ``FIGURE first_prefetch_cycles``.
+   * - DR-12
+     - moderate
+     - An early macro clock of 40 ps set at SS shrinks to about 20 ps at FF, against 63 ps
+       of hold at a macro input.
+     - The offset is at least 40 ps at FF. The pin channels keep room for two hold
+       buffers per input.
+     - Hold at FF in ``func`` and ``mbist`` after the clock tree.
+   * - R2-1
+     - serious
+     - ``pf_rst_n`` alone in mid-traffic: a candidate entering the issue register in the
+       last reset cycle took no credit, so a ninth request could be sent.
+     - While the sampled ``pf_rst_n`` is low the issue arbiter is blocked, and the issue
+       valid and any pending give-back are cleared.
+     - Bench reset run with a slow credit return and the outstanding-request assertion.
+   * - R2-2
+     - serious
+     - ``rst_n`` alone with a write's data beat pending: after the reset the data beat was
+       decoded as a header and the link could hang or write a wrong register.
+     - New port ``cfg_rst_n`` for the link's framing and response state. After ``rst_n``
+       alone the data beat is taken as data and the request is answered with error
+       6'h06.
+     - Bench reset run: ``rst_n`` during a write and after a read, one response each.
+   * - R2-3
+     - serious
+     - Finished streams at a high degree were never replaced, since replacement picks the
+       lowest degree, so the engine could shrink to one usable stream.
+     - A stream neither allocated nor confirmed for ``STREAM_IDLE`` triggers is freed.
+     - Bench run: high-degree streams go idle, then two new interleaved sequences each
+       keep a stream.
+   * - R2-4
+     - serious
+     - At 24 streams the stream band under the plan's 65% local density limit was about
+       92% full.
+     - The stream counters, degree and budget logic may use the free area between the
+       index pairs. The lookahead, crossbar and arbiters stay in the band.
+     - Placement at the chosen ``STREAM_COUNT``; density read from the placed design.

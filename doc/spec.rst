@@ -1,0 +1,320 @@
+Uturuncu-TPF specification
+==========================
+
+Uturuncu-TPF is the temporal replay prefetch engine of one L3 slice. It logs the line
+address of every L3 miss in a circular history, finds the previous occurrence of a new
+miss through an index table, and replays the addresses that followed it as prefetches.
+The block is hardened once, flat, in ASAP7 at 800 MHz, and placed 32 times on the chip.
+What the ports see is specified in the interface document (*Uturuncu-TPF interface*).
+
+Data flow
+---------
+
+- The record unit takes a trigger, appends its line address to the log and writes the
+  log position into the index.
+- An index hit starts or confirms one of ``STREAM_COUNT`` replay streams. Each stream
+  reads the log forward from the hit's successor into a two-entry lookahead.
+- The issue arbiter picks a stream with a word and budget, the filter drops recent
+  duplicates, and the request leaves on the south edge.
+- Reports from the L3 move each stream's degree between 1 and 8. The degree weights the
+  log-bank and issue arbiters and sets how much budget a confirmation adds.
+- A configuration decoder and a March C- BIST controller complete the block. Every macro
+  sits behind a collar.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``tpf``
+     - Ports, reset port registers, integration
+   * - ``tpf_record``
+     - Trigger register, parity and kind check, index hash, index read-modify-write, age
+       sweep, log head, log append
+   * - ``tpf_log``
+     - 16 log bank wrappers, one degree-weighted arbiter per bank, bank port registers,
+       read crossbar
+   * - ``tpf_stream``
+     - One replay stream behind its own clock gate: pointers, lookahead, budget, degree,
+       report counters
+   * - ``tpf_stream_ctrl``
+     - Allocation, replacement, confirmation, idle freeing, cancel of a victim's reads
+   * - ``tpf_degree``
+     - Report register, parity and kind check, routing of reports to streams
+   * - ``tpf_issue``
+     - Degree-weighted issue arbiter, issue register, credit counter
+   * - ``tpf_filter``
+     - 32-entry recent-prefetch filter and the output register
+   * - ``tpf_cfg``
+     - Configuration link, registers, statistics, responses
+   * - ``tpf_mbist``
+     - March C- sequencer, data backgrounds, per-macro fail flags, BIST-active register
+   * - ``tpf_sram_log``, ``tpf_sram_index``
+     - fakeram7_256x34 and fakeram_256x64, each with its collar
+   * - ``tpf_clock_gate``
+     - Wrapper of the kit's integrated clock gate
+
+Memories
+--------
+
+The log is 16 banks of fakeram7_256x34 (8.93 x 42 um). Log position ``p`` lives in bank
+``p[3:0]``, row ``p[11:4]``, so a stream that reads forward visits every bank in turn. The
+index is four banks of fakeram_256x64 (16.72 x 42 um) holding 1,024 sets of two 32-bit ways
+(valid, 13-bit pointer, 18-bit tag). Set bits [1:0] pick the bank.
+
+Both macros are single-port with no write mask. An index update reads the row at one edge
+and writes the merged row at the next, straight from the read data through the tag
+compare and the collar. The index bank is busy for two cycles per trigger, which sets the
+trigger rate at one every two cycles.
+
+The lap bit tells one lap of the log from the next only. The age sweep walks the index in
+cycles when a bank is idle and clears every way more than one lap behind the head. At the
+full trigger rate three of the four banks are idle in every cycle, so a sweep of 256 rows
+per bank takes about 512 cycles, well under one lap of 8,192 cycles. A stale entry that
+escapes costs only a useless replay.
+
+Each macro input (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``) has one 2-input multiplexer
+as its collar, selected by the BIST-active bit. Read data goes straight to the functional
+logic and the BIST comparator is an extra load on it. A log macro input is driven by a bank
+port register in the pair's pin channel, so the functional path into a log macro is
+register, multiplexer, pin.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle of the trigger handshake. Cycle ``n`` is the clock period that follows
+the ``n``-th edge after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Work
+     - Written at the end
+   * - 0
+     - Handshake at the west port
+     - Trigger register
+   * - 1
+     - Hash, index address through the collar
+     - Index macro read
+   * - 2
+     - Tag compare on both ways, merged row back to the macro
+     - Index macro write, hit register
+   * - 3
+     - Stream allocation or confirmation
+     - Stream state
+   * - 4
+     - Request decode, bank arbitration, row address multiplexer
+     - Bank port register
+   * - 5
+     - Bank port register through the collar
+     - Log macro read
+   * - 6
+     - Read data through the crossbar
+     - Lookahead entry
+   * - 7
+     - Issue arbitration
+     - Issue register
+   * - 8
+     - Filter compare and hit decision
+     - Output register
+   * - 9
+     - ``pf_valid`` and ``pf_data`` at the south port
+     -
+
+The first prefetch leaves 9 cycles after the trigger, against a limit of 10. The spare
+cycle is held for cycle 4: if the bank arbitration does not close at the chosen
+``STREAM_COUNT``, the grant is registered ahead of the row-address multiplexer and the
+latency becomes 10. The log append goes through the bank arbiters with priority over
+stream reads one cycle after the trigger register and is not on this path.
+
+A lookahead entry goes round a loop of four cycles from request to issue, so one stream
+with two entries sends at most one request every two cycles. One request a cycle needs at
+least three streams with budget, and the workload that measures it replays at least four
+interleaved sequences.
+
+Arbitration
+-----------
+
+Each stream registers its one-hot bank request and its eligibility, so the 16 bank
+arbiters start from registers. Each bank arbiter is a round-robin over ``STREAM_COUNT``
+requesters, masked by degree eligibility from a 3-bit round counter. The crossbar is an
+AND-OR multiplexer per stream and bit, selected by the one-hot grant delayed to the read
+data's cycle. It grows linearly with ``STREAM_COUNT``.
+
+The issue arbiter works the same way over the streams with a word and budget. It stops at
+zero credits.
+
+Clocking and modes
+------------------
+
+There is one clock. Each stream's state is behind its own clock gate, and the filter
+entries are written through clock gates. The gates' test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 1.25 ns
+     - ``scan_en`` = 0, BIST-active bit free
+   * - ``mbist``
+     - 1.25 ns
+     - ``scan_en`` = 0, BIST-active bit = 1
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` = 1
+
+The BIST-active bit is the output of one register in the BIST controller that drives
+about 1,000 collar selects. It has no case analysis in ``func``, so the select tree and the
+BIST paths are timed at 1.25 ns there too.
+
+The macro clock pins are taken off the register tree and given a branch of their own, at
+least 40 ps ahead of the registers' mean arrival at the fast corner. With the port
+register's clock-to-output and the collar gate, that covers the 63 ps of hold at a macro
+input (50 ps plus 10% derate plus 8 ps of uncertainty). The cost falls on the short
+port-register paths. The pin channels keep room for two hold buffers on every macro input
+in case the offset falls short.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) a cycle is 1,250 ps, less 35 ps of setup
+uncertainty and a 5% derate. The macros have only a typical view, so their 218 ps
+clock-to-output and 50 ps setup and hold carry a 10% derate (240 ps and 55 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Budget inside the block
+   * - ``trig_*`` inputs to the trigger register (440 ps outside)
+     - 775 ps
+   * - ``rpt_*`` inputs to the report register (500 ps outside)
+     - 715 ps
+   * - ``pf_credit``, ``pf_rst_n``, ``pf_valid``, ``pf_data`` (625 ps outside)
+     - 590 ps
+   * - ``cfg_*`` inputs and outputs (685 ps outside)
+     - 530 ps
+   * - Log read data through the crossbar to a lookahead entry
+     - about 900 ps after the macro's 240 ps
+   * - Index read data through the compare and back to the same macro
+     - about 880 ps after the macro's 240 ps
+   * - Cycle 4, stream requests through a bank arbiter and the row-address multiplexer
+     - about 1,100 ps
+   * - Hold at a macro input at FF
+     - 63 ps, from the early macro clock and the collar
+
+The budgets come from 1,250 ps less the uncertainty (35 ps), the capture register's setup
+(about 25 ps) and the 5% derate on what is left. The port budgets are 1,250 ps less the
+outside delay, the uncertainty and the derate.
+
+Constraints
+-----------
+
+One SDC per mode is kept in ``constraints/``. Port delays count from the mean clock arrival
+at the registers. The derates are 5% early and late on cells and nets, and 10% on the
+macros. The port drivers and loads are given in the constraints themselves with their
+reasons.
+
+Size
+----
+
+The planned size is about 50,000 cells. The estimate at 16 streams is about 29,000 cells
+before buffering, and each stream adds about 1,500 with its crossbar slice and its share of
+the arbiters, so 24 streams come to about 41,000. ``STREAM_COUNT`` is chosen within 12 to 24
+after the first synthesis to come nearest 50,000 cells. The counts and the choice are
+recorded in the run records.
+
+Floorplan
+---------
+
+The outline is derived from the cell area, not chosen. The free area is the core less the
+macros, their halos and the keep-out, and the standard cells after scan fill 53% of it.
+
+- Macros: 16 x 8.93 x 42 + 4 x 16.72 x 42 = 8,810 um2.
+- Halos: a 10 um pin channel between the two macros of a pair and 4 um round each pair,
+  none at the core edge.
+- Keep-out: a square of 4% of the outline, centred 40% of the width from the west edge and
+  60% of the height from the south edge. It holds no cells and no routing on M1 to M7; M8
+  and M9 may cross it. Rows and the straps below M8 are cut round it.
+
+For the first cut at 24 streams, about 7,000 um2 of cells need 13,200 um2 of free area.
+With about 9,100 um2 of halos and channels, the core is (13,200 + 8,810 + 9,100) / 0.96 =
+32,400 um2, which at 1.3:1 is about 205 x 158 um with a keep-out of 36 um on a side centred
+at (82, 95) um. The floorplan script repeats this from the synthesized cell area.
+
+- The log banks form facing pairs with a shared pin channel, four pairs in a north row
+  along the top edge and four in a south row raised 10 um off the bottom edge, both from
+  about x = 62 um to the east edge. The north row clears the keep-out's top edge
+  (about 113 um), so the outline must be at least about 156 um tall.
+- The index banks form two facing pairs in the west column, one at the north-west corner
+  and one at the south-west corner, with the record unit between them facing the trigger
+  and report pins.
+- The streams, the crossbar and the arbiters fill the band between the two log rows east
+  of the keep-out (about 105 x 56 um) and the strip under the keep-out. At 24 streams the
+  band with that strip is too small for the stream logic at 65% local density, so the
+  stream counters, degree and budget logic may also take the free area between the index
+  pairs, while the lookahead, crossbar and arbiters stay in the band.
+- The filter, output and credit registers, the configuration decoder and the BIST
+  controller sit in the south strip, next to their pins.
+- The bank port registers, the collars, the BIST registers and the comparators of a pair
+  sit in its pin channel.
+- Macros stay in R0 or MY so that their M4 pins face the channel, and stay on the
+  placement grid. Signals cross the macros on M5 to M7.
+
+Pins are on M4 on the west edge (``trig_*``, ``rpt_*``) and on M5 on the south edge (all
+others). No pins are on the north or east edges.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, sparse M5 and M6 straps over the cells and across the
+macros' M4 supply pins, and an M8 and M9 mesh that may cross the keep-out. M7 carries only
+via stacks. The block's supply pins are its M9 straps.
+
+The static drop limit is 3% of 0.63 V, about 19 mV per rail. The macros draw 1.2 mW for each
+log bank and 2.0 mW for each index bank, 27.2 mW in all, or about 43 mA at 0.63 V before the
+logic is added. In a chip the block's drop adds to the drop above it, so the block keeps its
+own share well under the limit.
+
+MBIST
+-----
+
+One address sequencer drives all 20 macros in parallel, because all are 256 words deep.
+March C- has 10 operations per address, so each background takes 10 x 256 = 2,560 cycles,
+and the solid and checkerboard backgrounds take 5,120. The drain before the test, the two
+wait cycles at each switch and the read pipeline bring the test to about 5,200 cycles,
+against a limit of 12,000. The BIST address, data and controls are registered once more
+beside each macro pair, so in ``mbist`` mode every macro input path is register,
+multiplexer, pin.
+
+Before the test the engine stops taking triggers, lets the requests in flight leave and
+invalidates every stream. After the test it starts as after a reset, keeping the
+configuration registers, the BIST status and the credit count.
+
+Scan
+----
+
+Every register is a scan register, and there are 16 chains of equal length within 10%,
+stitched by location after the first global placement. The kit's scan flip-flop has only
+an inverted output, so the chains invert and the shift test allows for it. ``scan_en`` gets
+a buffer tree. SLVT cells are kept to at most 28% of the cells and used only where a path
+needs them.
+
+Known inaccuracies
+------------------
+
+- A report or a prefetch-hit trigger that names a reallocated stream number acts on the
+  new owner.
+- A request of a replaced stream that is already in the issue register still leaves.
+- Addresses that differ only in bits [33:28] share index entries.
+- A configuration request accepted before ``cfg_rst_n`` gets no response.
