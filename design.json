@@ -28,7 +28,7 @@
   "model": "tb/tpf_model_pkg.sv",
   "macros": ["fakeram7_256x34", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/tpf_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -9,15 +9,15 @@ gds = "build/flow/final/tpf.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/tpf_func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/tpf_mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/tpf_shift.sdc"]
 
 # MEMORIES
 [[macro]]
