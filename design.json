@@ -1,6 +1,7 @@
 {
   "top": "tpf",
   "files": [
+    "rtl/tpf_pkg.sv",
     "rtl/tpf_clock_gate.sv",
     "rtl/tpf_sram_log.sv",
     "rtl/tpf_sram_index.sv",
@@ -16,19 +17,61 @@
     "rtl/tpf.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [
-    {"port": "pf_rst_n", "active": "low", "sync": true},
-    {"port": "cfg_rst_n", "active": "low", "sync": true}
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "bench": {"top": "tpf_tb", "files": ["tb/tpf_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "pf_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tpf_tb",
+    "files": [
+      "tb/tpf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "tb/tpf_model_pkg.sv",
-  "macros": ["fakeram7_256x34", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tpf_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tpf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
