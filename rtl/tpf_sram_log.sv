@@ -1,4 +1,4 @@
-// Log bank macro with its BIST collar.
+// Log bank macro behind its BIST collar.
 module tpf_sram_log (
   input  logic        clk,
   input  logic        bist_active,
@@ -13,13 +13,61 @@ module tpf_sram_log (
   output logic [33:0] rd_data
 );
 
+  logic        func_select;
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [33:0] macro_wd;
+
+  // COLLAR
+  // The kit has no 2:1 multiplexer cell, so every macro input gets one instantiated AND-OR
+  // cell. Synthesis keeps it as written and cannot fold it into the functional logic ahead.
+  assign func_select = ~bist_active;
+
+  AO22x1_ASAP7_75t_R u_collar_ce (
+    .A1 (func_ce),
+    .A2 (func_select),
+    .B1 (bist_ce),
+    .B2 (bist_active),
+    .Y  (macro_ce)
+  );
+
+  AO22x1_ASAP7_75t_R u_collar_we (
+    .A1 (func_we),
+    .A2 (func_select),
+    .B1 (bist_we),
+    .B2 (bist_active),
+    .Y  (macro_we)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_addr
+    AO22x1_ASAP7_75t_R u_collar (
+      .A1 (func_addr[i]),
+      .A2 (func_select),
+      .B1 (bist_addr[i]),
+      .B2 (bist_active),
+      .Y  (macro_addr[i])
+    );
+  end
+
+  for (genvar i = 0; i < 34; i++) begin : g_wd
+    AO22x1_ASAP7_75t_R u_collar (
+      .A1 (func_wd[i]),
+      .A2 (func_select),
+      .B1 (bist_wd[i]),
+      .B2 (bist_active),
+      .Y  (macro_wd[i])
+    );
+  end
+
+  // MACRO
   fakeram7_256x34 u_macro (
     .rd_out  (rd_data),
-    .addr_in (bist_active ? bist_addr : func_addr),
-    .we_in   (bist_active ? bist_we : func_we),
-    .wd_in   (bist_active ? bist_wd : func_wd),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wd),
     .clk     (clk),
-    .ce_in   (bist_active ? bist_ce : func_ce)
+    .ce_in   (macro_ce)
   );
 
 endmodule
