@@ -17,7 +17,6 @@ package tpf_pkg;
   localparam int CREDITS = 8;
 
   // FIELD CODES
-  localparam logic [1:0] KIND_DEMAND_MISS = 2'b00;
   localparam logic [1:0] KIND_PREFETCH_HIT = 2'b01;
   localparam logic [1:0] REPORT_USEFUL = 2'b00;
   localparam logic [1:0] REPORT_USELESS = 2'b01;

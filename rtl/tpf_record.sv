@@ -26,7 +26,7 @@ module tpf_record
   output logic [LOG_BANKS-1:0]                          append_bank,
   output logic [ROW_WIDTH-1:0]                          append_row,
   output logic [ADDRESS_WIDTH-1:0]                      append_data,
-  output logic [POINTER_WIDTH-1:0]                      head,
+  output logic [POSITION_WIDTH-1:0]                     head_position,
 
   // EVENTS
   output logic                                          trig_parity_error,
@@ -141,7 +141,7 @@ module tpf_record
     end
   end
 
-  assign head = head_q;
+  assign head_position = head_q[POSITION_WIDTH-1:0];
 
   // APPEND REGISTER
   logic [LOG_BANKS-1:0]     append_bank_q;
