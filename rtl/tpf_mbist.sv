@@ -46,7 +46,6 @@ module tpf_mbist (
   logic [2:0] element_q;                       // March element 0 to 5
   logic       phase_q;                         // second operation of a two-operation element
   logic [7:0] address_q;
-  logic       quiesce_q;
   logic       restart_q;
   logic       running_q;
   logic       done_q;
@@ -91,7 +90,6 @@ module tpf_mbist (
       element_q <= '0;
       phase_q <= 1'b0;
       address_q <= '0;
-      quiesce_q <= 1'b0;
       bist_active_q <= 1'b0;
       restart_q <= 1'b0;
       running_q <= 1'b0;
@@ -102,7 +100,6 @@ module tpf_mbist (
         IDLE: begin
           if (start) begin
             state_q <= DRAIN;
-            quiesce_q <= 1'b1;
             running_q <= 1'b1;
             done_q <= 1'b0;
           end
@@ -152,7 +149,6 @@ module tpf_mbist (
           end
           if (leave_count_q == LEAVE_END) begin
             state_q <= IDLE;
-            quiesce_q <= 1'b0;
             restart_q <= 1'b1;
             running_q <= 1'b0;
             done_q <= 1'b1;
@@ -166,7 +162,7 @@ module tpf_mbist (
     end
   end
 
-  assign quiesce = quiesce_q;
+  assign quiesce = running_q;
   assign restart = restart_q;
   assign running = running_q;
   assign done = done_q;
@@ -287,7 +283,7 @@ module tpf_mbist (
 
   bist_switch_when_drained : assert property (
     @(posedge clk) disable iff (!rst_local_n)
-    $rose(bist_active_q) |-> $past(quiesce_q && drained)
+    $rose(bist_active_q) |-> $past(running_q && drained)
   );
 
 endmodule
