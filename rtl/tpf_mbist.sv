@@ -154,10 +154,6 @@ module tpf_mbist (
             done_q <= 1'b1;
           end
         end
-
-        default: begin
-          state_q <= IDLE;
-        end
       endcase
     end
   end
@@ -191,8 +187,9 @@ module tpf_mbist (
   end
 
   // PAIR REGISTERS
-  // One copy per macro pair, placed in the pair's pin channel. Write data is a repeat of
-  // an even and an odd bit, so each pair needs only two data registers.
+  // One copy per macro pair, placed in the pair's pin channel. The copies are equal, so
+  // synthesis must be told to keep them. Write data repeats an even and an odd bit, so
+  // each pair needs only two data registers.
   logic [PAIR_COUNT-1:0]      pair_ce_q;
   logic [PAIR_COUNT-1:0]      pair_we_q;
   logic [PAIR_COUNT-1:0][7:0] pair_address_q;
