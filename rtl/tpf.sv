@@ -99,6 +99,7 @@ module tpf
   logic [STREAM_COUNT-1:0]                     allocate;
   logic [STREAM_COUNT-1:0]                     cancel;
   logic [STREAM_COUNT-1:0]                     confirm;
+  logic [STREAM_COUNT-1:0]                     budget_return;
   logic [STREAM_COUNT-1:0]                     release_stream;
   logic [STREAM_COUNT-1:0]                     report_useful;
   logic [STREAM_COUNT-1:0]                     report_useless;
@@ -193,6 +194,7 @@ module tpf
       .allocate                 (allocate[i]),
       .allocate_start           (lookup_start),
       .confirm                  (confirm[i]),
+      .budget_return            (budget_return[i]),
       .release_stream           (release_stream[i]),
       .head_position            (head_position),
       .initial_degree_minus_one (initial_degree_minus_one),
@@ -276,6 +278,8 @@ module tpf
     .issue_address     (issue_address),
     .issue_stream      (issue_stream),
     .filter_match      (filter_match),
+    .cancel            (cancel),
+    .budget_return     (budget_return),
     .pf_credit         (pf_credit),
     .credit_count      (credit_count),
     .busy              (issue_busy)

@@ -23,6 +23,8 @@ module tpf_issue
   output logic [ADDRESS_WIDTH-1:0]                    issue_address,
   output logic [STREAM_WIDTH-1:0]                     issue_stream,
   input  logic                                        filter_match,
+  input  logic [STREAM_COUNT-1:0]                     cancel,
+  output logic [STREAM_COUNT-1:0]                     budget_return,
 
   // CREDITS
   input  logic                                        pf_credit,
@@ -141,6 +143,19 @@ module tpf_issue
       credit_q <= 4'(CREDITS);
     end else if (link_run) begin
       credit_q <= credit_q - {3'b000, any_grant} + {3'b000, give_back_q} + {3'b000, pf_credit_q};
+    end
+  end
+
+  // BUDGET RETURN
+  // A candidate that is not sent gives its budget unit back to its stream, unless the
+  // stream was allocated anew meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      budget_return <= '0;
+    end else if (issue_valid_q && engine_run && (filter_match || !link_run)) begin
+      budget_return <= (STREAM_COUNT'(1) << issue_stream_q) & ~cancel;
+    end else begin
+      budget_return <= '0;
     end
   end
 

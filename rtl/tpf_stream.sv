@@ -10,6 +10,7 @@ module tpf_stream
   input  logic                          allocate,
   input  logic [POSITION_WIDTH-1:0]     allocate_start,
   input  logic                          confirm,
+  input  logic                          budget_return,
   input  logic                          release_stream,
   input  logic [POSITION_WIDTH-1:0]     head_position,
 
@@ -103,7 +104,7 @@ module tpf_stream
   logic [3:0] budget_next;
 
   assign degree = {1'b0, degree_q} + 4'd1;
-  assign budget_kept = {1'b0, budget_q} + (confirm ? {1'b0, degree} : 5'd0);
+  assign budget_kept = {1'b0, budget_q} + (confirm ? {1'b0, degree} : 5'd0) + {4'd0, budget_return};
   assign budget_spent = budget_kept - 5'd1;
   assign budget_if_kept = (budget_kept > 5'd8) ? 4'd8 : budget_kept[3:0];
   assign budget_if_spent = (budget_spent > 5'd8) ? 4'd8 : budget_spent[3:0];
