@@ -419,9 +419,11 @@ module tpf_cfg #(
   assign cfg_rsp_data = response_data_q;
 
   // ASSERTIONS
+  // Every check ends one edge after it starts, so a random start state is not judged before
+  // the sampled reset disables it.
   one_request_outstanding : assert property (
-    @(posedge clk) disable iff (!link_rst_local_n)
-    request_complete |-> !pending_q
+    @(posedge clk) disable iff (!link_up)
+    1'b1 |=> !(request_complete && pending_q)
   );
 
   answer_every_request : assert property (
@@ -430,8 +432,8 @@ module tpf_cfg #(
   );
 
   no_response_without_request : assert property (
-    @(posedge clk) disable iff (!link_rst_local_n)
-    cfg_rsp_valid |-> $past(answer_now || send_pending)
+    @(posedge clk) disable iff (!link_up)
+    !(answer_now || send_pending) |=> !cfg_rsp_valid
   );
 
 endmodule

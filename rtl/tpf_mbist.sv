@@ -273,14 +273,16 @@ module tpf_mbist (
   assign fail = fail_q;
 
   // ASSERTIONS
-  bist_access_inside_window : assert property (
-    @(posedge clk) disable iff (!rst_local_n)
-    (|pair_ce_q) |-> (bist_active_q && $past(bist_active_q, 2))
+  // Every check ends one edge after it starts, so a random start state is not judged before
+  // the sampled reset disables it.
+  no_access_near_switch : assert property (
+    @(posedge clk) disable iff (!rst_sample_n || !rst_local_n)
+    1'b1 |=> !(|pair_ce_q) || (bist_active_q && $past(bist_active_q) && $past(bist_active_q, 2))
   );
 
-  bist_switch_when_drained : assert property (
-    @(posedge clk) disable iff (!rst_local_n)
-    $rose(bist_active_q) |-> $past(running_q && drained)
+  switch_only_when_drained : assert property (
+    @(posedge clk) disable iff (!rst_sample_n || !rst_local_n)
+    !(running_q && drained) |=> !$rose(bist_active_q)
   );
 
 endmodule
