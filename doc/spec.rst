@@ -220,10 +220,87 @@ outside delay, the uncertainty and the derate.
 Constraints
 -----------
 
-One SDC per mode is kept in ``constraints/``. Port delays count from the mean clock arrival
-at the registers. The derates are 5% early and late on cells and nets, and 10% on the
-macros. The port drivers and loads are given in the constraints themselves with their
-reasons.
+We keep one SDC per mode in ``constraints/``, plus a layout set: ``tpf_func.sdc``,
+``tpf_mbist.sdc``, ``tpf_shift.sdc`` and ``tpf_flow.sdc``. Each is written in ps and fF
+and is arranged by clock, derates, case analysis, port drivers and loads, and port
+budgets per interface.
+
+The clock ``clk`` has a period of 1,250 ps in ``func`` and ``mbist`` and 10,000 ps in
+``shift``, with 35 ps of setup and 8 ps of hold uncertainty in every mode. Cells and nets
+carry a 5% derate, early and late. The macros have only a typical view, so their delays
+carry 10% each way, and their setup and hold times are raised by 10% (55 ps), which gives
+the 63 ps of hold at a macro input used above.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, the clock included. It stands for the
+neighbour's launch register or a repeater, and stays well within the drive limit of 8.
+Every output carries 10 fF, which is about 50 um of signal wire at 0.17 fF/um plus one
+receiving input, the distance we expect to the tag pipeline and the mesh stop. No
+maximum transition or fanout is set in the SDC. The library limits (320 ps on the cells,
+227 ps at the macro pins) and the per-pin capacitance limits already bound every net, and
+a tighter value would only add buffers that no path needs.
+
+Port delays count from the mean clock arrival at the registers, so the inside budget of a
+port is the period less the outside delay and the setup uncertainty. Every minimum delay
+is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside delay (func, mbist)
+     - Outside delay (shift)
+   * - ``trig_valid``, ``trig_data``, ``trig_ready``
+     - west
+     - 440 ps
+     - 440 ps
+   * - ``rpt_valid``, ``rpt_data``
+     - west
+     - 500 ps
+     - 500 ps
+   * - ``pf_credit``, ``pf_rst_n``, ``pf_valid``, ``pf_data``
+     - south
+     - 625 ps
+     - 625 ps
+   * - ``rst_n``
+     - south
+     - 625 ps
+     - 625 ps
+   * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n``, ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data``
+     - south
+     - 685 ps
+     - 685 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - 625 ps
+     - 3,000 ps
+
+``rst_n`` comes from the slice's reset synchronizer, which sits with the memory request
+queue, so it takes the request link's budget (590 ps inside). The scan ports share the
+south edge with the request link and take its budget at the functional rate. In
+``shift`` they get 3 ns of the 10 ns cycle at each end, because the chip's scan wires
+reach the slices through repeaters from one test controller. The functional ports keep
+their budgets in ``shift``, where every path meets them with several ns to spare.
+
+The modes differ only in the period, the case analysis and the scan budgets:
+
+- ``func``: ``scan_en`` is 0, because scan shift is off in functional operation. The
+  BIST-active register has no case analysis, so its select tree to the collars and the
+  BIST paths into the macros are timed at 1.25 ns (DR-4 in the design review).
+- ``mbist``: ``scan_en`` is 0, and the BIST-active register is 1, so only the BIST paths
+  into the macros are timed. The case analysis is set on the register's output pin
+  (``u_mbist.bist_active_q$*/QN``). Synthesis keeps the register's true value and the
+  flip-flops in use (DFFHQN, SDFH after the scan swap) have only an inverted output, so
+  that pin is 0.
+- ``shift``: ``scan_en`` is 1, so every scan flip-flop takes its scan input and every
+  clock gate is held open.
+- ``tpf_flow.sdc``: the functional timing with no case analysis. Synthesis and layout
+  read it, so that the scan paths and the scan enable's buffer tree get setup and hold
+  repair together with the functional paths.
+
+There are no false paths, multicycle paths, disabled arcs, clock groups or generated
+clocks. The block has one clock and no asynchronous input, since every input is sampled
+by a port register on ``clk``.
 
 Size
 ----
