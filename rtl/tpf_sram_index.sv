@@ -13,48 +13,49 @@ module tpf_sram_index (
   output logic [63:0] rd_data
 );
 
-  logic        func_select;
+  logic        bist_active_n;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wd;
 
   // COLLAR
-  // The kit has no 2:1 multiplexer cell, so every macro input gets one instantiated AND-OR
-  // cell. Synthesis keeps it as written and cannot fold it into the functional logic ahead.
-  assign func_select = ~bist_active;
+  // The kit has no 2:1 multiplexer, so every macro input gets one instantiated AOI22 fed
+  // with inverted data, which makes it a multiplexer. Synthesis keeps the cell and takes
+  // the inverted data from the registers' inverted outputs.
+  assign bist_active_n = ~bist_active;
 
-  AO22x1_ASAP7_75t_R u_collar_ce (
-    .A1 (func_ce),
-    .A2 (func_select),
-    .B1 (bist_ce),
+  AOI22xp5_ASAP7_75t_R u_collar_ce (
+    .A1 (~func_ce),
+    .A2 (bist_active_n),
+    .B1 (~bist_ce),
     .B2 (bist_active),
     .Y  (macro_ce)
   );
 
-  AO22x1_ASAP7_75t_R u_collar_we (
-    .A1 (func_we),
-    .A2 (func_select),
-    .B1 (bist_we),
+  AOI22xp5_ASAP7_75t_R u_collar_we (
+    .A1 (~func_we),
+    .A2 (bist_active_n),
+    .B1 (~bist_we),
     .B2 (bist_active),
     .Y  (macro_we)
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_addr
-    AO22x1_ASAP7_75t_R u_collar (
-      .A1 (func_addr[i]),
-      .A2 (func_select),
-      .B1 (bist_addr[i]),
+    AOI22xp5_ASAP7_75t_R u_collar (
+      .A1 (~func_addr[i]),
+      .A2 (bist_active_n),
+      .B1 (~bist_addr[i]),
       .B2 (bist_active),
       .Y  (macro_addr[i])
     );
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_wd
-    AO22x1_ASAP7_75t_R u_collar (
-      .A1 (func_wd[i]),
-      .A2 (func_select),
-      .B1 (bist_wd[i]),
+    AOI22xp5_ASAP7_75t_R u_collar (
+      .A1 (~func_wd[i]),
+      .A2 (bist_active_n),
+      .B1 (~bist_wd[i]),
       .B2 (bist_active),
       .Y  (macro_wd[i])
     );
