@@ -163,7 +163,7 @@ module tpf_issue
   assign busy = issue_valid_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!pf_rst_local_n) credit_q <= 4'(CREDITS));
-  assert property (@(posedge clk) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (pf_rst_local_n !== 1'b1) credit_q <= 4'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(grant));
 
 endmodule

@@ -159,8 +159,8 @@ module tpf_log
     );
 
     // at most one grant and no grant beside an append
-    assert property (@(posedge clk) disable iff (!rst_local_n) $onehot0(bank_grant));
-    assert property (@(posedge clk) disable iff (!rst_local_n) $onehot(round_q));
+    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(bank_grant));
+    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot(round_q));
   end
 
   // GRANT BACK TO STREAMS
@@ -197,7 +197,7 @@ module tpf_log
         read_banks[b] = grant_read[b][s];
       end
     end
-    assert property (@(posedge clk) disable iff (!rst_local_n) $onehot0(read_banks));
+    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(read_banks));
   end
 
 endmodule

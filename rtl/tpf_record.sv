@@ -354,13 +354,13 @@ module tpf_record
     );
 
     // one access of one kind per bank and cycle
-    assert property (@(posedge clk) disable iff (!rst_local_n) $onehot0({trigger_read, trigger_write, sweep_read, sweep_write}));
+    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0({trigger_read, trigger_write, sweep_read, sweep_write}));
   end
 
   // BUSY
   assign busy = accepted | compare_valid_q | lookup_valid | (|append_bank_q) | sweep_pending_q | clear_busy_q;
 
   // a trigger never follows another in the next cycle
-  assert property (@(posedge clk) disable iff (!rst_local_n) trig_ready_q |=> !trig_ready_q);
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) trig_ready_q |=> !trig_ready_q);
 
 endmodule

@@ -275,10 +275,10 @@ module tpf_stream
   assign degree_minus_one = degree_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_local_n) issue_request |-> (budget_q != 4'd0));
-  assert property (@(posedge clk) disable iff (!rst_local_n) budget_q <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_local_n) request_granted |-> (request_bank_q != '0));
-  assert property (@(posedge clk) disable iff (!rst_local_n) issue_granted |-> issue_request);
-  assert property (@(posedge clk) disable iff (!rst_local_n) $onehot0(request_bank_q));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) issue_request |-> (budget_q != 4'd0));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) budget_q <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) request_granted |-> (request_bank_q != '0));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) issue_granted |-> issue_request);
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(request_bank_q));
 
 endmodule

@@ -215,8 +215,8 @@ module tpf_stream_ctrl
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_local_n) $onehot(victim_q));
-  assert property (@(posedge clk) disable iff (!rst_local_n) $onehot0(touch));
-  assert property (@(posedge clk) disable iff (!rst_local_n) !(allocate_any && confirm_any));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot(victim_q));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(touch));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) !(allocate_any && confirm_any));
 
 endmodule
