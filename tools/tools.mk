@@ -1,0 +1,48 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# LAYOUT
+PNR := laypnr
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# PICTURES
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+picture_shrink = magick $(1) -resize 75% -colors 8 -define png:exclude-chunks=date,time $(2)
+
+# EQUIVALENCE
+# The reference and the netlist copy lose the scan outputs, scan_en is held
+# low, and the checker runs in a real folder with its inputs one level down.
+EQCHECK := eqcheck
+EQCHECK_BUDGET_S := 3600
+
+define eqcheck_run
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  $(if $(STREAM_COUNT),-G STREAM_COUNT=$(STREAM_COUNT)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	sed -e 's/\bscan_out, *//; s/, *scan_out\b//' \
+	    -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/st']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+endef
