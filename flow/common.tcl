@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+set out_dir $::env(STAGE_OUT)
+file mkdir $out_dir
+
+# LIBRARIES AND DESIGN
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+if {[info exists ::env(STAGE_IN)]} {
+  read_db $::env(STAGE_IN)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design_top
+}
+# An SDC line that matches nothing or does nothing stops the stage.
+tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
+  error "constraints: $message"
+}
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc save_stage {} {
+  write_db $::out_dir/$::design_top.odb
+  write_def $::out_dir/$::design_top.def
+}
+
+# MACRO PAIRS
+# Pair footprints follow from the core box and the macros' sizes: the log
+# pairs in a north and a south row from log_row_west_x to the east edge, the
+# index pairs in the north-west and south-west corners. Each footprint is
+# {kind index x y width height halo_west halo_south halo_east halo_north},
+# core edges getting no halo.
+proc pair_footprints {core_box log_width index_width macro_height} {
+  global pair_channel pair_halo log_row_west_x log_south_row_lift
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  set halo $pair_halo
+  set footprints {}
+
+  set index_pair_width [expr {2 * $index_width + $pair_channel}]
+  lappend footprints [list index 0 $core_x0 [expr {$core_y1 - $macro_height}] \
+    $index_pair_width $macro_height 0 $halo $halo 0]
+  lappend footprints [list index 1 $core_x0 $core_y0 \
+    $index_pair_width $macro_height 0 0 $halo $halo]
+
+  set log_pair_width [expr {2 * $log_width + $pair_channel}]
+  set row_x0 [expr {$core_x0 + $log_row_west_x}]
+  set step [expr {($core_x1 - $row_x0 - $log_pair_width) / 3.0}]
+  for {set k 0} {$k < 4} {incr k} {
+    set x [expr {$row_x0 + $k * $step}]
+    set east [expr {$k == 3 ? 0 : $halo}]
+    lappend footprints [list log $k $x [expr {$core_y1 - $macro_height}] \
+      $log_pair_width $macro_height $halo $halo $east 0]
+    lappend footprints [list log [expr {$k + 4}] $x [expr {$core_y0 + $log_south_row_lift}] \
+      $log_pair_width $macro_height $halo $halo $east $halo]
+  }
+  return $footprints
+}
+
+proc footprint_box {footprint} {
+  lassign $footprint kind index x y width height west south east north
+  return [list [expr {$x - $west}] [expr {$y - $south}] \
+    [expr {$x + $width + $east}] [expr {$y + $height + $north}]]
+}
+
+# Area of a union of boxes {x0 y0 x1 y1}, by cutting the plane at every box edge.
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc clip_box {box limit} {
+  lassign $box x0 y0 x1 y1
+  lassign $limit lx0 ly0 lx1 ly1
+  return [list [expr {max($x0, $lx0)}] [expr {max($y0, $ly0)}] \
+    [expr {min($x1, $lx1)}] [expr {min($y1, $ly1)}]]
+}
+
+# ROWS
+# Cuts every row that crosses the box {x0 y0 x1 y1} (um) into the pieces
+# left and right of it; pieces narrower than min_width are dropped.
+proc cut_rows_around {box {min_width 1.0}} {
+  global block
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[um [$bounds yMax]] <= $y0 || [um [$bounds yMin]] >= $y1} continue
+    if {[um [$bounds xMax]] <= $x0 || [um [$bounds xMin]] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set origin [$row getOrigin]
+    set row_x0 [lindex $origin 0]
+    set row_x1 [$bounds xMax]
+    set row_y [lindex $origin 1]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set cut_x0 [expr {$row_x0 + int(floor(([dbu $x0] - $row_x0) / double($site_width))) * $site_width}]
+    set cut_x1 [expr {$row_x0 + int(ceil(([dbu $x1] - $row_x0) / double($site_width))) * $site_width}]
+    set left_sites [expr {($cut_x0 - $row_x0) / $site_width}]
+    set right_sites [expr {($row_x1 - $cut_x1) / $site_width}]
+    if {$left_sites > 0 && [um [expr {$left_sites * $site_width}]] >= $min_width} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    if {$right_sites > 0 && [um [expr {$right_sites * $site_width}]] >= $min_width} {
+      odb::dbRow_create $block ${name}_e $site $cut_x1 $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}

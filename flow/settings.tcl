@@ -1,0 +1,103 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set design_top tpf
+set thread_count 4
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_256x34.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+
+# Flops, clock gates and clock buffers come from the RVT libraries alone, so
+# the SLVT sequential library is never read.
+set slow_libs {}
+foreach vt {RVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set macro_libs [list $lib_dir/fakeram7_256x34.lib $lib_dir/fakeram_256x64.lib]
+
+# M8 and M9 have no resistance in the platform's RC script; these are the
+# extraction rules' values, so that the grid can be analysed.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# CELL USE
+# The thin xp cells crowd the lower layers. DFFHQx4, the negative-edge,
+# asynchronous and latch cells have no scan twin; scan flops and clock gates
+# are placed by the flow alone.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+  SDF* ICG*
+}
+set slvt_share_limit 0.28
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_margin 2.16
+set aspect_ratio 1.3
+set target_utilization 0.53
+set keepout_area_share 0.04
+set keepout_centre {0.40 0.60}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set keepout_routing_margin 0.5
+
+# MACROS
+set pair_channel 10.0
+set pair_halo 4.0
+set log_row_west_x 62.0
+set log_south_row_lift 10.0
+set channel_row_gap 0.54
+set log_master_name fakeram7_256x34
+set index_master_name fakeram_256x64
+
+# PINS
+set west_pin_layer M4
+set south_pin_layer M5
+
+# POWER
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set rail_pitch 0.54
+# layer width spacing pitch offset (offsets are strap centres from the core
+# edge, VSS first). M6 and M8 are both horizontal: each M8 pair lies right
+# over an M6 pair, so the stacks between them need no M7 straps.
+set core_straps {
+  M5 0.12 0.072 10.8 2.7
+  M6 0.288 5.112 10.8 2.7
+  M8 1.6 3.8 10.8 2.7
+  M9 1.6 3.8 21.6 5.4
+}
+set macro_strap {M5 0.12 0.072 2.16 0.54}
+set supply_pin_layer M9
+# Via arrays between M6 and M8 and between M8 and M9 are spread to the
+# spacing that the kit's rules ask for.
+set stack_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# SCAN
+set scan_chain_count 16
+set scan_column_width 5.4
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+set place_density 0.65
+set max_fanout 24
+set tie_low_cell TIELOx1_ASAP7_75t_R
+set tie_high_cell TIEHIx1_ASAP7_75t_R
