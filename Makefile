@@ -1,0 +1,144 @@
+include tools/tools.mk
+
+DESIGN_TOP := tpf
+THREADS := 4
+STREAM_COUNT ?=
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+export FLOW_HOME
+
+BUILD := build/flow
+RTL_LIST := rtl/files.f
+RTL_FILES := $(shell cat $(RTL_LIST))
+FLOW_SDC := constraints/tpf_flow.sdc
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS)
+
+comma := ,
+space := $(subst ,, )
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan macros pins power scan-swap global-place scan-stitch detail-place \
+	placed-report picture check-floorplan check-floorplan-cases ci-flow eqcheck synth-sweep clean-flow
+
+# CONTENT STAMPS
+# Each stage has a stamp that holds the digest of its inputs' content and is
+# rewritten only when that changes, so a stage reruns on new content alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+	$(call stamp,$(SYNTH_VERSION) STREAM_COUNT=$(STREAM_COUNT))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
+	  SYNTH_OUT=$(SYNTH_DIR) STREAM_COUNT=$(STREAM_COUNT) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT STAGES
+# Each stage starts from the database of the one before it and writes its
+# own database and DEF.
+LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
+	STAGE_OUT=$(BUILD)/$(1) $(if $(filter %.odb,$(2)),STAGE_IN=$(2),FLOW_NETLIST=$(2)) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage.log; exit 1; }
+endef
+
+previous_database = $(BUILD)/$(word $(1),$(LAYOUT_STAGES))/$(DESIGN_TOP).odb
+$(eval $(call layout_stage,2_floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call layout_stage,3_macros,$(call previous_database,1),macros))
+$(eval $(call layout_stage,4_pins,$(call previous_database,2),pins))
+$(eval $(call layout_stage,5_power,$(call previous_database,3),power))
+$(eval $(call layout_stage,6_scan_swap,$(call previous_database,4),scan_swap))
+$(eval $(call layout_stage,7_global_place,$(call previous_database,5),global_place))
+$(eval $(call layout_stage,8_scan_stitch,$(call previous_database,6),scan_stitch))
+$(eval $(call layout_stage,9_detail_place,$(call previous_database,7),detail_place))
+$(eval $(call layout_stage,10_placed_report,$(call previous_database,8),placed_report))
+
+floorplan: $(BUILD)/2_floorplan/$(DESIGN_TOP).odb
+macros: $(BUILD)/3_macros/$(DESIGN_TOP).odb
+pins: $(BUILD)/4_pins/$(DESIGN_TOP).odb
+power: $(BUILD)/5_power/$(DESIGN_TOP).odb
+scan-swap: $(BUILD)/6_scan_swap/$(DESIGN_TOP).odb
+global-place: $(BUILD)/7_global_place/$(DESIGN_TOP).odb
+scan-stitch: $(BUILD)/8_scan_stitch/$(DESIGN_TOP).odb
+detail-place: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb
+placed-report: $(BUILD)/10_placed_report/$(DESIGN_TOP).odb
+
+# CHECKS
+PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
+SCAN_DEF := $(BUILD)/6_scan_swap/$(DESIGN_TOP).def
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
+
+check-floorplan: detail-place
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --scan-def $(SCAN_DEF)
+
+# The check must fail on a pin moved to the north edge, on a missing DEF and
+# on a DEF cut short; each case is built from the placed DEF.
+CASES := $(BUILD)/check_cases
+
+check-floorplan-cases: detail-place
+	@mkdir -p $(CASES)
+	awk '/^DIEAREA/ {top = $$8} /^    - trig_valid / {moving = 1} \
+	  moving && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 100000 " top " )"); moving = 0} {print}' \
+	  $(PLACED_DEF) > $(CASES)/moved_pin.def
+	head -c 200000 $(PLACED_DEF) > $(CASES)/cut_short.def
+	@for case in moved_pin.def missing.def cut_short.def; do \
+	  if $(CHECK_FLOORPLAN) --def $(CASES)/$$case --scan-def $(SCAN_DEF) > $(CASES)/$$case.log 2>&1; then \
+	    echo "check passed on the bad case $$case"; exit 1; \
+	  else \
+	    echo "check failed on $$case as it must: $$(grep -m1 FAIL $(CASES)/$$case.log)"; \
+	  fi; \
+	done
+
+ci-flow: detail-place check-floorplan
+
+# The proof runs in the real folder behind build/, since the checker refuses
+# a path through a link.
+EQ_DIR = $(realpath build)/flow/eqcheck
+EQ_NETLIST := $(BUILD)/9_detail_place/$(DESIGN_TOP).v
+EQ_LIBS = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $$slow_libs $$macro_libs]' | tclsh)
+
+eqcheck: detail-place
+	$(eqcheck_run)
+
+# PICTURE
+# Drawn at a quarter micron a pixel, where single cells still show, then
+# shrunk to a few colours.
+runs/placed.png: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_RESOLUTION=0.25 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(call picture_shrink,$(BUILD)/placed_full.png,$@)
+
+picture: runs/placed.png
+
+# STREAM COUNT SWEEP
+# Flat and hierarchical synthesis at each candidate count; the hierarchical
+# run gives the cells of each unit.
+SWEEP_COUNTS := 12 16 20 24
+
+synth-sweep:
+	@for count in $(SWEEP_COUNTS); do \
+	  for hierarchy in 0 1; do \
+	    out=$(BUILD)/sweep/$$count-$$hierarchy; mkdir -p $$out; \
+	    FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
+	      SYNTH_OUT=$$out STREAM_COUNT=$$count SYNTH_HIERARCHY=$$hierarchy $(SYNTH_RUN) > $$out/synth.log 2>&1 || exit 1; \
+	  done; \
+	  printf '%s\t%s\n' $$count "$$(awk '$$1 == "cells" {print $$2}' $(BUILD)/sweep/$$count-0/vt_share.rpt)"; \
+	done | tee $(BUILD)/sweep/cells.tsv
+
+clean-flow:
+	rm -rf $(BUILD)

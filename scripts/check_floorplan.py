@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+"""Holds a placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+SETTINGS = [
+    "target_utilization", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
+    "pair_halo", "log_master_name", "index_master_name", "scan_chain_count", "signal_layers",
+    "clock_layers", "west_pin_layer", "south_pin_layer", "tech_lef", "cell_lefs", "macro_lefs",
+    "scan_swap", "tap_cell",
+]
+UTILIZATION_TOLERANCE = 0.01
+KEEPOUT_SHARE_TOLERANCE = 0.002
+KEEPOUT_CENTRE_TOLERANCE_UM = 0.5
+KEEPOUT_SQUARE_TOLERANCE_UM = 0.3
+CHAIN_SPREAD = 0.10
+PAIR_CHANNEL_TOLERANCE_UM = 0.11
+TOP_SIGNAL_LAYER = 7
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_settings(path):
+    script = f"source {{{path}}}\n" + "".join(
+        f"puts [list {name} {{*}}[set {name}]]\n" for name in SETTINGS)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"settings {path} could not be read: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        settings[words[0]] = words[1:]
+    missing = [name for name in SETTINGS if name not in settings]
+    if missing:
+        raise CheckError(f"settings lack {', '.join(missing)}")
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            macro = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    sizes[macro] = {"class": "", "size": None}
+                elif macro and words[:1] == ["CLASS"]:
+                    sizes[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif macro and words[:1] == ["SIZE"]:
+                    sizes[macro]["size"] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise CheckError("no cells in the LEF files")
+    return sizes
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"DEF has no {section} section")
+    return [statement.strip() for statement in match.group(1).split(";\n") if statement.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path} has no units or die area")
+    scale = float(units.group(1))
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "scale": scale}
+
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            raise CheckError(f"unread component: {statement[:80]}")
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        match = re.match(r"- (\S+) \+ NET (\S+)(.*)", statement, re.S)
+        if not match:
+            raise CheckError(f"unread pin: {statement[:80]}")
+        body = match.group(3)
+        use = re.search(r"\+ USE (\S+)", body)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", body)
+        box = None
+        if layer and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            if place.group(4) != "N":
+                raise CheckError(f"pin {match.group(1)} has orientation {place.group(4)}")
+            box = tuple(value / scale for value in (x + int(layer.group(2)), y + int(layer.group(3)),
+                                                     x + int(layer.group(4)), y + int(layer.group(5))))
+        pins[match.group(1)] = {"use": use.group(1) if use else "SIGNAL",
+                                "layer": layer.group(1) if layer else None, "box": box}
+    design["pins"] = pins
+
+    blockages = []
+    for statement in def_statements(text, "BLOCKAGES"):
+        match = re.match(r"- (LAYER (\S+)|PLACEMENT)(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement, re.S)
+        if not match:
+            raise CheckError(f"unread blockage: {statement[:80]}")
+        kind = match.group(2) if match.group(2) else "PLACEMENT"
+        if "+ SOFT" in match.group(3) or "+ PARTIAL" in match.group(3):
+            kind += " SOFT"
+        blockages.append((kind, tuple(int(value) / scale for value in match.groups()[3:])))
+    design["blockages"] = blockages
+
+    shapes = []
+    for section in ("SPECIALNETS", "NETS"):
+        for statement in def_statements(text, section):
+            layer = None
+            for token in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)?|\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)|RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", statement):
+                if token.group(1):
+                    layer = token.group(1)
+                    width = int(token.group(2)) / scale if token.group(2) else 0.0
+                    points = []
+                elif token.group(3) and layer:
+                    x = points[-1][0] if token.group(3) == "*" else int(token.group(3)) / scale
+                    y = points[-1][1] if token.group(4) == "*" else int(token.group(4)) / scale
+                    points.append((x, y))
+                    if len(points) >= 2:
+                        (x0, y0), (x1, y1) = points[-2], points[-1]
+                        half = width / 2
+                        shapes.append((section, layer, (min(x0, x1) - half, min(y0, y1) - half,
+                                                        max(x0, x1) + half, max(y0, y1) + half)))
+    design["shapes"] = shapes
+
+    nets = {}
+    for statement in def_statements(text, "NETS"):
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        if not match:
+            raise CheckError(f"unread net: {statement[:80]}")
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+    design["nets"] = nets
+    return design
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    area = 0.0
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            if any(box[0] <= xa and xb <= box[2] and box[1] <= ya and yb <= box[3] for box in boxes):
+                area += (xb - xa) * (yb - ya)
+    return area
+
+
+def cell_box(component, cells):
+    x, y, orient = component["place"]
+    width, height = cells[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def bank_index(name):
+    match = re.search(r".*\[(\d+)\\?\]", name)
+    if not match:
+        raise CheckError(f"macro {name} has no bank index")
+    return int(match.group(1))
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, ok, text):
+        print(("PASS  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures.append(text)
+
+
+def check_macros(design, cells, settings, report):
+    die = design["die"]
+    core = None
+    macros = {"log": [], "index": []}
+    for name, component in design["components"].items():
+        for kind in ("log", "index"):
+            if component["master"] == settings[f"{kind}_master_name"][0]:
+                if not component["place"]:
+                    raise CheckError(f"macro {name} is not placed")
+                macros[kind].append((bank_index(name), name, component))
+    report.check(len(macros["log"]) == 16 and len(macros["index"]) == 4,
+                 f"macros: {len(macros['log'])} log and {len(macros['index'])} index banks (16 and 4)")
+
+    boxes = []
+    for kind in ("log", "index"):
+        for _, name, component in macros[kind]:
+            orient = component["place"][2]
+            report.check(orient in ("N", "FN"), f"macro {name} orientation {orient} is R0 or MY")
+            box = cell_box(component, cells)
+            report.check(die[0] <= box[0] and die[1] <= box[1] and box[2] <= die[2] and box[3] <= die[3],
+                         f"macro {name} lies inside the die")
+            boxes.append((name, box))
+    for i, (name_a, box_a) in enumerate(boxes):
+        for name_b, box_b in boxes[i + 1:]:
+            if overlap(box_a, box_b):
+                report.check(False, f"macros {name_a} and {name_b} overlap")
+
+    channel = float(settings["pair_channel"][0])
+    footprints = []
+    for kind in ("log", "index"):
+        banks = {bank: (name, component) for bank, name, component in macros[kind]}
+        for pair in range(len(banks) // 2):
+            if 2 * pair not in banks or 2 * pair + 1 not in banks:
+                report.check(False, f"{kind} pair {pair} lacks a bank")
+                continue
+            west_name, west = banks[2 * pair]
+            east_name, east = banks[2 * pair + 1]
+            west_box, east_box = cell_box(west, cells), cell_box(east, cells)
+            facing = (west["place"][2] == "FN" and east["place"][2] == "N"
+                      and abs(west_box[1] - east_box[1]) < 1e-6
+                      and abs(east_box[0] - west_box[2] - channel) <= PAIR_CHANNEL_TOLERANCE_UM)
+            report.check(facing, f"{kind} pair {pair}: banks {2 * pair} (MY) and {2 * pair + 1} (R0) face a "
+                                 f"{east_box[0] - west_box[2]:.3f} um channel")
+            footprints.append((west_box[0], west_box[1], east_box[2], east_box[3]))
+    return footprints
+
+
+def core_box(design, cells):
+    rows = [cell_box(component, cells) for component in design["components"].values()
+            if component["place"] and cells.get(component["master"], {}).get("class") == "CORE WELLTAP"]
+    if not rows:
+        raise CheckError("no tap cells, so the core edge is unknown")
+    return (min(box[0] for box in rows), min(box[1] for box in rows),
+            max(box[2] for box in rows), max(box[3] for box in rows))
+
+
+def check_keepout(design, cells, settings, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    hard = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
+    report.check(len(hard) == 1, f"one hard placement blockage ({len(hard)})")
+    if not hard:
+        return None
+    keepout = hard[0]
+    side_x, side_y = keepout[2] - keepout[0], keepout[3] - keepout[1]
+    share = side_x * side_y / (width * height)
+    target_share = float(settings["keepout_area_share"][0])
+    report.check(abs(share - target_share) <= KEEPOUT_SHARE_TOLERANCE,
+                 f"keep-out {side_x:.3f} x {side_y:.3f} um is {100 * share:.2f}% of the outline ({100 * target_share:.0f}%)")
+    report.check(abs(side_x - side_y) <= KEEPOUT_SQUARE_TOLERANCE_UM, "keep-out is square")
+    centre = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
+    target = (die[0] + float(settings["keepout_centre"][0]) * width, die[1] + float(settings["keepout_centre"][1]) * height)
+    report.check(abs(centre[0] - target[0]) <= KEEPOUT_CENTRE_TOLERANCE_UM and abs(centre[1] - target[1]) <= KEEPOUT_CENTRE_TOLERANCE_UM,
+                 f"keep-out centre ({centre[0]:.2f}, {centre[1]:.2f}) um at ({target[0]:.2f}, {target[1]:.2f})")
+    for layer in settings["keepout_layers"]:
+        covered = any(kind == layer and box[0] <= keepout[0] and box[1] <= keepout[1]
+                      and box[2] >= keepout[2] and box[3] >= keepout[3] for kind, box in design["blockages"])
+        report.check(covered, f"routing blockage on {layer} covers the keep-out")
+
+    inside = [name for name, component in design["components"].items()
+              if component["place"] and overlap(cell_box(component, cells), keepout)]
+    report.check(not inside, f"no cell inside the keep-out ({len(inside)}{': ' + inside[0] if inside else ''})")
+    lower_layers = set(settings["keepout_layers"])
+    wires = [(layer, box) for _, layer, box in design["shapes"] if layer in lower_layers and overlap(box, keepout)]
+    report.check(not wires, f"no wire of {', '.join(settings['keepout_layers'])} inside the keep-out ({len(wires)}"
+                            f"{': ' + wires[0][0] + ' ' + str(wires[0][1]) if wires else ''})")
+    return keepout
+
+
+def check_utilization(design, scan_design, cells, settings, footprints, keepout, report):
+    core = core_box(design, cells)
+    halo = float(settings["pair_halo"][0])
+    blocked = []
+    for box in footprints:
+        grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        # no halo where a pair meets the core edge
+        grown = (core[0] if box[0] - core[0] < halo else grown[0], core[1] if box[1] - core[1] < halo else grown[1],
+                 core[2] if core[2] - box[2] < halo else grown[2], core[3] if core[3] - box[3] < halo else grown[3])
+        blocked.append((max(grown[0], core[0]), max(grown[1], core[1]), min(grown[2], core[2]), min(grown[3], core[3])))
+    if keepout:
+        blocked.append(keepout)
+    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
+
+    def cell_area(source):
+        total = 0.0
+        for component in source["components"].values():
+            cell = cells.get(component["master"])
+            if cell is None:
+                raise CheckError(f"cell {component['master']} is in no LEF")
+            if cell["class"].startswith("CORE") and cell["class"] != "CORE WELLTAP" and component["master"] != settings["tap_cell"][0]:
+                total += cell["size"][0] * cell["size"][1]
+        return total
+
+    start = cell_area(scan_design) / free
+    target = float(settings["target_utilization"][0])
+    report.check(abs(start - target) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {100 * start:.1f}% of {free:.0f} um2 free area ({100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+    print(f"INFO  placed utilization {100 * cell_area(design) / free:.1f}% of the free area")
+
+
+def check_pins(design, settings, report):
+    die = design["die"]
+    west_layer, south_layer = settings["west_pin_layer"][0], settings["south_pin_layer"][0]
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        box = pin["box"]
+        if box is None:
+            report.check(False, f"pin {name} is placed")
+            continue
+        port = name.split("[")[0]
+        if port.startswith(("trig_", "rpt_")):
+            ok = abs(box[0] - die[0]) < 1e-6 and pin["layer"] == west_layer
+            if not ok:
+                report.check(False, f"pin {name} on the west edge on {west_layer} (at {box}, {pin['layer']})")
+        else:
+            ok = abs(box[1] - die[1]) < 1e-6 and pin["layer"] == south_layer
+            if not ok:
+                report.check(False, f"pin {name} on the south edge on {south_layer} (at {box}, {pin['layer']})")
+    signal_pins = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    report.check(len(signal_pins) > 0 and not any("pin " in failure for failure in report.failures),
+                 f"{len(signal_pins)} signal pins on their edges and layers")
+
+
+def check_chains(design, settings, report):
+    scan_masters = set(settings["scan_swap"][1::2])
+    components = design["components"]
+    loads = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                loads.setdefault(net, []).append(("PIN", pin))
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+                drivers.setdefault(instance, {})[pin] = net
+    pin_nets = {pin: net for net, connections in design["nets"].items()
+                for instance, pin in connections if instance == "PIN"}
+    flops = {name for name, component in components.items() if component["master"] in scan_masters}
+
+    def is_repeater(instance):
+        return re.match(r"(BUF|INV|HB)", components[instance]["master"]) is not None
+
+    def reachable(net):
+        """The scan inputs and scan output ports that a net reaches through repeaters."""
+        inputs, ports, seen, frontier = [], [], set(), [net]
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    ports.append(pin)
+                elif instance in flops and pin == "SI":
+                    inputs.append(instance)
+                elif is_repeater(instance) and pin == "A":
+                    frontier.append(drivers[instance].get("Y"))
+        return inputs, ports
+
+    chained = set()
+    lengths = []
+    for chain in range(int(settings["scan_chain_count"][0])):
+        net = pin_nets.get(f"scan_in[{chain}]")
+        length = 0
+        reached = False
+        while net is not None and length <= len(flops):
+            inputs, ports = reachable(net)
+            if f"scan_out[{chain}]" in ports:
+                reached = not inputs
+                break
+            if len(inputs) != 1 or inputs[0] in chained:
+                break
+            chained.add(inputs[0])
+            length += 1
+            net = drivers[inputs[0]].get("QN")
+        report.check(reached, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] over {length} flops")
+        lengths.append(length)
+    if lengths and min(lengths) > 0:
+        spread = max(lengths) / min(lengths) - 1
+        report.check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)} within {100 * CHAIN_SPREAD:.0f}% ({100 * spread:.1f}%)")
+    missing = flops - chained
+    report.check(not missing, f"every scan flop is in a chain ({len(flops) - len(missing)} of {len(flops)})")
+
+    enable = pin_nets.get("scan_en")
+    reached = set()
+    frontier = [enable] if enable else []
+    while frontier:
+        net = frontier.pop()
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN":
+                continue
+            if pin == "SE":
+                reached.add(instance)
+            elif is_repeater(instance) and pin == "A":
+                frontier.append(drivers[instance].get("Y"))
+    unreached = flops - reached
+    report.check(not unreached, f"SE of every scan flop hangs on scan_en ({len(flops) - len(unreached)} of {len(flops)})")
+
+
+def check_layers(design, settings, report):
+    for name in ("signal_layers", "clock_layers"):
+        value = settings[name][0]
+        match = re.fullmatch(r"M(\d+)-M(\d+)", value)
+        report.check(bool(match) and 1 <= int(match.group(1)) <= int(match.group(2)) <= TOP_SIGNAL_LAYER,
+                     f"{name.replace('_', ' ')} {value} within M1-M{TOP_SIGNAL_LAYER}")
+    high = [layer for section, layer, _ in design["shapes"]
+            if section == "NETS" and re.fullmatch(r"M\d+", layer) and int(layer[1:]) > TOP_SIGNAL_LAYER]
+    report.check(not high, f"no signal wire above M{TOP_SIGNAL_LAYER} ({len(high)})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--scan-def", required=True, help="DEF right after the scan flops were swapped in")
+    parser.add_argument("--settings", required=True, help="the flow's settings")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        for path in (arguments.placed, arguments.scan_def, arguments.settings):
+            if not os.path.isfile(path):
+                raise CheckError(f"{path} is missing")
+        settings = read_settings(arguments.settings)
+        cells = read_lef_sizes([settings["tech_lef"][0]] + settings["cell_lefs"] + settings["macro_lefs"])
+        design = read_def(arguments.placed)
+        scan_design = read_def(arguments.scan_def)
+        footprints = check_macros(design, cells, settings, report)
+        keepout = check_keepout(design, cells, settings, report)
+        check_utilization(design, scan_design, cells, settings, footprints, keepout, report)
+        check_pins(design, settings, report)
+        check_chains(design, settings, report)
+        check_layers(design, settings, report)
+    except (CheckError, OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"FAIL  {error}")
+        return 1
+    if report.failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(report.failures)} of the checks above")
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
