@@ -17,6 +17,7 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max > $out_dir/slack_before_repair.rpt
 report_tns >> $out_dir/slack_before_repair.rpt
+report_failing_paths -format tsv -file $out_dir/failing_before_repair.tsv
 
 # SETUP REPAIR
 # The late paths get sizes, SLVT twins and buffers here, before the clock

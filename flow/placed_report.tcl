@@ -36,4 +36,4 @@ close $report
 # CONGESTION
 # A trial global route gives the overflow that the placement leaves; it is
 # not kept.
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+tee -file $out_dir/congestion.rpt {global_route -verbose -allow_congestion}
