@@ -66,7 +66,14 @@ $(eval $(call layout_stage,6_scan_swap,$(call previous_database,4),scan_swap))
 $(eval $(call layout_stage,7_global_place,$(call previous_database,5),global_place))
 $(eval $(call layout_stage,8_scan_stitch,$(call previous_database,6),scan_stitch))
 $(eval $(call layout_stage,9_detail_place,$(call previous_database,7),detail_place))
-$(eval $(call layout_stage,10_placed_report,$(call previous_database,8),placed_report))
+
+# The report stage changes nothing, so its timing report stands for it.
+$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/10_placed_report/timing.rpt: $(BUILD)/10_placed_report/inputs.sum
+	STAGE_OUT=$(BUILD)/10_placed_report STAGE_IN=$(call previous_database,8) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR_RUN) flow/placed_report.tcl > $(BUILD)/10_placed_report/stage.log 2>&1 || { tail -20 $(BUILD)/10_placed_report/stage.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan/$(DESIGN_TOP).odb
 macros: $(BUILD)/3_macros/$(DESIGN_TOP).odb
@@ -76,7 +83,7 @@ scan-swap: $(BUILD)/6_scan_swap/$(DESIGN_TOP).odb
 global-place: $(BUILD)/7_global_place/$(DESIGN_TOP).odb
 scan-stitch: $(BUILD)/8_scan_stitch/$(DESIGN_TOP).odb
 detail-place: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb
-placed-report: $(BUILD)/10_placed_report/$(DESIGN_TOP).odb
+placed-report: $(BUILD)/10_placed_report/timing.rpt
 
 # CHECKS
 PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
@@ -131,6 +138,7 @@ picture: runs/placed.png
 SWEEP_COUNTS := 12 16 20 24
 
 synth-sweep:
+	@mkdir -p $(BUILD)/sweep
 	@for count in $(SWEEP_COUNTS); do \
 	  for hierarchy in 0 1; do \
 	    out=$(BUILD)/sweep/$$count-$$hierarchy; mkdir -p $$out; \
