@@ -39,7 +39,8 @@ $(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTING
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
-	  SYNTH_OUT=$(SYNTH_DIR) STREAM_COUNT=$(STREAM_COUNT) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+	  SYNTH_OUT=$(SYNTH_DIR) STREAM_COUNT=$(STREAM_COUNT) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 synth: $(SYNTH_NETLIST)
 
@@ -115,7 +116,7 @@ ci-flow: detail-place check-floorplan
 
 # The proof runs in the real folder behind build/, since the checker refuses
 # a path through a link.
-EQ_DIR = $(realpath build)/flow/eqcheck
+EQ_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck
 EQ_NETLIST := $(BUILD)/9_detail_place/$(DESIGN_TOP).v
 EQ_LIBS = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
@@ -139,14 +140,18 @@ SWEEP_COUNTS := 12 16 20 24
 
 synth-sweep:
 	@mkdir -p $(BUILD)/sweep
+	@rm -f $(BUILD)/sweep/cells.new
 	@for count in $(SWEEP_COUNTS); do \
 	  for hierarchy in 0 1; do \
 	    out=$(BUILD)/sweep/$$count-$$hierarchy; mkdir -p $$out; \
 	    FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
 	      SYNTH_OUT=$$out STREAM_COUNT=$$count SYNTH_HIERARCHY=$$hierarchy $(SYNTH_RUN) > $$out/synth.log 2>&1 || exit 1; \
 	  done; \
-	  printf '%s\t%s\n' $$count "$$(awk '$$1 == "cells" {print $$2}' $(BUILD)/sweep/$$count-0/vt_share.rpt)"; \
-	done | tee $(BUILD)/sweep/cells.tsv
+	  printf '%s\t%s\n' $$count "$$(awk '$$1 == "cells" {print $$2}' $(BUILD)/sweep/$$count-0/vt_share.rpt)" \
+	    >> $(BUILD)/sweep/cells.new; \
+	done
+	@mv $(BUILD)/sweep/cells.new $(BUILD)/sweep/cells.tsv
+	@cat $(BUILD)/sweep/cells.tsv
 
 clean-flow:
 	rm -rf $(BUILD)
