@@ -18,7 +18,7 @@ picture_shrink = magick $(1) -resize 75% -colors 8 -define png:exclude-chunks=da
 EQCHECK := eqcheck
 EQCHECK_BUDGET_S := 3600
 
-define eqcheck_run
+define equivalence_run
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
