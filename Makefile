@@ -19,7 +19,7 @@ space := $(subst ,, )
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan macros pins power scan-swap global-place scan-stitch detail-place \
-	placed-report picture check-floorplan check-floorplan-cases ci-flow eqcheck synth-sweep clean-flow
+	placed-report picture check-floorplan check-floorplan-cases ci-flow equivalence synth-sweep clean-flow
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds the digest of its inputs' content and is
@@ -116,12 +116,12 @@ ci-flow: detail-place check-floorplan
 
 # The proof runs in the real folder behind build/, since the checker refuses
 # a path through a link.
-EQ_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck
+EQ_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
 EQ_NETLIST := $(BUILD)/9_detail_place/$(DESIGN_TOP).v
 EQ_LIBS = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
-eqcheck: detail-place
-	$(eqcheck_run)
+equivalence: detail-place
+	$(equivalence_run)
 
 # PICTURE
 # Drawn at a quarter micron a pixel, where single cells still show, then
