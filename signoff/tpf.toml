@@ -2,7 +2,7 @@ include = "signoff/tpf.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/tpf.v"
+synth = "build/flow/1_synth/tpf.v"
 def = "build/flow/final/tpf.def"
 gds = "build/flow/final/tpf.gds"
 
