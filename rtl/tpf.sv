@@ -2,7 +2,7 @@
 module tpf
   import tpf_pkg::*;
 #(
-  parameter int STREAM_COUNT = 16
+  parameter int STREAM_COUNT = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
