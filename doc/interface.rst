@@ -140,8 +140,8 @@ pipeline holds ``trig_valid`` and ``trig_data`` until the transfer.
    * - 2'b10, 2'b11
      - Reserved. The trigger is dropped and counted.
 
-``trig_ready`` is low in the cycle after every transfer, because each trigger occupies
-its index bank for two cycles, so the engine takes at most one trigger every two cycles.
+``trig_ready`` is never high in two cycles in a row, because each trigger occupies its
+index bank for two cycles, so the engine takes at most one trigger every two cycles.
 It is also low during any reset and the index clear that follows, while MBIST runs, and
 while the engine drains before MBIST. A trigger with bad parity or a reserved kind is taken
 like any other (the handshake completes), then dropped and counted in ``TRIG_ERRORS``. A
@@ -393,7 +393,8 @@ A hit at position ``q`` means that the line was last missed at ``q``. Unless the
 confirms a stream, it allocates one that replays the log from ``q + 1``: the stream's
 requests are the log words at ``q + 1``, ``q + 2`` and so on, in that order, each sent at
 most once, never at or beyond the head. Its budget and degree start at the initial degree.
-Each sent request uses one unit of budget.
+Each sent request uses one unit of budget. A candidate that the filter drops, or that a
+reset discards from the issue register, gives its unit back to its stream.
 
 A trigger confirms a stream instead of allocating one in two cases:
 
@@ -507,14 +508,14 @@ no reset and hold any value until written.
 
 During and after each reset the ports behave as follows.
 
-- ``rst_n``: from the second edge after ``rst_n`` is first sampled low, ``trig_ready`` and
-  ``cfg_req_ready`` are low, reports are ignored and no request is sent. After the reset
+- ``rst_n``: when ``rst_n`` is sampled low at edge ``k``, ``trig_ready``, ``cfg_req_ready``
+  and ``pf_valid`` are low from edge ``k + 1`` on, and reports are ignored. After the reset
   the engine clears the index for 256 cycles with ``trig_ready`` low, then raises
-  ``trig_ready``. ``cfg_req_ready`` rises two edges after ``rst_n`` is first sampled high,
+  ``trig_ready``. ``cfg_req_ready`` rises at the edge after ``rst_n`` is first sampled high,
   and ``pf_credit`` keeps counting throughout.
-- ``pf_rst_n``: while the sampled ``pf_rst_n`` is low, ``pf_valid`` is low, ``pf_credit`` is
-  ignored and the issue arbiter grants nothing. The first request can leave two cycles
-  after the reset ends.
+- ``pf_rst_n``: while either reset stage of ``pf_rst_n`` is low, ``pf_valid`` is low,
+  ``pf_credit`` is ignored and the issue arbiter grants nothing. The first request can
+  leave in the fourth cycle after ``pf_rst_n`` is first high, once the counter holds 8.
 - ``cfg_rst_n``: ``cfg_req_ready`` is low while the sampled ``cfg_rst_n`` is low, and framing
   restarts at a header. A request accepted before it gets no response, since the mesh stop
   was reset with it.

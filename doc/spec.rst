@@ -305,11 +305,35 @@ by a port register on ``clk``.
 Size
 ----
 
-The planned size is about 50,000 cells. The estimate at 16 streams is about 29,000 cells
-before buffering, and each stream adds about 1,500 with its crossbar slice and its share of
-the arbiters, so 24 streams come to about 41,000. ``STREAM_COUNT`` is chosen within 12 to 24
-after the first synthesis to come nearest 50,000 cells. The counts and the choice are
-recorded in the run records.
+The planned size is about 50,000 cells. The plan estimated about 29,000 cells at 16 streams
+before buffering and about 1,500 more for each stream with its crossbar slice and its share
+of the arbiters. The first flat synthesis at the slow corner counted these cells, without
+the 20 macros and before scan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - STREAM_COUNT
+     - 12
+     - 16
+     - 20
+     - 24
+   * - Cells
+     - 31,093
+     - 38,147
+     - 45,932
+     - 53,232
+   * - Registers
+     - 5,445
+     - 6,351
+     - 7,273
+     - 8,211
+
+Each stream costs about 1,850 cells, more than the estimate, mostly in the read crossbar and
+the bank arbiters. ``STREAM_COUNT`` is set to 24, whose 53,232 cells come nearest 50,000
+(20 streams fall 8% short, 24 are 6% over). The floorplan and the cycle-4 budget were drawn
+for 24 from the start. The cells of each unit are in the run record of the stream-count
+synthesis.
 
 Floorplan
 ---------
