@@ -46,3 +46,10 @@ define equivalence_run
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 endef
+
+# SIMULATION
+# The project's checks run generated benches on gate-level netlists in four
+# states. The bench's top module is the argument, and the file list is
+# appended to the command.
+SIM := poppy
+gate_sim = $(SIM) sim --top $(1) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f
