@@ -155,3 +155,53 @@ synth-sweep:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+# Short checks of the targets that sign-off does not measure. Each prints one
+# PASS or FAIL line and fails on anything it cannot read. They read the layout
+# in CHECK_LAYOUT, the placed one by default (make checks CHECK_LAYOUT=...).
+.PHONY: check-scan check-xprop
+
+CHECK_DIR := build/checks
+CHECK_RUN_DIR ?= $(CHECK_DIR)
+CHECK_LAYOUT ?= $(BUILD)/9_detail_place
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).v
+CHECK_DEF ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).def
+CHECK_SPEF_SS ?=
+CHECK_SPEF_FF ?=
+CHECK_CHAIN_REPORT ?= $(BUILD)/8_scan_stitch/chains.rpt
+CHECK_SDC := constraints/tpf_func.sdc
+CHECK_MACRO_MODELS := tb/tpf_bench_pkg.sv tb/fakeram7_256x34.sv tb/fakeram_256x64.sv
+PYTHON := python3
+flow_setting = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $(foreach name,$(1),$$$(name))]' | tclsh)
+
+# Cell pin table and simulation models, written from the libraries.
+CELL_DIR := $(CHECK_DIR)/cells
+CELL_TABLE := $(CELL_DIR)/cells.json
+CELL_MODELS := $(CELL_DIR)/cells.v
+CHECK_LIBS = $(call flow_setting,slow_libs macro_libs)
+CHECK_CELL_LEFS = $(call flow_setting,cell_lefs)
+
+$(CELL_DIR)/inputs.sum: scripts/liberty_cells.py $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(CHECK_LIBS) $(CHECK_CELL_LEFS))
+
+$(CELL_TABLE): $(CELL_DIR)/inputs.sum
+	@$(PYTHON) scripts/liberty_cells.py $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --table $@ --models $(CELL_MODELS)
+
+NETLIST_CHECK = $(PYTHON) scripts/$(1) --netlist $(CHECK_NETLIST) --cells $(CELL_TABLE)
+
+check-scan: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_scan.py) --models $(CELL_MODELS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
+	  --chains $(call flow_setting,scan_chain_count) $(if $(CHECK_CHAIN_REPORT),--chain-report $(CHECK_CHAIN_REPORT)) \
+	  --simulator '$(call gate_sim,check_bench)' --out $(CHECK_RUN_DIR)/scan
+
+# The resets are held low for the specification's minimum of three cycles.
+# They reach every control output through two registers, the port register
+# and the output register, so the outputs must be known from cycle 2 on. 600
+# cycles cover the index clear after reset and the rise of trig_ready.
+check-xprop: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_xprop.py) --models $(CELL_MODELS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
+	  --resets rst_n,pf_rst_n,cfg_rst_n --outputs trig_ready,pf_valid,cfg_req_ready,cfg_rsp_valid \
+	  --reset-cycles 3 --known-from 2 --cycles 600 \
+	  --simulator '$(call gate_sim,check_bench)' --out $(CHECK_RUN_DIR)/xprop
