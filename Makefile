@@ -160,7 +160,7 @@ clean-flow:
 # Short checks of the targets that sign-off does not measure. Each prints one
 # PASS or FAIL line and fails on anything it cannot read. They read the layout
 # in CHECK_LAYOUT, the placed one by default (make checks CHECK_LAYOUT=...).
-.PHONY: check-scan check-xprop
+.PHONY: checks check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter
 
 CHECK_DIR := build/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
@@ -205,3 +205,38 @@ check-xprop: $(CELL_TABLE)
 	  --resets rst_n,pf_rst_n,cfg_rst_n --outputs trig_ready,pf_valid,cfg_req_ready,cfg_rsp_valid \
 	  --reset-cycles 3 --known-from 2 --cycles 600 \
 	  --simulator '$(call gate_sim,check_bench)' --out $(CHECK_RUN_DIR)/xprop
+
+check-slvt: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_slvt.py) --limit $(call flow_setting,slvt_share_limit)
+
+check-collar: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_collar.py) --select u_mbist.bist_active_q --macros 20
+
+check-gating: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_structure.py) --label "stream clock gates" gating \
+	  --units 'g_stream[*].u_stream' --free rst_local_n
+
+check-filter: $(CELL_TABLE)
+	@$(call NETLIST_CHECK,check_structure.py) --label "filter decision in one cycle" one-cycle \
+	  --decision u_filter.pf_valid_q 'u_issue.issue_valid_q=1' 'u_issue.issue_address_q=34' \
+	  'u_filter.entry_valid_q=32' 'u_filter.g_entry[*].address_q=1088'
+
+# The spread of the port registers' clock arrivals may be 5% of the period.
+check-port-skew:
+	@mkdir -p $(CHECK_RUN_DIR)
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) CHECK_SKEW_SHARE=0.05 \
+	  CHECK_TEST_PORTS='scan_en scan_in scan_out' CHECK_REPORT=$(CHECK_RUN_DIR)/port_skew.tsv \
+	  timeout 900 $(PNR_RUN) scripts/check_port_skew.tcl > $(CHECK_RUN_DIR)/port_skew.log 2>&1; \
+	  status=$$?; \
+	  grep -h '^[A-Z]*  port register clock skew: ' $(CHECK_RUN_DIR)/port_skew.log \
+	    || echo "FAIL  port register clock skew: no verdict (exit $$status), see $(CHECK_RUN_DIR)/port_skew.log"; \
+	  test $$status -eq 0 && grep -q '^PASS  port register clock skew: ' $(CHECK_RUN_DIR)/port_skew.log
+
+PROJECT_CHECKS := check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter
+
+checks:
+	@failed=0; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "PROJECT CHECKS FAILED: $$failed of $(words $(PROJECT_CHECKS))"; exit 1; fi; \
+	echo "PROJECT CHECKS PASSED"
