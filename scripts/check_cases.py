@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Writes a copy of a gate-level netlist with one planted fault, as a case that a project check must fail."""
+
+import argparse
+import re
+import sys
+
+import netlist
+
+
+class CaseError(Exception):
+    pass
+
+
+def token(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name
+
+
+def statement_span(text, instance):
+    match = re.search(r"^[ \t]*\S+[ \t]+" + re.escape(token(instance)) + r"\s+\(", text, re.M)
+    if not match:
+        raise CaseError(f"no instance {instance} in the netlist text")
+    return match.start(), text.index(");", match.end()) + 2
+
+
+def connection_span(statement, pin):
+    match = re.search(r"\." + re.escape(pin) + r"\(", statement)
+    if not match:
+        raise CaseError(f"no pin {pin} in {statement[:60]}")
+    start = match.end()
+    end = statement.index("}", start) + 1 if statement[start] == "{" else statement.index(")", start)
+    return start, end
+
+
+def elements(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [item.strip() for item in expression[1:-1].split(",")]
+    return [expression]
+
+
+def join(items):
+    items = [item + " " if item.startswith("\\") else item for item in items]
+    return items[0] if len(items) == 1 else "{" + ", ".join(items) + "}"
+
+
+def pin_text(text, instance, pin):
+    start, end = statement_span(text, instance)
+    statement = text[start:end]
+    first, last = connection_span(statement, pin)
+    return elements(statement[first:last])
+
+
+def set_pin(text, instance, pin, items):
+    start, end = statement_span(text, instance)
+    statement = text[start:end]
+    first, last = connection_span(statement, pin)
+    statement = statement[:first] + join(items) + statement[last:]
+    return text[:start] + statement + text[end:]
+
+
+def find_register(design, name):
+    found = [instance for instance in design.instances
+             if design.kind(instance) == "flop" and instance.split("$", 1)[0] == name]
+    if len(found) != 1:
+        raise CaseError(f"{len(found)} registers named {name}")
+    return found[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cells", required=True, help="pin table of the cells")
+    parser.add_argument("--out", required=True)
+    commands = parser.add_subparsers(dest="case", required=True)
+    hold = commands.add_parser("hold-register", help="the register takes its own output, so it never resets")
+    hold.add_argument("--register", required=True)
+    test = commands.add_parser("cut-test-enable", help="a clock gate's test enable is tied low")
+    test.add_argument("--gate", required=True)
+    ungate = commands.add_parser("ungate-register", help="a register takes the clock port instead of its gate")
+    ungate.add_argument("--register", required=True)
+    ungate.add_argument("--clock", default="clk")
+    rename = commands.add_parser("rename-cells", help="logic cells take another threshold flavour")
+    rename.add_argument("--share", type=float, required=True, help="share of all cells to rename")
+    rename.add_argument("--source", required=True, help="name suffix of the renamed cells")
+    rename.add_argument("--target", required=True, help="their new suffix")
+    bypass = commands.add_parser("bypass-collar", help="a macro pin takes its collar's functional input directly")
+    bypass.add_argument("--macro", required=True)
+    bypass.add_argument("--pin", required=True)
+    bypass.add_argument("--bit", type=int, required=True)
+    bypass.add_argument("--data-pin", default="A1", help="the collar's functional data input")
+    read = commands.add_parser("collar-on-read", help="a collar's BIST data input takes a read data bit")
+    read.add_argument("--macro", required=True)
+    read.add_argument("--bit", type=int, required=True)
+    read.add_argument("--data-pin", default="B1", help="the collar's BIST data input")
+    arguments = parser.parse_args()
+
+    try:
+        design = netlist.Netlist(arguments.netlist, arguments.cells)
+        with open(arguments.netlist) as handle:
+            text = handle.read()
+
+        if arguments.case == "hold-register":
+            register = find_register(design, arguments.register)
+            output = [pin for pin, direction in design.cells[design.cell_of(register)]["pins"].items()
+                      if direction == "output"][0]
+            text = set_pin(text, register, "D", pin_text(text, register, output))
+            note = f"{register}/D takes its own {output}"
+
+        elif arguments.case == "cut-test-enable":
+            gate = arguments.gate
+            if gate not in design.instances or design.kind(gate) != "clock_gate":
+                raise CaseError(f"{gate} is no clock gate")
+            test_pin = design.cells[design.cell_of(gate)]["roles"]["clock_gate_test_pin"]
+            text = set_pin(text, gate, test_pin, ["1'b0"])
+            note = f"{gate}/{test_pin} is tied low"
+
+        elif arguments.case == "ungate-register":
+            register = find_register(design, arguments.register)
+            clock = design.cells[design.cell_of(register)]["clock"]
+            text = set_pin(text, register, clock, [arguments.clock])
+            note = f"{register}/{clock} takes {arguments.clock}"
+
+        elif arguments.case == "rename-cells":
+            total = sum(1 for name in design.instances if design.kind(name) not in ("macro", "physical"))
+            wanted = int(arguments.share * total) + 1
+            renamed = 0
+            lines = text.split("\n")
+            for index, line in enumerate(lines):
+                match = re.match(r"^(\s+)(\S+)" + re.escape(arguments.source) + r"(\s)", line)
+                if not match or renamed >= wanted:
+                    continue
+                twin = match.group(2) + arguments.target
+                if design.cells.get(twin, {}).get("kind") != "logic":
+                    continue
+                lines[index] = match.group(1) + twin + line[match.end(2) + len(arguments.source):]
+                renamed += 1
+            text = "\n".join(lines)
+            note = f"{renamed} of {total} cells renamed from {arguments.source} to {arguments.target}"
+
+        elif arguments.case == "bypass-collar":
+            driver, _, _ = design.source(design.net(arguments.macro, arguments.pin, arguments.bit))
+            if driver is None or "u_collar" not in driver[0]:
+                raise CaseError(f"{arguments.macro}/{arguments.pin}[{arguments.bit}] has no collar")
+            items = pin_text(text, arguments.macro, arguments.pin)
+            items[len(items) - 1 - arguments.bit] = pin_text(text, driver[0], arguments.data_pin)[0]
+            text = set_pin(text, arguments.macro, arguments.pin, items)
+            note = f"{arguments.macro}/{arguments.pin}[{arguments.bit}] takes {driver[0]}/{arguments.data_pin}'s net"
+
+        else:
+            driver, _, _ = design.source(design.net(arguments.macro, "addr_in", 0))
+            if driver is None or "u_collar" not in driver[0]:
+                raise CaseError(f"{arguments.macro}/addr_in[0] has no collar")
+            items = pin_text(text, arguments.macro, "rd_out")
+            text = set_pin(text, driver[0], arguments.data_pin, [items[len(items) - 1 - arguments.bit]])
+            note = f"{driver[0]}/{arguments.data_pin} takes {arguments.macro}/rd_out[{arguments.bit}]"
+    except (CaseError, netlist.NetlistError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"case {arguments.case} could not be built: {error}")
+        return 1
+
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    print(f"case {arguments.case}: {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
