@@ -20,42 +20,42 @@ module tpf_sram_index (
   logic [63:0] macro_wd;
 
   // COLLAR
-  // The kit has no 2:1 multiplexer, so every macro input gets one instantiated AOI22 fed
-  // with inverted data, which makes it a multiplexer. Synthesis keeps the cell and takes
-  // the inverted data from the registers' inverted outputs.
+  // The index write data comes from the merge logic, not from a register, so its collar is
+  // a non-inverting AO22 on true data. An inverting collar here would put an inverter in
+  // front of it on the functional side.
   assign bist_active_n = ~bist_active;
 
-  AOI22xp5_ASAP7_75t_R u_collar_ce (
-    .A1 (~func_ce),
+  AO22x1_ASAP7_75t_R u_collar_ce (
+    .A1 (func_ce),
     .A2 (bist_active_n),
-    .B1 (~bist_ce),
+    .B1 (bist_ce),
     .B2 (bist_active),
     .Y  (macro_ce)
   );
 
-  AOI22xp5_ASAP7_75t_R u_collar_we (
-    .A1 (~func_we),
+  AO22x1_ASAP7_75t_R u_collar_we (
+    .A1 (func_we),
     .A2 (bist_active_n),
-    .B1 (~bist_we),
+    .B1 (bist_we),
     .B2 (bist_active),
     .Y  (macro_we)
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_addr
-    AOI22xp5_ASAP7_75t_R u_collar (
-      .A1 (~func_addr[i]),
+    AO22x1_ASAP7_75t_R u_collar (
+      .A1 (func_addr[i]),
       .A2 (bist_active_n),
-      .B1 (~bist_addr[i]),
+      .B1 (bist_addr[i]),
       .B2 (bist_active),
       .Y  (macro_addr[i])
     );
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_wd
-    AOI22xp5_ASAP7_75t_R u_collar (
-      .A1 (~func_wd[i]),
+    AO22x1_ASAP7_75t_R u_collar (
+      .A1 (func_wd[i]),
       .A2 (bist_active_n),
-      .B1 (~bist_wd[i]),
+      .B1 (bist_wd[i]),
       .B2 (bist_active),
       .Y  (macro_wd[i])
     );

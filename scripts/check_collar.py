@@ -10,7 +10,7 @@ import netlist
 INPUT_PINS = ("addr_in", "ce_in", "we_in", "wd_in")
 READ_PIN = "rd_out"
 COLLAR_NAME = "u_collar"
-COLLAR_CELL = re.compile(r"AOI22")
+COLLAR_CELL = re.compile(r"AOI?22")
 COLLAR_PAIRS = (("A1", "A2"), ("B1", "B2"))
 SHOWN = 3
 
@@ -77,9 +77,10 @@ def check_collar(design, collar, macro, select, select_inverts, findings, figure
         findings.add("second collar", f"{collar}/{data_pin} comes from the collar {driver[0]}")
     elif driver[0] == select:
         findings.add("functional input", f"{collar}/{data_pin} comes from the BIST-active register")
-    elif inversions % 2:
-        # An odd number of inverters in front of the collar means one serves the
-        # collar's inverted data input, a second gate on the functional path.
+    elif inversions % 2 and cell.startswith("AOI"):
+        # An odd number of inverters in front of an inverting collar means one serves
+        # the collar's inverted data input, a second gate on the functional path. In
+        # front of a non-inverting collar such an inverter is the functional logic's own.
         findings.add("inverter before collar", f"{collar}/{data_pin} is fed by {driver[0]} "
                                                f"({design.cell_of(driver[0])}) through {inversions} inverter(s)")
     elif repeaters:
