@@ -2,6 +2,8 @@ include tools/tools.mk
 
 DESIGN_TOP := tpf
 THREADS := 4
+# Threads of the detailed router alone; 8 only where no other heavy job runs.
+ROUTE_THREADS ?= 4
 STREAM_COUNT ?=
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
@@ -19,7 +21,8 @@ space := $(subst ,, )
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan macros pins power scan-swap global-place scan-stitch detail-place \
-	placed-report picture check-floorplan check-floorplan-cases ci-flow equivalence synth-sweep clean-flow
+	placed-report picture check-floorplan check-floorplan-cases ci-flow equivalence synth-sweep clean-flow \
+	cts repair global-route fill detail-route route eco final gds routed-picture signoff
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds the digest of its inputs' content and is
@@ -47,7 +50,8 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT STAGES
 # Each stage starts from the database of the one before it and writes its
 # own database and DEF.
-LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
+	11_cts 12_repair 13_global_route 14_fill 15_detail_route 16_eco
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
@@ -55,7 +59,7 @@ $(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 
 $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
 	STAGE_OUT=$(BUILD)/$(1) $(if $(filter %.odb,$(2)),STAGE_IN=$(2),FLOW_NETLIST=$(2)) FLOW_SDC=$(FLOW_SDC) \
-	  $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage.log; exit 1; }
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage.log; exit 1; }
 endef
 
 previous_database = $(BUILD)/$(word $(1),$(LAYOUT_STAGES))/$(DESIGN_TOP).odb
@@ -67,6 +71,14 @@ $(eval $(call layout_stage,6_scan_swap,$(call previous_database,4),scan_swap))
 $(eval $(call layout_stage,7_global_place,$(call previous_database,5),global_place))
 $(eval $(call layout_stage,8_scan_stitch,$(call previous_database,6),scan_stitch))
 $(eval $(call layout_stage,9_detail_place,$(call previous_database,7),detail_place))
+
+$(eval $(call layout_stage,11_cts,$(call previous_database,8),cts))
+$(eval $(call layout_stage,12_repair,$(call previous_database,9),repair))
+$(eval $(call layout_stage,13_global_route,$(call previous_database,10),global_route))
+$(eval $(call layout_stage,14_fill,$(call previous_database,11),fill))
+$(eval $(call layout_stage,15_detail_route,$(call previous_database,12),detail_route))
+$(eval $(call layout_stage,16_eco,$(call previous_database,13),eco))
+$(eval $(call layout_stage,final,$(call previous_database,14),final))
 
 # The report stage changes nothing, so its timing report stands for it.
 $(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
@@ -85,6 +97,33 @@ global-place: $(BUILD)/7_global_place/$(DESIGN_TOP).odb
 scan-stitch: $(BUILD)/8_scan_stitch/$(DESIGN_TOP).odb
 detail-place: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb
 placed-report: $(BUILD)/10_placed_report/timing.rpt
+cts: $(BUILD)/11_cts/$(DESIGN_TOP).odb
+repair: $(BUILD)/12_repair/$(DESIGN_TOP).odb
+global-route: $(BUILD)/13_global_route/$(DESIGN_TOP).odb
+fill: $(BUILD)/14_fill/$(DESIGN_TOP).odb
+detail-route: $(BUILD)/15_detail_route/$(DESIGN_TOP).odb
+route: detail-route
+eco: $(BUILD)/16_eco/$(DESIGN_TOP).odb
+final: $(BUILD)/final/$(DESIGN_TOP).odb
+
+# GDS
+# KLayout merges the final DEF with the cells' layouts. Its technology file is
+# a run-time copy of the platform's, whose LEF paths count from the DEF's
+# folder. The macros ship no layout and stay empty boxes.
+FINAL := $(BUILD)/final
+FINAL_GDS := $(FINAL)/$(DESIGN_TOP).gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+$(FINAL_GDS): $(FINAL)/$(DESIGN_TOP).odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) \
+	  --lef-files $(call flow_setting,tech_lef cell_lefs macro_lefs)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL)/$(DESIGN_TOP).def \
+	  -rd in_files="$(call flow_setting,cell_gds)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(FINAL)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
 
 # CHECKS
 PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
@@ -132,6 +171,29 @@ runs/placed.png: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
 	$(call picture_shrink,$(BUILD)/placed_full.png,$@)
 
 picture: runs/placed.png
+
+runs/routed.png: $(FINAL)/$(DESIGN_TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL)/$(DESIGN_TOP).def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_RESOLUTION=0.25 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	$(call picture_shrink,$(BUILD)/routed_full.png,$@)
+
+routed-picture: runs/routed.png
+
+# SIGN-OFF
+# Rebuilds the layout from the sources to GDS, then runs the sign-off command
+# on the whole configuration and after it the project's own checks, the make
+# targets listed in SIGNOFF_CHECKS. Both run even where the other fails, and
+# the target fails if either does. It is not part of CI.
+SIGNOFF_CHECKS ?=
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds routed-picture
+	@status=0; \
+	signoff run signoff/tpf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # STREAM COUNT SWEEP
 # Flat and hierarchical synthesis at each candidate count; the hierarchical

@@ -4,8 +4,24 @@ set out_dir $::env(STAGE_OUT)
 file mkdir $out_dir
 
 # LIBRARIES AND DESIGN
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+# A stage that sets timing_corners to {slow fast} before it sources this file
+# times both corners; the others time the slow one alone.
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  # The fast XOR and XNOR views add an unconditional arc beside the
+  # conditional ones that both corners share. The timer passes it by and
+  # warns on the first timing update, which may fall inside read_sdc.
+  suppress_message STA 1122
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
 }
 if {[info exists ::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
@@ -150,4 +166,170 @@ proc cut_rows_around {box {min_width 1.0}} {
       odb::dbRow_create $block ${name}_e $site $cut_x1 $row_y $orient HORIZONTAL $right_sites $site_width
     }
   }
+}
+
+# CLOCK ARRIVALS
+# Rising-edge arrival at a pin at one corner, midway between its early and
+# late time; empty where no clock arrives.
+proc clock_arrival {corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {(?:^|\s)r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Clock pins of the sinks by kind: macro, gated (behind a clock gate) or
+# free, and whether the register is a port register, the first behind an
+# input or the last ahead of an output (clk and scan_en aside).
+proc clock_sinks {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    if {![catch {$pin instance} cell] && $cell ne "NULL"} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {![catch {$pin instance} cell] && $cell ne "NULL"} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+
+  set sinks {}
+  set gated_nets [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set inst [$::block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} continue
+    if {[[$inst getMaster] isBlock]} {
+      set kind macro
+    } else {
+      set net [[$inst findITerm CLK] getNet]
+      set key [$net getName]
+      if {![dict exists $gated_nets $key]} {
+        dict set gated_nets $key [behind_clock_gate $net]
+      }
+      set kind [expr {[dict get $gated_nets $key] ? "gated" : "free"}]
+    }
+    lappend sinks [list $pin $kind [dict exists $port_registers $name]]
+  }
+  return $sinks
+}
+
+proc behind_clock_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Insertion delay and skew at both corners: all registers, free and gated
+# ones, port registers, and each macro's lead on the registers' mean.
+# Returns {corner {mean M least_lead L}}.
+proc write_clock_report {path corners} {
+  set sinks [clock_sinks]
+  set report [open $path w]
+  set summary {}
+  foreach corner $corners {
+    set groups [dict create registers {} free {} gated {} port {} macro {}]
+    set macro_times {}
+    foreach sink $sinks {
+      lassign $sink pin kind port
+      set time [clock_arrival $corner $pin]
+      if {$time eq ""} continue
+      if {$kind eq "macro"} {
+        dict lappend groups macro $time
+        lappend macro_times [get_full_name [$pin instance]] $time
+        continue
+      }
+      dict lappend groups registers $time
+      dict lappend groups $kind $time
+      if {$port} {
+        dict lappend groups port $time
+      }
+    }
+    set registers [dict get $groups registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts $report "corner $corner (ps, rising edge, midway between early and late)"
+    puts $report [format "%-10s %6s %8s %8s %8s %8s %10s" group count mean min max skew "from mean"]
+    dict for {group times} $groups {
+      if {![llength $times]} continue
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $report [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $group [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}] \
+        [expr {max($high - $mean, $mean - $low)}]]
+    }
+    set least_lead ""
+    foreach {name time} $macro_times {
+      set lead [expr {$mean - $time}]
+      puts $report [format "macro %-45s arrival %7.1f lead %6.1f" $name $time $lead]
+      if {$least_lead eq "" || $lead < $least_lead} {
+        set least_lead $lead
+      }
+    }
+    puts $report ""
+    lappend summary $corner [dict create mean $mean least_lead $least_lead]
+  }
+  close $report
+  return $summary
+}
+
+# THRESHOLD SHARE
+# SLVT cells over all cells (taps, fill and decap aside); a stage stops above
+# the limit.
+proc check_threshold_share {path} {
+  set cells 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+      }
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  set report [open $path w]
+  puts $report [format "cells %d\nSLVT %d\nSLVT share %.4f\nlimit %.2f" $cells $slvt $share $::slvt_share_limit]
+  close $report
+  if {$share > $::slvt_share_limit} {
+    error [format "SLVT cells are %.1f%% of the cells, over the limit" [expr {100 * $share}]]
+  }
+}
+
+# TIMING REPORT
+# Worst and total slack for setup and hold at each corner, the worst paths
+# and the electrical limits.
+proc write_timing_report {stem} {
+  set report [open $stem.rpt w]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {side name} {max setup min hold} {
+      puts $report [format "%-5s %-5s wns %8.1f tns %10.1f" $corner $name \
+        [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
+    }
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 10 -format end >> $stem.rpt
+  report_checks -path_delay min -group_path_count 10 -format end >> $stem.rpt
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $stem.paths
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $stem.paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical
 }

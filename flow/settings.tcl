@@ -101,3 +101,63 @@ set place_density 0.65
 set max_fanout 24
 set tie_low_cell TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
+
+# CORNERS
+# From the clock tree on, every stage times the fast corner beside the slow
+# one. The macros have a typical view only, which serves both.
+set fast_libs {}
+foreach vt {RVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+
+# CLOCK TREE
+# RVT buffers only. Clock wires are estimated on M5 (19 ohm/um) rather than
+# at the platform's mean of 51 ohm/um.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 25
+# The macros hang on a branch of their own, with one buffer for each macro
+# pair in its pin channel, of the size in this list that gives the pair the
+# largest lead. Lead is the macro clock's arrival ahead of the registers'
+# mean at the fast corner, in ps: at least 40 for hold at the macro inputs,
+# plus 10 for routing, and not so much that the address paths lose setup.
+set macro_clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set macro_clock_lead {50 80}
+
+# TIMING REPAIR
+# Margins in ps over placement estimates, kept for the wires to come.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# Share of each signal layer's tracks that global routing leaves to
+# detailed routing, and the worst slack (ps, at either corner) on global
+# routes from which detailed routing may start.
+set routing_adjustment 0.25
+set route_gate_setup -25
+set route_gate_hold -5
+
+# FILL
+# Both flavours, since a gap takes fill of the implant beside it.
+set fill_cells {}
+foreach vt {R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# DETAILED ROUTING
+# Threads and wall time limit (s) of the router.
+set route_thread_count 4
+set route_time_limit 3600
+
+# GDS
+# Layouts of the cells, in the flavours of the cell LEFs. The macros have none.
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -1,0 +1,121 @@
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+  set route_thread_count $::env(ROUTE_THREADS)
+}
+set_thread_count $route_thread_count
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc extract_and_time {stem} {
+  global platform_dir out_dir design_top
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$design_top.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$design_top.spef
+  }
+  write_timing_report $out_dir/$stem
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# WHAT IS LEFT
+# The routed database is timed on extracted wires at both corners. With no
+# setup, hold, slew or load violation and a clean route, it passes on
+# unchanged.
+extract_and_time before
+set misses {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if {[worst_slack -$side -scene $corner] < 0} {
+      lappend misses "$corner $side"
+    }
+  }
+}
+if {[electrical_violations] > 0} {
+  lappend misses electrical
+}
+set route_report [file join [file dirname $::env(STAGE_IN)] route.rpt]
+set handle [open $route_report]
+regexp {router violations ([0-9]+)} [read $handle] -> router_violations
+close $handle
+if {$router_violations > 0} {
+  lappend misses router
+}
+
+set report [open $out_dir/eco.rpt w]
+if {![llength $misses]} {
+  puts $report "no violations on the routed database, no change"
+  close $report
+  save_stage
+  return
+}
+puts $report "violations: [join $misses {, }]"
+
+# REPAIR
+# Cells that stand keep their places. Repairs add and resize cells, the
+# legalizer moves only those, and every net whose pins changed or moved
+# loses its wires, so the router draws it again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "cells changed or added [llength $moved], nets rerouted [dict size $touched]"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_time_limit $route_time_limit -verbose 1
+set violations [detailed_route_num_drvs]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+puts $report "router violations $violations"
+close $report
+set route [open $out_dir/route.rpt w]
+puts $route "router violations $violations"
+close $route
+
+save_stage
+extract_and_time after
