@@ -6,6 +6,37 @@ synth = "build/flow/1_synth/tpf.v"
 def = "build/flow/final/tpf.def"
 gds = "build/flow/final/tpf.gds"
 
+# POWER
+# The feed points stand for the micro-bumps of the stacked die above the block,
+# VDD and VSS in a checkerboard at a 43.2 um pitch. That is within the 40 to
+# 50 um usual for micro-bumps, and is two M9 strap pitches, so every bump lands
+# on a strap of its own net. Each bump feeds its strap at three points under
+# a 16 um pad. No bump stands over the keep-out, where the TSV field lands.
+[power]
+sources.VDD = [
+  ["M9", 12.96, 10.68], ["M9", 12.96, 17.68], ["M9", 12.96, 24.68],
+  ["M9", 12.96, 97.08], ["M9", 12.96, 104.08], ["M9", 12.96, 111.08],
+  ["M9", 56.16, 53.88], ["M9", 56.16, 60.88], ["M9", 56.16, 67.88],
+  ["M9", 56.16, 140.28], ["M9", 56.16, 147.28], ["M9", 56.16, 154.28],
+  ["M9", 99.36, 10.68], ["M9", 99.36, 17.68], ["M9", 99.36, 24.68],
+  ["M9", 142.56, 53.88], ["M9", 142.56, 60.88], ["M9", 142.56, 67.88],
+  ["M9", 142.56, 140.28], ["M9", 142.56, 147.28], ["M9", 142.56, 154.28],
+  ["M9", 185.76, 10.68], ["M9", 185.76, 17.68], ["M9", 185.76, 24.68],
+  ["M9", 185.76, 97.08], ["M9", 185.76, 104.08], ["M9", 185.76, 111.08]
+]
+sources.VSS = [
+  ["M9", 7.56, 53.88], ["M9", 7.56, 60.88], ["M9", 7.56, 67.88],
+  ["M9", 7.56, 140.28], ["M9", 7.56, 147.28], ["M9", 7.56, 154.28],
+  ["M9", 50.76, 10.68], ["M9", 50.76, 17.68], ["M9", 50.76, 24.68],
+  ["M9", 50.76, 97.08], ["M9", 50.76, 104.08], ["M9", 50.76, 111.08],
+  ["M9", 93.96, 53.88], ["M9", 93.96, 60.88], ["M9", 93.96, 67.88],
+  ["M9", 93.96, 140.28], ["M9", 93.96, 147.28], ["M9", 93.96, 154.28],
+  ["M9", 137.16, 10.68], ["M9", 137.16, 17.68], ["M9", 137.16, 24.68],
+  ["M9", 137.16, 97.08], ["M9", 137.16, 104.08], ["M9", 137.16, 111.08],
+  ["M9", 180.36, 53.88], ["M9", 180.36, 60.88], ["M9", 180.36, 67.88],
+  ["M9", 180.36, 140.28], ["M9", 180.36, 147.28], ["M9", 180.36, 154.28]
+]
+
 # MODES
 [[mode]]
 name = "func"
