@@ -37,6 +37,20 @@ foreach corner {slow fast} {
 if {[electrical_violations] > 0} {
   lappend misses electrical
 }
+
+# The flow times both corners in one session, where every input's budget
+# counts from one reference register for both. Sign-off times one corner at
+# a time and takes, at the fast corner, a register whose early arrival can
+# lie 10 to 15 ps earlier, which shortens the hold of every input path by
+# as much. Input paths therefore keep port_hold_margin in hand at FF.
+proc short_input_paths {} {
+  set ends [find_timing_paths -path_delay min -scene fast -from [all_inputs -no_clocks] \
+    -group_path_count 10000 -endpoint_path_count 1 -slack_max $::port_hold_margin]
+  return [lmap end $ends {list [get_property $end endpoint] [get_property $end slack]}]
+}
+if {[llength [short_input_paths]]} {
+  lappend misses "input hold"
+}
 set route_report [file join [file dirname $::env(STAGE_IN)] route.rpt]
 set handle [open $route_report]
 regexp {router violations ([0-9]+)} [read $handle] -> router_violations
@@ -67,6 +81,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
+
+# Each input path short of port_hold_margin gets delay buffers in front of
+# its register, one for every hold_delay_step of the shortfall.
+set delay_buffers 0
+foreach end [short_input_paths] {
+  lassign $end pin slack
+  set count [expr {int(ceil(($port_hold_margin - $slack) / $hold_delay_step))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr delay_buffers
+  }
+}
+puts $report "delay buffers on input paths $delay_buffers"
 
 set moved {}
 set locked {}

@@ -161,3 +161,10 @@ set route_time_limit 3600
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# ECO
+# Hold kept in hand on input paths at FF (ps), and the cell and the delay
+# (ps at FF, with its wire) of one delay buffer on such a path.
+set port_hold_margin 20
+set hold_delay_cell BUFx2_ASAP7_75t_R
+set hold_delay_step 8
