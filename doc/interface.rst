@@ -171,7 +171,8 @@ The L3 returns a report when a prefetched line is first hit (useful), evicted un
 
 A report with bad parity or a reserved kind is counted in ``RPT_ERRORS``. A good report for
 a stream number of ``STREAM_COUNT`` or more, or for a stream that is not valid, is ignored.
-Reports are ignored while ``rst_n`` is asserted.
+A report is taken in every cycle in which ``rst_n`` is high, the first cycle after a reset
+included, and ignored in a cycle in which ``rst_n`` is low.
 
 Request link
 ------------
@@ -509,7 +510,8 @@ no reset and hold any value until written.
 During and after each reset the ports behave as follows.
 
 - ``rst_n``: when ``rst_n`` is sampled low at edge ``k``, ``trig_ready``, ``cfg_req_ready``
-  and ``pf_valid`` are low from edge ``k + 1`` on, and reports are ignored. After the reset
+  and ``pf_valid`` are low from edge ``k + 1`` on. Reports sent while ``rst_n`` is low are
+  ignored. After the reset
   the engine clears the index for 256 cycles with ``trig_ready`` low, then raises
   ``trig_ready``. ``cfg_req_ready`` rises at the edge after ``rst_n`` is first sampled high,
   and ``pf_credit`` keeps counting throughout.

@@ -22,13 +22,6 @@ module tpf_degree
   output logic                     rpt_kind_error
 );
 
-  // LOCAL RESET
-  logic rst_local_n;
-
-  always_ff @(posedge clk) begin
-    rst_local_n <= rst_sample_n;
-  end
-
   // PORT REGISTERS
   logic       rpt_valid_q;
   logic [7:0] rpt_data_q;
@@ -46,7 +39,9 @@ module tpf_degree
   logic [STREAM_WIDTH-1:0] stream;
   logic [STREAM_COUNT-1:0] target;
 
-  assign accepted = rpt_valid_q & rst_sample_n & rst_local_n;
+  // The report link has no ready, so a report is judged by the reset sampled in its own
+  // cycle. A report in the first cycle after rst_n rises is taken, not lost.
+  assign accepted = rpt_valid_q & rst_sample_n;
   assign parity_ok = ~^rpt_data_q;
   assign kind = rpt_data_q[6:5];
   assign kind_ok = (kind != 2'b11);
@@ -55,7 +50,7 @@ module tpf_degree
 
   // ROUTING REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!rst_sample_n) begin
       report_useful <= '0;
       report_useless <= '0;
       report_late <= '0;
