@@ -98,11 +98,11 @@ output_ns = [0.0, 0.685]
 # MEMORIES
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/fakeram7_256x34.sv"]
+model = ["tb/tpf_bench_pkg.sv", "tb/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/tpf_bench_pkg.sv", "tb/fakeram_256x64.sv"]
 
 # SCAN
 [[inserted]]
