@@ -44,13 +44,29 @@
   "bench": {
     "top": "tpf_tb",
     "files": [
+      "tb/tpf_bench_pkg.sv",
+      "tb/tpf_model_pkg.sv",
+      "tb/fakeram7_256x34.sv",
+      "tb/fakeram_256x64.sv",
       "tb/tpf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=filter",
+      "+test=idle",
+      "+test=mbist",
+      "+test=wrap",
+      "+test=errors",
+      "+test=reset_engine +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,957 @@
+  // COMMON STEPS
+
+  // Writes a register once the engine is idle and waits out the decision window, so that no
+  // trigger meets the change in flight.
+  task automatic configure_body(int index, logic [31:0] data);
+    cfg_write_body(index, data);
+    wait_cycles(DECISION_SLACK + 4);
+  endtask
+
+  task automatic record_quiet_body(ref logic [33:0] words[$]);
+    record_body(words);
+    quiesce_body();
+  endtask
+
+  // Words recorded while CTRL.enable is 0 start no stream, so a history may repeat itself.
+  task automatic record_disabled_body(ref logic [33:0] words[$]);
+    configure_body(REG_CTRL, 0);
+    record_body(words);
+    wait_cycles(12);
+    configure_body(REG_CTRL, 1);
+  endtask
+
+  // Requests of one stream seen since a mark.
+  int mark_counts[32];
+  task automatic mark_streams();
+    for (int i = 0; i < 32; i++) begin
+      mark_counts[i] = pf_by_stream[i];
+    end
+  endtask
+
+  function int sent_since_mark(int stream);
+    return pf_by_stream[stream] - mark_counts[stream];
+  endfunction
+
+  // A prefetch-hit trigger on a new line confirms the tagged stream and nothing else.
+  task automatic confirm_stream_body(int stream);
+    send_trigger(fresh_address(), KIND_HIT, stream);
+    wait_triggers_body();
+  endtask
+
+  // With the stream's budget used up, one confirmation lets it send exactly its degree.
+  task automatic probe_degree_body(int stream, int expected, string what);
+    quiesce_body();
+    mark_streams();
+    confirm_stream_body(stream);
+    quiesce_body();
+    if (sent_since_mark(stream) != expected) begin
+      fail($sformatf("%s: stream %0d sent %0d requests after one confirmation, expected its degree %0d", what, stream,
+                     sent_since_mark(stream), expected));
+    end
+  endtask
+
+  task automatic reports_to_body(int stream, logic [1:0] kind, int count, bit bad = 1'b0);
+    repeat (count) send_report(stream, kind, bad);
+    while (rpt_queue.size() > 0) tick();
+    wait_cycles(DECISION_SLACK + 4);
+  endtask
+
+  // Allocates a stream on the second occurrence of words[at] and returns its number.
+  task automatic allocate_on_body(logic [33:0] address, output int stream);
+    send_trigger(address);
+    wait_triggers_body();
+    if (last_decision.action != ACT_ALLOCATE) begin
+      fail($sformatf("trigger %h was expected to allocate a stream", address));
+    end
+    stream = last_decision.stream;
+  endtask
+
+  function int free_streams();
+    int count;
+    count = 0;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (!tpf_model_pkg::streams[i].valid) count++;
+    end
+    return count;
+  endfunction
+
+  // Replays the sequences given to the generator until each is done.
+  task automatic replay_all_body(int limit_cycles = 20000);
+    int limit;
+    limit = cycle + limit_cycles;
+    gen_on = 1'b1;
+    while (!sequences_done() && cycle < limit) begin
+      tick();
+    end
+    if (!sequences_done()) begin
+      fail("the replayed sequences did not finish");
+    end
+    sequences_off();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [33:0] words[$];
+    logic [33:0] single[$];
+    int ready_cycle;
+    int limit;
+    bit all_started;
+
+    // One sequence replayed alone
+    unique_words(single, 600);
+    record_quiet(single);
+    sequence_set(0, single, cycle);
+    gen_reports = 1'b1;
+    gen_on = 1'b1;
+    limit = cycle + 400;
+    while (pf_count == 0 && cycle < limit) tick();
+    wait_cycles(40);
+    window_start = cycle + 1;
+    window_pf = 0;
+    window_trig = 0;
+    wait_cycles(window_length);
+    $display("FIGURE single_stream_issue_per_kcycle %0d", window_pf);
+    $display("FIGURE single_stream_trigger_per_kcycle %0d", window_trig);
+    window_start = -1;
+    sequences_off();
+    quiesce();
+
+    // Six sequences recorded one after the other, then replayed interleaved
+    for (int i = 1; i <= 6; i++) begin
+      unique_words(words, 224);
+      sequence_set(i, words, 0);
+      seq_active[i] = 1'b0;
+      record(words);
+    end
+    quiesce();
+    for (int i = 1; i <= 6; i++) begin
+      seq_active[i] = 1'b1;
+      seq_start[i] = cycle + 6 * i;
+    end
+    gen_on = 1'b1;
+    limit = cycle + 600;
+    do begin
+      tick();
+      all_started = 1'b1;
+      for (int i = 1; i <= 6; i++) begin
+        if (seq_next[i] < 4) all_started = 1'b0;
+      end
+    end while (!all_started && cycle < limit);
+    if (!all_started) begin
+      fail("the interleaved replay did not start every sequence");
+    end
+    wait_cycles(60);
+    window_start = cycle + 1;
+    window_pf = 0;
+    window_trig = 0;
+    wait_cycles(window_length);
+    $display("FIGURE prefetch_issue_per_kcycle %0d", window_pf);
+    $display("FIGURE trigger_accept_per_kcycle %0d", window_trig);
+    $display("FIGURE credits_outstanding_peak %0d", outstanding_peak);
+    window_start = -1;
+    for (int i = 1; i <= 6; i++) begin
+      if (seq_stream[i] < 0) fail($sformatf("sequence %0d never allocated a stream", i));
+    end
+    sequences_off();
+    quiesce();
+    check_statistics();
+  endtask
+
+  // FIRST PREFETCH, ONE STREAM PER SEQUENCE, DEGREE
+  task automatic test_latency();
+    logic [33:0] words[$];
+    logic [33:0] second[$];
+    logic [33:0] replay[$];
+    int stream;
+    int other;
+    int handshake;
+    int limit;
+    int pf_earlier;
+    logic [23:0] value;
+
+    unique_words(words, 48 + 96);
+    unique_words(second, 64);
+    record(words);
+    record_quiet(second);
+
+    // first prefetch with no contention
+    pf_earlier = pf_count;
+    allocate_on(words[0], stream);
+    handshake = last_handshake;
+    limit = cycle + 40;
+    while (pf_count == pf_earlier && cycle < limit) tick();
+    if (pf_count == pf_earlier) begin
+      fail("no request after the first index hit");
+    end else begin
+      $display("FIGURE first_prefetch_cycles %0d", last_pf_cycle - handshake);
+      if (last_pf_cycle - handshake > 10) begin
+        fail($sformatf("first request %0d cycles after the trigger, limit 10", last_pf_cycle - handshake));
+      end
+    end
+
+    // the rest of the sequence keeps that stream and grows its budget
+    mark_streams();
+    for (int i = 0; i < 48; i++) replay.push_back(words[i]);
+    sequence_set(0, replay, cycle);
+    seq_next[0] = 1;
+    gen_mix_kinds = 1'b1;
+    replay_all();
+    gen_mix_kinds = 1'b0;
+    quiesce();
+    if (sent_since_mark(stream) < 40) begin
+      fail($sformatf("stream %0d sent only %0d requests for a replay of 47 words", stream, sent_since_mark(stream)));
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (i != stream && sent_since_mark(i) != 0) begin
+        fail($sformatf("stream %0d sent %0d requests while one sequence was replayed", i, sent_since_mark(i)));
+      end
+    end
+    check_statistics();
+
+    // degree moves seen as the budget one confirmation adds
+    probe_degree(stream, 4, "initial degree");
+    reports_to(stream, REPORT_USEFUL, 8);
+    probe_degree(stream, 5, "8 useful reports");
+    reports_to(stream, REPORT_USELESS, 8);
+    probe_degree(stream, 4, "8 useless reports");
+    reports_to(stream, REPORT_LATE, 1);
+    probe_degree(stream, 5, "a late report");
+    reports_to(stream, REPORT_USEFUL, 7);
+    probe_degree(stream, 6, "late and 7 useful reports");
+    reports_to(stream, REPORT_LATE, 3);
+    probe_degree(stream, 8, "3 late reports");
+    reports_to(stream, REPORT_LATE, 5);
+    probe_degree(stream, 8, "late reports at degree 8");
+    reports_to(stream, REPORT_USEFUL, 3, 1'b1);
+    reports_to(stream, REPORT_USELESS, 8);
+    probe_degree(stream, 7, "useless reports after bad ones");
+    check_statistics();
+
+    // a shorter interval and a lower initial degree on a new stream
+    configure(REG_DEGREE, {3'd1, 4'd1, 4'd2, 4'd2});
+    cfg_check(REG_DEGREE);
+    allocate_on(second[0], other);
+    quiesce();
+    if (other == stream) fail("the new stream took the busy one");
+    probe_degree(other, 2, "initial degree 2");
+    reports_to(other, REPORT_USELESS, 2);
+    probe_degree(other, 1, "2 useless reports at interval 2");
+    reports_to(other, REPORT_USELESS, 4);
+    probe_degree(other, 1, "useless reports at degree 1");
+    reports_to(other, REPORT_USEFUL, 1);
+    reports_to(other, REPORT_USELESS, 1);
+    probe_degree(other, 1, "one useful and one useless report");
+    reports_to(other, REPORT_USEFUL, 2);
+    probe_degree(other, 2, "2 useful reports at interval 2");
+    configure(REG_DEGREE, {3'd7, 4'd15, 4'd15, 4'd0});
+    reports_to(other, REPORT_USEFUL, 8);
+    reports_to(other, REPORT_USELESS, 7);
+    probe_degree(other, 2, "15 reports of an interval of 16");
+    reports_to(other, REPORT_USELESS, 1);
+    probe_degree(other, 2, "16 reports below both thresholds");
+    reports_to(other, REPORT_USELESS, 16);
+    probe_degree(other, 1, "16 useless reports, saturated at the threshold 15");
+    reports_to(other, REPORT_USEFUL, 16);
+    probe_degree(other, 2, "16 useful reports, saturated at the threshold 15");
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (!tpf_model_pkg::streams[i].valid) begin
+        reports_to(i, REPORT_LATE, 2);
+        break;
+      end
+    end
+    reports_to(tpf_model_pkg::stream_count, REPORT_LATE, 2);
+    reports_to(31, REPORT_USELESS, 2);
+    probe_degree(other, 2, "reports to streams that are not valid");
+    check_statistics();
+    cfg_read(REG_STREAMS, value);
+  endtask
+
+  // FILTER DROPS AND REPLACEMENT OF A LIVE STREAM
+  task automatic test_filter();
+    logic [33:0] run[$];
+    logic [33:0] history[$];
+    logic [33:0] lead_a;
+    logic [33:0] lead_b;
+    logic [33:0] tail_a[$];
+    logic [33:0] tail_b[$];
+    int stream_a;
+    int stream_b;
+    logic [23:0] drops_before;
+    logic [23:0] drops_after;
+
+    // Two copies of one run behind different leads: the second stream drops every word
+    unique_words(run, 20);
+    unique_words(tail_a, 8);
+    unique_words(tail_b, 8);
+    lead_a = fresh_address();
+    lead_b = fresh_address();
+    history.push_back(lead_a);
+    foreach (run[i]) history.push_back(run[i]);
+    foreach (tail_a[i]) history.push_back(tail_a[i]);
+    history.push_back(lead_b);
+    foreach (run[i]) history.push_back(run[i]);
+    foreach (tail_b[i]) history.push_back(tail_b[i]);
+    record_disabled(history);
+    quiesce();
+    cfg_read(REG_FILTER_DROPS, drops_before);
+    allocate_on(lead_a, stream_a);
+    repeat (4) probe_degree(stream_a, 4, "stream replaying the first copy");
+    mark_streams();
+    allocate_on(lead_b, stream_b);
+    quiesce();
+    if (sent_since_mark(stream_b) != 4) begin
+      fail($sformatf("stream %0d sent %0d requests after 20 filter drops in a row, expected 4", stream_b,
+                     sent_since_mark(stream_b)));
+    end
+    cfg_read(REG_FILTER_DROPS, drops_after);
+    if (drops_after - drops_before != 20) begin
+      fail($sformatf("FILTER_DROPS rose by %0d, expected 20", drops_after - drops_before));
+    end
+    cfg_check(REG_CREDITS);
+    probe_degree(stream_a, 4, "normal issue after the drops");
+    probe_degree(stream_b, 4, "second stream after its drops");
+    check_statistics();
+
+    // Replacement of a stream with reads in flight, at three offsets from its confirmation
+    replace_live_stream(2);
+    replace_live_stream(4);
+    replace_live_stream(6);
+    replace_live_stream(3);
+    check_statistics();
+  endtask
+
+  // Fills every stream, lowers the oldest one's degree so that it is the victim, confirms it
+  // and allocates over it a few cycles later.
+  task automatic replace_live_stream(int offset);
+    logic [33:0] words[$];
+    logic [33:0] target[$];
+    int victim;
+    int stream;
+    int oldest;
+    int new_stream;
+    int confirm_cycle;
+
+    unique_words(words, 8 * tpf_model_pkg::stream_count + 8);
+    unique_words(target, 12);
+    record(words);
+    record_quiet(target);
+    for (int i = 0; free_streams() > 0; i++) begin
+      allocate_on(words[8 * i], stream);
+    end
+    quiesce();
+    oldest = -1;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (oldest < 0 || tpf_model_pkg::streams[i].order < tpf_model_pkg::streams[oldest].order) oldest = i;
+    end
+    victim = oldest;
+    reports_to(victim, REPORT_USELESS, 8);
+    quiesce();
+    send_trigger(fresh_address(), KIND_HIT, victim);
+    wait_triggers();
+    confirm_cycle = last_handshake;
+    while (cycle < confirm_cycle + offset - 1) tick();
+    allocate_on(target[0], new_stream);
+    if (new_stream != victim) begin
+      fail($sformatf("allocation took stream %0d, expected the lowest-degree stream %0d", new_stream, victim));
+    end
+    quiesce();
+  endtask
+
+  // IDLE STREAMS ARE FREED
+  task automatic test_idle();
+    logic [33:0] words[$];
+    logic [33:0] first[$];
+    logic [33:0] second[$];
+    logic [33:0] filler[$];
+    logic [23:0] value;
+    int stream;
+    int allocations_before;
+
+    configure(REG_STREAM_IDLE, 200);
+    cfg_check(REG_STREAM_IDLE);
+    unique_words(words, 8 * tpf_model_pkg::stream_count + 8);
+    unique_words(first, 60);
+    unique_words(second, 60);
+    record(words);
+    record(first);
+    record_quiet(second);
+
+    // every stream confirmed up to degree 8, then left idle
+    for (int i = 0; free_streams() > 0; i++) begin
+      allocate_on(words[8 * i], stream);
+      reports_to(stream, REPORT_LATE, 4);
+    end
+    quiesce();
+    cfg_read(REG_STREAMS, value);
+    unique_words(filler, 196);
+    record_quiet(filler);
+    cfg_read(REG_STREAMS, value);
+    if (value == 0) fail("streams freed pf_earlier STREAM_IDLE triggers");
+    unique_words(filler, 8);
+    record_quiet(filler);
+    cfg_read(REG_STREAMS, value);
+    if (value != 0) fail($sformatf("STREAMS reads %h after STREAM_IDLE triggers without confirmation", value));
+
+    // two interleaved sequences then keep one stream each
+    allocations_before = tpf_model_pkg::allocations.value;
+    sequence_set(0, first, cycle);
+    sequence_set(1, second, cycle + 1);
+    gen_mix_kinds = 1'b1;
+    replay_all();
+    quiesce();
+    if (tpf_model_pkg::allocations.value - allocations_before != 2) begin
+      fail($sformatf("two interleaved sequences allocated %0d streams", tpf_model_pkg::allocations.value - allocations_before));
+    end
+    check_statistics();
+
+    // a limit of 0 keeps streams
+    configure(REG_STREAM_IDLE, 0);
+    unique_words(words, 16);
+    record_quiet(words);
+    allocate_on(words[0], stream);
+    unique_words(filler, 300);
+    record_quiet(filler);
+    cfg_read(REG_STREAMS, value);
+    if (!value[stream]) fail("stream freed with STREAM_IDLE at 0");
+    probe_degree(stream, 4, "stream kept with STREAM_IDLE at 0");
+    configure(REG_STREAM_IDLE, 4095);
+    check_statistics();
+  endtask
+
+  // MBIST
+  task automatic run_bist_body(logic [19:0] expected, output int cycles, input int second_start_after = -1);
+    cfg_item item;
+    logic [23:0] value;
+    int start;
+    bit second_sent;
+    tpf_model_pkg::bist_expected = expected;
+    item = cfg_issue(header(OP_WRITE, REG_BIST_CTRL), 1);
+    while (!item.done) tick();
+    start = item.taken_cycle;
+    second_sent = 1'b0;
+    cycles = -1;
+    while (cycle - start < 13000) begin
+      if (second_start_after >= 0 && !second_sent && cycle - start >= second_start_after) begin
+        cfg_write_body(REG_BIST_CTRL, 1);
+        second_sent = 1'b1;
+      end
+      cfg_read_body(REG_BIST_STATUS, value);
+      if (value[0]) begin
+        cycles = cycle - start;
+        break;
+      end
+    end
+    if (cycles < 0) begin
+      fail("MBIST did not finish within 13000 cycles");
+      return;
+    end
+    tpf_model_pkg::bist_finish(cycle);
+    clear_set_uses();
+    if (cycles > 12000) begin
+      fail($sformatf("MBIST took %0d cycles, limit 12000", cycles));
+    end
+    if (value[21:2] != expected) begin
+      fail($sformatf("MBIST fail flags %h, expected %h", value[21:2], expected));
+    end
+    wait_for_ready_body();
+  endtask
+
+  task automatic test_mbist();
+    logic [33:0] history[$];
+    logic [33:0] words[$];
+    logic [23:0] value;
+    int cycles;
+    int first_cycles;
+    int stream;
+
+    // clean array, with history recorded before the test
+    unique_words(history, 40);
+    record_quiet(history);
+    allocate_on(history[0], stream);
+    quiesce();
+    configure(REG_STREAM_IDLE, 777);
+    cfg_check(REG_BIST_STATUS);
+    run_bist('0, first_cycles);
+    $display("FIGURE mbist_cycles %0d", first_cycles);
+    cfg_check(REG_BIST_STATUS);
+    cfg_check(REG_STREAM_IDLE);
+    cfg_check(REG_STREAMS);
+    cfg_check(REG_CREDITS);
+    for (int i = 0; i < 10; i++) begin
+      send_trigger(history[4 * i]);
+    end
+    quiesce();
+    if (tpf_model_pkg::allocations.value != 1) fail("a trigger from pf_earlier MBIST started a stream");
+    check_statistics();
+
+    // started in mid-traffic, with a second start while it runs
+    unique_words(words, 96);
+    unique_words(history, 96);
+    record(words);
+    record_quiet(history);
+    sequence_set(0, words, cycle);
+    sequence_set(1, history, cycle + 3);
+    gen_reports = 1'b1;
+    gen_on = 1'b1;
+    wait_cycles(80);
+    run_bist('0, cycles, 1500);
+    gen_reports = 1'b0;
+    sequences_off();
+    trig_queue.delete();
+    trig_presenting = 1'b0;
+    if (cycles > first_cycles + 40) begin
+      fail($sformatf("MBIST started in traffic with a second start took %0d cycles against %0d alone", cycles, first_cycles));
+    end
+    quiesce();
+    unique_words(words, 64);
+    record_quiet(words);
+    sequence_set(0, words, cycle);
+    replay_all();
+    quiesce();
+    check_statistics();
+
+    // a stuck bit in one log macro and in one index macro
+    tpf_bench_pkg::fault_kind = tpf_bench_pkg::FAULT_LOG;
+    tpf_bench_pkg::fault_bank = 11;
+    tpf_bench_pkg::fault_row = 77;
+    tpf_bench_pkg::fault_bit = 13;
+    tpf_bench_pkg::fault_value = 1'b1;
+    run_bist(20'h1 << 11, cycles);
+    tpf_bench_pkg::fault_kind = tpf_bench_pkg::FAULT_INDEX;
+    tpf_bench_pkg::fault_bank = 2;
+    tpf_bench_pkg::fault_row = 200;
+    tpf_bench_pkg::fault_bit = 40;
+    tpf_bench_pkg::fault_value = 1'b0;
+    run_bist(20'h1 << 18, cycles);
+    tpf_bench_pkg::fault_kind = tpf_bench_pkg::FAULT_NONE;
+    cfg_check(REG_BIST_STATUS);
+    unique_words(words, 32);
+    record_quiet(words);
+    sequence_set(0, words, cycle);
+    replay_all();
+    quiesce();
+    check_statistics();
+  endtask
+
+  // LOG WRAP AND THE AGE SWEEP
+  task automatic test_wrap();
+    logic [33:0] probe_a;
+    logic [33:0] probe_b;
+    logic [33:0] probe_c;
+    logic [33:0] probe_d;
+    logic [33:0] garbage[$];
+    logic [33:0] recent[$];
+    int cycles;
+    int serial_a;
+    int serial_b;
+    int serial_c;
+    int serial_d;
+    int stream;
+    int allocations_before;
+    int pf_earlier;
+    bit garbage_sent;
+
+    // MBIST first, so the index holds its last pattern unless the restart clears it
+    run_bist('0, cycles);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 8; row += 2) begin
+        logic [17:0] tag;
+        for (int i = 0; i < 18; i++) tag[i] = (i + row) % 2;
+        garbage.push_back(address_for(4 * row + bank, tag, 6'(bank)));
+      end
+    end
+
+    probe_a = fresh_address();
+    probe_b = fresh_address();
+    probe_c = fresh_address();
+    probe_d = fresh_address();
+    garbage_sent = 1'b0;
+    serial_a = -1;
+    serial_b = -1;
+    serial_c = -1;
+    serial_d = -1;
+    allocations_before = tpf_model_pkg::allocations.value;
+    while (tpf_model_pkg::head < 12400) begin
+      logic [33:0] address;
+      int h;
+      h = tpf_model_pkg::head;
+      if (h == 10) begin
+        address = probe_a;
+        serial_a = h;
+      end else if (h == 20) begin
+        address = probe_b;
+        serial_b = h;
+      end else if (h == 30) begin
+        address = probe_c;
+        serial_c = h;
+      end else if (h == 4000) begin
+        address = probe_d;
+        serial_d = h;
+      end else if (h == serial_a + 8192 + 40) begin
+        address = probe_a;
+      end else if (h == serial_b + 4096 + 100) begin
+        address = probe_b;
+      end else if (h == serial_c + 4000) begin
+        address = probe_c;
+      end else if (h == serial_d + 8192 + 60) begin
+        address = probe_d;
+      end else if (h == 3000 && !garbage_sent) begin
+        foreach (garbage[i]) send_trigger(garbage[i]);
+        garbage_sent = 1'b1;
+        wait_triggers();
+        continue;
+      end else if (h % 300 == 150 && h > 600) begin
+        // a hit on a line seen 100 to 200 triggers ago starts a stream, unless the
+        // outcome is not certain at this moment
+        address = recent[random_range(recent.size() - 200, recent.size() - 100)];
+        if (!tpf_model_pkg::decide(trigger_word(address, KIND_MISS, 0), cycle + 1).certain) begin
+          address = fresh_address(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
+          recent.push_back(address);
+        end
+      end else begin
+        address = fresh_address(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
+        recent.push_back(address);
+      end
+      pf_earlier = pf_count;
+      send_trigger(address);
+      wait_triggers();
+      if (address == probe_a && h != serial_a || address == probe_b && h != serial_b ||
+          address == probe_d && h != serial_d) begin
+        wait_cycles(16);
+        if (pf_count != pf_earlier) begin
+          fail($sformatf("a trigger on %h, last seen %0d triggers ago, started a stream", address,
+                         h - (address == probe_a ? serial_a : address == probe_b ? serial_b : serial_d)));
+        end
+      end
+      if (address == probe_c && h != serial_c) begin
+        wait_cycles(16);
+        if (pf_count == pf_earlier) begin
+          fail($sformatf("a trigger on %h, last seen 4000 triggers ago, started no stream", address));
+        end
+      end
+    end
+    quiesce();
+    check_statistics();
+    $display("FIGURE wrap_triggers %0d", tpf_model_pkg::head);
+  endtask
+
+  // BAD INPUTS AND CONFIGURATION ERRORS
+  task automatic test_errors();
+    logic [33:0] words[$];
+    logic [23:0] value;
+    int stream;
+
+    // reset values and read-back of every writable register
+    for (int index = 0; index <= REG_STREAMS; index++) cfg_check(index);
+    configure(REG_DEGREE, 15'h5A5A);
+    cfg_check(REG_DEGREE);
+    configure(REG_DEGREE, 15'h25A5);
+    cfg_check(REG_DEGREE);
+    configure(REG_STREAM_IDLE, 12'hA5A);
+    cfg_check(REG_STREAM_IDLE);
+    configure(REG_STREAM_IDLE, 12'h5A5);
+    cfg_check(REG_STREAM_IDLE);
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
+    configure(REG_BIST_CTRL, 0);
+    cfg_check(REG_BIST_CTRL);
+    cfg_check(REG_BIST_STATUS);
+
+    // configuration errors, one cause each and then several
+    cfg_wait(cfg_issue(header(OP_RESERVED, REG_ID)));
+    cfg_wait(cfg_issue(header(OP_RESERVED_DATA, REG_CTRL), 0));
+    cfg_wait(cfg_issue(header(OP_RESERVED_DATA, REG_CTRL, 22'h1), 0));
+    for (int b = 0; b < 22; b += 3) begin
+      cfg_wait(cfg_issue(header(OP_READ, REG_ID, 22'h1 << b)));
+      cfg_wait(cfg_issue(header(OP_WRITE, REG_CTRL, 22'h1 << b), 0));
+    end
+    cfg_wait(cfg_issue(header(OP_READ, REG_STREAMS + 1)));
+    cfg_wait(cfg_issue(header(OP_READ, 8'h80)));
+    cfg_wait(cfg_issue(header(OP_READ, 8'hFF)));
+    cfg_wait(cfg_issue(header(OP_WRITE, 8'h40), 32'hFFFF_FFFF));
+    cfg_wait(cfg_issue(header(OP_READ, 8'h11, 22'h3)));
+    for (int index = 0; index <= REG_STREAMS; index++) begin
+      if (!register_writable(index)) begin
+        cfg_wait(cfg_issue(header(OP_WRITE, index), 0));
+        cfg_wait(cfg_issue(header(OP_WRITE, index), 32'h1 << 30));
+      end else begin
+        cfg_wait(cfg_issue(header(OP_WRITE, index), 32'h1 << register_width(index)));
+        cfg_wait(cfg_issue(header(OP_WRITE, index), 32'h8000_0000));
+      end
+    end
+    for (int index = 0; index <= REG_STREAMS; index++) cfg_check(index);
+    cfg_check(REG_CFG_ERRORS);
+    configure(REG_CFG_ERRORS, 0);
+    cfg_check(REG_CFG_ERRORS);
+
+    // bad triggers are taken, dropped and counted, and record nothing
+    unique_words(words, 24);
+    for (int i = 0; i < 8; i++) begin
+      send_trigger(words[i], KIND_MISS, 0, 1'b1);
+      send_trigger(words[i], 2'b10, 3);
+      send_trigger(words[i], 2'b11, 5);
+      send_trigger(words[i], KIND_HIT, 0, 1'b1);
+    end
+    wait_triggers();
+    quiesce();
+    cfg_check(REG_TRIG_ERRORS);
+    record_quiet(words);
+    cfg_check(REG_TRIGGERS);
+    cfg_check(REG_ALLOCATIONS);
+    allocate_on(words[2], stream);
+    quiesce();
+
+    // bad reports are counted and change no degree
+    reports_to(stream, REPORT_USELESS, 8, 1'b1);
+    reports_to(stream, 2'b11, 8);
+    reports_to(stream + 1, REPORT_USELESS, 8);
+    reports_to(31, REPORT_USELESS, 2);
+    probe_degree(stream, 4, "degree after bad reports");
+    cfg_check(REG_RPT_ERRORS);
+
+    // CTRL.enable at 0 records but starts nothing
+    configure(REG_CTRL, 0);
+    unique_words(words, 16);
+    record(words);
+    send_trigger(words[0]);
+    send_trigger(fresh_address(), KIND_HIT, stream);
+    wait_triggers();
+    quiesce();
+    check_statistics();
+    configure(REG_CTRL, 1);
+    allocate_on(words[0], stream);
+    quiesce();
+    check_statistics();
+
+    // saturation of the error counters, then a write clears them
+    for (int i = 0; i < 8400; i++) begin
+      send_report(random_range(0, 31), i < 4200 ? REPORT_USEFUL : 2'b11, i < 4200);
+      if (trig_queue.size() == 0 && !trig_presenting) begin
+        send_trigger(fresh_address(), 2'b10 + 2'(i % 2), 0);
+      end
+      tick();
+      if (i == 4300) begin
+        wait_cycles(20);
+        cfg_check(REG_RPT_ERRORS);
+        cfg_check(REG_TRIG_ERRORS);
+      end
+    end
+    wait_triggers();
+    quiesce();
+    cfg_check(REG_RPT_ERRORS);
+    cfg_check(REG_TRIG_ERRORS);
+    cfg_wait(cfg_issue(header(OP_WRITE, REG_RPT_ERRORS), 32'h0100_0000));
+    cfg_check(REG_RPT_ERRORS);
+    configure(REG_RPT_ERRORS, 24'hFFFFFF);
+    configure(REG_TRIG_ERRORS, 24'h123456);
+    cfg_check(REG_RPT_ERRORS);
+    cfg_check(REG_TRIG_ERRORS);
+    check_statistics();
+  endtask
+
+  // MID-TRAFFIC FOR THE RESET RUNS
+  task automatic start_traffic(int sequences = 3, int length = 90);
+    logic [33:0] words[$];
+    for (int i = 0; i < sequences; i++) begin
+      unique_words(words, length);
+      sequence_set(i, words, 0);
+      seq_active[i] = 1'b0;
+      record(words);
+    end
+    for (int i = 0; i < sequences; i++) begin
+      seq_active[i] = 1'b1;
+      seq_start[i] = cycle + 4 * i;
+    end
+    gen_reports = 1'b1;
+    gen_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    sequences_off();
+    gen_reports = 1'b0;
+  endtask
+
+  // Waits until requests are outstanding, up to a limit.
+  task automatic wait_outstanding(int wanted, int limit_cycles = 300);
+    int limit;
+    limit = cycle + limit_cycles;
+    while (outstanding < wanted && cycle < limit) tick();
+  endtask
+
+  // One access of each kind in the first cycle after the reset ends.
+  task automatic access_after_reset(bit credit_ok);
+    send_trigger(fresh_address());
+    send_report(random_range(0, 31), REPORT_USEFUL, 1'b1);
+    cfg_issue(header(OP_READ, REG_RPT_ERRORS));
+    if (credit_ok && credit_due.size() > 0) begin
+      credit_due[0] = cycle + 1;
+    end
+  endtask
+
+  task automatic reset_engine_case(int phase);
+    cfg_item write_item;
+    cfg_item read_item;
+    logic [23:0] value;
+
+    start_traffic();
+    configure(REG_STREAM_IDLE, 333);
+    wait_cycles(60 + phase * 7);
+    wait_outstanding(4);
+    case (phase % 4)
+      0: begin
+        // write with its data beat held back across the reset
+        write_item = cfg_issue(header(OP_WRITE, REG_STREAM_IDLE), 555, 1'b1);
+        while (cfg_state != CFG_DATA) tick();
+        apply_resets(1'b1, 1'b0, 1'b0);
+        wait_cycles(2);
+        write_item.hold_data = 1'b0;
+      end
+      1: begin
+        // read taken just before the reset
+        read_item = cfg_issue(header(OP_READ, REG_DEGREE));
+        while (cfg_state == CFG_HEADER || cfg_state == CFG_IDLE) tick();
+        apply_resets(1'b1, 1'b0, 1'b0);
+        wait_cycles(1);
+      end
+      2: begin
+        // write taken whole, its response not yet out
+        write_item = cfg_issue(header(OP_WRITE, REG_DEGREE), 15'h1234);
+        while (cfg_state != CFG_WAIT) tick();
+        apply_resets(1'b1, 1'b0, 1'b0);
+        wait_cycles(1);
+      end
+      default: begin
+        apply_resets(1'b1, 1'b0, 1'b0, 3 + phase / 4);
+        wait_cycles(0);
+      end
+    endcase
+    stop_traffic();
+    trig_queue.delete();
+    trig_presenting = 1'b0;
+    while (rst_left > 0) tick();
+    access_after_reset(1'b1);
+    wait_for_ready();
+    wait_cycles(20);
+    cfg_check(REG_STREAM_IDLE);
+    cfg_check(REG_DEGREE);
+    quiesce();
+    check_statistics();
+  endtask
+
+  task automatic test_reset_engine();
+    credit_latency = 3;
+    credit_latency_max = 30;
+    for (int phase = 0; phase < 6; phase++) begin
+      reset_engine_case(phase);
+    end
+    start_traffic();
+    wait_cycles(300);
+    stop_traffic();
+    quiesce();
+    check_statistics();
+  endtask
+
+  task automatic test_reset_link();
+    credit_latency = 10;
+    credit_latency_max = 40;
+    start_traffic(4, 150);
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_outstanding(8);
+      // a reset on the cycle a request leaves and on the cycles around it
+      while (!s_pf_valid && phase % 3 != 2) tick();
+      wait_cycles(phase % 3);
+      apply_resets(1'b0, 1'b1, 1'b0);
+      while (pf_rst_left > 0) tick();
+      send_trigger(fresh_address());
+      send_report(random_range(0, 31), REPORT_USELESS, 1'b1);
+      cfg_issue(header(OP_READ, REG_CREDITS));
+      wait_cycles(40 + 13 * phase);
+    end
+    stop_traffic();
+    quiesce();
+    credit_latency = 2;
+    credit_latency_max = 2;
+    check_statistics();
+  endtask
+
+  task automatic test_reset_cfg();
+    cfg_item item;
+    credit_latency = 3;
+    credit_latency_max = 12;
+    start_traffic(3, 150);
+    configure(REG_STREAM_IDLE, 901);
+    configure(REG_DEGREE, {3'd2, 4'd4, 4'd6, 4'd8});
+    for (int phase = 0; phase < 8; phase++) begin
+      case (phase % 4)
+        0: begin
+          item = cfg_issue(header(OP_WRITE, REG_STREAM_IDLE), 12, 1'b1);
+          while (cfg_state != CFG_DATA) tick();
+        end
+        1: begin
+          item = cfg_issue(header(OP_READ, REG_TRIGGERS));
+          while (cfg_state != CFG_WAIT) tick();
+        end
+        2: begin
+          item = cfg_issue(header(OP_WRITE, REG_CTRL), 1);
+          while (cfg_state != CFG_WAIT) tick();
+        end
+        default: begin
+          item = cfg_issue(header(OP_READ, REG_ID));
+          while (cfg_state == CFG_IDLE) tick();
+        end
+      endcase
+      apply_resets(1'b0, 1'b0, 1'b1, 3 + phase / 4);
+      while (cfg_rst_left > 0) tick();
+      cfg_issue(header(OP_READ, REG_STREAM_IDLE));
+      send_trigger(fresh_address());
+      send_report(random_range(0, 31), REPORT_USEFUL, 1'b1);
+      if (credit_due.size() > 0) credit_due[0] = cycle + 1;
+      wait_cycles(30 + 11 * phase);
+      cfg_check(REG_STREAM_IDLE);
+      cfg_check(REG_DEGREE);
+    end
+    stop_traffic();
+    quiesce();
+    check_statistics();
+  endtask
+
+  task automatic test_reset_both();
+    credit_latency = 4;
+    credit_latency_max = 25;
+    for (int phase = 0; phase < 4; phase++) begin
+      start_traffic();
+      wait_cycles(70 + 9 * phase);
+      wait_outstanding(6);
+      if (phase == 1) begin
+        cfg_issue(header(OP_WRITE, REG_STREAM_IDLE), 77, 1'b1);
+        while (cfg_state != CFG_DATA) tick();
+      end
+      apply_resets(1'b1, 1'b1, 1'b0, 3 + phase % 2);
+      stop_traffic();
+      trig_queue.delete();
+      trig_presenting = 1'b0;
+      while (rst_left > 0) tick();
+      if (cfg_current != null) cfg_current.hold_data = 1'b0;
+      access_after_reset(1'b0);
+      wait_for_ready();
+      quiesce();
+      check_statistics();
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "filter": test_filter();
+      "idle": test_idle();
+      "mbist": test_mbist();
+      "wrap": test_wrap();
+      "errors": test_errors();
+      "reset_engine": test_reset_engine();
+      "reset_link": test_reset_link();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
