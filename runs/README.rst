@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run that decided something has a record in this folder and a row below. Setup slack is at SS, hold
+slack at FF, both in ps; a figure from the sign-off command is marked as such, the others come from the
+flow's own reports. Cell area counts standard cells without taps, fill and decap.
+
+==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
+Record                      Stage reached         WNS (ps)             TNS (ps)  Hold (ps)           Overflow     DRC         Cell area
+==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
+synthesis-stream-count.rst  synthesis             not timed            --        --                  --           --          6,881 um2
+placement-stream24.rst      detailed placement    +77.2, ideal clocks  0         not timed           0, trial     not routed  8,200 um2, 56%
+routing-first.rst           GDS, one ECO round    +0.7                 0         +11.2               0            0           8,821 um2, 60%
+signoff-first.rst           whole sign-off        +23.2, sign-off      0         +8.8, sign-off      0            15,869      8,821 um2, 60%
+==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
+
+The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
+area that macros, halos and the keep-out leave. DRC counts the router's violations for a flow run and the
+deck's markers outside the stock rules for a sign-off run.
