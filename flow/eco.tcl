@@ -59,12 +59,18 @@ if {$router_violations > 0} {
   lappend misses router
 }
 
+# An unchanged database is copied, not written again, since the extraction
+# above has dropped the router's patches from the one in memory.
 set report [open $out_dir/eco.rpt w]
 if {![llength $misses]} {
   puts $report "no violations on the routed database, no change"
   close $report
-  save_stage
-  return
+  set stem [file rootname $::env(STAGE_IN)]
+  foreach extension {odb def} {
+    file copy -force $stem.$extension $out_dir/$design_top.$extension
+    file mtime $out_dir/$design_top.$extension [clock seconds]
+  }
+  exit
 }
 puts $report "violations: [join $misses {, }]"
 
