@@ -75,12 +75,21 @@ if {![llength $misses]} {
 puts $report "violations: [join $misses {, }]"
 
 # REPAIR
-# Cells that stand keep their places. Repairs add and resize cells, the
-# legalizer moves only those, and every net whose pins changed or moved
-# loses its wires, so the router draws it again.
+# Cells that stand keep their places. Repairs add, remove and resize cells,
+# the legalizer moves only the new and resized ones, and every net whose
+# pins changed or moved loses its wires, so the router draws it again.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
 global_route -start_incremental
@@ -128,6 +137,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
