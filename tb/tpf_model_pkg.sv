@@ -478,7 +478,7 @@ package tpf_model_pkg;
     if (idle_limit == 0 && cycle - idle_limit_changed > DECISION_SLACK) begin
       return s.loose ? -1 : 1;
     end
-    idle = serial - s.touched;
+    idle = serial - s.touched - 1;          // triggers taken since the touching one
     if (cycle - idle_limit_changed <= DECISION_SLACK) begin
       return -1;
     end
@@ -1122,6 +1122,14 @@ package tpf_model_pkg;
   // No trigger, report or request for a while and credits free: every stream must have
   // sent all its budget allows before the head, apart from words the filter drops.
   function automatic void settle(int cycle);
+    // Idle streams: the counting point is settled by now, so the spec's rule holds exactly.
+    quiet_head = head;
+    for (int i = 0; i < stream_count; i++) begin
+      if (streams[i].valid && idle_limit != 0 && head - streams[i].touched - 1 >= idle_limit &&
+          cycle - idle_limit_changed > DECISION_SLACK) begin
+        retire(i, cycle);
+      end
+    end
     for (int i = 0; i < stream_count; i++) begin
       stream_record s;
       int budget_lo;
@@ -1175,6 +1183,7 @@ package tpf_model_pkg;
   endfunction
 
   bit stream_mask_exact;
+  int quiet_head = -1;                // head at the last quiet point
 
   function automatic logic [23:0] stream_mask();
     logic [23:0] mask;
@@ -1183,7 +1192,7 @@ package tpf_model_pkg;
     for (int i = 0; i < stream_count && i < 24; i++) begin
       if (streams[i].valid) begin
         mask = mask | (24'h1 << i);
-        if (validity(i, head, 1 << 30) == -1) begin
+        if (validity(i, head, 1 << 30) == -1 && (head != quiet_head || streams[i].loose)) begin
           stream_mask_exact = 1'b0;
         end
       end
@@ -1326,11 +1335,14 @@ package tpf_model_pkg;
   function automatic void cfg_last_beat(cfg_request r, int cycle);
     int index;
     r.last_cycle = cycle;
+    r.code = request_code(r.head, r.data);
     if (r.cut) begin
-      r.code = ERR_RESET;
+      // the lowest code of all causes, the reset being the last
+      if (r.code == 0) begin
+        r.code = ERR_RESET;
+      end
       return;
     end
-    r.code = request_code(r.head, r.data);
     index = int'(r.head[7:0]);
     if (r.code != 0 || r.head[31:30] != OP_WRITE) begin
       return;
@@ -1431,6 +1443,11 @@ package tpf_model_pkg;
       counter_add(cfg_errors, cycle);
     end
     may_be_normal = !r.cut || (r.code != ERR_RESET && cycle - r.cut_cycle <= 2);
+    if (r.cut && r.code != 0 && r.code != ERR_RESET) begin
+      // another cause has a lower code than the reset
+      return beat == {STATUS_ERROR, 6'(r.code), 24'h0} ? "" :
+             $sformatf("request %s cut by rst_n: response %h, expected error %0d", request_text(r), beat, r.code);
+    end
     if (r.cut && beat == {STATUS_ERROR, 6'(ERR_RESET), 24'h0}) begin
       return "";
     end

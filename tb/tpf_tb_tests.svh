@@ -264,6 +264,29 @@
     probe_degree(other, 2, "reports to streams that are not valid");
     check_statistics();
     cfg_read(REG_STREAMS, value);
+
+    // a stream that reaches the log head waits there and follows new triggers
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    unique_words(replay, 3);
+    record_quiet(replay);
+    allocate_on(replay[0], other);
+    quiesce();
+    mark_streams();
+    send_trigger(fresh_address());
+    quiesce();
+    if (sent_since_mark(other) != 1) begin
+      fail($sformatf("stream %0d waiting at the log head sent %0d requests for one new trigger", other, sent_since_mark(other)));
+    end
+
+    // the same line twice in a row starts a stream at the head
+    unique_words(replay, 1);
+    send_trigger(replay[0]);
+    wait_triggers();
+    allocate_on(replay[0], other);
+    quiesce();
+    repeat (3) send_trigger(fresh_address());
+    quiesce();
+    check_statistics();
   endtask
 
   // FILTER DROPS AND REPLACEMENT OF A LIVE STREAM
@@ -403,6 +426,20 @@
       fail($sformatf("two interleaved sequences allocated %0d streams", tpf_model_pkg::allocations.value - allocations_before));
     end
     check_statistics();
+
+    // exactly STREAM_IDLE triggers free a stream, one fewer does not
+    configure(REG_STREAM_IDLE, 40);
+    unique_words(words, 16);
+    record_quiet(words);
+    allocate_on(words[0], stream);
+    unique_words(filler, 39);
+    record_quiet(filler);
+    cfg_read(REG_STREAMS, value);
+    if (!value[stream]) fail($sformatf("stream %0d freed after 39 triggers with STREAM_IDLE at 40", stream));
+    unique_words(filler, 1);
+    record_quiet(filler);
+    cfg_read(REG_STREAMS, value);
+    if (value[stream]) fail($sformatf("stream %0d still valid after 40 triggers with STREAM_IDLE at 40", stream));
 
     // a limit of 0 keeps streams
     configure(REG_STREAM_IDLE, 0);
@@ -595,6 +632,27 @@
         address = probe_c;
       end else if (h == serial_d + 8192 + 60) begin
         address = probe_d;
+      end else if (h == 4300) begin
+        // a stream that reads across the end of the log, confirmed by a hit inside its window
+        for (int serial = 4094; serial >= 4090; serial--) begin
+          address = epoch_at(tpf_model_pkg::log, serial);
+          if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_ALLOCATE) begin
+            send_trigger(address);
+            wait_triggers();
+            wait_cycles(40);
+            address = epoch_at(tpf_model_pkg::log, serial + 3);
+            if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_CONFIRM) begin
+              send_trigger(address);
+              wait_triggers();
+              wait_cycles(40);
+            end else begin
+              fail("no confirmation possible across the end of the log");
+            end
+            break;
+          end
+        end
+        address = fresh_address(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
+        recent.push_back(address);
       end else if (h == 3000 && !garbage_sent) begin
         foreach (garbage[i]) send_trigger(garbage[i]);
         garbage_sent = 1'b1;
@@ -820,6 +878,18 @@
         apply_resets(1'b1, 1'b0, 1'b0);
         wait_cycles(1);
       end
+      4: begin
+        // read header taken in the first cycle of the reset, before cfg_req_ready falls
+        apply_resets(1'b1, 1'b0, 1'b0);
+        read_item = cfg_issue(header(OP_READ, REG_STREAM_IDLE));
+      end
+      5: begin
+        // write data beat taken in the second cycle of the reset
+        write_item = cfg_issue(header(OP_WRITE, REG_STREAM_IDLE), 444, 1'b1);
+        while (cfg_state != CFG_DATA) tick();
+        apply_resets(1'b1, 1'b0, 1'b0);
+        write_item.hold_data = 1'b0;
+      end
       default: begin
         apply_resets(1'b1, 1'b0, 1'b0, 3 + phase / 4);
         wait_cycles(0);
@@ -841,7 +911,7 @@
   task automatic test_reset_engine();
     credit_latency = 3;
     credit_latency_max = 30;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       reset_engine_case(phase);
     end
     start_traffic();
@@ -851,26 +921,34 @@
     check_statistics();
   endtask
 
+  // The queue returns credits quickly while requests flow, so the issue register is full when
+  // the reset comes, and slowly after it, so the engine fills all 8 credits again.
   task automatic test_reset_link();
-    credit_latency = 10;
-    credit_latency_max = 40;
+    int limit;
     start_traffic(4, 150);
-    for (int phase = 0; phase < 8; phase++) begin
-      wait_outstanding(8);
-      // a reset on the cycle a request leaves and on the cycles around it
-      while (!s_pf_valid && phase % 3 != 2) tick();
-      wait_cycles(phase % 3);
-      apply_resets(1'b0, 1'b1, 1'b0);
+    for (int phase = 0; phase < 10; phase++) begin
+      credit_latency = 3;
+      credit_latency_max = 6;
+      limit = cycle + 200;
+      if (phase < 8) begin
+        while (!(s_pf_valid && outstanding >= 2 && outstanding <= 6) && cycle < limit) tick();
+        wait_cycles(phase % 3);
+      end else begin
+        wait_outstanding(8);
+      end
+      apply_resets(1'b0, 1'b1, 1'b0, 3 + phase % 2);
+      credit_latency = 30;
+      credit_latency_max = 60;
       while (pf_rst_left > 0) tick();
       send_trigger(fresh_address());
       send_report(random_range(0, 31), REPORT_USELESS, 1'b1);
       cfg_issue(header(OP_READ, REG_CREDITS));
-      wait_cycles(40 + 13 * phase);
+      wait_cycles(70 + 7 * phase);
     end
     stop_traffic();
-    quiesce();
     credit_latency = 2;
     credit_latency_max = 2;
+    quiesce();
     check_statistics();
   endtask
 
