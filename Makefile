@@ -184,7 +184,7 @@ routed-picture: runs/routed.png
 # on the whole configuration and after it the project's own checks, the make
 # targets listed in SIGNOFF_CHECKS. Both run even where the other fails, and
 # the target fails if either does. It is not part of CI.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= checks checks-cases
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -340,3 +340,25 @@ checks-cases: $(CELL_TABLE)
 	$(call expect_failure,check-gating,stream_ungated,CHECK_NETLIST=$(CHECK_CASES)/stream_ungated.v,outside their own clock gate)
 	$(call expect_failure,check-filter,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,does not read)
 	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def,no clock tree)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even where an earlier one fails; the summary line counts them.
+.PHONY: ci ci-function ci-early
+CI_DIR := build/ci
+CI_STEPS := ci-function ci-flow check-floorplan-cases equivalence ci-early
+
+ci-function:
+	signoff run signoff/tpf.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
+
+ci-early: detail-place
+	signoff run signoff/tpf.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
