@@ -33,6 +33,15 @@ if {[info exists ::env(STAGE_IN)]} {
   read_verilog $::env(FLOW_NETLIST)
   link_design $design_top
 }
+# COLLARS
+# Repair may size around a collar but must not remap it, or a macro input loses its
+# one-gate collar. Every one of the 1,000 macro inputs has one.
+set collars [get_cells *u_collar*]
+if {[llength $collars] != 1000} {
+  error "collars: [llength $collars] found, 1000 expected"
+}
+set_dont_touch $collars
+
 # An SDC line that matches nothing or does nothing stops the stage.
 tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_messages message]} {
