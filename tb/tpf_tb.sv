@@ -826,6 +826,9 @@ module tpf_tb;
   // POWER-UP
   task automatic power_up();
     logic [23:0] value;
+    // The design's own assertions hold only once a reset has acted, and a random start
+    // state gives their local reset a random value at the first edges.
+    $assertoff;
     rst_left = 4;
     pf_rst_left = 4;
     cfg_rst_left = 4;
@@ -844,6 +847,7 @@ module tpf_tb;
     wait_cycles(4);
     checks_on = 1'b1;
     wait_for_ready();
+    $asserton;
     cfg_read(REG_PARAM, value);
     cfg_check(REG_ID);
   endtask
