@@ -3,24 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# MACRO PINS ON TRACKS
-# The macros stand on the row grid, which leaves the M4 pins of most of them
-# between M4 tracks, where the router finds no way in. Placed again without
-# -exact, each macro moves up by a few nanometres so that its pins sit on
-# tracks; that stays inside its halo and keeps its supply stripes under the
-# grid's vias.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation [$inst getOrient]
-  $inst setPlacementStatus FIRM
-  lassign [$inst getLocation] new_x new_y
-  if {abs($new_x - $x) + abs($new_y - $y) > [dbu 0.05]} {
-    error "macro [$inst getName] would move by more than 50 nm to reach the tracks"
-  }
-}
-
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS

@@ -28,22 +28,64 @@ foreach {kind count} {log 16 index 4} {
 
 # PLACEMENT
 # The west macro of a pair is mirrored so that both pin edges face the
-# channel. Places snap down to the site and row grid of the core.
+# channel. A macro's x snaps to the site grid. Its y snaps to a row that
+# also puts the pins on M4 tracks, since the router finds no way into a pin
+# between two tracks; with rows of 0.27 um and tracks of 0.048 um that is
+# every 2.16 um.
 set core [$block getCoreArea]
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set log_width [um [[[ord::get_db] findMaster $log_master_name] getWidth]]
-set index_width [um [[[ord::get_db] findMaster $index_master_name] getWidth]]
-set macro_height [um [[[ord::get_db] findMaster $log_master_name] getHeight]]
+set log_master [[ord::get_db] findMaster $log_master_name]
+set index_master [[ord::get_db] findMaster $index_master_name]
+set log_width [um [$log_master getWidth]]
+set index_width [um [$index_master getWidth]]
+set macro_height [um [$log_master getHeight]]
+
+# Pin centres within each master, as offsets on the M4 track pitch (dbu).
+set pin_layer [$tech findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin - track_step
+proc pin_phase {master} {
+  global pin_layer track_step
+  set phases {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $pin_layer} {
+          lappend phases [expr {(([$box yMin] + [$box yMax]) / 2) % $track_step}]
+        }
+      }
+    }
+  }
+  set phases [lsort -unique -integer $phases]
+  if {[llength $phases] != 1} {
+    error "pins of [$master getName] lie on [llength $phases] different track phases"
+  }
+  return [lindex $phases 0]
+}
+set pin_phases [dict create log [pin_phase $log_master] index [pin_phase $index_master]]
+
+# The row nearest y (um) in the given direction, up or down, on which the
+# pins of a macro of this kind meet the tracks.
+proc track_row {kind y direction} {
+  global core_y0 row_height track_origin track_step pin_phases
+  set row [expr {$direction eq "up" ? int(ceil(($y - $core_y0) / $row_height - 1e-6))
+                                    : int(floor(($y - $core_y0) / $row_height + 1e-6))}]
+  set step [expr {$direction eq "up" ? 1 : -1}]
+  for {set tries 0} {$tries < 64} {incr tries} {
+    set candidate [dbu [expr {$core_y0 + $row * $row_height}]]
+    if {($candidate + [dict get $pin_phases $kind] - $track_origin) % $track_step == 0} {
+      return [um $candidate]
+    }
+    incr row $step
+  }
+  error "no row near $y um puts the pins of the $kind macros on tracks"
+}
 
 proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
-}
-
-proc snap_up {value origin step} {
-  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
 lassign $core_box core_x0 core_y0 core_x1 core_y1
@@ -51,11 +93,7 @@ set placements {}
 foreach footprint [pair_footprints $core_box $log_width $index_width $macro_height] {
   lassign $footprint kind pair x y width height
   set macro_width [expr {$kind eq "log" ? $log_width : $index_width}]
-  if {$y > $core_y0 && $y + $height < $core_y1} {
-    set y [snap_up $y $core_y0 $row_height]
-  } else {
-    set y [snap_down $y $core_y0 $row_height]
-  }
+  set y [track_row $kind $y [expr {$y + $height < $core_y1 - 1e-6 ? "up" : "down"}]]
   set west_x [snap_down $x $core_x0 $site_width]
   set east_x [snap_down [expr {$x + $width - $macro_width}] $core_x0 $site_width]
   set west [lindex [dict get $banks $kind] [expr {2 * $pair}] 1]
@@ -67,19 +105,25 @@ foreach footprint [pair_footprints $core_box $log_width $index_width $macro_heig
 
 # ROWS AROUND MACROS
 # Rows stay in the pin channel, a few sites off the pins, for the bank port
-# registers and the collars; elsewhere they stop at the pair's halo.
+# registers and the collars; elsewhere they stop at the pair's halo. A pair
+# at the core edge takes the rows out to that edge too, since the track grid
+# can leave a strip there too thin for taps and supply straps.
 foreach placement $placements {
   lassign $placement inst footprint side
   lassign $footprint kind pair x y width height west south east north
   $inst setPlacementStatus FIRM
-  set bounds [$inst getBBox]
+  lassign [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]] \
+    [um [[$inst getBBox] xMax]] [um [[$inst getBBox] yMax]]] x0 y0 x1 y1
+  set x0 [expr {$west == 0 ? $core_x0 : $x0 - $west}]
+  set y0 [expr {$south == 0 ? $core_y0 : $y0 - $south}]
+  set x1 [expr {$east == 0 ? $core_x1 : $x1 + $east}]
+  set y1 [expr {$north == 0 ? $core_y1 : $y1 + $north}]
   if {$side eq "west"} {
-    set east $channel_row_gap
+    set x1 [expr {[um [[$inst getBBox] xMax]] + $channel_row_gap}]
   } else {
-    set west $channel_row_gap
+    set x0 [expr {[um [[$inst getBBox] xMin]] - $channel_row_gap}]
   }
-  cut_rows_around [list [expr {[um [$bounds xMin]] - $west}] [expr {[um [$bounds yMin]] - $south}] \
-    [expr {[um [$bounds xMax]] + $east}] [expr {[um [$bounds yMax]] + $north}]]
+  cut_rows_around [list $x0 $y0 $x1 $y1]
 }
 
 # REPORT

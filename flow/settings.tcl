@@ -69,17 +69,20 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 # layer width spacing pitch offset (offsets are strap centres from the core
-# edge, VSS first). M6 and M8 are both horizontal: each M8 pair lies right
-# over an M6 pair, so the stacks between them need no M7 straps.
+# edge, VSS first). Every M6 strap lies under an M8 strap of its net. The M7
+# straps are cut down to stacks where they cross such a pair, so M7 keeps no
+# strap of its own. M8 and M9 repeat every 5.4 um for each net, so that a
+# 16 um micro-bump pad covers at least two straps of its net wherever it lands.
 set core_straps {
   M5 0.12 0.072 10.8 2.7
-  M6 0.288 5.112 10.8 2.7
-  M8 1.6 3.8 10.8 2.7
-  M9 1.6 3.8 21.6 5.4
+  M6 0.288 2.412 10.8 2.7
+  M7 0.544 2.156 5.4 1.35
+  M8 1.6 1.1 5.4 2.7
+  M9 1.6 1.1 5.4 1.35
 }
-set macro_strap {M5 0.12 0.072 2.16 0.54}
+set macro_strap {M5 0.216 0.072 2.16 0.54}
 set supply_pin_layer M9
-# Via arrays between M6 and M8 and between M8 and M9 are spread to the
+# Via cuts between M6, M7 and M8 and between M8 and M9 are spread to the
 # spacing that the kit's rules ask for.
 set stack_cut_pitch 0.078
 set top_cut_pitch 0.114
