@@ -22,8 +22,8 @@ Later faults found by the project are added at the end.
        and the engine stopped for good.
      - Take the credit at the issue register and give it back at the edge after a drop.
        A return, an issue and a drop in one cycle are all applied.
-     - Bench run with more than 8 drops in a row followed by normal issue. A bench
-       assertion in every run that outstanding requests never exceed 8.
+     - Bench run ``filter`` (every word of a second copy dropped, then normal issue).
+       The bench checks in every run that outstanding requests never exceed 8.
    * - DR-2
      - serious
      - The configuration link had no ready. A header sent during reset was lost, and a
@@ -31,44 +31,46 @@ Later faults found by the project are added at the end.
        mesh stop.
      - ``cfg_req_ready`` is low while the configuration logic is in reset, and framing
        restarts at a header.
-     - Bench reset run: configuration traffic across each reset, first-cycle access after
-       it.
+     - Bench runs ``reset_engine`` and ``reset_cfg``: configuration traffic across each
+       reset, an access in the first cycle after it.
    * - DR-3
      - serious
      - The credit counter was on ``rst_n``. An engine reset with 8 requests outstanding set
        it to 8, so 16 requests could be outstanding.
      - The counter is on ``pf_rst_n`` alone and counts returns during ``rst_n``.
-     - Bench reset run: each reset alone and both together in mid-traffic.
+     - Bench runs ``reset_engine``, ``reset_link`` and ``reset_both``, in mid-traffic
+       with requests outstanding.
    * - DR-4
      - serious
      - Case analysis on the BIST-active bit in ``func`` left its 1,000 collar selects
        untimed, so a far macro could miss the first write after the switch.
      - No case analysis on the bit in ``func``. Only ``mbist`` sets it. The controller waits
        two cycles after each switch.
-     - Sign-off timing in ``func`` and ``mbist``. Bench MBIST run: pass on a clean array and
-       a clean index afterwards.
+     - Sign-off timing in ``func`` and ``mbist``. Bench run ``mbist`` (pass on a clean
+       array) and ``wrap`` (no stream from the index contents that MBIST left).
    * - DR-5
      - serious
      - One lap bit cannot mark an entry two laps old as stale, so an old set could replay
        the current lap's misses.
      - Age sweep in idle index-bank cycles clears ways more than one lap behind the head.
-     - Bench run that wraps the log more than twice and checks that a stale trigger starts
-       no stream.
+     - Bench run ``wrap``: the log wraps more than twice and a stale trigger starts no
+       stream.
    * - DR-6
      - serious
      - Confirmation compared a trigger with the front of a stream's lookahead, so a
        correctly predicted sequence allocated a new stream on every trigger.
      - A prefetch hit confirms the stream its tag names. A demand miss whose index hit
        lies in a stream's window confirms that stream.
-     - Bench run: a replayed sequence keeps one stream and its budget grows.
+     - Bench run ``latency``: the rest of a replayed sequence keeps its stream, and each
+       confirmation grows the budget.
    * - DR-7
      - serious
      - Reads in flight of a replaced stream wrote the old stream's words into the new
        stream's lookahead.
      - Allocation cancels the victim's grants in the bank port registers and the delayed
        grant stages.
-     - Bench run: allocation over a live stream; the first request is the new stream's
-       own successor.
+     - Bench run ``filter``: replacement of a stream with reads in flight at three
+       offsets; the first request is the new stream's own successor.
    * - DR-8
      - serious
      - The floorplan gave 38% utilization, not 53%, and its stream band was over full at
@@ -83,7 +85,8 @@ Later faults found by the project are added at the end.
        flight at the start landed in lookaheads.
      - MBIST start drains and invalidates every stream. MBIST end restarts as after a
        reset, keeping configuration, status and credits.
-     - Bench run: MBIST started in mid-traffic, then traffic again.
+     - Bench run ``mbist``: started in mid-traffic, with a second start while it runs,
+       then traffic again.
    * - DR-10
      - moderate
      - One stream sends at most one request every two cycles, so one request a cycle
@@ -110,7 +113,8 @@ Later faults found by the project are added at the end.
        last reset cycle took no credit, so a ninth request could be sent.
      - While the sampled ``pf_rst_n`` is low the issue arbiter is blocked, and the issue
        valid and any pending give-back are cleared.
-     - Bench reset run with a slow credit return and the outstanding-request assertion.
+     - Bench run ``reset_link`` with requests outstanding and the outstanding-request
+       check.
    * - R2-2
      - serious
      - ``rst_n`` alone with a write's data beat pending: after the reset the data beat was
@@ -118,14 +122,15 @@ Later faults found by the project are added at the end.
      - New port ``cfg_rst_n`` for the link's framing and response state. After ``rst_n``
        alone the data beat is taken as data and the request is answered with error
        6'h06.
-     - Bench reset run: ``rst_n`` during a write and after a read, one response each.
+     - Bench runs ``reset_engine`` (configuration beats taken as the reset starts) and
+       ``reset_cfg``; one response for each request.
    * - R2-3
      - serious
      - Finished streams at a high degree were never replaced, since replacement picks the
        lowest degree, so the engine could shrink to one usable stream.
      - A stream neither allocated nor confirmed for ``STREAM_IDLE`` triggers is freed.
-     - Bench run: high-degree streams go idle, then two new interleaved sequences each
-       keep a stream.
+     - Bench run ``idle``: streams confirmed to degree 8 and left idle are freed after
+       exactly ``STREAM_IDLE`` triggers, and a limit of 0 keeps them.
    * - R2-4
      - serious
      - At 24 streams the stream band under the plan's 65% local density limit was about
