@@ -137,4 +137,6 @@ Later faults found by the project are added at the end.
        92% full.
      - The stream counters, degree and budget logic may use the free area between the
        index pairs. The lookahead, crossbar and arbiters stay in the band.
-     - Placement at the chosen ``STREAM_COUNT``; density read from the placed design.
+     - Open. The placer is not bounded by regions, and the band's local density at 24
+       streams has not been measured. The placed design meets timing and routes with no
+       overflow.
