@@ -348,7 +348,7 @@ CI_DIR := build/ci
 CI_STEPS := ci-function ci-flow check-floorplan-cases equivalence ci-early
 
 ci-function:
-	signoff run signoff/tpf.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/tpf.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
 
 ci-early: detail-place
 	signoff run signoff/tpf.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)

@@ -419,3 +419,12 @@ Known inaccuracies
 - A request of a replaced stream that is already in the issue register still leaves.
 - Addresses that differ only in bits [33:28] share index entries.
 - A configuration request accepted before ``cfg_rst_n`` gets no response.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``STREAM_COUNT`` = 24. The testbench reaches 98.9% of the RTL's lines and
+97.9% of its branches. The frozen netlist has 53,232 cells after synthesis, and 53% utilization
+of the free area gives a die of 213.948 x 164.700 um, an outline of 35,237 um2 (core
+33,620 um2). Later RTL changes need a reason from a report, a review finding or a failing
+test.
