@@ -20,7 +20,7 @@ Mutants                     did not run                 14 of 30, control 14 of 
 Setup slack, SS             +23.2 ps                    +32.4 ps
 Hold slack, FF              +8.8 ps                     +11.8 ps
 Power on the workload       80.4 mW                     80.9 mW
-IR drop                     3.57% VDD, 3.98% VSS        not measured (see below)
+IR drop                     3.57% VDD, 3.98% VSS        1.47% VDD, 1.53% VSS
 ==========================  ==========================  ==========================
 
 Failing items
@@ -28,8 +28,9 @@ Failing items
 
 - ``ir``: ``power.sources: ['M9', 12.96, 10.68] lies on no wire of VDD``. The feed points in
   the configuration at the start of the run belonged to the older strap plan. The points now
-  in the configuration lie on the present M9 straps of their nets (checked against the DEF),
-  and the drop has still to be measured on them.
+  in the configuration lie on the present M9 straps of their nets. A separate run,
+  ``signoff run signoff/tpf.toml --only power,ir``, on the same layout with those points
+  passed: 1.47% (9.27 mV) on VDD and 1.53% (9.67 mV) on VSS at 80.9 mW, against 3%.
 - ``mutants``: 14 of 30 caught against 26 needed. Survivors include
   ``g_stream[21].u_stream.degree_next[1]`` stuck at 1, ``u_stream_ctrl.idle_q`` bits and the
   replacement age matrix ``older_q``. The bench drives few streams and few reports, so the

@@ -7,34 +7,35 @@ def = "build/flow/final/tpf.def"
 gds = "build/flow/final/tpf.gds"
 
 # POWER
-# The feed points stand for the micro-bumps of the stacked die above the block,
-# VDD and VSS in a checkerboard at a 43.2 um pitch. That is within the 40 to
-# 50 um usual for micro-bumps, and is two M9 strap pitches, so every bump lands
-# on a strap of its own net. Each bump feeds its strap at three points under
-# a 16 um pad. No bump stands over the keep-out, where the TSV field lands.
+# The feed points stand for the micro-bumps of the stacked cache die above the
+# block: the chip's bump field at a 43.2 um pitch, VDD and VSS in a
+# checkerboard, with each copy of the block placed on that lattice. The sites
+# are centred on the block, at x = 21.06 + 43.2 i and y = 17.5 + 43.2 j, VDD
+# where i + j is even. The two sites over the keep-out, where the TSV field
+# lands, carry no bump. A 16 um pad covers three M9 straps of its own net, and
+# feeds each of them at three points 5 um apart (one bump to a line).
 [power]
 sources.VDD = [
-  ["M9", 12.96, 10.68], ["M9", 12.96, 17.68], ["M9", 12.96, 24.68],
-  ["M9", 12.96, 97.08], ["M9", 12.96, 104.08], ["M9", 12.96, 111.08],
-  ["M9", 56.16, 53.88], ["M9", 56.16, 60.88], ["M9", 56.16, 67.88],
-  ["M9", 56.16, 140.28], ["M9", 56.16, 147.28], ["M9", 56.16, 154.28],
-  ["M9", 99.36, 10.68], ["M9", 99.36, 17.68], ["M9", 99.36, 24.68],
-  ["M9", 142.56, 53.88], ["M9", 142.56, 60.88], ["M9", 142.56, 67.88],
-  ["M9", 142.56, 140.28], ["M9", 142.56, 147.28], ["M9", 142.56, 154.28],
-  ["M9", 185.76, 10.68], ["M9", 185.76, 17.68], ["M9", 185.76, 24.68],
-  ["M9", 185.76, 97.08], ["M9", 185.76, 104.08], ["M9", 185.76, 111.08]
+  ["M9", 17.01, 12.5], ["M9", 17.01, 17.5], ["M9", 17.01, 22.5], ["M9", 22.41, 12.5], ["M9", 22.41, 17.5], ["M9", 22.41, 22.5], ["M9", 27.81, 12.5], ["M9", 27.81, 17.5], ["M9", 27.81, 22.5],
+  ["M9", 17.01, 98.9], ["M9", 17.01, 103.9], ["M9", 17.01, 108.9], ["M9", 22.41, 98.9], ["M9", 22.41, 103.9], ["M9", 22.41, 108.9], ["M9", 27.81, 98.9], ["M9", 27.81, 103.9], ["M9", 27.81, 108.9],
+  ["M9", 60.21, 55.7], ["M9", 60.21, 60.7], ["M9", 60.21, 65.7], ["M9", 65.61, 55.7], ["M9", 65.61, 60.7], ["M9", 65.61, 65.7], ["M9", 71.01, 55.7], ["M9", 71.01, 60.7], ["M9", 71.01, 65.7],
+  ["M9", 60.21, 142.1], ["M9", 60.21, 147.1], ["M9", 60.21, 152.1], ["M9", 65.61, 142.1], ["M9", 65.61, 147.1], ["M9", 65.61, 152.1], ["M9", 71.01, 142.1], ["M9", 71.01, 147.1], ["M9", 71.01, 152.1],
+  ["M9", 103.41, 12.5], ["M9", 103.41, 17.5], ["M9", 103.41, 22.5], ["M9", 108.81, 12.5], ["M9", 108.81, 17.5], ["M9", 108.81, 22.5], ["M9", 114.21, 12.5], ["M9", 114.21, 17.5], ["M9", 114.21, 22.5],
+  ["M9", 146.61, 55.7], ["M9", 146.61, 60.7], ["M9", 146.61, 65.7], ["M9", 152.01, 55.7], ["M9", 152.01, 60.7], ["M9", 152.01, 65.7], ["M9", 157.41, 55.7], ["M9", 157.41, 60.7], ["M9", 157.41, 65.7],
+  ["M9", 146.61, 142.1], ["M9", 146.61, 147.1], ["M9", 146.61, 152.1], ["M9", 152.01, 142.1], ["M9", 152.01, 147.1], ["M9", 152.01, 152.1], ["M9", 157.41, 142.1], ["M9", 157.41, 147.1], ["M9", 157.41, 152.1],
+  ["M9", 189.81, 12.5], ["M9", 189.81, 17.5], ["M9", 189.81, 22.5], ["M9", 195.21, 12.5], ["M9", 195.21, 17.5], ["M9", 195.21, 22.5], ["M9", 200.61, 12.5], ["M9", 200.61, 17.5], ["M9", 200.61, 22.5],
+  ["M9", 189.81, 98.9], ["M9", 189.81, 103.9], ["M9", 189.81, 108.9], ["M9", 195.21, 98.9], ["M9", 195.21, 103.9], ["M9", 195.21, 108.9], ["M9", 200.61, 98.9], ["M9", 200.61, 103.9], ["M9", 200.61, 108.9]
 ]
 sources.VSS = [
-  ["M9", 7.56, 53.88], ["M9", 7.56, 60.88], ["M9", 7.56, 67.88],
-  ["M9", 7.56, 140.28], ["M9", 7.56, 147.28], ["M9", 7.56, 154.28],
-  ["M9", 50.76, 10.68], ["M9", 50.76, 17.68], ["M9", 50.76, 24.68],
-  ["M9", 50.76, 97.08], ["M9", 50.76, 104.08], ["M9", 50.76, 111.08],
-  ["M9", 93.96, 53.88], ["M9", 93.96, 60.88], ["M9", 93.96, 67.88],
-  ["M9", 93.96, 140.28], ["M9", 93.96, 147.28], ["M9", 93.96, 154.28],
-  ["M9", 137.16, 10.68], ["M9", 137.16, 17.68], ["M9", 137.16, 24.68],
-  ["M9", 137.16, 97.08], ["M9", 137.16, 104.08], ["M9", 137.16, 111.08],
-  ["M9", 180.36, 53.88], ["M9", 180.36, 60.88], ["M9", 180.36, 67.88],
-  ["M9", 180.36, 140.28], ["M9", 180.36, 147.28], ["M9", 180.36, 154.28]
+  ["M9", 14.31, 55.7], ["M9", 14.31, 60.7], ["M9", 14.31, 65.7], ["M9", 19.71, 55.7], ["M9", 19.71, 60.7], ["M9", 19.71, 65.7], ["M9", 25.11, 55.7], ["M9", 25.11, 60.7], ["M9", 25.11, 65.7],
+  ["M9", 14.31, 142.1], ["M9", 14.31, 147.1], ["M9", 14.31, 152.1], ["M9", 19.71, 142.1], ["M9", 19.71, 147.1], ["M9", 19.71, 152.1], ["M9", 25.11, 142.1], ["M9", 25.11, 147.1], ["M9", 25.11, 152.1],
+  ["M9", 57.51, 12.5], ["M9", 57.51, 17.5], ["M9", 57.51, 22.5], ["M9", 62.91, 12.5], ["M9", 62.91, 17.5], ["M9", 62.91, 22.5], ["M9", 68.31, 12.5], ["M9", 68.31, 17.5], ["M9", 68.31, 22.5],
+  ["M9", 100.71, 55.7], ["M9", 100.71, 60.7], ["M9", 100.71, 65.7], ["M9", 106.11, 55.7], ["M9", 106.11, 60.7], ["M9", 106.11, 65.7], ["M9", 111.51, 55.7], ["M9", 111.51, 60.7], ["M9", 111.51, 65.7],
+  ["M9", 100.71, 142.1], ["M9", 100.71, 147.1], ["M9", 100.71, 152.1], ["M9", 106.11, 142.1], ["M9", 106.11, 147.1], ["M9", 106.11, 152.1], ["M9", 111.51, 142.1], ["M9", 111.51, 147.1], ["M9", 111.51, 152.1],
+  ["M9", 143.91, 12.5], ["M9", 143.91, 17.5], ["M9", 143.91, 22.5], ["M9", 149.31, 12.5], ["M9", 149.31, 17.5], ["M9", 149.31, 22.5], ["M9", 154.71, 12.5], ["M9", 154.71, 17.5], ["M9", 154.71, 22.5],
+  ["M9", 143.91, 98.9], ["M9", 143.91, 103.9], ["M9", 143.91, 108.9], ["M9", 149.31, 98.9], ["M9", 149.31, 103.9], ["M9", 149.31, 108.9], ["M9", 154.71, 98.9], ["M9", 154.71, 103.9], ["M9", 154.71, 108.9],
+  ["M9", 187.11, 55.7], ["M9", 187.11, 60.7], ["M9", 187.11, 65.7], ["M9", 192.51, 55.7], ["M9", 192.51, 60.7], ["M9", 192.51, 65.7], ["M9", 197.91, 55.7], ["M9", 197.91, 60.7], ["M9", 197.91, 65.7],
+  ["M9", 187.11, 142.1], ["M9", 187.11, 147.1], ["M9", 187.11, 152.1], ["M9", 192.51, 142.1], ["M9", 192.51, 147.1], ["M9", 192.51, 152.1], ["M9", 197.91, 142.1], ["M9", 197.91, 147.1], ["M9", 197.91, 152.1]
 ]
 
 # MODES
