@@ -63,6 +63,7 @@
       "+test=mbist",
       "+test=wrap",
       "+test=errors",
+      "+test=streams",
       "+test=reset_engine +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_link +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+13",

@@ -450,6 +450,12 @@ package tpf_model_pkg;
     stream_record old;
     old = streams[number];
     if (old.valid) begin
+      // Words it may have read and dropped before it was freed or replaced are not seen.
+      if (!old.loose && old.granted_hi > old.sent) begin
+        for (int p = old.next; p < epoch_head(old.log) && droppable(epoch_at(old.log, p), old.sends_before); p++) begin
+          drops_possible++;
+        end
+      end
       old.valid = 1'b0;
       old.retire_until = retire_at;
       retiring.push_back(old);
@@ -1094,6 +1100,7 @@ package tpf_model_pkg;
       return 1'b0;
     end
     counter_add(drops, cycle, skipped - (s.lost_allowance - allowance));
+    if (trace_drops && skipped > 0) $display("TRACE %0d model drops %0d for stream %0d before position %0d", cycle, skipped, s.number, p);
     s.lost_allowance = allowance;
     s.next = p + 1;
     s.sent++;
@@ -1168,6 +1175,7 @@ package tpf_model_pkg;
         end
       end else if (skipped > 0) begin
         if (budget_lo > 0) begin
+          if (trace_drops) $display("TRACE %0d model tail drops %0d for stream %0d", cycle, skipped, i);
           counter_add(drops, cycle, skipped);
           s.next = p;
         end else if (budget_hi > 0) begin
@@ -1184,6 +1192,7 @@ package tpf_model_pkg;
 
   bit stream_mask_exact;
   int quiet_head = -1;                // head at the last quiet point
+  bit trace_drops = 1'b0;
 
   function automatic logic [23:0] stream_mask();
     logic [23:0] mask;
@@ -1358,6 +1367,13 @@ package tpf_model_pkg;
         degree_register_before = degree_register;
         degree_register = r.data[14:0];
         degree_register_changed = cycle;
+        // With more reports counted than the new interval, when the next evaluation comes is
+        // not specified.
+        for (int i = 0; i < MAX_STREAMS; i++) begin
+          if (streams[i].valid && streams[i].reports >= report_interval()) begin
+            streams[i].degree_known = 1'b0;
+          end
+        end
       end
       REG_STREAM_IDLE: begin
         idle_limit = int'(r.data[11:0]);

@@ -1040,6 +1040,7 @@ module tpf_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    tpf_model_pkg::trace_drops = trace;
     rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (rng_state == 0) rng_state = 1;
     model_init();

@@ -487,6 +487,10 @@
     if (cycles > 12000) begin
       fail($sformatf("MBIST took %0d cycles, limit 12000", cycles));
     end
+    // two backgrounds of March C-, 10 operations on each of 256 rows
+    if (cycles < 2 * 10 * 256) begin
+      fail($sformatf("MBIST finished in %0d cycles, fewer than two backgrounds of March C- take", cycles));
+    end
     if (value[21:2] != expected) begin
       fail($sformatf("MBIST fail flags %h, expected %h", value[21:2], expected));
     end
@@ -807,6 +811,262 @@
     check_statistics();
   endtask
 
+  // EVERY STREAM
+  // Degree patterns, victim choice, idle freeing and the issue arbiter, on all stream
+  // instances, each judged exactly at quiet points.
+  localparam int PATTERNS = 12;
+
+  function string report_pattern(int number);
+    case (number % PATTERNS)
+      0: return "uuuuuuuu";
+      1: return "xxxxxxxx";
+      2: return "l";
+      3: return "uuuuuuul";
+      4: return "uuuuxxxx";
+      5: return "uuuuuuxx";
+      6: return "uuuuuxxx";
+      7: return "lllxxxxx";
+      8: return "xxxxxxxxxxxxxxxx";
+      9: return "uuuuuuuuuuuuuuuuuuuuuuuu";
+      10: return "pkpkuuuu";
+      default: return "";
+    endcase
+  endfunction
+
+  function void queue_pattern(int stream, string pattern);
+    for (int i = 0; i < pattern.len(); i++) begin
+      case (pattern[i])
+        "u": rpt_queue.push_back(report_word(stream, REPORT_USEFUL));
+        "x": rpt_queue.push_back(report_word(stream, REPORT_USELESS));
+        "l": rpt_queue.push_back(report_word(stream, REPORT_LATE));
+        "p": rpt_queue.push_back(report_word(stream, REPORT_USEFUL, 1'b1));
+        default: rpt_queue.push_back(report_word(stream, 2'b11));
+      endcase
+    end
+  endfunction
+
+  // One confirmation of every valid stream; quiesce then checks that each sent its degree.
+  task automatic confirm_all();
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (tpf_model_pkg::streams[i].valid) send_trigger(fresh_address(), KIND_HIT, i);
+    end
+    wait_triggers();
+    quiesce();
+  endtask
+
+  task automatic wait_reports();
+    while (rpt_queue.size() > 0) tick();
+    wait_cycles(DECISION_SLACK + 4);
+  endtask
+
+  // Issue arbiter reference: a 3-bit round counter that advances on each grant, a stream
+  // eligible while the counter is below its degree, round-robin after the last grant among
+  // the eligible streams, else among all. Its state before the test is not known, so every
+  // start is kept that explains the grants seen so far.
+  bit arbiter_live[8][33];
+
+  function int arbiter_pick(bit [31:0] requests, bit [31:0] eligible, int last);
+    bit [31:0] pool;
+    pool = (requests & eligible) != 0 ? (requests & eligible) : requests;
+    for (int i = last + 1; i < 32; i++) if (pool[i]) return i;
+    for (int i = 0; i <= last && i < 32; i++) if (pool[i]) return i;
+    return -1;
+  endfunction
+
+  task automatic arbiter_round(bit [31:0] requests, int grants, ref int counter_of[8][33], ref int last_of[8][33]);
+    int sent_before;
+    int stream;
+    int limit;
+    for (int g = 0; g < grants; g++) begin
+      sent_before = pf_count;
+      if (credit_due.size() == 0) begin
+        fail("no credit held for the arbiter test");
+        return;
+      end
+      credit_due[0] = cycle + 1;
+      limit = cycle + 40;
+      while (pf_count == sent_before && cycle < limit) tick();
+      if (pf_count == sent_before) begin
+        fail("no request after a returned credit");
+        return;
+      end
+      stream = int'(s_pf_data[38:34]);
+      wait_cycles(12);
+      for (int c = 0; c < 8; c++) begin
+        for (int l = 0; l < 33; l++) begin
+          bit [31:0] eligible;
+          if (!arbiter_live[c][l]) continue;
+          eligible = '0;
+          for (int i = 0; i < 32; i++) begin
+            if (requests[i] && counter_of[c][l] < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
+          end
+          if (arbiter_pick(requests, eligible, last_of[c][l]) != stream) begin
+            arbiter_live[c][l] = 1'b0;
+          end else begin
+            counter_of[c][l] = (counter_of[c][l] + 1) % 8;
+            last_of[c][l] = stream;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_streams();
+    logic [33:0] region[$];
+    logic [33:0] words[$];
+    logic [33:0] leads[$];
+    logic [33:0] victims[$];
+    logic [23:0] value;
+    int stream;
+    int count;
+    int chosen[$];
+    int degrees[6];
+    int counter_of[8][33];
+    int last_of[8][33];
+    bit [31:0] requests;
+    bit any_live;
+    int victim_next;
+
+    // a region of the log for every stream, 60 words each
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      unique_words(region, 60);
+      leads.push_back(region[0]);
+      foreach (region[j]) words.push_back(region[j]);
+    end
+    unique_words(victims, 8 * 40);
+    record(words);
+    record_quiet(victims);
+    foreach (leads[i]) allocate_on(leads[i], stream);
+    quiesce();
+
+    // report patterns on every stream, then one confirmation each
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, report_pattern(i + 5 * round));
+      wait_reports();
+      confirm_all();
+    end
+    configure(REG_DEGREE, {3'd3, 4'd15, 4'd15, 4'd0});
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      queue_pattern(i, i % 2 == 0 ? "uuuuuuuuuuuuuuuu" : "xxxxxxxxxxxxxxxxxxxxuuu");
+    end
+    wait_reports();
+    confirm_all();
+    // complete every interval before a shorter one is set
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      repeat ((16 - tpf_model_pkg::streams[i].reports) % 16) rpt_queue.push_back(report_word(i, REPORT_USEFUL, 1'b1) ^ 8'h80);
+    end
+    wait_reports();
+    configure(REG_DEGREE, {3'd3, 4'd1, 4'd1, 4'd1});
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, i % 3 == 0 ? "xu" : i % 3 == 1 ? "uuk" : "x");
+    wait_reports();
+    confirm_all();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    check_statistics();
+
+    // victims by degree and age, with ages shuffled by confirmations
+    victim_next = 0;
+    for (int k = 0; k < 36; k++) begin
+      if (k % 3 == 0) begin
+        for (int i = 0; i < 8; i++) send_trigger(fresh_address(), KIND_HIT, random_range(0, tpf_model_pkg::stream_count - 1));
+        wait_triggers();
+      end
+      if (k % 4 == 1) begin
+        for (int i = 0; i < 6; i++) queue_pattern(random_range(0, tpf_model_pkg::stream_count - 1), report_pattern(random_range(0, PATTERNS - 1)));
+        wait_reports();
+      end
+      quiesce();
+      // the next recorded word that still hits the index
+      while (victim_next < victims.size() &&
+             decide(trigger_word(victims[victim_next], KIND_MISS, 0), cycle + 1).action != ACT_ALLOCATE) begin
+        victim_next++;
+      end
+      if (victim_next >= victims.size()) begin
+        fail("no recorded word left to allocate on");
+        break;
+      end
+      allocate_on(victims[victim_next], stream);
+      victim_next += 8;
+    end
+    quiesce();
+    check_statistics();
+
+    // the issue arbiter, with credits returned one at a time
+    chosen = '{1, 4, 7, 12, 18, 23};
+    degrees = '{8, 1, 3, 8, 2, 5};
+    requests = '0;
+    foreach (chosen[i]) begin
+      if (chosen[i] >= tpf_model_pkg::stream_count) chosen[i] = tpf_model_pkg::stream_count - 1 - i;
+      requests[chosen[i]] = 1'b1;
+      // move the degree to the wanted value
+      while (tpf_model_pkg::streams[chosen[i]].degree > degrees[i]) begin
+        queue_pattern(chosen[i], "xxxxxxxx");
+        wait_reports();
+      end
+      while (tpf_model_pkg::streams[chosen[i]].degree < degrees[i]) begin
+        queue_pattern(chosen[i], "l");
+        wait_reports();
+      end
+    end
+    quiesce();
+    credit_latency = 1000000;
+    credit_latency_max = 1000000;
+    for (int c = 0; c < 8; c++) begin
+      for (int l = 0; l < 33; l++) begin
+        arbiter_live[c][l] = 1'b1;
+        counter_of[c][l] = c;
+        last_of[c][l] = l - 1;
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      // budgets of at least 8 for the chosen streams, then the credits run out
+      for (int n = 0; n < 8; n++) begin
+        foreach (chosen[i]) send_trigger(fresh_address(), KIND_HIT, chosen[i]);
+        wait_triggers();
+      end
+      wait_cycles(40);
+      if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
+      arbiter_round(requests, 7, counter_of, last_of);
+    end
+    any_live = 1'b0;
+    for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) any_live |= arbiter_live[c][l];
+    if (!any_live) fail("the issue order breaks the degree-weighted round robin for every start state");
+    credit_latency = 2;
+    credit_latency_max = 2;
+    foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
+    quiesce();
+
+    // idle freeing stream by stream, at two limits
+    for (int pass = 0; pass < 2; pass++) begin
+      int limit_value;
+      limit_value = pass == 0 ? 45 : 18;
+      configure(REG_STREAM_IDLE, 0);
+      while (free_streams() > 0) begin
+        logic [33:0] lead[$];
+        unique_words(lead, 12);
+        record_quiet(lead);
+        allocate_on(lead[0], stream);
+      end
+      quiesce();
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) send_trigger(fresh_address(), KIND_HIT, i);
+      wait_triggers();
+      quiesce();
+      configure(REG_STREAM_IDLE, limit_value);
+      quiesce();
+      cfg_check(REG_STREAMS);
+      for (int f = 0; f < limit_value + 2; f++) begin
+        send_trigger(fresh_address());
+        wait_triggers();
+        if (f >= limit_value - tpf_model_pkg::stream_count - 1) begin
+          quiesce(16);
+          cfg_check(REG_STREAMS);
+        end
+      end
+    end
+    configure(REG_STREAM_IDLE, 1024);
+    check_statistics();
+    if (tpf_model_pkg::ambiguous != 0) fail("the stimulus left decisions that the ports could not settle");
+  endtask
+
   // MID-TRAFFIC FOR THE RESET RUNS
   task automatic start_traffic(int sequences = 3, int length = 90);
     logic [33:0] words[$];
@@ -1030,6 +1290,7 @@
       "reset_link": test_reset_link();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
+      "streams": test_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
