@@ -106,8 +106,8 @@ foreach footprint [pair_footprints $core_box $log_width $index_width $macro_heig
 # ROWS AROUND MACROS
 # Rows stay in the pin channel, a few sites off the pins, for the bank port
 # registers and the collars; elsewhere they stop at the pair's halo. A pair
-# at the core edge takes the rows out to that edge too, since the track grid
-# can leave a strip there too thin for taps and supply straps.
+# at the core edge takes the rows out to that edge too, so that the strip
+# that the track rows leave between the macros and the edge holds no cells.
 foreach placement $placements {
   lassign $placement inst footprint side
   lassign $footprint kind pair x y width height west south east north
