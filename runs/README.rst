@@ -13,6 +13,7 @@ placement-stream24.rst      detailed placement    +77.2, ideal clocks  0        
 routing-first.rst           GDS, one ECO round    +0.7                 0         +11.2               0            0           8,821 um2, 60%
 signoff-first.rst           whole sign-off        +23.2, sign-off      0         +8.8, sign-off      0            15,869      8,821 um2, 60%
 signoff-second.rst          whole sign-off        +32.4, sign-off      0         +11.8, sign-off     0            0           8,815 um2, 61%
+power-grid.rst              grid, drop and DRC    +32.4, sign-off      0         +11.8, sign-off     0            0           8,815 um2, 61%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
