@@ -64,3 +64,13 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 35240
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
