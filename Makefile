@@ -221,17 +221,18 @@ clean-flow:
 # PROJECT CHECKS
 # Short checks of the targets that sign-off does not measure. Each prints one
 # PASS or FAIL line and fails on anything it cannot read. They read the layout
-# in CHECK_LAYOUT, the placed one by default (make checks CHECK_LAYOUT=...).
+# in CHECK_LAYOUT, the final one by default (make checks CHECK_LAYOUT=...),
+# since the chains are stitched again once the clock tree stands.
 .PHONY: checks checks-cases check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter
 
 CHECK_DIR := build/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
-CHECK_LAYOUT ?= $(BUILD)/9_detail_place
+CHECK_LAYOUT ?= $(BUILD)/final
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).v
 CHECK_DEF ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).def
-CHECK_SPEF_SS ?=
-CHECK_SPEF_FF ?=
-CHECK_CHAIN_REPORT ?= $(BUILD)/8_scan_stitch/chains.rpt
+CHECK_SPEF_SS ?= $(wildcard $(CHECK_LAYOUT)/$(DESIGN_TOP)_slow.spef)
+CHECK_SPEF_FF ?= $(wildcard $(CHECK_LAYOUT)/$(DESIGN_TOP)_fast.spef)
+CHECK_CHAIN_REPORT ?= $(BUILD)/11_cts/chains.rpt
 CHECK_SDC := constraints/tpf_func.sdc
 CHECK_MACRO_MODELS := tb/tpf_bench_pkg.sv tb/fakeram7_256x34.sv tb/fakeram_256x64.sv
 PYTHON := python3
@@ -339,7 +340,7 @@ checks-cases: $(CELL_TABLE)
 	$(call expect_failure,check-collar,collar_on_read,CHECK_NETLIST=$(CHECK_CASES)/collar_on_read.v,collar on read data)
 	$(call expect_failure,check-gating,stream_ungated,CHECK_NETLIST=$(CHECK_CASES)/stream_ungated.v,outside their own clock gate)
 	$(call expect_failure,check-filter,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,does not read)
-	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def,no clock tree)
+	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def CHECK_SPEF_SS= CHECK_SPEF_FF=,no clock tree)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even where an earlier one fails; the summary line counts them.

@@ -156,6 +156,13 @@ Clocking and modes
 There is one clock. Each stream's state is behind its own clock gate, and the filter
 entries are written through clock gates. The gates' test enable is ``scan_en``.
 
+A stream's registers spread over most of the core width, on both sides of the keep-out.
+Before the tree is built, the layout flow therefore copies each gate once for every group
+of its registers that lies on one side of the keep-out within a 60 um half perimeter (12
+registers at least), and places the copy beside its group. The copies share the gate's
+enable and test enable, so a stream still has one enable, and each branch behind a gate
+stays short and clear of the keep-out.
+
 .. list-table::
    :header-rows: 1
 
@@ -405,8 +412,11 @@ configuration registers, the BIST status and the credit count.
 Scan
 ----
 
-Every register is a scan register, and there are 16 chains of equal length within 10%,
-stitched by location after the first global placement. The kit's scan flip-flop has only
+Every register is a scan register, and there are 16 chains of equal length within 10%.
+They are stitched by location after the first global placement, so that placement sees
+them, and stitched again once the clock tree stands: the flops are then walked leaf by
+leaf of the tree, so that neighbours in a chain share their clock branch and a shift path
+needs no hold buffer for clock spread between them. The kit's scan flip-flop has only
 an inverted output, so the chains invert and the shift test allows for it. ``scan_en`` gets
 a buffer tree. SLVT cells are kept to at most 28% of the cells and used only where a path
 needs them.

@@ -342,3 +342,27 @@ proc write_timing_report {stem} {
   report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $stem.paths
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical
 }
+
+# SCAN CHAIN ENDS
+# A chain must not end on the first stage behind an input port, which would
+# be a synchronizer's first stage in a design with such inputs.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  if {[regexp {^BUF} [$master getName]]} {
+    set input [[lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+  }
+  return 0
+}

@@ -21,12 +21,113 @@ if {[llength $macro_pins] != 20} {
   error "expected 20 macro clock pins on $clock_net, found [llength $macro_pins]"
 }
 
+proc add_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# CLOCK GATE COPIES
+# A stream's registers spread over most of the core width, some west of the
+# keep-out and some east of it, and the branch behind its one gate then runs
+# round the keep-out on routes that placement estimates do not see. Each
+# gate's registers are cut into groups no wider than clock_gate_span that
+# lie on one side of the keep-out, and every group gets a copy of the gate
+# next to it, on the same enable and test enable.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set keepout [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+if {$keepout eq ""} {
+  error "no placement blockage for the keep-out"
+}
+
+proc sink_box {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc split_sinks {sinks} {
+  global keepout clock_gate_span clock_gate_min_sinks
+  lassign [sink_box $sinks] x0 y0 x1 y1
+  lassign $keepout kx0 ky0 kx1 ky1
+  set keepout_middle [expr {($kx0 + $kx1) / 2.0}]
+  set beside [expr {$y0 < $ky1 && $y1 > $ky0 && $x0 < $keepout_middle && $x1 > $keepout_middle}]
+  if {[llength $sinks] < 2 * $clock_gate_min_sinks} {
+    return [list $sinks]
+  }
+  if {$beside} {
+    set axis 1
+    set cut $keepout_middle
+  } elseif {$x1 - $x0 + $y1 - $y0 > $clock_gate_span} {
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut [lindex $sorted [expr {[llength $sorted] / 2}] $axis]
+  } else {
+    return [list $sinks]
+  }
+  set low {}
+  set high {}
+  foreach sink $sinks {
+    if {[lindex $sink $axis] < $cut} {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  if {[llength $low] < $clock_gate_min_sinks || [llength $high] < $clock_gate_min_sinks} {
+    return [list $sinks]
+  }
+  return [concat [split_sinks $low] [split_sinks $high]]
+}
+
+set gate_report [open $out_dir/clock_gates.rpt w]
+puts $gate_report "gate\tregisters\tx\ty"
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap sink [$gated_net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [[$sink getInst] getLocation] x y
+    list $sink [um $x] [um $y]
+  }]
+  set groups [split_sinks $sinks]
+  set number 0
+  foreach group $groups {
+    lassign [sink_box $group] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {$number == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$number"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [add_clock_net "[$gated_net getName]_$number"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        [lindex $sink 0] connect $copy_net
+      }
+    }
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    puts $gate_report [format "%s\t%d\t%.1f\t%.1f" [$copy getName] [llength $group] $x $y]
+    incr number
+  }
+}
+close $gate_report
+detailed_placement
+
 # REGISTER TREE
-# The builder balances the branches behind the stream and filter clock
-# gates against the free ones. The gates stay where placement put them,
-# next to their registers: left free, the builder draws them towards the
-# root, and the stream gates then sit east of the keep-out with their
-# registers west of it, behind a detour that the estimates do not see.
+# The builder balances the branches behind the clock gates against the free
+# ones. The gates stay where they were put above, next to their registers:
+# left free, the builder draws them towards the root, away from their
+# registers.
 set clock_gates {}
 foreach iterm [$clock_net getITerms] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -58,12 +159,6 @@ proc add_clock_buffer {name master x y input output} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-proc add_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
 }
 
 proc macro_pair_key {inst} {
@@ -208,6 +303,145 @@ close $branch_report
 if {$least < $lead_low || $most > $lead_high} {
   error [format "macro clock lead %.1f to %.1f ps at the fast corner, outside %s" $least $most $macro_clock_lead]
 }
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched in place order before the tree existed, so
+# neighbours in a chain often hang on different gates and leaves, and each
+# such shift path needs hold buffers at FF for the clock spread between
+# them. The flops are now walked leaf by leaf: the leaves in columns of
+# scan_leaf_column_width by their centre, up one column and down the next,
+# and the flops of a leaf nearest first. Only the hops from one leaf to the
+# next then see a clock spread.
+proc chain_start {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "scan_in\[$chain\] reaches [llength $loads] pins"
+    }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $net
+    }
+    set cell [$load getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      error "scan_in\[$chain\] reaches [$cell getName], neither a buffer nor a scan flop"
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+}
+
+# The end is the scan output port, or the input of the first buffer or
+# inverter on a way to it that serves the port alone. A repeater whose
+# output also feeds logic stays where it is.
+proc chain_end {chain} {
+  set term [$::block findBTerm "scan_out\[$chain\]"]
+  set net [$term getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_out\[$chain\] has no driver"
+    }
+    if {[[$driver getMTerm] getName] eq "QN"} {
+      return $term
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      error "scan_out\[$chain\] is driven by [$cell getName], neither a buffer nor a scan flop"
+    }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1} {
+      return $term
+    }
+    set term [$cell findITerm A]
+    set net [$term getNet]
+  }
+}
+
+set chain_ends {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend chain_ends [list [chain_start $chain] [chain_end $chain]]
+}
+
+set scan_master_names [dict values [dict create {*}$scan_swap]]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_master_names} continue
+  lassign [$inst getLocation] x y
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst [um $x] [um $y]]
+}
+set walk {}
+dict for {leaf members} $leaves {
+  lassign [sink_box $members] x0 y0 x1 y1
+  set column [expr {int(($x0 + $x1) / 2.0 / $scan_leaf_column_width)}]
+  set middle_y [expr {($y0 + $y1) / 2.0}]
+  lappend walk [list $column [expr {$column % 2 ? -$middle_y : $middle_y}] $leaf]
+}
+set walk [lsort -integer -index 0 [lsort -real -index 1 $walk]]
+
+set flops {}
+set here {0.0 0.0}
+foreach step $walk {
+  set members [dict get $leaves [lindex $step 2]]
+  while {[llength $members]} {
+    set nearest 0
+    set best ""
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - [lindex $here 0]) + abs([lindex $member 2] - [lindex $here 1])}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set member [lindex $members $nearest]
+    set members [lreplace $members $nearest $nearest]
+    lappend flops [lindex $member 0]
+    set here [lrange $member 1 2]
+  }
+}
+set flop_count [llength $flops]
+
+set report [open $out_dir/chains.rpt w]
+puts $report "chain\tlength\tfirst\tlast"
+set hop_report [open $out_dir/leaf_hops.rpt w]
+puts $hop_report "chain\tleaf_hops"
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_count / $scan_chain_count}]
+  set members [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [first_stage [lindex $members $last]]} {
+    incr last -1
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  if {[first_stage [lindex $members end]]} {
+    error "chain $chain can only end on a first stage behind an input"
+  }
+
+  lassign [lindex $chain_ends $chain] previous end_term
+  set leaf_hops 0
+  set previous_leaf ""
+  foreach flop $members {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr leaf_hops
+    }
+    set previous_leaf $leaf
+  }
+  $end_term disconnect
+  $end_term connect $previous
+  puts $report "$chain\t[llength $members]\t[[lindex $members 0] getName]\t[[lindex $members end] getName]"
+  puts $hop_report "$chain\t$leaf_hops"
+}
+close $report
+close $hop_report
 
 # LEGALIZATION AND REPORT
 global_connect

@@ -19,29 +19,6 @@ if {$flop_count < $scan_chain_count} {
   error "only $flop_count scan flops"
 }
 
-# A chain must not end on the first stage behind an input port, which would
-# be a synchronizer's first stage in a design with such inputs.
-proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set cell [$driver getInst]
-  set master [$cell getMaster]
-  if {[regexp {^BUF} [$master getName]]} {
-    set input [[lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
-  }
-  return 0
-}
-
 # Follows buffers back from a scan output port to the cell input that a tie
 # cell drives, so the chain's end can take its place.
 proc tied_input {bterm} {

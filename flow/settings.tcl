@@ -90,6 +90,7 @@ set top_cut_pitch 0.114
 # SCAN
 set scan_chain_count 16
 set scan_column_width 5.4
+set scan_leaf_column_width 20
 set scan_swap {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
@@ -124,6 +125,10 @@ lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 25
+# A clock gate serves registers within this half perimeter (um) and on one
+# side of the keep-out, and a group has at least the minimum of registers.
+set clock_gate_span 60
+set clock_gate_min_sinks 12
 # The macros hang on a branch of their own, with one buffer for each macro
 # pair in its pin channel, of the size in this list that gives the pair the
 # largest lead. Lead is the macro clock's arrival ahead of the registers'
