@@ -1,0 +1,453 @@
+Uturuncu-TPF integration notes
+==============================
+
+Uturuncu-TPF is hardened once, flat, and placed in each of the 32 L3 slices. The block is a
+rectangle of 213.948 x 164.700 um (35,237 um2) with one clock, three synchronous resets and
+pins on its west and south edges only. Its supply pins are the M9 straps of its own grid,
+which take power from the micro-bumps of the stacked cache die above it. The TSV field of
+that die crosses the block through a square keep-out.
+
+What the ports do is specified in the interface document (*Uturuncu-TPF interface*), and
+the constraints are derived in the specification (*Uturuncu-TPF specification*,
+Constraints). Figures that depend on the layout are kept together in `Figures of the present
+layout`_, each with the run or report that made it.
+
+Outline and orientation
+-----------------------
+
+The block's origin is its south-west corner, and the core is inset by 2.16 um on every
+side.
+
+- Pins are on M4 along the west edge and on M5 along the south edge. The north and east
+  edges have none.
+- The keep-out is centred at (85.563, 98.685) um, 40% of the width from the west edge and
+  60% of the height from the south edge.
+- Signals use M2 to M7. M8 and M9 carry the supply mesh over the whole outline, the
+  keep-out included, so the slice routes nothing across the block.
+
+A copy may be placed in any of the four orientations below. A rotation by 90 degrees is not
+possible, because every layer's preferred direction would turn and the M9 straps would run
+east to west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Orientation
+     - Pin edges
+     - Keep-out centre (um from the copy's south-west corner)
+     - Bump site nearest the copy's south-west corner
+   * - R0 (N)
+     - west, south
+     - (85.563, 98.685)
+     - VDD, at (21.06, 17.5) um
+   * - MY (FN)
+     - east, south
+     - (128.385, 98.685)
+     - VDD, at (20.088, 17.5) um
+   * - MX (FS)
+     - west, north
+     - (85.563, 66.015)
+     - VSS, at (21.06, 17.6) um
+   * - R180 (S)
+     - east, north
+     - (128.385, 66.015)
+     - VSS, at (20.088, 17.6) um
+
+Every copy must satisfy two rules, whatever its orientation:
+
+- The keep-out must lie under the TSV field of the slice's stacked die. A flipped copy is
+  therefore only possible where that field is flipped too, which in practice means where the
+  whole slice is flipped.
+- The bump sites of `Power`_ must land on chip bumps of the same net. The lattice is 5 sites
+  wide and 4 high, so a flip in x keeps VDD at the south-west site and a flip in y puts VSS
+  there. The sites are also not exactly centred on the outline (21.06 um from the west edge
+  and 20.088 um from the east edge, 17.5 um from the south edge and 17.6 um from the north
+  edge), so a flipped copy sits 0.972 um (MY) or 0.1 um (MX) off the position that a mirror
+  about its own centre would give.
+
+Moving a copy by one lattice pitch (43.2 um) in x or in y swaps VDD and VSS at its sites,
+and two copies in the same orientation must therefore be offset by an even number of pitches
+in x and y together.
+
+Keep-out
+--------
+
+The keep-out holds no cells and no routing on M1 to M7. In the layout it is two blockages:
+
+==================  ======================================  ============
+Blockage            Corners (um)                            Size (um)
+==================  ======================================  ============
+placement           (66.798, 79.920) to (104.328, 117.450)  37.53 square
+routing, M1 to M7   (66.298, 79.420) to (104.828, 117.950)  38.53 square
+==================  ======================================  ============
+
+The placement blockage is 4.0% of the die. The routing blockage is 0.5 um wider on every
+side, so that no wire of the block comes nearer than that to the field. The rows, the taps
+and the straps below M8 are cut round it. The M8 and M9 straps of both nets cross it
+unbroken, and these are the only metal of the block over the field.
+
+Pins
+----
+
+Every pin is a single shape at the die edge, 0.084 um deep and 0.024 um wide, on the track
+grid of its layer. The pin stage spreads each edge's pins evenly in a fixed order, so their
+positions depend on the outline only and not on the clock tree or the chain order.
+
+=====  =====  ====  =====================  ====================================================
+Edge   Layer  Pins  Span (um)              Order
+=====  =====  ====  =====================  ====================================================
+west   M4     53    y = 114.540 to 50.172  north to south: ``trig_valid``, ``trig_ready``,
+                                           ``trig_data[0:41]``, ``rpt_valid``, ``rpt_data[0:7]``
+south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n``,
+                                           ``pf_rst_n``, ``cfg_req_valid``, ``cfg_req_ready``,
+                                           ``cfg_req_data[0:31]``, ``cfg_rsp_valid``,
+                                           ``cfg_rsp_data[0:31]``, ``clk``, ``pf_credit``,
+                                           ``pf_valid``, ``pf_data[0:38]``, ``scan_en``, then
+                                           ``scan_in[i]`` and ``scan_out[i]`` in pairs for
+                                           i = 0 to 15
+=====  =====  ====  =====================  ====================================================
+
+The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
+1.104 um on the south edge (about 1.10 um). Inside the block every port meets exactly one
+buffer, so an input presents one buffer input and an output is driven by one buffer (a
+``BUFx16f_ASAP7_75t_R`` on ``clk``, mostly ``BUFx2_ASAP7_75t_R`` elsewhere).
+
+The slice connects each interface to the unit that it faces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Edge
+     - Slice partner
+   * - ``trig_valid``, ``trig_ready``, ``trig_data``
+     - west
+     - Tag pipeline, valid/ready trigger link
+   * - ``rpt_valid``, ``rpt_data``
+     - west
+     - L3 usefulness reports, strobe without back-pressure
+   * - ``pf_valid``, ``pf_data``, ``pf_credit``, ``pf_rst_n``
+     - south
+     - Memory request queue, 8 credits, with the queue's own reset on ``pf_rst_n``
+   * - ``cfg_req_*``, ``cfg_rsp_*``, ``cfg_rst_n``
+     - south
+     - Mesh stop, configuration and BIST packets, with the mesh stop's reset on ``cfg_rst_n``
+   * - ``rst_n``
+     - south
+     - The slice's reset synchronizer, beside the request queue
+   * - ``clk``
+     - south
+     - A leaf of the slice's clock tree (see `Clock`_)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - The chip's scan wiring from the test controller (see `Scan`_)
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, short M7 stacks and an M8 and M9 mesh. The
+block's supply pins are its 39 M9 straps of each net. They run north to south from
+y = 2.151 to 162.549 um, 1.6 um wide, at a pitch of 5.4 um for each net with VDD and VSS
+2.7 um apart. The VDD straps are centred at x = 6.21 + 5.4k um and the VSS straps at
+x = 3.51 + 5.4k um, for k = 0 to 38. The straps stop 2.15 um inside the north and south
+edges, so a slice grid that abuts the block does not meet them.
+
+The static drop analysis assumes that power reaches the block only through the stacked
+die's micro-bumps, which land on these straps. The bump field has a pitch of 43.2 um with
+VDD and VSS in a checkerboard, and every copy of the block is placed on that lattice. In
+block coordinates the sites are at x = 21.06 + 43.2i um and y = 17.5 + 43.2j um (i = 0 to 4,
+j = 0 to 3), VDD where i + j is even. The two sites beside the TSV field carry no bump, which
+leaves 9 bumps for each net:
+
+===========  ==========  ==========  ==========  ==========  ==========
+Site (um)    x = 21.06   x = 64.26   x = 107.46  x = 150.66  x = 193.86
+===========  ==========  ==========  ==========  ==========  ==========
+y = 147.1    VSS         VDD         VSS         VDD         VSS
+y = 103.9    VDD         none        none        VSS         VDD
+y = 60.7     VSS         VDD         VSS         VDD         VSS
+y = 17.5     VDD         VSS         VDD         VSS         VDD
+===========  ==========  ==========  ==========  ==========  ==========
+
+We take a 16 um pad at each site, which covers three M9 straps of its net, and feed each of
+those straps at three points 5 um apart (the feed points of the sign-off configuration,
+``signoff/tpf.toml``). The drop and its margin hold for this lattice only. A chip whose
+bump lattice is offset from these sites still lands every pad on two or three straps of its
+net, but that case was not analysed.
+
+The limit is 3% of 0.63 V (18.9 mV) on each rail. The block's own worst drop and its power
+on the workload are in `Power and drop`_. In the chip the drop from the supply to the bumps
+adds to the block's own, so whatever the block leaves of the 3% is what the chip may use
+above it, if the chip holds the whole path to that limit.
+
+Clock
+-----
+
+The block has one clock, ``clk``, at 800 MHz in ``func`` and ``mbist`` and 100 MHz in
+``shift``. The ``clk`` pin drives one root buffer, behind which the block builds its own
+register tree and a separate macro branch.
+
+- The slice must balance the block's insertion delay, which is the mean clock arrival at
+  the block's registers counted from the ``clk`` pin (about 397 ps at SS and 223 ps at FF,
+  see `Clock figures`_). The slice's tree therefore reaches the ``clk`` pin earlier than its
+  own registers on the links by that amount, at both corners. The two corners differ by
+  about 174 ps, so a slice tree with another ratio between SS and FF turns the difference
+  into skew at one of them.
+- Every port budget counts from that mean arrival. The constraints take as reference the
+  register clock pin whose arrival is nearest the mean at every corner, and the port
+  registers lie within 33.1 ps of the mean (limit 5% of the period, 62.5 ps).
+- The 20 macro clock pins hang on a branch of their own that reaches them ahead of the
+  registers' mean, 62.5 to 70.5 ps at FF. This lead gives the hold margin at the macro
+  inputs and is internal to the block.
+
+Resets
+------
+
+All three resets are active low and synchronous to ``clk``. Each is sampled by a port
+register and reaches the logic through one more register in each unit, so each must be
+held for at least 3 cycles with the clock running. The slice drives each from a register
+on ``clk``. What each reset alone does at the ports is specified in the interface document
+(*Uturuncu-TPF interface*, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 48 12
+
+   * - Reset
+     - Asserted with
+     - Alone, it clears
+     - Minimum
+   * - ``rst_n``
+     - the slice's reset synchronizer
+     - The engine: streams, record and log state, issue and filter valid bits,
+       configuration registers, statistics and the MBIST controller. The index is then
+       cleared in 256 cycles with ``trig_ready`` low. The credit counter and the
+       configuration link are kept.
+     - 3 cycles
+   * - ``pf_rst_n``
+     - the memory request queue's reset
+     - The credit counter (to 8), the issue register's valid bit and the output valid.
+     - 3 cycles
+   * - ``cfg_rst_n``
+     - the mesh stop's reset
+     - The configuration link's framing, its pending response and ``cfg_rsp_valid``.
+     - 3 cycles
+
+The slice must keep to these rules:
+
+- At power-up all three are asserted together for at least 3 cycles with ``clk`` running.
+  The datapath registers have no reset, and the credit counter and the link framing are
+  reset only by their own resets, so none of the three may be left out. They may be
+  released in any order, since no port takes a transfer while a reset behind it is in
+  effect.
+- ``pf_rst_n`` is asserted exactly when the memory request queue is reset. Asserted alone it
+  sets the counter to 8 while the queue still holds requests, and a queue reset without it
+  loses the credits of the requests that the queue drops.
+- ``cfg_rst_n`` is asserted exactly when the mesh stop is reset. A request accepted before it
+  gets no response, which only a mesh stop reset at the same time can accept.
+- ``rst_n`` may be asserted alone at any time, in mid-traffic or during MBIST, which it stops.
+  A configuration request in progress is answered once after it, with error 6'h06.
+
+Port budgets
+------------
+
+The slice owns the outside delays below, counted from the block's mean clock arrival (see
+`Clock`_). The inside budgets that they leave are derived in the specification
+(*Uturuncu-TPF specification*, Timing budgets). The same figures are in the sign-off
+limits and in the standalone SDCs among the hand-off views.
+
+============================================================  =====  =============  ========
+Ports                                                         Edge   func, mbist    shift
+============================================================  =====  =============  ========
+``trig_valid``, ``trig_data`` (in), ``trig_ready`` (out)      west   440 ps         440 ps
+``rpt_valid``, ``rpt_data`` (in)                              west   500 ps         500 ps
+``pf_credit``, ``pf_rst_n``, ``rst_n`` (in)                   south  625 ps         625 ps
+``pf_valid``, ``pf_data`` (out)                               south  625 ps         625 ps
+``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)       south  685 ps         685 ps
+``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)  south  685 ps         685 ps
+``scan_en``, ``scan_in`` (in), ``scan_out`` (out)             south  625 ps         3,000 ps
+============================================================  =====  =============  ========
+
+- Every minimum delay is 0 in every mode. The block is timed for inputs that change no
+  earlier than its reference edge, and for receivers outside that need their data held no
+  later than that edge. The hold slack that the block keeps at each interface is in
+  `Port slack`_.
+- Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, which stands for the
+  neighbour's launch register or a repeater. Every output drives 10 fF, about 50 um of wire
+  and one receiving input. A stronger drive or a lighter load only adds margin.
+- The constraints set no maximum transition or fanout at the ports. The library limits
+  bound every net inside.
+
+The modes differ in the period, the case analysis and the scan budgets. ``func`` holds
+``scan_en`` at 0 and leaves the BIST-active register free, ``mbist`` holds ``scan_en`` at 0
+and the BIST-active register at 1, and ``shift`` holds ``scan_en`` at 1. No mode has a false
+path, a multicycle path or a generated clock.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, which together hold every
+flip-flop of the block. ``scan_en`` high selects shift at up to 100 MHz, and it also holds
+every clock gate open, so every flip-flop shifts in every cycle. The scan ports of one copy
+are 17 inputs and 16 outputs beside the request link, and the chip's scan wiring reaches
+them through repeaters from the test controller, which the 3 ns shift budgets at each end
+allow for. How the test controller joins the 16 chains of each of the 32 copies
+(concatenated, in parallel or behind a compressor) is the chip's choice. The block only
+requires that each chain is shifted for exactly its length and that the inversion of
+odd-length chains is allowed for.
+
+The chain lengths, their order and the chain file are described in the test document
+(*Uturuncu-TPF memory BIST and scan*).
+
+MBIST
+-----
+
+The slice starts the memory test through the configuration link and reads the result
+there. There is no BIST pin.
+
+1. The mesh stop writes ``BIST_CTRL`` (register 0x05) with bit 0 set, a header beat of
+   0x40000005 followed by a data beat of 0x00000001.
+2. The engine drains, lowers ``trig_ready``, sends no new request and runs March C- over all
+   20 SRAMs in parallel. The configuration link keeps working during the test.
+3. The mesh stop polls ``BIST_STATUS`` (register 0x06, header 0x00000006) until bit 0 (done)
+   is set. Bits [17:2] are the fail flags of log banks 0 to 15 and bits [21:18] those of
+   index banks 0 to 3, so a done response of 0x00000001 means that every macro passed.
+4. The engine then restarts as after ``rst_n`` but keeps its configuration, statistics,
+   the BIST status and the credit count. The tag pipeline must hold its trigger until
+   ``trig_ready`` rises again after the 256-cycle index clear.
+
+The sequence, its cycle count (well under the limit of 12,000) and the fail report are in
+the test document (*Uturuncu-TPF memory BIST and scan*).
+
+Hand-off views
+--------------
+
+The hand-off views are built by ``make handoff`` from the routed layout into a folder under
+``build/``, with a manifest. The small ones are also committed with the repository. They are:
+
+- the LEF abstract of the block;
+- Liberty views at SS and FF;
+- standalone SDCs for ``func``, ``mbist`` and ``shift``;
+- the scan chain file;
+- the GDS, in which the 20 macros are empty boxes, since they have no layout;
+- the scan-inserted netlist;
+- SPEF at SS and FF.
+
+The figures in these notes come from the sign-off and flow reports named below, not from the
+hand-off views.
+
+Figures of the present layout
+-----------------------------
+
+The layout will be built once more with a changed clock tree and scan chain order, so these
+figures will change and are kept here together. Unless a row says otherwise they come from
+the second whole sign-off (run record *Second whole sign-off*), on the routed layout that
+``make gds`` wrote to ``build/flow/final``. Drop and power come from the separate power and
+drop run on the same layout that the same record describes.
+
+Clock figures
+^^^^^^^^^^^^^
+
+===========================================  ==============  ==============  =============================
+Figure                                       SS              FF              Source
+===========================================  ==============  ==============  =============================
+mean clock arrival at the registers          396.9 ps        222.9 ps        sign-off, clock arrival
+register arrival range (8,210 registers)     379.5 to 441.6  208.5 to 250.8  ``build/flow/final/clock.rpt``
+port registers from the mean (196)           33.1 ps         27.0 ps         sign-off, port skew
+clock skew                                   62.3 ps                         sign-off
+macro clock pin arrival                      254.1 to 296.4  151.5 to 159.4  ``build/flow/final/clock.rpt``
+macro lead on the register mean              100.7 to 143.0  62.5 to 70.5    ``build/flow/final/clock.rpt``
+===========================================  ==============  ==============  =============================
+
+Arrivals are in ps, midway between early and late. At TT the sign-off gives a mean arrival
+of 285.8 ps and a worst clock slew of 46.3 ps (limit 60 ps).
+
+Timing
+^^^^^^
+
+=====================  ============  ==========  =================================================
+Check                  Mode          Worst       Path
+=====================  ============  ==========  =================================================
+setup, SS              func, mbist   +32.4 ps    stream degree to a log bank port address (cycle 4)
+hold, FF               func, mbist   +11.8 ps    scan path into a filter entry
+setup, SS              shift         +6,537 ps   stream request register to ``scan_out[5]``
+hold, FF               shift         +11.8 ps    as in func
+=====================  ============  ==========  =================================================
+
+Port slack
+^^^^^^^^^^
+
+Worst slack on the paths that start or end at each interface, in ``func`` (``mbist`` gives
+the same figures), setup at SS and hold at FF. These are the block's margins inside its
+budgets and are not the slice's to spend.
+
+============================================================  =========  ========
+Ports                                                         Setup, SS  Hold, FF
+============================================================  =========  ========
+``trig_valid``, ``trig_data`` (in)                            +493.6 ps  +22.3 ps
+``trig_ready`` (out)                                          +540.7 ps  +79.1 ps
+``rpt_valid``, ``rpt_data`` (in)                              +436.1 ps  +30.6 ps
+``pf_credit`` (in)                                            +239.0 ps  +57.5 ps
+``pf_rst_n``, ``rst_n`` (in)                                  +334.9 ps  +23.1 ps
+``pf_valid``, ``pf_data`` (out)                               +299.9 ps  +59.4 ps
+``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)       +268.2 ps  +23.8 ps
+``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)  +253.0 ps  +59.7 ps
+``scan_in`` (in), in ``func``                                 +214.3 ps  +18.5 ps
+``scan_out`` (out), in ``func``                               +162.1 ps  +66.8 ps
+``scan_in`` (in), in ``shift``                                +6,589 ps  +18.5 ps
+``scan_out`` (out), in ``shift``                              +6,537 ps  +66.8 ps
+============================================================  =========  ========
+
+These come from the sign-off's timing tables for each mode and corner, which we read with a
+short script grouping the endpoints by port.
+
+Power and drop
+^^^^^^^^^^^^^^
+
+=================================  ===================================================
+Figure                             Value
+=================================  ===================================================
+power on the workload, SS          80.9 mW (about 128 mA at 0.63 V)
+in the 20 macros                   73.0 mW
+in the standard cells              7.9 mW (clock 2.4, sequential 3.1, combinational 2.3 mW)
+leakage, SS                        3.6 mW
+static drop, VDD                   1.47% (9.27 mV) at (114.156, 144.45) um
+static drop, VSS                   1.53% (9.67 mV) at (194.13, 15.12) um
+=================================  ===================================================
+
+The power comes from the bench's workload run (8,371 ns at 1.25 ns) and the drop from the
+same activity fed at the bump sites of `Power`_. In the whole sign-off run the drop check
+could not run, because the feed points in the configuration at its start belonged to an
+older strap plan. The separate run with the present feed points passed both rails.
+
+Caveats
+-------
+
+- The block is not signed off. The second whole sign-off ended in SIGNOFF FAIL on the
+  mutant score (14 of 30 caught, 85% needed), on the drop check's old feed points (passed
+  in the separate run) and on the missing record of a passing run.
+- The SRAMs have typical views only. Every path through a macro is timed with a 10% derate
+  on its delays and on its setup and hold times (55 ps instead of 50), and its figures are
+  estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
+  took them as their LEF pins.
+- The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
+  (108.5 pF of wire at both). The corners differ only in the cell libraries.
+- The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
+- The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- DRC ran on 75 of the die's 374 windows. The 73,734 markers in the 13 rules that stock
+  blocks break too were not judged.
+- Power and drop are estimates. The 73.0 mW of the macros adds the 27.2 mW that the
+  specification states for them (1.2 and 2.0 mW per macro) to the 45.8 mW that their
+  typical Liberty views give. Whether the two describe the same access energy, which would
+  make the figure high, was not established. The activity comes from a run without cell
+  delays, so glitch power is left out, and each macro's current enters the drop at one
+  point. Current density was not judged, since the kit has no current limits.
+- The drop holds for the bump lattice of `Power`_ only.
+- Equivalence compared the netlist with ``scan_en`` held at 0, and the scan outputs were
+  left out. The scan shift simulation and the missing ATPG are covered in the test
+  document.
+- ``scan_en`` is constant in every signed-off mode, so its change between shift and capture
+  is not timed. The layout's own constraints leave it live at 625 ps, which gave its buffer
+  tree setup and hold repair at 800 MHz.
