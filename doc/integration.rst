@@ -158,8 +158,8 @@ The static drop analysis assumes that power reaches the block only through the s
 die's micro-bumps, which land on these straps. The bump field has a pitch of 43.2 um with
 VDD and VSS in a checkerboard, and every copy of the block is placed on that lattice. In
 block coordinates the sites are at x = 21.06 + 43.2i um and y = 17.5 + 43.2j um (i = 0 to 4,
-j = 0 to 3), VDD where i + j is even. The two sites beside the TSV field carry no bump, which
-leaves 9 bumps for each net:
+j = 0 to 3), VDD where i + j is even. The two sites whose pads would overlap the keep-out
+carry no bump, which leaves 9 bumps for each net:
 
 ===========  ==========  ==========  ==========  ==========  ==========
 Site (um)    x = 21.06   x = 64.26   x = 107.46  x = 150.66  x = 193.86
@@ -189,16 +189,18 @@ The block has one clock, ``clk``, at 800 MHz in ``func`` and ``mbist`` and 100 M
 register tree and a separate macro branch.
 
 - The slice must balance the block's insertion delay, which is the mean clock arrival at
-  the block's registers counted from the ``clk`` pin (about 397 ps at SS and 223 ps at FF,
-  see `Clock figures`_). The slice's tree therefore reaches the ``clk`` pin earlier than its
-  own registers on the links by that amount, at both corners. The two corners differ by
-  about 174 ps, so a slice tree with another ratio between SS and FF turns the difference
-  into skew at one of them.
+  the block's registers counted from the ``clk`` pin (`Clock figures`_ gives it at SS and
+  FF). The slice's tree therefore reaches the ``clk`` pin earlier than its own registers on
+  the links by that amount, at both corners. The delay at SS is close to twice that at FF,
+  and a slice tree that scales differently between the corners turns the difference into
+  skew at one of them.
 - Every port budget counts from that mean arrival. The constraints take as reference the
-  register clock pin whose arrival is nearest the mean at every corner, and the port
-  registers lie within 33.1 ps of the mean (limit 5% of the period, 62.5 ps).
+  register clock pin whose arrival is nearest the mean at the corner timed (over all
+  corners when several are timed together). The port
+  registers must lie within 5% of the period (62.5 ps) of the mean, and their present
+  spread is in `Clock figures`_.
 - The 20 macro clock pins hang on a branch of their own that reaches them ahead of the
-  registers' mean, 62.5 to 70.5 ps at FF. This lead gives the hold margin at the macro
+  registers' mean, by at least 40 ps at FF. This lead gives the hold margin at the macro
   inputs and is internal to the block.
 
 Resets
@@ -254,8 +256,8 @@ Port budgets
 
 The slice owns the outside delays below, counted from the block's mean clock arrival (see
 `Clock`_). The inside budgets that they leave are derived in the specification
-(*Uturuncu-TPF specification*, Timing budgets). The same figures are in the sign-off
-limits and in the standalone SDCs among the hand-off views.
+(*Uturuncu-TPF specification*, Timing budgets). The constraints of each mode and the
+sign-off configuration hold the same figures.
 
 ============================================================  =====  =============  ========
 Ports                                                         Edge   func, mbist    shift
