@@ -195,6 +195,88 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Every view for chip integration, built from the final layout into one
+# folder with a manifest of sizes and digests. The GDS, netlist and SPEF are
+# copies of the signed-off files. The small views are also committed in
+# views/, and sign-off checks that they equal the ones built here.
+.PHONY: handoff check-views check-views-cases
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_MODES := func mbist shift
+HANDOFF_DB := $(FINAL)/$(DESIGN_TOP).odb
+corner_ss := slow
+corner_ff := fast
+corner_name_ss := SS
+corner_name_ff := FF
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .v _ss.spef _ff.spef .lef _ss.lib _ff.lib _scan_chains.txt \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.sdc _$(mode)_ff.sdc))
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN_TOP).v $@
+
+$(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(DESIGN_TOP)_$(corner_$*).spef $@
+
+$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ \
+	  $(PNR_RUN) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+# The timing models come from the layout's own constraints without the port
+# drivers, one corner a session. Each session also measures the registers'
+# mean clock arrival, from which the port budgets count.
+$(HANDOFF_WORK)/model.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_DB) $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl \
+	  $(FLOW_SETTINGS)
+	@mkdir -p $(HANDOFF)
+	HANDOFF_CORNER=$(corner_$*) HANDOFF_CORNER_NAME=$(corner_name_$*) HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(FINAL)/$(DESIGN_TOP)_$(corner_$*).spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/arrival_$*.txt HANDOFF_LIB=$(HANDOFF)/$(DESIGN_TOP)_$*.lib \
+	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# Each mode's constraints are read behind the built tree and written back by
+# the timer; the budgets' reference pin then gives way to the mean arrival.
+$(HANDOFF_WORK)/%_timer.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef HANDOFF_MODE_SDC=$< HANDOFF_RAW_SDC=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# The mean arrival differs between corners, so each mode gets a file a corner.
+define handoff_sdc
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_timer.sdc $(HANDOFF_WORK)/arrival_$(2).txt scripts/handoff_sdc.py
+	$$(PYTHON) scripts/handoff_sdc.py --raw $$< --source constraints/$(DESIGN_TOP)_$(1).sdc \
+	  --arrival $(HANDOFF_WORK)/arrival_$(2).txt --mode $(1) --corner $(corner_name_$(2)) --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# The cell table's rule stands further down, so it is made on the way.
+$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(HANDOFF_DB) scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory $(CELL_TABLE)
+	$(PYTHON) scripts/scan_chains.py --netlist $(FINAL)/$(DESIGN_TOP).v --cells $(CELL_TABLE) \
+	  --chains $(call flow_setting,scan_chain_count) --out $@
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
+	@{ printf 'file\tbytes\tsha256\n'; \
+	  for file in $(sort $(notdir $^)); do \
+	    printf '%s\t%s\t%s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum $(HANDOFF)/$$file | cut -d' ' -f1); \
+	  done; } > $@.new && mv $@.new $@
+	@cat $@
+
+handoff: $(HANDOFF)/MANIFEST.tsv
+
 # STREAM COUNT SWEEP
 # Flat and hierarchical synthesis at each candidate count; the hierarchical
 # run gives the cells of each unit.
