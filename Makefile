@@ -277,6 +277,48 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
 
 handoff: $(HANDOFF)/MANIFEST.tsv
 
+# VIEW CHECKS
+# The views must agree with the final DEF and netlist, the SS model must fit
+# the functional budgets, and every hand-off SDC must read into the timer on
+# the final netlist and SPEF of its corner with no message. They read the
+# built views unless VIEW_DIR or a single file is given.
+VIEW_DIR ?= $(HANDOFF)
+VIEW_LEF ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
+VIEW_LIB_SS ?= $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
+VIEW_LIB_FF ?= $(VIEW_DIR)/$(DESIGN_TOP)_ff.lib
+VIEW_BUDGET_SDC ?= $(VIEW_DIR)/$(DESIGN_TOP)_func_ss.sdc
+VIEW_SDCS ?= $(foreach mode,$(HANDOFF_MODES),SS=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ss.sdc FF=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ff.sdc)
+VIEW_CASES := tests/cases/views
+
+check-views: handoff
+	@$(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --lef $(VIEW_LEF) --def $(FINAL)/$(DESIGN_TOP).def \
+	  --netlist $(HANDOFF)/$(DESIGN_TOP).v --lib-ss $(VIEW_LIB_SS) --lib-ff $(VIEW_LIB_FF) \
+	  --budget-sdc $(VIEW_BUDGET_SDC) $(addprefix --sdc ,$(VIEW_SDCS)) \
+	  --spef-ss $(HANDOFF)/$(DESIGN_TOP)_ss.spef --spef-ff $(HANDOFF)/$(DESIGN_TOP)_ff.spef \
+	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/check_views_sdc.tcl \
+	  --out $(CHECK_RUN_DIR)/views
+
+# Each case spoils one view, from a file or an edit kept in tests/cases/views,
+# and reads the functional SDC at SS beside it to keep the runs short.
+check-views-cases: handoff
+	@mkdir -p $(CHECK_CASES)
+	@sed -f $(VIEW_CASES)/moved_pin.sed $(HANDOFF)/$(DESIGN_TOP).lef > $(CHECK_CASES)/moved_pin.lef
+	@sed -f $(VIEW_CASES)/dropped_hold.sed $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(CHECK_CASES)/dropped_hold.lib
+	@sed -f $(VIEW_CASES)/short_period.sed $(HANDOFF)/$(DESIGN_TOP)_func_ss.sdc > $(CHECK_CASES)/short_period.sdc
+	@head -c 200000 $(HANDOFF)/$(DESIGN_TOP)_ff.lib > $(CHECK_CASES)/cut_short.lib
+	$(call expect_failure,check-views,moved_pin,VIEW_LEF=$(CHECK_CASES)/moved_pin.lef \
+	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),pin trig_valid has other shapes)
+	$(call expect_failure,check-views,dropped_hold,VIEW_LIB_SS=$(CHECK_CASES)/dropped_hold.lib \
+	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),trig_valid has no hold rising arc)
+	$(call expect_failure,check-views,cut_short,VIEW_LIB_FF=$(CHECK_CASES)/cut_short.lib \
+	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),(unread text|ends early))
+	$(call expect_failure,check-views,short_period,VIEW_BUDGET_SDC=$(CHECK_CASES)/short_period.sdc \
+	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),exceed)
+	$(call expect_failure,check-views,unmatched_port,VIEW_SDCS=SS=$(VIEW_CASES)/unmatched_port.sdc,trig_vaild)
+	$(call expect_failure,check-views,helper_sourced,VIEW_SDCS=SS=constraints/$(DESIGN_TOP)_func.sdc,sources a file)
+	$(call expect_failure,check-views,missing_lef,VIEW_LEF=$(CHECK_CASES)/missing.lef \
+	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),No such file)
+
 # STREAM COUNT SWEEP
 # Flat and hierarchical synthesis at each candidate count; the hierarchical
 # run gives the cells of each unit.
