@@ -200,7 +200,7 @@ signoff:
 # folder with a manifest of sizes and digests. The GDS, netlist and SPEF are
 # copies of the signed-off files. The small views are also committed in
 # views/, and sign-off checks that they equal the ones built here.
-.PHONY: handoff check-views check-views-cases
+.PHONY: handoff views check-views check-views-cases
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -276,6 +276,12 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
 	@cat $@
 
 handoff: $(HANDOFF)/MANIFEST.tsv
+
+# The committed copies of the small views are renewed from the built ones.
+COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %_scan_chains.txt,$(HANDOFF_FILES))
+
+views: handoff
+	cp $(COMMITTED_VIEWS) views/
 
 # VIEW CHECKS
 # The views must agree with the final DEF and netlist, the SS model must fit

@@ -111,3 +111,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow"
+
+# HAND-OFF VIEWS
+# make handoff builds them from the final layout; views/ holds the committed copies.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_scan_chains.txt"
+built = "build/handoff/*_scan_chains.txt"
