@@ -19,9 +19,12 @@ set lines [split [read $raw] "\n"]
 close $raw
 file delete $lef.raw
 
+# A leading comment of the writer, which may name its version, is left out.
 set out [open $lef w]
+set heading 1
 foreach line $lines {
-  if {[string match "# generated-by*" $line]} continue
+  if {$heading && [string match "#*" $line]} continue
+  set heading 0
   if {$line eq "  OBS"} break
   puts $out $line
 }

@@ -27,13 +27,14 @@ puts $arrival [format "mean_clock_arrival_ps %.1f" [mean_clock_arrival clk]]
 close $arrival
 
 # TIMING MODEL
-# The writer's stamp names its version, so it gives way to a plain first line.
+# A leading comment of the writer, which may name its version, gives way to a
+# plain first line, so that the file changes only with the layout.
 set model $::env(HANDOFF_LIB)
 write_timing_model -library_name [file rootname [file tail $model]] -cell_name $design_top $model.raw
 set raw [open $model.raw]
 set text [read $raw]
 close $raw
-regsub {^/\* generated-by:[^\n]*\*/\n} $text "/* Timing model of $design_top at $::env(HANDOFF_CORNER_NAME), from the routed and extracted layout (make handoff) */\n" text
+regsub {^(/\*[^\n]*\*/\n)*} $text "/* Timing model of $design_top at $::env(HANDOFF_CORNER_NAME), from the routed and extracted layout (make handoff) */\n" text
 set out [open $model w]
 puts -nonewline $out $text
 close $out

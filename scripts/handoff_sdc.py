@@ -52,17 +52,13 @@ def expand(raw_path, source_path, arrival, mode, corner):
            f"# {source_path} as the timer reads it on the final layout."]
     with open(raw_path) as handle:
         lines = handle.read().splitlines()
-    if not lines or not lines[0].startswith("# generated-by"):
-        raise SdcError(f"{raw_path} does not start as the timer writes it")
-    skip_banner = False
-    for line in lines[1:]:
-        if line.startswith("# Created by write_sdc"):
-            out.pop()
-            skip_banner = True
-            continue
-        if skip_banner:
-            skip_banner = False
-            continue
+    if not any(line.startswith("current_design ") for line in lines):
+        raise SdcError(f"{raw_path} names no design")
+    # The writer's leading comments may name its version and the libraries of one corner, so they give way to the
+    # two lines above.
+    while lines and (lines[0].startswith("#") or not lines[0].strip()):
+        lines.pop(0)
+    for line in lines:
         if line.startswith("source ") or "/opt/" in line:
             raise SdcError(f"the timer's copy still reads a file: {line}")
 
