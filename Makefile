@@ -302,7 +302,7 @@ check-views: handoff
 	  --budget-sdc $(VIEW_BUDGET_SDC) $(addprefix --sdc ,$(VIEW_SDCS)) \
 	  --spef-ss $(HANDOFF)/$(DESIGN_TOP)_ss.spef --spef-ff $(HANDOFF)/$(DESIGN_TOP)_ff.spef \
 	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/check_views_sdc.tcl \
-	  --out $(CHECK_RUN_DIR)/views
+	  --read-script scripts/check_views_read.tcl --out $(CHECK_RUN_DIR)/views
 
 # Each case spoils one view, from a file or an edit kept in tests/cases/views,
 # and reads the functional SDC at SS beside it to keep the runs short.

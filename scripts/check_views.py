@@ -465,23 +465,38 @@ def check_sdc_text(path):
         raise ViewError(f"{path} holds no command")
 
 
-def check_sdc_timer(path, corner, args, log_path):
-    environment = dict(os.environ, FLOW_SETTINGS=args.settings, CHECK_NETLIST=args.netlist, CHECK_SDC=path,
-                       CHECK_CORNER={"SS": "slow", "FF": "fast"}[corner],
-                       CHECK_SPEF=args.spef_ss if corner == "SS" else args.spef_ff)
+def run_timer(args, script, variables, end, log_path):
+    """Output lines of a timer script that ran to its end marker without a finding."""
+    environment = dict(os.environ, FLOW_SETTINGS=args.settings, **variables)
     try:
-        result = subprocess.run(args.timer.split() + [args.timer_script], env=environment, capture_output=True,
+        result = subprocess.run(args.timer.split() + [script], env=environment, capture_output=True,
                                 text=True, timeout=TIMER_LIMIT_S)
     except subprocess.TimeoutExpired:
-        raise ViewError(f"the timer ran past {TIMER_LIMIT_S} s on {path}")
+        raise ViewError(f"the timer ran past {TIMER_LIMIT_S} s, see {log_path}")
     with open(log_path, "w") as handle:
         handle.write(result.stdout + result.stderr)
     output = result.stdout.splitlines()
-    if result.returncode != 0 or "END SDC" not in output:
-        raise ViewError(f"the timer stopped on {path} (exit {result.returncode}), see {log_path}")
+    if result.returncode != 0 or end not in output:
+        raise ViewError(f"the timer stopped (exit {result.returncode}), see {log_path}")
     findings = [line[len("FINDING "):] for line in output if line.startswith("FINDING ")]
     if findings:
-        raise ViewError(f"{len(findings)} findings on {path}, the first: {findings[0]}")
+        raise ViewError(f"{len(findings)} findings, the first: {findings[0]}")
+    return output
+
+
+def check_read(args, log_path):
+    output = run_timer(args, args.read_script, {"CHECK_LEF": args.lef, "CHECK_LIB_SS": args.lib_ss,
+                                                "CHECK_LIB_FF": args.lib_ff}, "END VIEWS", log_path)
+    master = [line for line in output if line.startswith("MASTER ")]
+    if len(master) != 1:
+        raise ViewError("the abstract's macro was not read")
+    return f"the abstract and both models read with no message, {master[0].split()[1]} pins in the abstract"
+
+
+def check_sdc_timer(path, corner, args, log_path):
+    variables = {"CHECK_NETLIST": args.netlist, "CHECK_SDC": path, "CHECK_CORNER": {"SS": "slow", "FF": "fast"}[corner],
+                 "CHECK_SPEF": args.spef_ss if corner == "SS" else args.spef_ff}
+    output = run_timer(args, args.timer_script, variables, "END SDC", log_path)
     slack = [line.split() for line in output if line.startswith("SLACK ")]
     if len(slack) != 1 or len(slack[0]) != 5:
         raise ViewError(f"no slack read on {path}")
@@ -504,7 +519,8 @@ def main():
     parser.add_argument("--spef-ff", required=True)
     parser.add_argument("--settings", required=True, help="flow settings that name the libraries")
     parser.add_argument("--timer", required=True, help="command that runs a timer script")
-    parser.add_argument("--timer-script", required=True)
+    parser.add_argument("--timer-script", required=True, help="timer script that reads one SDC")
+    parser.add_argument("--read-script", required=True, help="timer script that reads the LEF and the models")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -532,6 +548,11 @@ def main():
             passed &= report("PASS", label, summary)
         except (OSError, ValueError, KeyError, IndexError, ViewError) as error:
             passed &= report("FAIL", label, error)
+
+    try:
+        passed &= report("PASS", "views read", check_read(args, os.path.join(args.out, "views_read.log")))
+    except (OSError, ViewError) as error:
+        passed &= report("FAIL", "views read", error)
 
     if not args.sdc:
         passed &= report("FAIL", "hand-off SDC", "none given")
