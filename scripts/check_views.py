@@ -356,21 +356,24 @@ def read_ports(path, top):
 
 
 def read_budgets(path):
-    """Period, setup uncertainty, -max port delays and loads of a hand-off SDC."""
+    """Period, setup uncertainty, global derates, -max port delays and loads of a hand-off SDC."""
     with open(path) as handle:
         text = handle.read()
     period = re.search(r"^create_clock -name clk -period ([0-9.]+)", text, re.M)
     uncertainty = re.search(r"^set_clock_uncertainty -setup ([0-9.]+) clk$", text, re.M)
-    if not period or not uncertainty:
-        raise ViewError(f"{path} has no clk period or setup uncertainty")
+    early = re.search(r"^set_timing_derate -early ([0-9.]+)$", text, re.M)
+    late = re.search(r"^set_timing_derate -late ([0-9.]+)$", text, re.M)
+    if not (period and uncertainty and early and late):
+        raise ViewError(f"{path} has no clk period, setup uncertainty or global derates")
     delays = {}
-    for command, value, port in re.findall(
+    for direction, value, port in re.findall(
             r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{clk\}\] -max -add_delay \[get_ports \{([^}]+)\}\]$",
             text, re.M):
-        delays[(command, port)] = float(value)
+        delays[(direction, port)] = float(value)
     loads = {port: float(value) for value, port in
              re.findall(r"^set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$", text, re.M)}
-    return float(period.group(1)), float(uncertainty.group(1)), delays, loads
+    return {"period": float(period.group(1)), "uncertainty": float(uncertainty.group(1)),
+            "early": float(early.group(1)), "late": float(late.group(1)), "delays": delays, "loads": loads}
 
 
 def check_liberty(path, ports, top, budgets=None, slew=20.0):
@@ -408,6 +411,9 @@ def check_liberty(path, ports, top, budgets=None, slew=20.0):
                                                            "constrained_pin_transition": slew})
                             for arc in timing_groups(pin, "setup_rising") for table in arc.groups
                             if table.kind in ("rise_constraint", "fall_constraint"))
+                # The model holds nominal figures. A setup arc is data path plus check less capture clock, so
+                # late data and an early capture clock grow it by at most this much.
+                setup = budgets["late"] * setup + (budgets["late"] - budgets["early"]) * insertion["max"]
                 worst = fit(budgets, "input", name, setup, worst)
         else:
             arcs = [arc for arc in timing_groups(pin, "rising_edge") if arc.attributes.get("related_pin") == "clk"]
@@ -415,27 +421,27 @@ def check_liberty(path, ports, top, budgets=None, slew=20.0):
                 raise ViewError(f"output {name} has no clock-to-output arc from clk")
             if budgets:
                 late = [arc for arc in arcs if "sdf_cond" not in arc.attributes] or arcs
-                load = budgets[3].get(name)
+                load = budgets["loads"].get(name)
                 if load is None:
                     raise ViewError(f"the SDC gives {name} no load")
                 delay = max(table_value(table, templates, {"input_net_transition": slew,
                                                            "total_output_net_capacitance": load})
                             for arc in late for table in arc.groups if table.kind in ("cell_rise", "cell_fall"))
-                worst = fit(budgets, "output", name, delay, worst)
+                worst = fit(budgets, "output", name, budgets["late"] * delay, worst)
     summary = (f"{len(ports)} ports with their arcs, clock insertion {insertion['min']:.1f} to "
                f"{insertion['max']:.1f} ps at a {slew:g} ps clock slew")
     return summary, worst
 
 
 def fit(budgets, direction, name, figure, worst):
-    period, uncertainty, delays, _ = budgets
-    budget = delays.get((direction, name))
+    budget = budgets["delays"].get((direction, name))
     if budget is None:
         raise ViewError(f"the SDC gives {direction} {name} no -max delay")
-    margin = period - uncertainty - budget - figure
+    available = budgets["period"] - budgets["uncertainty"]
+    margin = available - budget - figure
     if margin < 0:
-        raise ViewError(f"{direction} {name}: {figure:.1f} ps in the model and {budget:.1f} ps outside exceed "
-                        f"{period - uncertainty:.1f} ps by {-margin:.1f} ps")
+        raise ViewError(f"{direction} {name}: {figure:.1f} ps in the model with the derates and {budget:.1f} ps "
+                        f"outside exceed {available:.1f} ps by {-margin:.1f} ps")
     return (margin, name) if worst is None or margin < worst[0] else worst
 
 
