@@ -24,7 +24,7 @@ def read_arrival(path):
 
 
 def source_reasons(path):
-    """(command, value, pattern, comment lines) for each explained command of the committed SDC."""
+    """(command, object pattern, comment lines) for each explained command of the committed SDC."""
     reasons = []
     comment = []
     with open(path) as handle:

@@ -71,8 +71,8 @@ def main():
         return 1
 
     lines = [f"# Scan chains of {design.top}, traced in the final netlist by make handoff. A flop's polarity is 1",
-             "# where it stores the complement of the bit shifted in at scan_in; that of a chain is the same at",
-             "# scan_out. Shift is on the rising edge of clk with scan_en at 1.",
+             "# where it stores the complement of the bit shifted in at scan_in, and a chain's where scan_out",
+             "# gives that complement. Shift is on the rising edge of clk with scan_en at 1.",
              "",
              "chain\tscan_in\tscan_out\tlength\tpolarity"]
     for chain, (flops, output, inverted) in enumerate(chains):
