@@ -341,6 +341,40 @@ checks-cases: $(CELL_TABLE)
 	$(call expect_failure,check-filter,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,does not read)
 	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def,no clock tree)
 
+# STREAM BAND DENSITY
+# Local density of the band between the log rows, in bins of about 10 um,
+# against the specification's 65%, and where the stream registers are placed.
+# The heat map goes beside the check's other output.
+.PHONY: check-band check-band-cases
+
+BAND_DENSITY_LIMIT := 0.65
+CHECK_BAND = $(PYTHON) scripts/check_band_density.py --settings $(FLOW_SETTINGS) \
+	$(addprefix --lef ,$(CHECK_CELL_LEFS) $(call flow_setting,macro_lefs)) --limit $(BAND_DENSITY_LIMIT) --bin 10
+
+check-band:
+	@$(CHECK_BAND) --def $(CHECK_DEF) --heat-map $(CHECK_RUN_DIR)/band_density.png
+
+# The check must fail on the cells of one stream stacked in one bin, on a DEF
+# with no keep-out or no stream cells, on a DEF cut short and on a missing one.
+# The stacked case runs at a limit above the densest bin of the DEF it is made
+# from, which must pass there first, so that only the stacked cells can trip it.
+BAND_CASE_LIMIT := 0.85
+
+check-band-cases:
+	@mkdir -p $(CHECK_CASES)
+	@$(MAKE) --no-print-directory check-band BAND_DENSITY_LIMIT=$(BAND_CASE_LIMIT) CHECK_RUN_DIR=$(CHECK_CASES)/band_unchanged \
+	  > $(CHECK_CASES)/band_unchanged.log 2>&1 \
+	  || { echo "check-band fails on the unchanged DEF at $(BAND_CASE_LIMIT), see $(CHECK_CASES)/band_unchanged.log"; exit 1; }
+	@awk -f tests/cases/band_packed.awk $(CHECK_DEF) $(CHECK_DEF) > $(CHECK_CASES)/band_packed.def
+	@awk -f tests/cases/band_no_keepout.awk $(CHECK_DEF) > $(CHECK_CASES)/band_no_keepout.def
+	@sed -f tests/cases/band_no_streams.sed $(CHECK_DEF) > $(CHECK_CASES)/band_no_streams.def
+	@head -c 5000000 $(CHECK_DEF) > $(CHECK_CASES)/band_cut_short.def
+	$(call expect_failure,check-band,band_packed,CHECK_DEF=$(CHECK_CASES)/band_packed.def BAND_DENSITY_LIMIT=$(BAND_CASE_LIMIT),over the limit)
+	$(call expect_failure,check-band,band_no_keepout,CHECK_DEF=$(CHECK_CASES)/band_no_keepout.def,no keep-out)
+	$(call expect_failure,check-band,band_no_streams,CHECK_DEF=$(CHECK_CASES)/band_no_streams.def,no stream cells)
+	$(call expect_failure,check-band,band_cut_short,CHECK_DEF=$(CHECK_CASES)/band_cut_short.def,ends early)
+	$(call expect_failure,check-band,band_missing,CHECK_DEF=$(CHECK_CASES)/band_missing.def,is missing)
+
 # CONTINUOUS INTEGRATION
 # Each step runs even where an earlier one fails; the summary line counts them.
 .PHONY: ci ci-function ci-early
