@@ -183,15 +183,18 @@ routed-picture: runs/routed.png
 # Rebuilds the layout from the sources to GDS, then runs the sign-off command
 # on the whole configuration and after it the project's own checks, the make
 # targets listed in SIGNOFF_CHECKS. Both run even where the other fails, and
-# the target fails if either does. It is not part of CI.
-SIGNOFF_CHECKS ?= checks checks-cases
+# the target fails if either does. The hand-off views are built first, since
+# sign-off compares the committed ones with them. SIGNOFF_ARGS passes options
+# such as --record. It is not part of CI.
+SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds routed-picture
+	$(MAKE) gds routed-picture handoff
 	@status=0; \
-	signoff run signoff/tpf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tpf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -426,7 +429,7 @@ check-port-skew:
 	    || echo "FAIL  port register clock skew: no verdict (exit $$status), see $(CHECK_RUN_DIR)/port_skew.log"; \
 	  test $$status -eq 0 && grep -q '^PASS  port register clock skew: ' $(CHECK_RUN_DIR)/port_skew.log
 
-PROJECT_CHECKS := check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter
+PROJECT_CHECKS := check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter check-band
 
 checks:
 	@failed=0; \

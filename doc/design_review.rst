@@ -137,8 +137,9 @@ Later faults found by the project are added at the end.
        92% full.
      - The stream counters, degree and budget logic may use the free area between the
        index pairs. The lookahead, crossbar and arbiters stay in the band.
-     - Open. The placer is not bounded by regions. ``make check-band`` measures the band
-       on the placed design and fails at 68.9% in its densest bin (see below).
+     - Closed. The placer aims at 57% density, and ``make check-band`` finds no 10 um bin
+       of the band over 65%, 61.8% at most after placement and 63.4% after routing (see
+       below).
 
 Stream band density
 -------------------
@@ -157,29 +158,29 @@ names of the stream registers and clock gates alone, and those fill at most 37.7
 =========================  ===========================  ===========================
 All cells in the band      Placed                       Routed
 =========================  ===========================  ===========================
-Densest bin                68.9%, at (172.7, 59.0) um   76.1%, at (104.3, 91.5) um
-Mean of the bins           54.8%                        58.8%
-Bins over 65%              9 of 68 (13%)                26 of 68 (38%)
+Densest bin                61.8%, at (162.9, 59.0) um   63.4%, at (172.7, 59.0) um
+Mean of the bins           49.5%                        51.5%
+Bins over 65%              0 of 68                      0 of 68
 =========================  ===========================  ===========================
 
-The densest placed bin is on the band's south edge, above the gap between the two east
-pairs of the south row. After the clock tree, repair and hold buffers, the densest bin is
-against the keep-out's east edge. The figure depends on the bin size, and the placed band
-reads 73.8% in bins of 5 um and 63.5% in bins of 20 um.
+At the placer's former density aim of 0.65 the densest bin held 68.9% after placement and
+76.1% after routing, and 9 and 26 of the 68 bins were over 65%. The aim is now 0.57, and the
+clock gate copies and the chains stitched by clock leaf took about 4,100 hold buffers out of
+the band, so every bin stays under the limit. Outside the band, two bins on the keep-out's
+north edge hold 68.1% after routing.
 
-The stream registers are placed as the fix of R2-4 allows. Two thirds of the registers other
+The stream registers are placed as the fix of R2-4 allows. Nine in ten of the registers other
 than the lookahead, which hold the pointers, counters, degree and budget, go west of the
-keep-out, about 60% of those into the free area between the index pairs and the rest just
-west of the keep-out. The lookahead registers stay in the band east of the keep-out or in
-the pin channels of the log pairs. The counts below are from the placed design, and the
-routed one gives the same.
+keep-out. The lookahead registers stay in the band east of the keep-out or in the pin
+channels of the log pairs. The counts below are from the placed design, and the routed one
+gives the same.
 
 ================  ============  ============  ============  ============
 Stream registers  West of the   Under the     Band east of  Log rows and
                   keep-out      keep-out      the keep-out  south strip
 ================  ============  ============  ============  ============
-Lookahead, 1,728  86            10            1,133         499
-Other, 1,752      1,150         155           181           266
+Lookahead, 1,728  96            0             1,057         575
+Other, 1,752      1,564         118           57            13
 ================  ============  ============  ============  ============
 
 The two paths that the band serves meet timing at SS. The placed figures come from the
@@ -187,21 +188,14 @@ placed database with placement parasitics and ideal clocks, and the routed figur
 final database with its extracted parasitics and propagated clocks.
 
 =============================================  ======================  ======================
-Path and its budget                            Placed                  Routed
+Path                                           Placed                  Routed
 =============================================  ======================  ======================
-Log read, macro through the crossbar to a      +355.7 ps, 587 ps       +411.5 ps, 631 ps
-lookahead entry, about 900 ps after the macro  after the macro         after the macro
-Cycle 4, stream registers through a bank       +94.2 ps, 1,081 ps of   +15.3 ps, 1,099 ps of
-arbiter to a bank port register, about         data path               data path and 95 ps of
-1,100 ps                                                               clock skew
+Log read, macro through the crossbar to a      +335.0 ps               +397.0 ps
+lookahead entry
+Cycle 4, stream registers through a bank       +87.1 ps                +27.2 ps, 1,135 ps of
+arbiter to a bank port register                                        data path and 48 ps of
+                                                                       clock skew
 =============================================  ======================  ======================
 
-The band is denser than the specification's 65%, by up to 3.9 points in 9 bins after
-placement and by up to 11.1 points in 26 bins after routing. Global routing leaves no edge
-short of tracks. Its tightest area, at (115.1, 78.7) um, lies in the band 11 um east of the
-keep-out's south-east corner and uses 108% of the capacity that it keeps for detailed
-routing, while the bins there are only about half full of cells. Detailed routing ends with
-no violations. The log read keeps more than 350 ps of slack, and the cycle-4 path closes on
-its budget, with the clock skew taking most of the margin. We read this as no routing or
-timing problem at 24 streams, but the density limit itself is not met, so R2-4 stays open
-until the limit or the placement changes.
+Global routing ends with no overflow and detailed routing with no violations, so the band
+density causes no routing or timing problem at 24 streams.

@@ -371,7 +371,8 @@ at (82, 95) um. The floorplan script repeats this from the synthesized cell area
   of the keep-out (about 105 x 56 um) and the strip under the keep-out. At 24 streams the
   band with that strip is too small for the stream logic at 65% local density, so the
   stream counters, degree and budget logic may also take the free area between the index
-  pairs, while the lookahead, crossbar and arbiters stay in the band.
+  pairs, while the lookahead, crossbar and arbiters stay in the band. The placer aims at
+  57% density, so that no 10 um bin of the band is over 65% once the layout is routed.
 - The filter, output and credit registers, the configuration decoder and the BIST
   controller sit in the south strip, next to their pins.
 - The bank port registers, the collars, the BIST registers and the comparators of a pair

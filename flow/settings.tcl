@@ -101,7 +101,10 @@ set scan_swap {
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
-set place_density 0.65
+# The placer's density aim. At 0.65 the band between the log rows reached
+# 69% in its densest 10 um bins, over the 65% that the floorplan allows it;
+# 0.57 keeps every bin there under 65% after routing.
+set place_density 0.57
 set max_fanout 24
 set tie_low_cell TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
