@@ -13,6 +13,8 @@ BUILD := build/flow
 RTL_LIST := rtl/files.f
 RTL_FILES := $(shell cat $(RTL_LIST))
 FLOW_SDC := constraints/tpf_flow.sdc
+# Every mode file sources the shared constraints, so the stamps read both.
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/tpf_common.sdc
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS)
 
@@ -37,7 +39,7 @@ endef
 SYNTH_DIR := $(BUILD)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+$(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(SYNTH_VERSION) STREAM_COUNT=$(STREAM_COUNT))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
@@ -54,7 +56,7 @@ LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 
 	11_cts 12_repair 13_global_route 14_fill 15_detail_route 16_eco
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
@@ -81,7 +83,7 @@ $(eval $(call layout_stage,16_eco,$(call previous_database,13),eco))
 $(eval $(call layout_stage,final,$(call previous_database,14),final))
 
 # The report stage changes nothing, so its timing report stands for it.
-$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/10_placed_report/timing.rpt: $(BUILD)/10_placed_report/inputs.sum

@@ -221,9 +221,11 @@ Constraints
 -----------
 
 We keep one SDC per mode in ``constraints/``, plus a layout set: ``tpf_func.sdc``,
-``tpf_mbist.sdc``, ``tpf_shift.sdc`` and ``tpf_flow.sdc``. Each is written in ps and fF
-and is arranged by clock, derates, case analysis, port drivers and loads, and port
-budgets per interface.
+``tpf_mbist.sdc``, ``tpf_shift.sdc`` and ``tpf_flow.sdc``. A mode file holds only its
+clock and its case analysis, and then sources ``tpf_common.sdc`` from its own folder.
+That file holds what every mode shares: the uncertainty, the derates, the port drivers
+and loads, and the port budgets per interface. A budget is therefore changed in one
+place. Everything is written in ps and fF.
 
 The clock ``clk`` has a period of 1,250 ps in ``func`` and ``mbist`` and 10,000 ps in
 ``shift``, with 35 ps of setup and 8 ps of hold uncertainty in every mode. Cells and nets
@@ -282,7 +284,9 @@ south edge with the request link and take its budget at the functional rate. In
 reach the slices through repeaters from one test controller. The functional ports keep
 their budgets in ``shift``, where every path meets them with several ns to spare.
 
-The modes differ only in the period, the case analysis and the scan budgets:
+The modes differ only in the period, the case analysis and the scan budgets. The shift
+file sets the scan budget before it sources the shared file, and the other modes take
+the functional figure:
 
 - ``func``: ``scan_en`` is 0, because scan shift is off in functional operation. The
   BIST-active register has no case analysis, so its select tree to the collars and the
