@@ -132,26 +132,18 @@ PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
 SCAN_DEF := $(BUILD)/6_scan_swap/$(DESIGN_TOP).def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 
-check-floorplan: detail-place
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --scan-def $(SCAN_DEF)
+FLOORPLAN_DEF ?= $(PLACED_DEF)
 
-# The check must fail on a pin moved to the north edge, on a missing DEF and
-# on a DEF cut short; each case is built from the placed DEF.
+check-floorplan: detail-place
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --scan-def $(SCAN_DEF)
+
+# The check must fail on each case of tests/cases/floorplan, which are built
+# from the placed DEF.
 CASES := $(BUILD)/check_cases
+RUN_CASES = $(PYTHON) scripts/run_cases.py --make '$(MAKE)'
 
 check-floorplan-cases: detail-place
-	@mkdir -p $(CASES)
-	awk '/^DIEAREA/ {top = $$8} /^    - trig_valid / {moving = 1} \
-	  moving && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 100000 " top " )"); moving = 0} {print}' \
-	  $(PLACED_DEF) > $(CASES)/moved_pin.def
-	head -c 200000 $(PLACED_DEF) > $(CASES)/cut_short.def
-	@for case in moved_pin.def missing.def cut_short.def; do \
-	  if $(CHECK_FLOORPLAN) --def $(CASES)/$$case --scan-def $(SCAN_DEF) > $(CASES)/$$case.log 2>&1; then \
-	    echo "check passed on the bad case $$case"; exit 1; \
-	  else \
-	    echo "check failed on $$case as it must: $$(grep -m1 FAIL $(CASES)/$$case.log)"; \
-	  fi; \
-	done
+	@+$(RUN_CASES) --cases tests/cases/floorplan --out $(CASES) --source placed_def=$(PLACED_DEF)
 
 ci-flow: detail-place check-floorplan
 
@@ -306,42 +298,14 @@ checks:
 	echo "PROJECT CHECKS PASSED"
 
 # CHECK CASES
-# Every check must fail on a netlist or layout with one planted fault, for the
-# stated reason. The cases are written from the checked netlist.
+# Every check must fail on each case of tests/cases/checks, a netlist or
+# layout with one planted fault, for the reason that the case gives. The
+# cases are written from the checked netlist and the placed DEF.
 CHECK_CASES := $(CHECK_DIR)/cases
-MAKE_CASE = $(PYTHON) scripts/check_cases.py --netlist $(CHECK_NETLIST) --cells $(CELL_TABLE)
-
-# check, case folder, make arguments, reason the failure must give
-define expect_failure
-	@if $(MAKE) --no-print-directory $(1) CHECK_RUN_DIR=$(CHECK_CASES)/$(2) $(3) > $(CHECK_CASES)/$(2).log 2>&1; then \
-	  echo "$(1) passed on the bad case $(2)"; exit 1; \
-	elif ! grep -Eq '^FAIL .*$(4)' $(CHECK_CASES)/$(2).log; then \
-	  echo "$(1) failed on $(2) without the reason '$(4)', see $(CHECK_CASES)/$(2).log"; exit 1; \
-	else \
-	  echo "$(1) failed on $(2) as it must: $$(grep -Em1 '^FAIL .*$(4)' $(CHECK_CASES)/$(2).log)"; \
-	fi
-endef
 
 checks-cases: $(CELL_TABLE)
-	@mkdir -p $(CHECK_CASES)
-	@$(MAKE_CASE) --out $(CHECK_CASES)/test_enable_cut.v cut-test-enable --gate 'g_stream[3].u_stream.u_clock_gate.u_icg'
-	@$(MAKE_CASE) --out $(CHECK_CASES)/output_unreset.v hold-register --register u_filter.pf_valid_q
-	@$(MAKE_CASE) --out $(CHECK_CASES)/slvt_over.v rename-cells --share 0.30 --source _R --target _SL
-	@$(MAKE_CASE) --out $(CHECK_CASES)/collar_bypass.v bypass-collar --macro 'u_log.g_bank[5].u_sram.u_macro' \
-	  --pin addr_in --bit 3
-	@$(MAKE_CASE) --out $(CHECK_CASES)/collar_on_read.v collar-on-read --macro 'u_log.g_bank[5].u_sram.u_macro' --bit 0
-	@$(MAKE_CASE) --out $(CHECK_CASES)/stream_ungated.v ungate-register --register 'g_stream[2].u_stream.budget_q[0]'
-	@head -c 3000000 $(CHECK_NETLIST) > $(CHECK_CASES)/cut_short.v
-	$(call expect_failure,check-scan,test_enable_cut,CHECK_NETLIST=$(CHECK_CASES)/test_enable_cut.v,do not return the pattern)
-	$(call expect_failure,check-scan,missing,CHECK_NETLIST=$(CHECK_CASES)/missing.v,No such file)
-	$(call expect_failure,check-xprop,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,pf_valid unknown)
-	$(call expect_failure,check-slvt,slvt_over,CHECK_NETLIST=$(CHECK_CASES)/slvt_over.v,SLVT share: [0-9.]+% of)
-	$(call expect_failure,check-slvt,cut_short,CHECK_NETLIST=$(CHECK_CASES)/cut_short.v,ends early)
-	$(call expect_failure,check-collar,collar_bypass,CHECK_NETLIST=$(CHECK_CASES)/collar_bypass.v,no collar)
-	$(call expect_failure,check-collar,collar_on_read,CHECK_NETLIST=$(CHECK_CASES)/collar_on_read.v,collar on read data)
-	$(call expect_failure,check-gating,stream_ungated,CHECK_NETLIST=$(CHECK_CASES)/stream_ungated.v,outside their own clock gate)
-	$(call expect_failure,check-filter,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,does not read)
-	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def,no clock tree)
+	@+$(RUN_CASES) --cases tests/cases/checks --out $(CHECK_CASES) --cells $(CELL_TABLE) \
+	  --source netlist=$(CHECK_NETLIST) --source placed_def=$(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even where an earlier one fails; the summary line counts them.

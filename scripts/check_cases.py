@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a gate-level netlist with one planted fault, as a case that a project check must fail."""
+"""Writes a copy of a gate-level netlist or a DEF with one planted fault, as a case that a project check must fail."""
 
 import argparse
 import re
@@ -67,10 +67,25 @@ def find_register(design, name):
     return found[0]
 
 
+def move_pin(text, pin, x_um):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", text, re.M)
+    pins = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.M | re.S)
+    if not units or not die or not pins:
+        raise CaseError("the DEF has no units, die area or pins")
+    entry = re.search(r"^    - " + re.escape(pin) + r" .*?^\s*\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)", pins.group(1), re.M | re.S)
+    if not entry:
+        raise CaseError(f"no placed pin {pin} in the DEF")
+    x = round(x_um * int(units.group(1)))
+    end = pins.start(1) + entry.end()
+    start = text.rindex("(", 0, end)
+    return text[:start] + f"( {x} {die.group(1)} )" + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--cells", required=True, help="pin table of the cells")
+    parser.add_argument("--input", required=True, help="netlist, or DEF for the DEF faults")
+    parser.add_argument("--cells", help="pin table of the cells, for the netlist faults")
     parser.add_argument("--out", required=True)
     commands = parser.add_subparsers(dest="case", required=True)
     hold = commands.add_parser("hold-register", help="the register takes its own output, so it never resets")
@@ -93,14 +108,31 @@ def main():
     read.add_argument("--macro", required=True)
     read.add_argument("--bit", type=int, required=True)
     read.add_argument("--data-pin", default="B1", help="the collar's BIST data input")
+    short = commands.add_parser("cut-short", help="the file ends after its first bytes")
+    short.add_argument("--bytes", type=int, required=True)
+    move = commands.add_parser("move-pin", help="a DEF pin moves to the north edge")
+    move.add_argument("--pin", required=True)
+    move.add_argument("--x", type=float, required=True, help="its new place along the edge (um)")
     arguments = parser.parse_args()
 
     try:
-        design = netlist.Netlist(arguments.netlist, arguments.cells)
-        with open(arguments.netlist) as handle:
+        with open(arguments.input) as handle:
             text = handle.read()
+        design = None
+        if arguments.case not in ("cut-short", "move-pin"):
+            if not arguments.cells:
+                raise CaseError("the netlist faults need the cell table")
+            design = netlist.Netlist(arguments.input, arguments.cells)
 
-        if arguments.case == "hold-register":
+        if arguments.case == "cut-short":
+            text = text[:arguments.bytes]
+            note = f"{arguments.input} cut after {len(text)} characters"
+
+        elif arguments.case == "move-pin":
+            text = move_pin(text, arguments.pin, arguments.x)
+            note = f"pin {arguments.pin} moved to the north edge at x = {arguments.x} um"
+
+        elif arguments.case == "hold-register":
             register = find_register(design, arguments.register)
             output = [pin for pin, direction in design.cells[design.cell_of(register)]["pins"].items()
                       if direction == "output"][0]
