@@ -29,10 +29,12 @@ space := $(subst ,, )
 # CONTENT STAMPS
 # Each stage has a stamp that holds the digest of its inputs' content and is
 # rewritten only when that changes, so a stage reruns on new content alone.
+# The digest goes through a file of the shell's own, since CI checks the
+# stamps from several makes at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # SYNTHESIS
@@ -308,23 +310,64 @@ checks-cases: $(CELL_TABLE)
 	  --source netlist=$(CHECK_NETLIST) --source placed_def=$(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
-# Each step runs even where an earlier one fails; the summary line counts them.
-.PHONY: ci ci-function ci-early
+# The steps run side by side on cores of their own, 15 at most: the three
+# function runs of the sign-off command, and the flow through placement with
+# its floorplan check, after which the floorplan cases, the equivalence proof
+# and the early sign-off start together on the flow's cores. Every step runs
+# even where another fails, but a step whose prerequisite failed counts as
+# failed without running. Each step's log is build/ci/logs/STEP.log, and the
+# end of a failed step's log is printed before the summary line.
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-early
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-flow check-floorplan-cases equivalence ci-early
+CI_LOGS := $(CI_DIR)/logs
+CI_STEPS := ci-bench ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
 
-ci-function:
-	signoff run signoff/tpf.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
+CI_THREADS_ci-bench := 2
+CI_THREADS_ci-coverage := 1
+CI_THREADS_ci-mutants := 8
+CI_THREADS_ci-flow := 4
+CI_THREADS_check-floorplan-cases := 1
+CI_THREADS_equivalence := 2
+CI_THREADS_ci-early := 1
+
+ci-bench:
+	signoff run signoff/tpf.toml --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)
+
+ci-coverage:
+	signoff run signoff/tpf.toml --only coverage --out $(CI_DIR)/coverage -j $(THREADS)
+
+ci-mutants:
+	signoff run signoff/tpf.toml --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
 
 ci-early: detail-place
 	signoff run signoff/tpf.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
+CI_RUNS := $(addprefix $(CI_LOGS)/,$(addsuffix .status,$(CI_STEPS)))
+$(CI_LOGS)/check-floorplan-cases.status $(CI_LOGS)/equivalence.status $(CI_LOGS)/ci-early.status: \
+	$(CI_LOGS)/ci-flow.status
+
+$(CI_RUNS): $(CI_LOGS)/%.status:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* THREADS=$(CI_THREADS_$*) > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	if [ $$status -eq 0 ]; then echo "PASS  $* ($$seconds s)"; echo $$seconds > $@; \
+	else echo "FAIL  $* ($$seconds s)"; exit 1; fi
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_RUNS) 2> $(CI_LOGS)/make.log; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	  if [ -f $(CI_LOGS)/$$step.status ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then \
+	    echo "== last lines of $(CI_LOGS)/$$step.log"; tail -20 $(CI_LOGS)/$$step.log; \
+	  else \
+	    echo "FAIL  $$step (not run, since a step that it needs failed)"; \
+	  fi; \
 	done; \
+	echo "wall time $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
