@@ -13,6 +13,8 @@ BUILD := build/flow
 RTL_LIST := rtl/files.f
 RTL_FILES := $(shell cat $(RTL_LIST))
 FLOW_SDC := constraints/tpf_flow.sdc
+# Every mode file sources the shared constraints, so the stamps read both.
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/tpf_common.sdc
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS)
 
@@ -27,17 +29,19 @@ space := $(subst ,, )
 # CONTENT STAMPS
 # Each stage has a stamp that holds the digest of its inputs' content and is
 # rewritten only when that changes, so a stage reruns on new content alone.
+# The digest goes through a file of the shell's own, since CI checks the
+# stamps from several makes at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+$(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(SYNTH_VERSION) STREAM_COUNT=$(STREAM_COUNT))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
@@ -54,7 +58,7 @@ LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 
 	11_cts 12_repair 13_global_route 14_fill 15_detail_route 16_eco
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
@@ -81,7 +85,7 @@ $(eval $(call layout_stage,16_eco,$(call previous_database,13),eco))
 $(eval $(call layout_stage,final,$(call previous_database,14),final))
 
 # The report stage changes nothing, so its timing report stands for it.
-$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/10_placed_report/timing.rpt: $(BUILD)/10_placed_report/inputs.sum
@@ -130,26 +134,18 @@ PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
 SCAN_DEF := $(BUILD)/6_scan_swap/$(DESIGN_TOP).def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 
-check-floorplan: detail-place
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --scan-def $(SCAN_DEF)
+FLOORPLAN_DEF ?= $(PLACED_DEF)
 
-# The check must fail on a pin moved to the north edge, on a missing DEF and
-# on a DEF cut short; each case is built from the placed DEF.
+check-floorplan: detail-place
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --scan-def $(SCAN_DEF)
+
+# The check must fail on each case of tests/cases/floorplan, which are built
+# from the placed DEF.
 CASES := $(BUILD)/check_cases
+RUN_CASES = $(PYTHON) scripts/run_cases.py --make '$(MAKE)'
 
 check-floorplan-cases: detail-place
-	@mkdir -p $(CASES)
-	awk '/^DIEAREA/ {top = $$8} /^    - trig_valid / {moving = 1} \
-	  moving && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 100000 " top " )"); moving = 0} {print}' \
-	  $(PLACED_DEF) > $(CASES)/moved_pin.def
-	head -c 200000 $(PLACED_DEF) > $(CASES)/cut_short.def
-	@for case in moved_pin.def missing.def cut_short.def; do \
-	  if $(CHECK_FLOORPLAN) --def $(CASES)/$$case --scan-def $(SCAN_DEF) > $(CASES)/$$case.log 2>&1; then \
-	    echo "check passed on the bad case $$case"; exit 1; \
-	  else \
-	    echo "check failed on $$case as it must: $$(grep -m1 FAIL $(CASES)/$$case.log)"; \
-	  fi; \
-	done
+	@+$(RUN_CASES) --cases tests/cases/floorplan --out $(CASES) --source placed_def=$(PLACED_DEF)
 
 ci-flow: detail-place check-floorplan
 
@@ -363,8 +359,8 @@ CHECK_RUN_DIR ?= $(CHECK_DIR)
 CHECK_LAYOUT ?= $(BUILD)/final
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).v
 CHECK_DEF ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).def
-CHECK_SPEF_SS ?= $(wildcard $(CHECK_LAYOUT)/$(DESIGN_TOP)_slow.spef)
-CHECK_SPEF_FF ?= $(wildcard $(CHECK_LAYOUT)/$(DESIGN_TOP)_fast.spef)
+CHECK_SPEF_SS ?= $(wildcard $(dir $(CHECK_DEF))$(DESIGN_TOP)_slow.spef)
+CHECK_SPEF_FF ?= $(wildcard $(dir $(CHECK_DEF))$(DESIGN_TOP)_fast.spef)
 CHECK_CHAIN_REPORT ?= $(BUILD)/11_cts/chains.rpt
 CHECK_SDC := constraints/tpf_func.sdc
 CHECK_MACRO_MODELS := tb/tpf_bench_pkg.sv tb/fakeram7_256x34.sv tb/fakeram_256x64.sv
@@ -438,12 +434,13 @@ checks:
 	echo "PROJECT CHECKS PASSED"
 
 # CHECK CASES
-# Every check must fail on a netlist or layout with one planted fault, for the
-# stated reason. The cases are written from the checked netlist.
+# Every check must fail on each case of tests/cases/checks, a netlist or
+# layout with one planted fault, for the reason that the case gives. The
+# cases are written from the checked netlist and the placed DEF.
 CHECK_CASES := $(CHECK_DIR)/cases
-MAKE_CASE = $(PYTHON) scripts/check_cases.py --netlist $(CHECK_NETLIST) --cells $(CELL_TABLE)
 
-# check, case folder, make arguments, reason the failure must give
+# The band and view cases are written here: check, case folder, make
+# arguments, reason the failure must give.
 define expect_failure
 	@if $(MAKE) --no-print-directory $(1) CHECK_RUN_DIR=$(CHECK_CASES)/$(2) $(3) > $(CHECK_CASES)/$(2).log 2>&1; then \
 	  echo "$(1) passed on the bad case $(2)"; exit 1; \
@@ -455,25 +452,8 @@ define expect_failure
 endef
 
 checks-cases: $(CELL_TABLE)
-	@mkdir -p $(CHECK_CASES)
-	@$(MAKE_CASE) --out $(CHECK_CASES)/test_enable_cut.v cut-test-enable --gate 'g_stream[3].u_stream.u_clock_gate.u_icg'
-	@$(MAKE_CASE) --out $(CHECK_CASES)/output_unreset.v hold-register --register u_filter.pf_valid_q
-	@$(MAKE_CASE) --out $(CHECK_CASES)/slvt_over.v rename-cells --share 0.30 --source _R --target _SL
-	@$(MAKE_CASE) --out $(CHECK_CASES)/collar_bypass.v bypass-collar --macro 'u_log.g_bank[5].u_sram.u_macro' \
-	  --pin addr_in --bit 3
-	@$(MAKE_CASE) --out $(CHECK_CASES)/collar_on_read.v collar-on-read --macro 'u_log.g_bank[5].u_sram.u_macro' --bit 0
-	@$(MAKE_CASE) --out $(CHECK_CASES)/stream_ungated.v ungate-register --register 'g_stream[2].u_stream.budget_q[0]'
-	@head -c 3000000 $(CHECK_NETLIST) > $(CHECK_CASES)/cut_short.v
-	$(call expect_failure,check-scan,test_enable_cut,CHECK_NETLIST=$(CHECK_CASES)/test_enable_cut.v,do not return the pattern)
-	$(call expect_failure,check-scan,missing,CHECK_NETLIST=$(CHECK_CASES)/missing.v,No such file)
-	$(call expect_failure,check-xprop,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,pf_valid unknown)
-	$(call expect_failure,check-slvt,slvt_over,CHECK_NETLIST=$(CHECK_CASES)/slvt_over.v,SLVT share: [0-9.]+% of)
-	$(call expect_failure,check-slvt,cut_short,CHECK_NETLIST=$(CHECK_CASES)/cut_short.v,ends early)
-	$(call expect_failure,check-collar,collar_bypass,CHECK_NETLIST=$(CHECK_CASES)/collar_bypass.v,no collar)
-	$(call expect_failure,check-collar,collar_on_read,CHECK_NETLIST=$(CHECK_CASES)/collar_on_read.v,collar on read data)
-	$(call expect_failure,check-gating,stream_ungated,CHECK_NETLIST=$(CHECK_CASES)/stream_ungated.v,outside their own clock gate)
-	$(call expect_failure,check-filter,output_unreset,CHECK_NETLIST=$(CHECK_CASES)/output_unreset.v,does not read)
-	$(call expect_failure,check-port-skew,unclocked,CHECK_DEF=$(BUILD)/9_detail_place/$(DESIGN_TOP).def CHECK_SPEF_SS= CHECK_SPEF_FF=,no clock tree)
+	@+$(RUN_CASES) --cases tests/cases/checks --out $(CHECK_CASES) --cells $(CELL_TABLE) \
+	  --source netlist=$(CHECK_NETLIST) --source placed_def=$(PLACED_DEF)
 
 # STREAM BAND DENSITY
 # Local density of the band between the log rows, in bins of about 10 um,
@@ -510,23 +490,64 @@ check-band-cases:
 	$(call expect_failure,check-band,band_missing,CHECK_DEF=$(CHECK_CASES)/band_missing.def,is missing)
 
 # CONTINUOUS INTEGRATION
-# Each step runs even where an earlier one fails; the summary line counts them.
-.PHONY: ci ci-function ci-early
+# The steps run side by side on cores of their own, 15 at most: the three
+# function runs of the sign-off command, and the flow through placement with
+# its floorplan check, after which the floorplan cases, the equivalence proof
+# and the early sign-off start together on the flow's cores. Every step runs
+# even where another fails, but a step whose prerequisite failed counts as
+# failed without running. Each step's log is build/ci/logs/STEP.log, and the
+# end of a failed step's log is printed before the summary line.
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-early
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-flow check-floorplan-cases equivalence ci-early
+CI_LOGS := $(CI_DIR)/logs
+CI_STEPS := ci-bench ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
 
-ci-function:
-	signoff run signoff/tpf.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS)
+CI_THREADS_ci-bench := 2
+CI_THREADS_ci-coverage := 1
+CI_THREADS_ci-mutants := 8
+CI_THREADS_ci-flow := 4
+CI_THREADS_check-floorplan-cases := 1
+CI_THREADS_equivalence := 2
+CI_THREADS_ci-early := 1
+
+ci-bench:
+	signoff run signoff/tpf.toml --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)
+
+ci-coverage:
+	signoff run signoff/tpf.toml --only coverage --out $(CI_DIR)/coverage -j $(THREADS)
+
+ci-mutants:
+	signoff run signoff/tpf.toml --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
 
 ci-early: detail-place
 	signoff run signoff/tpf.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
+CI_RUNS := $(addprefix $(CI_LOGS)/,$(addsuffix .status,$(CI_STEPS)))
+$(CI_LOGS)/check-floorplan-cases.status $(CI_LOGS)/equivalence.status $(CI_LOGS)/ci-early.status: \
+	$(CI_LOGS)/ci-flow.status
+
+$(CI_RUNS): $(CI_LOGS)/%.status:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* THREADS=$(CI_THREADS_$*) > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	if [ $$status -eq 0 ]; then echo "PASS  $* ($$seconds s)"; echo $$seconds > $@; \
+	else echo "FAIL  $* ($$seconds s)"; exit 1; fi
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_RUNS) 2> $(CI_LOGS)/make.log; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	  if [ -f $(CI_LOGS)/$$step.status ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then \
+	    echo "== last lines of $(CI_LOGS)/$$step.log"; tail -20 $(CI_LOGS)/$$step.log; \
+	  else \
+	    echo "FAIL  $$step (not run, since a step that it needs failed)"; \
+	  fi; \
 	done; \
+	echo "wall time $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
