@@ -875,7 +875,9 @@ package tpf_model_pkg;
     s.order = ++order_count;
     s.confirmed_at = cycle;
     s.confirm_degree = s.degree;
-    if (cycle > s.last_event) begin
+    // A stream with budget left may have read and dropped words before this confirmation,
+    // so only a stream that had used up its budget starts its filter window here.
+    if (cycle > s.last_event && budget_hi <= 0) begin
       s.last_event = cycle;
       s.sends_before = sends_total;
     end

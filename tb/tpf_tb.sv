@@ -222,7 +222,9 @@ module tpf_tb;
     int tries;
     tries = 0;
     forever begin
-      address = {random32(), random32()};
+      // one draw per statement, so that every simulator draws in the same order
+      address[33:32] = 2'(random32());
+      address[31:0] = random32();
       set = set_of(address);
       if (address_used.exists(address[27:0]) || set == avoid_set_a || set == avoid_set_b || set == avoid_set_c ||
           set == avoid_set_d) begin

@@ -892,6 +892,12 @@
       end
       stream = int'(s_pf_data[38:34]);
       wait_cycles(12);
+      if (trace) begin
+        int alive;
+        alive = 0;
+        for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) alive += arbiter_live[c][l];
+        $display("TRACE %0d arbiter grant to %0d, requests %h, %0d start states before", cycle, stream, requests, alive);
+      end
       for (int c = 0; c < 8; c++) begin
         for (int l = 0; l < 33; l++) begin
           bit [31:0] eligible;
@@ -967,11 +973,21 @@
     victim_next = 0;
     for (int k = 0; k < 36; k++) begin
       if (k % 3 == 0) begin
-        for (int i = 0; i < 8; i++) send_trigger(fresh_address(), KIND_HIT, random_range(0, tpf_model_pkg::stream_count - 1));
+        for (int i = 0; i < 8; i++) begin
+          logic [33:0] address;
+          address = fresh_address();
+          stream = random_range(0, tpf_model_pkg::stream_count - 1);
+          send_trigger(address, KIND_HIT, stream);
+        end
         wait_triggers();
       end
       if (k % 4 == 1) begin
-        for (int i = 0; i < 6; i++) queue_pattern(random_range(0, tpf_model_pkg::stream_count - 1), report_pattern(random_range(0, PATTERNS - 1)));
+        for (int i = 0; i < 6; i++) begin
+          int pattern;
+          stream = random_range(0, tpf_model_pkg::stream_count - 1);
+          pattern = random_range(0, PATTERNS - 1);
+          queue_pattern(stream, report_pattern(pattern));
+        end
         wait_reports();
       end
       quiesce();
@@ -991,49 +1007,78 @@
     check_statistics();
 
     // the issue arbiter, with credits returned one at a time
-    chosen = '{1, 4, 7, 12, 18, 23};
-    degrees = '{8, 1, 3, 8, 2, 5};
-    requests = '0;
-    foreach (chosen[i]) begin
-      if (chosen[i] >= tpf_model_pkg::stream_count) chosen[i] = tpf_model_pkg::stream_count - 1 - i;
-      requests[chosen[i]] = 1'b1;
-      // move the degree to the wanted value
-      while (tpf_model_pkg::streams[chosen[i]].degree > degrees[i]) begin
-        queue_pattern(chosen[i], "xxxxxxxx");
-        wait_reports();
-      end
-      while (tpf_model_pkg::streams[chosen[i]].degree < degrees[i]) begin
-        queue_pattern(chosen[i], "l");
-        wait_reports();
-      end
+    // six streams on fresh regions, so that no candidate is dropped and every grant shows
+    // as a request; three sets of degrees, four rounds of seven grants each
+    chosen.delete();
+    for (int i = 0; i < 6; i++) begin
+      unique_words(region, 100);
+      record_quiet(region);
+      allocate_on(region[0], stream);
+      // degree 8 keeps it from being the next victim
+      wait_cycles(DECISION_SLACK + 4);
+      queue_pattern(stream, "llll");
+      wait_reports();
+      foreach (chosen[c]) if (chosen[c] == stream) fail($sformatf("stream %0d allocated twice for the arbiter test", stream));
+      chosen.push_back(stream);
     end
     quiesce();
-    credit_latency = 1000000;
-    credit_latency_max = 1000000;
-    for (int c = 0; c < 8; c++) begin
-      for (int l = 0; l < 33; l++) begin
-        arbiter_live[c][l] = 1'b1;
-        counter_of[c][l] = c;
-        last_of[c][l] = l - 1;
+    any_live = 1'b1;
+    for (int set = 0; set < 3; set++) begin
+      int members[$];
+      // the drain between sets grants too, so each set starts from every state again
+      for (int c = 0; c < 8; c++) begin
+        for (int l = 0; l < 33; l++) begin
+          arbiter_live[c][l] = 1'b1;
+          counter_of[c][l] = c;
+          last_of[c][l] = l - 1;
+        end
       end
-    end
-    for (int round = 0; round < 4; round++) begin
-      // budgets of at least 8 for the chosen streams, then the credits run out
-      for (int n = 0; n < 8; n++) begin
-        foreach (chosen[i]) send_trigger(fresh_address(), KIND_HIT, chosen[i]);
-        wait_triggers();
+      case (set)
+        0: begin members = '{0, 1}; degrees = '{8, 1, 1, 1, 1, 1}; end
+        1: begin members = '{2, 3, 4}; degrees = '{1, 1, 2, 5, 3, 1}; end
+        default: begin members = '{0, 1, 2, 3, 4, 5}; degrees = '{8, 1, 2, 5, 3, 4}; end
+      endcase
+      requests = '0;
+      foreach (members[m]) begin
+        int i;
+        i = members[m];
+        requests[chosen[i]] = 1'b1;
+        while (tpf_model_pkg::streams[chosen[i]].degree > degrees[i]) begin
+          queue_pattern(chosen[i], "xxxxxxxx");
+          wait_reports();
+        end
+        while (tpf_model_pkg::streams[chosen[i]].degree < degrees[i]) begin
+          queue_pattern(chosen[i], "l");
+          wait_reports();
+        end
       end
-      wait_cycles(40);
-      if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
-      arbiter_round(requests, 7, counter_of, last_of);
+      quiesce();
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].valid && tpf_model_pkg::streams[i].granted_hi > tpf_model_pkg::streams[i].sent) begin
+          fail($sformatf("stream %0d has budget left before an arbiter round", i));
+        end
+      end
+      credit_latency = 1000000;
+      credit_latency_max = 1000000;
+      for (int round = 0; round < 4; round++) begin
+        // budgets of at least 8, then the credits run out
+        for (int n = 0; n < 8; n++) begin
+          foreach (members[m]) send_trigger(fresh_address(), KIND_HIT, chosen[members[m]]);
+          wait_triggers();
+        end
+        wait_cycles(40);
+        if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
+        arbiter_round(requests, 7, counter_of, last_of);
+      end
+      count = 0;
+      for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) count += arbiter_live[c][l];
+      $display("NOTE issue arbiter, set %0d: 28 grants, %0d of 264 start states consistent", set, count);
+      if (count == 0) fail($sformatf("the issue order of set %0d breaks the degree-weighted round robin for every start state", set));
+      credit_latency = 2;
+      credit_latency_max = 2;
+      foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
+      quiesce();
     end
-    any_live = 1'b0;
-    for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) any_live |= arbiter_live[c][l];
-    if (!any_live) fail("the issue order breaks the degree-weighted round robin for every start state");
-    credit_latency = 2;
-    credit_latency_max = 2;
-    foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
-    quiesce();
 
     // idle freeing stream by stream, at two limits
     for (int pass = 0; pass < 2; pass++) begin
