@@ -917,6 +917,111 @@
     end
   endtask
 
+  // VICTIM ORDER
+  // With every stream at one degree, allocation takes the oldest and makes it the youngest,
+  // so a run of allocations tests each oldest stream against the next oldest. The runs
+  // follow Hamiltonian paths (Walecki's zigzag and its shifts, each both ways), so that
+  // every ordered pair of streams is met once as oldest and next oldest.
+  function automatic void age_paths(int count, ref int paths[$][$]);
+    int even;
+    int zigzag[$];
+    paths.delete();
+    even = count + count % 2;
+    zigzag.push_back(0);
+    for (int t = 1; t <= even / 2; t++) begin
+      zigzag.push_back(t);
+      if (t < even / 2) zigzag.push_back(even - t);
+    end
+    for (int k = 0; k < even / 2; k++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        int path[$];
+        path.delete();
+        // an odd count drops the extra stream, which splits the path in two
+        foreach (zigzag[i]) begin
+          int v;
+          v = (zigzag[direction == 0 ? i : zigzag.size() - 1 - i] + k) % even;
+          if (v >= count) begin
+            if (path.size() > 1) paths.push_back(path);
+            path.delete();
+          end else begin
+            path.push_back(v);
+          end
+        end
+        if (path.size() > 1) paths.push_back(path);
+      end
+    end
+  endfunction
+
+  // Sends the next word of the pool that allocates with a certain outcome.
+  task automatic allocate_from(ref logic [33:0] pool[$], ref int next_word, output int stream);
+    stream = -1;
+    while (next_word < pool.size()) begin
+      decision_t d;
+      d = decide(trigger_word(pool[next_word], KIND_MISS, 0), cycle + 1);
+      next_word++;
+      if (d.certain && d.action == ACT_ALLOCATE) begin
+        allocate_on(pool[next_word - 1], stream);
+        return;
+      end
+    end
+    fail("no recorded word left to allocate on");
+  endtask
+
+  task automatic test_victim_order();
+    logic [33:0] pool[$];
+    logic [33:0] filler[$];
+    logic [33:0] toucher;
+    int paths[$][$];
+    int next_word;
+    int stream;
+    int pairs;
+
+    // every stream freed, then allocated again at degree 1 with no idle limit
+    configure(REG_DEGREE, {3'd0, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1);
+    unique_words(filler, 4);
+    record_quiet(filler);
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+    age_paths(tpf_model_pkg::stream_count, paths);
+    pairs = 0;
+    foreach (paths[i]) pairs += paths[i].size() - 1;
+    pool.delete();
+    while (pool.size() < 3 * (pairs + tpf_model_pkg::stream_count) + 64) begin
+      unique_words(filler, 500);
+      record(filler);
+      foreach (filler[i]) pool.push_back(filler[i]);
+    end
+    quiesce();
+    next_word = 0;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      allocate_from(pool, next_word, stream);
+      if (stream != i) fail($sformatf("allocation %0d with free streams took stream %0d", i, stream));
+    end
+    quiesce();
+
+    // One address confirms every stream, so the index keeps the pool.
+    toucher = fresh_address();
+    foreach (paths[p]) begin
+      bit on_path[32];
+      for (int i = 0; i < 32; i++) on_path[i] = 1'b0;
+      foreach (paths[p][i]) on_path[paths[p][i]] = 1'b1;
+      foreach (paths[p][i]) send_trigger(toucher, KIND_HIT, paths[p][i]);
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) if (!on_path[i]) send_trigger(toucher, KIND_HIT, i);
+      wait_triggers();
+      for (int i = 0; i + 1 < paths[p].size(); i++) begin
+        allocate_from(pool, next_word, stream);
+        if (stream != paths[p][i]) fail($sformatf("the model took stream %0d, the path expected %0d", stream, paths[p][i]));
+      end
+      quiesce();
+    end
+    $display("NOTE victim order: %0d paths, %0d ordered pairs of streams met as oldest and next oldest, %0d of %0d pool words used",
+             paths.size(), pairs, next_word, pool.size());
+    check_statistics();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
+  endtask
+
   task automatic test_streams();
     logic [33:0] region[$];
     logic [33:0] words[$];
@@ -1109,6 +1214,7 @@
     end
     configure(REG_STREAM_IDLE, 1024);
     check_statistics();
+    test_victim_order();
     if (tpf_model_pkg::ambiguous != 0) fail("the stimulus left decisions that the ports could not settle");
   endtask
 
