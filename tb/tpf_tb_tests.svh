@@ -959,6 +959,7 @@
       decision_t d;
       d = decide(trigger_word(pool[next_word], KIND_MISS, 0), cycle + 1);
       next_word++;
+      if (trace) $display("TRACE pool word %0d: action %0d certain %0d hit %0d q %0d %s", next_word - 1, d.action, d.certain, d.hit, d.q, d.why);
       if (d.certain && d.action == ACT_ALLOCATE) begin
         allocate_on(pool[next_word - 1], stream);
         return;
@@ -1017,6 +1018,71 @@
     end
     $display("NOTE victim order: %0d paths, %0d ordered pairs of streams met as oldest and next oldest, %0d of %0d pool words used",
              paths.size(), pairs, next_word, pool.size());
+    check_statistics();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
+  endtask
+
+  // DEGREE WALK
+  // Every stream on a region of its own, taken from degree 1 up to 8 and back down by
+  // useful, late and useless reports, one confirmation each after every step. Two intervals
+  // below both thresholds in a row must leave the degree alone, so neither count may carry
+  // over an interval's end. Then each stream in turn is the only one at the lowest degree
+  // and the youngest, and must be the victim.
+  task automatic test_degree_walk();
+    string steps[$];
+    logic [33:0] region[$];
+    logic [33:0] victims[$];
+    logic [33:0] filler[$];
+    int expected[$];
+    int next_word;
+    int stream;
+
+    configure(REG_DEGREE, {3'd0, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1);
+    unique_words(filler, 4);
+    record_quiet(filler);
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+    // Each stream is allocated as soon as its region is recorded, while its lead still hits.
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      unique_words(region, 96);
+      record(region);
+      allocate_on(region[0], stream);
+      if (stream != i) fail($sformatf("allocation %0d with free streams took stream %0d", i, stream));
+    end
+    unique_words(victims, 3 * tpf_model_pkg::stream_count + 16);
+    record_quiet(victims);
+
+    steps = '{"uuuuuuuu", "l", "uuuuuuu", "ll", "uuuuuu", "uuuuuxxx", "uuuuuxxx", "lll", "uuuuu", "xxxxxxxx",
+              "uuuxxxxx", "uuuuxxxx", "xxxxuuuu", "uxuxuuxu", "xxxxxxxx", "xxxxxxxx", "xxxxxxxx", "xxxxxxxx"};
+    expected = '{2, 3, 4, 6, 7, 7, 7, 8, 8, 7, 6, 5, 4, 4, 3, 2, 1, 1};
+    foreach (steps[k]) begin
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, steps[k]);
+      wait_reports();
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].degree != expected[k]) begin
+          fail($sformatf("the model gives stream %0d degree %0d after step %0d, the walk expected %0d", i,
+                         tpf_model_pkg::streams[i].degree, k, expected[k]));
+        end
+      end
+      confirm_all();
+    end
+
+    // the lowest degree alone decides, over the age order
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, "l");
+    wait_reports();
+    next_word = 0;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (i > 0) queue_pattern(i - 1, "l");
+      queue_pattern(i, "xxxxxxxx");
+      wait_reports();
+      confirm_stream(i);
+      allocate_from(victims, next_word, stream);
+      if (stream != i) fail($sformatf("the model took stream %0d, the only one at the lowest degree was %0d", stream, i));
+      wait_cycles(DECISION_SLACK + 4);
+    end
+    quiesce();
     check_statistics();
     configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
     configure(REG_STREAM_IDLE, 1024);
@@ -1215,6 +1281,7 @@
     configure(REG_STREAM_IDLE, 1024);
     check_statistics();
     test_victim_order();
+    test_degree_walk();
     if (tpf_model_pkg::ambiguous != 0) fail("the stimulus left decisions that the ports could not settle");
   endtask
 
