@@ -574,6 +574,82 @@
     check_statistics();
   endtask
 
+  // EVERY STREAM ACROSS THE END OF THE LOG
+  // Stream k starts just below the start of stream k - 1, and is confirmed until it reads past
+  // serial 4095, so every stream's window wraps round the 4,096 positions and the windows
+  // nest, the lowest number innermost. The word at a stream's start lies in its window and in
+  // no window of a lower number, so a trigger on it must confirm exactly that stream, which
+  // then sends its degree. One address confirms, so the index keeps the words of the starts.
+  task automatic wrap_every_stream(int avoid_a, int avoid_b, int avoid_c, int avoid_d);
+    int stream;
+    int count;
+    int starts[$];
+    int serial;
+    logic [33:0] address;
+    logic [33:0] toucher;
+    decision_t d;
+
+    configure(REG_STREAM_IDLE, 1);
+    toucher = fresh_address(avoid_a, avoid_b, avoid_c, avoid_d);
+    for (int i = 0; i < 4; i++) send_trigger(i == 0 ? toucher : fresh_address(avoid_a, avoid_b, avoid_c, avoid_d));
+    quiesce();
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+
+    // starts whose word and predecessor still hit, each two or more below the last
+    count = tpf_model_pkg::stream_count;
+    serial = LOG_DEPTH - 1;
+    while (starts.size() < count && serial > LOG_DEPTH - 8 * count) begin
+      if (decide(trigger_word(epoch_at(tpf_model_pkg::log, serial), KIND_MISS, 0), cycle + 1).hit &&
+          decide(trigger_word(epoch_at(tpf_model_pkg::log, serial - 1), KIND_MISS, 0), cycle + 1).hit) begin
+        starts.push_back(serial);
+        serial -= 3;
+      end else begin
+        serial--;
+      end
+    end
+    if (starts.size() < count) fail($sformatf("only %0d stream starts near the end of the log still hit", starts.size()));
+
+    foreach (starts[k]) begin
+      address = epoch_at(tpf_model_pkg::log, starts[k] - 1);
+      d = decide(trigger_word(address, KIND_MISS, 0), cycle + 1);
+      if (!d.certain || d.action != ACT_ALLOCATE || d.stream != k) begin
+        fail($sformatf("the word at serial %0d allocates no stream %0d (action %0d, stream %0d)", starts[k] - 1, k,
+                       d.action, d.stream));
+        continue;
+      end
+      allocate_on(address, stream);
+      quiesce();
+      while (tpf_model_pkg::streams[k].valid && tpf_model_pkg::streams[k].next < LOG_DEPTH + 2) begin
+        send_trigger(toucher, KIND_HIT, k);
+        quiesce();
+      end
+    end
+    mark_streams();
+    foreach (starts[k]) begin
+      address = epoch_at(tpf_model_pkg::log, starts[k]);
+      d = decide(trigger_word(address, KIND_MISS, 0), cycle + 1);
+      if (!d.certain || d.action != ACT_CONFIRM || d.stream != k) begin
+        fail($sformatf("the word at serial %0d confirms no stream %0d (action %0d, stream %0d)", starts[k], k, d.action,
+                       d.stream));
+        continue;
+      end
+      send_trigger(address);
+      quiesce();
+    end
+    foreach (starts[k]) begin
+      if (sent_since_mark(k) != tpf_model_pkg::streams[k].degree) begin
+        fail($sformatf("stream %0d sent %0d requests after its confirmation across the end of the log, expected %0d", k,
+                       sent_since_mark(k), tpf_model_pkg::streams[k].degree));
+      end
+    end
+    configure(REG_STREAM_IDLE, 1);
+    for (int i = 0; i < 4; i++) send_trigger(fresh_address(avoid_a, avoid_b, avoid_c, avoid_d));
+    quiesce();
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 1024);
+  endtask
+
   // LOG WRAP AND THE AGE SWEEP
   task automatic test_wrap();
     logic [33:0] probe_a;
@@ -637,26 +713,8 @@
       end else if (h == serial_d + 8192 + 60) begin
         address = probe_d;
       end else if (h == 4300) begin
-        // a stream that reads across the end of the log, confirmed by a hit inside its window
-        for (int serial = 4094; serial >= 4090; serial--) begin
-          address = epoch_at(tpf_model_pkg::log, serial);
-          if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_ALLOCATE) begin
-            send_trigger(address);
-            wait_triggers();
-            wait_cycles(40);
-            address = epoch_at(tpf_model_pkg::log, serial + 3);
-            if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_CONFIRM) begin
-              send_trigger(address);
-              wait_triggers();
-              wait_cycles(40);
-            end else begin
-              fail("no confirmation possible across the end of the log");
-            end
-            break;
-          end
-        end
-        address = fresh_address(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
-        recent.push_back(address);
+        wrap_every_stream(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
+        continue;
       end else if (h == 3000 && !garbage_sent) begin
         foreach (garbage[i]) send_trigger(garbage[i]);
         garbage_sent = 1'b1;
