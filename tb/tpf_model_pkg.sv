@@ -339,6 +339,7 @@ package tpf_model_pkg;
   counter_track rpt_kind;
   counter_track cfg_errors;
   int           drops_possible;     // drops that may have happened and were not seen
+  int           busy_drop_slack = 64; // drops not yet seen while streams are busy
   int           decision_cycles[$]; // handshake cycles of recent confirmations and allocations
   int           stats_slack;        // decisions that were not certain
 
@@ -1549,7 +1550,7 @@ package tpf_model_pkg;
       end
       REG_FILTER_DROPS: begin
         string a;
-        a = counter_check(drops, low_cycle, cycle, int'(value), 0, drops_possible + (quiet ? 0 : 64));
+        a = counter_check(drops, low_cycle, cycle, int'(value), 0, drops_possible + (quiet ? 0 : busy_drop_slack));
         if (a != "") return {why, "FILTER_DROPS ", a};
       end
       REG_ALLOCATIONS: begin

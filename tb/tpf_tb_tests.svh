@@ -341,6 +341,7 @@
     replace_live_stream(6);
     replace_live_stream(3);
     check_statistics();
+    test_bank_arbiters();
   endtask
 
   // Fills every stream, lowers the oldest one's degree so that it is the victim, confirms it
@@ -378,6 +379,208 @@
       fail($sformatf("allocation took stream %0d, expected the lowest-degree stream %0d", new_stream, victim));
     end
     quiesce();
+  endtask
+
+  // LOG BANK ARBITERS
+  // Streams that wait at the log head with budget all ask for the word of each new trigger
+  // in the same bank and cycle. The bank's arbiter grants them one after another, the first
+  // sends the word and the filter drops the others' copies, so the first grant shows at the
+  // port and the whole run of grants moves the arbiter on. As for the issue arbiter, every
+  // start state of each bank's arbiter is kept that explains the grants seen so far.
+  bit bank_live[16][8][33];
+  int bank_counter[16][8][33];
+  int bank_last[16][8][33];
+
+  function void bank_states_reset();
+    for (int b = 0; b < 16; b++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int l = 0; l < 33; l++) begin
+          bank_live[b][c][l] = 1'b1;
+          bank_counter[b][c][l] = c;
+          bank_last[b][c][l] = l - 1;
+        end
+      end
+    end
+  endfunction
+
+  function void bank_grants(int bank, bit [31:0] requests, int winner);
+    for (int c = 0; c < 8; c++) begin
+      for (int l = 0; l < 33; l++) begin
+        bit [31:0] left;
+        bit first;
+        int counter;
+        int last;
+        if (!bank_live[bank][c][l]) continue;
+        left = requests;
+        first = 1'b1;
+        counter = bank_counter[bank][c][l];
+        last = bank_last[bank][c][l];
+        while (left != 0) begin
+          bit [31:0] eligible;
+          int granted;
+          eligible = '0;
+          for (int i = 0; i < 32; i++) begin
+            if (left[i] && counter < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
+          end
+          granted = arbiter_pick(left, eligible, last);
+          if (first && granted != winner) begin
+            bank_live[bank][c][l] = 1'b0;
+            break;
+          end
+          first = 1'b0;
+          left[granted] = 1'b0;
+          counter = (counter + 1) % 8;
+          last = granted;
+        end
+        bank_counter[bank][c][l] = counter;
+        bank_last[bank][c][l] = last;
+      end
+    end
+  endfunction
+
+  // The stream holds no word before the head that the filter would not drop.
+  function bit at_head(int stream);
+    tpf_model_pkg::stream_record s;
+    int p;
+    s = tpf_model_pkg::streams[stream];
+    p = s.next;
+    while (p < tpf_model_pkg::head && tpf_model_pkg::droppable(tpf_model_pkg::log_at(p), s.sends_before)) p++;
+    return s.valid && p >= tpf_model_pkg::head;
+  endfunction
+
+  function int budget_of(int stream);
+    tpf_model_pkg::stream_record s;
+    s = tpf_model_pkg::streams[stream];
+    if (s.granted_lo != s.granted_hi) fail($sformatf("the budget of stream %0d is not known exactly", stream));
+    return s.granted_hi - s.sent;
+  endfunction
+
+  task automatic set_degree(int stream, int degree);
+    while (tpf_model_pkg::streams[stream].degree > degree) begin
+      queue_pattern(stream, "xxxxxxxx");
+      wait_reports();
+    end
+    while (tpf_model_pkg::streams[stream].degree < degree) begin
+      queue_pattern(stream, "l");
+      wait_reports();
+    end
+  endtask
+
+  // Plain triggers until no stream has budget left.
+  task automatic drain_budgets();
+    bit any;
+    do begin
+      quiesce();
+      any = 1'b0;
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].valid && budget_of(i) > 0) any = 1'b1;
+      end
+      if (any) begin
+        repeat (8) send_trigger(fresh_address());
+        wait_triggers();
+      end
+    end while (any);
+  endtask
+
+  task automatic test_bank_arbiters();
+    logic [33:0] leads[$];
+    int members[$];
+    int degrees[$];
+    int stream;
+    bit [31:0] requests;
+    int live;
+    int banks_consistent;
+
+    // Every stream valid with no budget, new streams at degree 7. The filter drops far more
+    // copies here than a read in busy traffic allows for, and they are counted at quiet points.
+    tpf_model_pkg::busy_drop_slack = 1024;
+    configure(REG_DEGREE, {3'd6, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 0);
+    while (free_streams() > 0) begin
+      unique_words(leads, 2);
+      record_quiet(leads);
+      allocate_on(leads[0], stream);
+    end
+    drain_budgets();
+
+    // groups of five, so that each run of grants moves a bank's counter by an odd amount
+    // and every counter value meets every bank
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 5; g++) begin
+        members.delete();
+        for (int i = g; i < tpf_model_pkg::stream_count; i += 5) members.push_back(i);
+        if (members.size() == 4) members.push_back((g + 1) % 5);
+        degrees = pass == 0 ? '{1, 3, 7, 2, 6} : '{6, 1, 2, 7, 3};
+        requests = '0;
+        foreach (members[m]) requests[members[m]] = 1'b1;
+
+        // The members alone at degree 1 are the victims, and the new streams start near the
+        // head, each on the lead before the last one's.
+        for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+          if (requests[i]) set_degree(i, 1);
+          else if (tpf_model_pkg::streams[i].degree < 2) set_degree(i, 2);
+        end
+        unique_words(leads, members.size());
+        record_quiet(leads);
+        for (int i = members.size() - 1; i >= 0; i--) begin
+          allocate_on(leads[i], stream);
+          if (!requests[stream]) fail($sformatf("allocation over the group took stream %0d", stream));
+        end
+        quiesce();
+        foreach (members[m]) set_degree(members[m], degrees[m]);
+
+        // One member at a time may hold a single unit, and the next trigger confirms it, so
+        // every member asks for every word. No degree reaches 8, so no confirmation is capped.
+        bank_states_reset();
+        for (int n = 0; n < 16 * 8; n++) begin
+          logic [33:0] address;
+          int low;
+          int bank;
+          int ones;
+          low = -1;
+          ones = 0;
+          foreach (members[m]) begin
+            if (!at_head(members[m]) || budget_of(members[m]) < 1) begin
+              fail($sformatf("stream %0d is not waiting at the head with budget (next %0d, head %0d, budget %0d)", members[m],
+                             tpf_model_pkg::streams[members[m]].next, tpf_model_pkg::head, budget_of(members[m])));
+            end
+            if (budget_of(members[m]) == 1) begin
+              low = members[m];
+              ones++;
+            end
+          end
+          if (ones > 1) fail("two streams of the group hold a single unit of budget");
+          for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+            if (!requests[i] && budget_of(i) != 0) fail($sformatf("stream %0d outside the group has budget", i));
+          end
+          bank = tpf_model_pkg::head % 16;
+          address = fresh_address();
+          if (low >= 0) send_trigger(address, KIND_HIT, low);
+          else send_trigger(address);
+          wait_triggers();
+          wait_cycles(24);
+          if (!prefetched_by.exists(address)) begin
+            fail($sformatf("no stream sent the word %h of bank %0d", address, bank));
+          end else begin
+            bank_grants(bank, requests, prefetched_by[address]);
+          end
+        end
+        banks_consistent = 0;
+        for (int b = 0; b < 16; b++) begin
+          live = 0;
+          for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) live += bank_live[b][c][l];
+          if (live == 0) fail($sformatf("the grants of log bank %0d to streams %p break the degree-weighted round robin for every start state", b, members));
+          else banks_consistent++;
+        end
+        $display("NOTE log bank arbiters, streams %p at degrees %p: 8 runs of grants in each bank, %0d of 16 banks consistent",
+                 members, degrees, banks_consistent);
+        drain_budgets();
+      end
+    end
+    check_statistics();
+    tpf_model_pkg::busy_drop_slack = 64;
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
   endtask
 
   // IDLE STREAMS ARE FREED
