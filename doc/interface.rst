@@ -403,6 +403,10 @@ A trigger confirms a stream instead of allocating one in two cases:
 - a trigger whose index hit ``q`` lies between a valid stream's start position and its
   read pointer confirms that stream (the lowest number where several match).
 
+Positions count modulo 4,096, so the window of a stream that has read past position 4,095
+runs from its start position to the end of the log and on from position 0 up to its read
+pointer.
+
 A confirmation adds the stream's degree to its budget, up to 8.
 
 The victim of an allocation is the lowest-numbered free stream, else the stream with the
