@@ -799,7 +799,7 @@
     cfg_check(REG_STREAMS);
     configure(REG_STREAM_IDLE, 0);
 
-    // starts whose word and predecessor still hit, each two or more below the last
+    // starts whose word and predecessor still hit, each at least three below the last
     count = tpf_model_pkg::stream_count;
     serial = LOG_DEPTH - 1;
     while (starts.size() < count && serial > LOG_DEPTH - 8 * count) begin
@@ -1181,8 +1181,8 @@
   // VICTIM ORDER
   // With every stream at one degree, allocation takes the oldest and makes it the youngest,
   // so a run of allocations tests each oldest stream against the next oldest. The runs
-  // follow Hamiltonian paths (Walecki's zigzag and its shifts, each both ways), so that
-  // every ordered pair of streams is met once as oldest and next oldest.
+  // follow Hamiltonian paths (Walecki's zigzag and its shifts, each both ways), so that with
+  // an even stream count every ordered pair of streams is met once as oldest and next oldest.
   function automatic void age_paths(int count, ref int paths[$][$]);
     int even;
     int zigzag[$];
@@ -1197,7 +1197,7 @@
       for (int direction = 0; direction < 2; direction++) begin
         int path[$];
         path.delete();
-        // an odd count drops the extra stream, which splits the path in two
+        // an odd count drops the extra stream, which splits the path and loses its two pairs
         foreach (zigzag[i]) begin
           int v;
           v = (zigzag[direction == 0 ? i : zigzag.size() - 1 - i] + k) % even;
