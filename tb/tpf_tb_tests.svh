@@ -381,62 +381,84 @@
     quiesce();
   endtask
 
+  // ARBITER REFERENCE
+  // A 3-bit round counter that advances on each grant, a stream eligible while the counter
+  // is below its degree, round-robin after the last grant among the eligible streams, else
+  // among all. An arbiter's state before a test is not known, so every start (counter value
+  // and last grant) is kept that explains the grants seen so far. The states are numbered
+  // flat and looped over at run time, since loops of constant length are unrolled into code
+  // too large to compile.
+  localparam int ARBITER_STATES = 8 * 33;
+
+  class arbiter_states;
+    bit live[ARBITER_STATES];
+    int counter[ARBITER_STATES];
+    int last[ARBITER_STATES];
+
+    function new();
+      restart();
+    endfunction
+
+    function void restart();
+      for (int k = 0; k < ARBITER_STATES; k++) begin
+        live[k] = 1'b1;
+        counter[k] = k / 33;
+        last[k] = k % 33 - 1;
+      end
+    endfunction
+
+    function int count();
+      count = 0;
+      for (int k = 0; k < ARBITER_STATES; k++) count += live[k];
+    endfunction
+
+    static function int pick(bit [31:0] requests, bit [31:0] eligible, int after);
+      bit [31:0] pool;
+      pool = (requests & eligible) != 0 ? (requests & eligible) : requests;
+      for (int i = after + 1; i < 32; i++) if (pool[i]) return i;
+      for (int i = 0; i <= after && i < 32; i++) if (pool[i]) return i;
+      return -1;
+    endfunction
+
+    // One grant seen. With whole_run, every requester is granted in turn and only the first
+    // grant is seen, as when all ask for one word.
+    function void observe(bit [31:0] requests, int granted, bit whole_run);
+      for (int k = 0; k < ARBITER_STATES; k++) begin
+        bit [31:0] left;
+        bit first;
+        if (!live[k]) continue;
+        left = requests;
+        first = 1'b1;
+        while (left != 0) begin
+          bit [31:0] eligible;
+          int chosen;
+          eligible = '0;
+          for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+            if (left[i] && counter[k] < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
+          end
+          chosen = pick(left, eligible, last[k]);
+          if (first && chosen != granted) begin
+            live[k] = 1'b0;
+            break;
+          end
+          first = 1'b0;
+          counter[k] = (counter[k] + 1) % 8;
+          last[k] = chosen;
+          if (!whole_run) break;
+          left[chosen] = 1'b0;
+        end
+      end
+    endfunction
+  endclass
+
+  arbiter_states issue_states = new();
+
   // LOG BANK ARBITERS
   // Streams that wait at the log head with budget all ask for the word of each new trigger
   // in the same bank and cycle. The bank's arbiter grants them one after another, the first
   // sends the word and the filter drops the others' copies, so the first grant shows at the
-  // port and the whole run of grants moves the arbiter on. As for the issue arbiter, every
-  // start state of each bank's arbiter is kept that explains the grants seen so far.
-  bit bank_live[16][8][33];
-  int bank_counter[16][8][33];
-  int bank_last[16][8][33];
-
-  function void bank_states_reset();
-    for (int b = 0; b < 16; b++) begin
-      for (int c = 0; c < 8; c++) begin
-        for (int l = 0; l < 33; l++) begin
-          bank_live[b][c][l] = 1'b1;
-          bank_counter[b][c][l] = c;
-          bank_last[b][c][l] = l - 1;
-        end
-      end
-    end
-  endfunction
-
-  function void bank_grants(int bank, bit [31:0] requests, int winner);
-    for (int c = 0; c < 8; c++) begin
-      for (int l = 0; l < 33; l++) begin
-        bit [31:0] left;
-        bit first;
-        int counter;
-        int last;
-        if (!bank_live[bank][c][l]) continue;
-        left = requests;
-        first = 1'b1;
-        counter = bank_counter[bank][c][l];
-        last = bank_last[bank][c][l];
-        while (left != 0) begin
-          bit [31:0] eligible;
-          int granted;
-          eligible = '0;
-          for (int i = 0; i < 32; i++) begin
-            if (left[i] && counter < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
-          end
-          granted = arbiter_pick(left, eligible, last);
-          if (first && granted != winner) begin
-            bank_live[bank][c][l] = 1'b0;
-            break;
-          end
-          first = 1'b0;
-          left[granted] = 1'b0;
-          counter = (counter + 1) % 8;
-          last = granted;
-        end
-        bank_counter[bank][c][l] = counter;
-        bank_last[bank][c][l] = last;
-      end
-    end
-  endfunction
+  // port and the whole run of grants moves the arbiter on.
+  arbiter_states bank_states[16];
 
   // The stream holds no word before the head that the filter would not drop.
   function bit at_head(int stream);
@@ -488,7 +510,6 @@
     int degrees[$];
     int stream;
     bit [31:0] requests;
-    int live;
     int banks_consistent;
 
     // Every stream valid with no budget, new streams at degree 7. The filter drops far more
@@ -531,7 +552,7 @@
 
         // One member at a time may hold a single unit, and the next trigger confirms it, so
         // every member asks for every word. No degree reaches 8, so no confirmation is capped.
-        bank_states_reset();
+        foreach (bank_states[b]) bank_states[b] = new();
         for (int n = 0; n < 16 * 8; n++) begin
           logic [33:0] address;
           int low;
@@ -562,14 +583,12 @@
           if (!prefetched_by.exists(address)) begin
             fail($sformatf("no stream sent the word %h of bank %0d", address, bank));
           end else begin
-            bank_grants(bank, requests, prefetched_by[address]);
+            bank_states[bank].observe(requests, prefetched_by[address], 1'b1);
           end
         end
         banks_consistent = 0;
         for (int b = 0; b < 16; b++) begin
-          live = 0;
-          for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) live += bank_live[b][c][l];
-          if (live == 0) fail($sformatf("the grants of log bank %0d to streams %p break the degree-weighted round robin for every start state", b, members));
+          if (bank_states[b].count() == 0) fail($sformatf("the grants of log bank %0d to streams %p break the degree-weighted round robin for every start state", b, members));
           else banks_consistent++;
         end
         $display("NOTE log bank arbiters, streams %p at degrees %p: 8 runs of grants in each bank, %0d of 16 banks consistent",
@@ -1120,21 +1139,7 @@
     wait_cycles(DECISION_SLACK + 4);
   endtask
 
-  // Issue arbiter reference: a 3-bit round counter that advances on each grant, a stream
-  // eligible while the counter is below its degree, round-robin after the last grant among
-  // the eligible streams, else among all. Its state before the test is not known, so every
-  // start is kept that explains the grants seen so far.
-  bit arbiter_live[8][33];
-
-  function int arbiter_pick(bit [31:0] requests, bit [31:0] eligible, int last);
-    bit [31:0] pool;
-    pool = (requests & eligible) != 0 ? (requests & eligible) : requests;
-    for (int i = last + 1; i < 32; i++) if (pool[i]) return i;
-    for (int i = 0; i <= last && i < 32; i++) if (pool[i]) return i;
-    return -1;
-  endfunction
-
-  task automatic arbiter_round(bit [31:0] requests, int grants, ref int counter_of[8][33], ref int last_of[8][33]);
+  task automatic arbiter_round(bit [31:0] requests, int grants);
     int sent_before;
     int stream;
     int limit;
@@ -1154,27 +1159,10 @@
       stream = int'(s_pf_data[38:34]);
       wait_cycles(12);
       if (trace) begin
-        int alive;
-        alive = 0;
-        for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) alive += arbiter_live[c][l];
-        $display("TRACE %0d arbiter grant to %0d, requests %h, %0d start states before", cycle, stream, requests, alive);
+        $display("TRACE %0d arbiter grant to %0d, requests %h, %0d start states before", cycle, stream, requests,
+                 issue_states.count());
       end
-      for (int c = 0; c < 8; c++) begin
-        for (int l = 0; l < 33; l++) begin
-          bit [31:0] eligible;
-          if (!arbiter_live[c][l]) continue;
-          eligible = '0;
-          for (int i = 0; i < 32; i++) begin
-            if (requests[i] && counter_of[c][l] < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
-          end
-          if (arbiter_pick(requests, eligible, last_of[c][l]) != stream) begin
-            arbiter_live[c][l] = 1'b0;
-          end else begin
-            counter_of[c][l] = (counter_of[c][l] + 1) % 8;
-            last_of[c][l] = stream;
-          end
-        end
-      end
+      issue_states.observe(requests, stream, 1'b0);
     end
   endtask
 
@@ -1359,8 +1347,6 @@
     int count;
     int chosen[$];
     int degrees[6];
-    int counter_of[8][33];
-    int last_of[8][33];
     bit [31:0] requests;
     bit any_live;
     int victim_next;
@@ -1458,13 +1444,7 @@
     for (int set = 0; set < 3; set++) begin
       int members[$];
       // the drain between sets grants too, so each set starts from every state again
-      for (int c = 0; c < 8; c++) begin
-        for (int l = 0; l < 33; l++) begin
-          arbiter_live[c][l] = 1'b1;
-          counter_of[c][l] = c;
-          last_of[c][l] = l - 1;
-        end
-      end
+      issue_states.restart();
       case (set)
         0: begin members = '{0, 1}; degrees = '{8, 1, 1, 1, 1, 1}; end
         1: begin members = '{2, 3, 4}; degrees = '{1, 1, 2, 5, 3, 1}; end
@@ -1500,10 +1480,10 @@
         end
         wait_cycles(40);
         if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
-        arbiter_round(requests, 7, counter_of, last_of);
+        arbiter_round(requests, 7);
       end
       count = 0;
-      for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) count += arbiter_live[c][l];
+      count = issue_states.count();
       $display("NOTE issue arbiter, set %0d: 28 grants, %0d of 264 start states consistent", set, count);
       if (count == 0) fail($sformatf("the issue order of set %0d breaks the degree-weighted round robin for every start state", set));
       credit_latency = 2;
