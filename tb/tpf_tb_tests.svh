@@ -460,6 +460,11 @@
   // port and the whole run of grants moves the arbiter on.
   arbiter_states bank_states[16];
 
+  function string list_text(int values[$]);
+    list_text = "";
+    foreach (values[i]) list_text = {list_text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+  endfunction
+
   // The stream holds no word before the head that the filter would not drop.
   function bit at_head(int stream);
     tpf_model_pkg::stream_record s;
@@ -588,11 +593,15 @@
         end
         banks_consistent = 0;
         for (int b = 0; b < 16; b++) begin
-          if (bank_states[b].count() == 0) fail($sformatf("the grants of log bank %0d to streams %p break the degree-weighted round robin for every start state", b, members));
-          else banks_consistent++;
+          if (bank_states[b].count() == 0) begin
+            fail($sformatf("the grants of log bank %0d to streams %s break the degree-weighted round robin for every start state",
+                           b, list_text(members)));
+          end else begin
+            banks_consistent++;
+          end
         end
-        $display("NOTE log bank arbiters, streams %p at degrees %p: 8 runs of grants in each bank, %0d of 16 banks consistent",
-                 members, degrees, banks_consistent);
+        $display("NOTE log bank arbiters, streams %s at degrees %s: 8 runs of grants in each bank, %0d of 16 banks consistent",
+                 list_text(members), list_text(degrees), banks_consistent);
         drain_budgets();
       end
     end
@@ -1208,7 +1217,10 @@
       decision_t d;
       d = decide(trigger_word(pool[next_word], KIND_MISS, 0), cycle + 1);
       next_word++;
-      if (trace) $display("TRACE pool word %0d: action %0d certain %0d hit %0d q %0d %s", next_word - 1, d.action, d.certain, d.hit, d.q, d.why);
+      if (trace) begin
+        $display("TRACE pool word %0d: action %0d certain %0d hit %0d q %0d %s", next_word - 1, d.action, d.certain, d.hit,
+                 d.q, d.why);
+      end
       if (d.certain && d.action == ACT_ALLOCATE) begin
         allocate_on(pool[next_word - 1], stream);
         return;
@@ -1293,6 +1305,7 @@
     record_quiet(filler);
     cfg_check(REG_STREAMS);
     configure(REG_STREAM_IDLE, 0);
+
     // Each stream is allocated as soon as its region is recorded, while its lead still hits.
     for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
       unique_words(region, 96);
