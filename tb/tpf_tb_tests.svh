@@ -341,6 +341,7 @@
     replace_live_stream(6);
     replace_live_stream(3);
     check_statistics();
+    test_bank_arbiters();
   endtask
 
   // Fills every stream, lowers the oldest one's degree so that it is the victim, confirms it
@@ -378,6 +379,236 @@
       fail($sformatf("allocation took stream %0d, expected the lowest-degree stream %0d", new_stream, victim));
     end
     quiesce();
+  endtask
+
+  // ARBITER REFERENCE
+  // A 3-bit round counter that advances on each grant, a stream eligible while the counter
+  // is below its degree, round-robin after the last grant among the eligible streams, else
+  // among all. An arbiter's state before a test is not known, so every start (counter value
+  // and last grant) is kept that explains the grants seen so far. The states are numbered
+  // flat and looped over at run time, since loops of constant length are unrolled into code
+  // too large to compile.
+  localparam int ARBITER_STATES = 8 * 33;
+
+  class arbiter_states;
+    bit live[ARBITER_STATES];
+    int counter[ARBITER_STATES];
+    int last[ARBITER_STATES];
+
+    function new();
+      restart();
+    endfunction
+
+    function void restart();
+      for (int k = 0; k < ARBITER_STATES; k++) begin
+        live[k] = 1'b1;
+        counter[k] = k / 33;
+        last[k] = k % 33 - 1;
+      end
+    endfunction
+
+    function int count();
+      count = 0;
+      for (int k = 0; k < ARBITER_STATES; k++) count += live[k];
+    endfunction
+
+    static function int pick(bit [31:0] requests, bit [31:0] eligible, int after);
+      bit [31:0] pool;
+      pool = (requests & eligible) != 0 ? (requests & eligible) : requests;
+      for (int i = after + 1; i < 32; i++) if (pool[i]) return i;
+      for (int i = 0; i <= after && i < 32; i++) if (pool[i]) return i;
+      return -1;
+    endfunction
+
+    // One grant seen. With whole_run, every requester is granted in turn and only the first
+    // grant is seen, as when all ask for one word.
+    function void observe(bit [31:0] requests, int granted, bit whole_run);
+      for (int k = 0; k < ARBITER_STATES; k++) begin
+        bit [31:0] left;
+        bit first;
+        if (!live[k]) continue;
+        left = requests;
+        first = 1'b1;
+        while (left != 0) begin
+          bit [31:0] eligible;
+          int chosen;
+          eligible = '0;
+          for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+            if (left[i] && counter[k] < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
+          end
+          chosen = pick(left, eligible, last[k]);
+          if (first && chosen != granted) begin
+            live[k] = 1'b0;
+            break;
+          end
+          first = 1'b0;
+          counter[k] = (counter[k] + 1) % 8;
+          last[k] = chosen;
+          if (!whole_run) break;
+          left[chosen] = 1'b0;
+        end
+      end
+    endfunction
+  endclass
+
+  arbiter_states issue_states = new();
+
+  // LOG BANK ARBITERS
+  // Streams that wait at the log head with budget all ask for the word of each new trigger
+  // in the same bank and cycle. The bank's arbiter grants them one after another, the first
+  // sends the word and the filter drops the others' copies, so the first grant shows at the
+  // port and the whole run of grants moves the arbiter on.
+  arbiter_states bank_states[16];
+
+  function string list_text(int values[$]);
+    list_text = "";
+    foreach (values[i]) list_text = {list_text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+  endfunction
+
+  // The stream holds no word before the head that the filter would not drop.
+  function bit at_head(int stream);
+    tpf_model_pkg::stream_record s;
+    int p;
+    s = tpf_model_pkg::streams[stream];
+    p = s.next;
+    while (p < tpf_model_pkg::head && tpf_model_pkg::droppable(tpf_model_pkg::log_at(p), s.sends_before)) p++;
+    return s.valid && p >= tpf_model_pkg::head;
+  endfunction
+
+  function int budget_of(int stream);
+    tpf_model_pkg::stream_record s;
+    s = tpf_model_pkg::streams[stream];
+    if (s.granted_lo != s.granted_hi) fail($sformatf("the budget of stream %0d is not known exactly", stream));
+    return s.granted_hi - s.sent;
+  endfunction
+
+  task automatic set_degree(int stream, int degree);
+    while (tpf_model_pkg::streams[stream].degree > degree) begin
+      queue_pattern(stream, "xxxxxxxx");
+      wait_reports();
+    end
+    while (tpf_model_pkg::streams[stream].degree < degree) begin
+      queue_pattern(stream, "l");
+      wait_reports();
+    end
+  endtask
+
+  // Plain triggers until no stream has budget left.
+  task automatic drain_budgets();
+    bit any;
+    do begin
+      quiesce();
+      any = 1'b0;
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].valid && budget_of(i) > 0) any = 1'b1;
+      end
+      if (any) begin
+        repeat (8) send_trigger(fresh_address());
+        wait_triggers();
+      end
+    end while (any);
+  endtask
+
+  task automatic test_bank_arbiters();
+    logic [33:0] leads[$];
+    int members[$];
+    int degrees[$];
+    int stream;
+    bit [31:0] requests;
+    int banks_consistent;
+
+    // Every stream valid with no budget, new streams at degree 7. The filter drops far more
+    // copies here than a read in busy traffic allows for, and they are counted at quiet points.
+    tpf_model_pkg::busy_drop_slack = 1024;
+    configure(REG_DEGREE, {3'd6, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 0);
+    while (free_streams() > 0) begin
+      unique_words(leads, 2);
+      record_quiet(leads);
+      allocate_on(leads[0], stream);
+    end
+    drain_budgets();
+
+    // groups of five, so that each run of grants moves a bank's counter by an odd amount
+    // and every counter value meets every bank
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 5; g++) begin
+        members.delete();
+        for (int i = g; i < tpf_model_pkg::stream_count; i += 5) members.push_back(i);
+        if (members.size() == 4) members.push_back((g + 1) % 5);
+        degrees = pass == 0 ? '{1, 3, 7, 2, 6} : '{6, 1, 2, 7, 3};
+        requests = '0;
+        foreach (members[m]) requests[members[m]] = 1'b1;
+
+        // The members alone at degree 1 are the victims, and the new streams start near the
+        // head, each on the lead before the last one's.
+        for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+          if (requests[i]) set_degree(i, 1);
+          else if (tpf_model_pkg::streams[i].degree < 2) set_degree(i, 2);
+        end
+        unique_words(leads, members.size());
+        record_quiet(leads);
+        for (int i = members.size() - 1; i >= 0; i--) begin
+          allocate_on(leads[i], stream);
+          if (!requests[stream]) fail($sformatf("allocation over the group took stream %0d", stream));
+        end
+        quiesce();
+        foreach (members[m]) set_degree(members[m], degrees[m]);
+
+        // One member at a time may hold a single unit, and the next trigger confirms it, so
+        // every member asks for every word. No degree reaches 8, so no confirmation is capped.
+        foreach (bank_states[b]) bank_states[b] = new();
+        for (int n = 0; n < 16 * 8; n++) begin
+          logic [33:0] address;
+          int low;
+          int bank;
+          int ones;
+          low = -1;
+          ones = 0;
+          foreach (members[m]) begin
+            if (!at_head(members[m]) || budget_of(members[m]) < 1) begin
+              fail($sformatf("stream %0d is not waiting at the head with budget (next %0d, head %0d, budget %0d)", members[m],
+                             tpf_model_pkg::streams[members[m]].next, tpf_model_pkg::head, budget_of(members[m])));
+            end
+            if (budget_of(members[m]) == 1) begin
+              low = members[m];
+              ones++;
+            end
+          end
+          if (ones > 1) fail("two streams of the group hold a single unit of budget");
+          for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+            if (!requests[i] && budget_of(i) != 0) fail($sformatf("stream %0d outside the group has budget", i));
+          end
+          bank = tpf_model_pkg::head % 16;
+          address = fresh_address();
+          if (low >= 0) send_trigger(address, KIND_HIT, low);
+          else send_trigger(address);
+          wait_triggers();
+          wait_cycles(24);
+          if (!prefetched_by.exists(address)) begin
+            fail($sformatf("no stream sent the word %h of bank %0d", address, bank));
+          end else begin
+            bank_states[bank].observe(requests, prefetched_by[address], 1'b1);
+          end
+        end
+        banks_consistent = 0;
+        for (int b = 0; b < 16; b++) begin
+          if (bank_states[b].count() == 0) begin
+            fail($sformatf("the grants of log bank %0d to streams %s break the degree-weighted round robin for every start state",
+                           b, list_text(members)));
+          end else begin
+            banks_consistent++;
+          end
+        end
+        $display("NOTE log bank arbiters, streams %s at degrees %s: 8 runs of grants in each bank, %0d of 16 banks consistent",
+                 list_text(members), list_text(degrees), banks_consistent);
+        drain_budgets();
+      end
+    end
+    check_statistics();
+    tpf_model_pkg::busy_drop_slack = 64;
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
   endtask
 
   // IDLE STREAMS ARE FREED
@@ -574,6 +805,82 @@
     check_statistics();
   endtask
 
+  // EVERY STREAM ACROSS THE END OF THE LOG
+  // Stream k starts just below the start of stream k - 1, and is confirmed until it reads past
+  // serial 4095, so every stream's window wraps round the 4,096 positions and the windows
+  // nest, the lowest number innermost. The word at a stream's start lies in its window and in
+  // no window of a lower number, so a trigger on it must confirm exactly that stream, which
+  // then sends its degree. One address confirms, so the index keeps the words of the starts.
+  task automatic wrap_every_stream(int avoid_a, int avoid_b, int avoid_c, int avoid_d);
+    int stream;
+    int count;
+    int starts[$];
+    int serial;
+    logic [33:0] address;
+    logic [33:0] toucher;
+    decision_t d;
+
+    configure(REG_STREAM_IDLE, 1);
+    toucher = fresh_address(avoid_a, avoid_b, avoid_c, avoid_d);
+    for (int i = 0; i < 4; i++) send_trigger(i == 0 ? toucher : fresh_address(avoid_a, avoid_b, avoid_c, avoid_d));
+    quiesce();
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+
+    // starts whose word and predecessor still hit, each at least three below the last
+    count = tpf_model_pkg::stream_count;
+    serial = LOG_DEPTH - 1;
+    while (starts.size() < count && serial > LOG_DEPTH - 8 * count) begin
+      if (decide(trigger_word(epoch_at(tpf_model_pkg::log, serial), KIND_MISS, 0), cycle + 1).hit &&
+          decide(trigger_word(epoch_at(tpf_model_pkg::log, serial - 1), KIND_MISS, 0), cycle + 1).hit) begin
+        starts.push_back(serial);
+        serial -= 3;
+      end else begin
+        serial--;
+      end
+    end
+    if (starts.size() < count) fail($sformatf("only %0d stream starts near the end of the log still hit", starts.size()));
+
+    foreach (starts[k]) begin
+      address = epoch_at(tpf_model_pkg::log, starts[k] - 1);
+      d = decide(trigger_word(address, KIND_MISS, 0), cycle + 1);
+      if (!d.certain || d.action != ACT_ALLOCATE || d.stream != k) begin
+        fail($sformatf("the word at serial %0d allocates no stream %0d (action %0d, stream %0d)", starts[k] - 1, k,
+                       d.action, d.stream));
+        continue;
+      end
+      allocate_on(address, stream);
+      quiesce();
+      while (tpf_model_pkg::streams[k].valid && tpf_model_pkg::streams[k].next < LOG_DEPTH + 2) begin
+        send_trigger(toucher, KIND_HIT, k);
+        quiesce();
+      end
+    end
+    mark_streams();
+    foreach (starts[k]) begin
+      address = epoch_at(tpf_model_pkg::log, starts[k]);
+      d = decide(trigger_word(address, KIND_MISS, 0), cycle + 1);
+      if (!d.certain || d.action != ACT_CONFIRM || d.stream != k) begin
+        fail($sformatf("the word at serial %0d confirms no stream %0d (action %0d, stream %0d)", starts[k], k, d.action,
+                       d.stream));
+        continue;
+      end
+      send_trigger(address);
+      quiesce();
+    end
+    foreach (starts[k]) begin
+      if (sent_since_mark(k) != tpf_model_pkg::streams[k].degree) begin
+        fail($sformatf("stream %0d sent %0d requests after its confirmation across the end of the log, expected %0d", k,
+                       sent_since_mark(k), tpf_model_pkg::streams[k].degree));
+      end
+    end
+    configure(REG_STREAM_IDLE, 1);
+    for (int i = 0; i < 4; i++) send_trigger(fresh_address(avoid_a, avoid_b, avoid_c, avoid_d));
+    quiesce();
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 1024);
+  endtask
+
   // LOG WRAP AND THE AGE SWEEP
   task automatic test_wrap();
     logic [33:0] probe_a;
@@ -637,26 +944,8 @@
       end else if (h == serial_d + 8192 + 60) begin
         address = probe_d;
       end else if (h == 4300) begin
-        // a stream that reads across the end of the log, confirmed by a hit inside its window
-        for (int serial = 4094; serial >= 4090; serial--) begin
-          address = epoch_at(tpf_model_pkg::log, serial);
-          if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_ALLOCATE) begin
-            send_trigger(address);
-            wait_triggers();
-            wait_cycles(40);
-            address = epoch_at(tpf_model_pkg::log, serial + 3);
-            if (decide(trigger_word(address, KIND_MISS, 0), cycle + 1).action == ACT_CONFIRM) begin
-              send_trigger(address);
-              wait_triggers();
-              wait_cycles(40);
-            end else begin
-              fail("no confirmation possible across the end of the log");
-            end
-            break;
-          end
-        end
-        address = fresh_address(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
-        recent.push_back(address);
+        wrap_every_stream(set_of(probe_a), set_of(probe_b), set_of(probe_c), set_of(probe_d));
+        continue;
       end else if (h == 3000 && !garbage_sent) begin
         foreach (garbage[i]) send_trigger(garbage[i]);
         garbage_sent = 1'b1;
@@ -859,21 +1148,7 @@
     wait_cycles(DECISION_SLACK + 4);
   endtask
 
-  // Issue arbiter reference: a 3-bit round counter that advances on each grant, a stream
-  // eligible while the counter is below its degree, round-robin after the last grant among
-  // the eligible streams, else among all. Its state before the test is not known, so every
-  // start is kept that explains the grants seen so far.
-  bit arbiter_live[8][33];
-
-  function int arbiter_pick(bit [31:0] requests, bit [31:0] eligible, int last);
-    bit [31:0] pool;
-    pool = (requests & eligible) != 0 ? (requests & eligible) : requests;
-    for (int i = last + 1; i < 32; i++) if (pool[i]) return i;
-    for (int i = 0; i <= last && i < 32; i++) if (pool[i]) return i;
-    return -1;
-  endfunction
-
-  task automatic arbiter_round(bit [31:0] requests, int grants, ref int counter_of[8][33], ref int last_of[8][33]);
+  task automatic arbiter_round(bit [31:0] requests, int grants);
     int sent_before;
     int stream;
     int limit;
@@ -892,23 +1167,187 @@
       end
       stream = int'(s_pf_data[38:34]);
       wait_cycles(12);
-      for (int c = 0; c < 8; c++) begin
-        for (int l = 0; l < 33; l++) begin
-          bit [31:0] eligible;
-          if (!arbiter_live[c][l]) continue;
-          eligible = '0;
-          for (int i = 0; i < 32; i++) begin
-            if (requests[i] && counter_of[c][l] < tpf_model_pkg::streams[i].degree) eligible[i] = 1'b1;
-          end
-          if (arbiter_pick(requests, eligible, last_of[c][l]) != stream) begin
-            arbiter_live[c][l] = 1'b0;
+      if (trace) begin
+        $display("TRACE %0d arbiter grant to %0d, requests %h, %0d start states before", cycle, stream, requests,
+                 issue_states.count());
+      end
+      issue_states.observe(requests, stream, 1'b0);
+    end
+  endtask
+
+  // VICTIM ORDER
+  // With every stream at one degree, allocation takes the oldest and makes it the youngest,
+  // so a run of allocations tests each oldest stream against the next oldest. The runs
+  // follow Hamiltonian paths (Walecki's zigzag and its shifts, each both ways), so that with
+  // an even stream count every ordered pair of streams is met once as oldest and next oldest.
+  function automatic void age_paths(int count, ref int paths[$][$]);
+    int even;
+    int zigzag[$];
+    paths.delete();
+    even = count + count % 2;
+    zigzag.push_back(0);
+    for (int t = 1; t <= even / 2; t++) begin
+      zigzag.push_back(t);
+      if (t < even / 2) zigzag.push_back(even - t);
+    end
+    for (int k = 0; k < even / 2; k++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        int path[$];
+        path.delete();
+        // an odd count drops the extra stream, which splits the path and loses its two pairs
+        foreach (zigzag[i]) begin
+          int v;
+          v = (zigzag[direction == 0 ? i : zigzag.size() - 1 - i] + k) % even;
+          if (v >= count) begin
+            if (path.size() > 1) paths.push_back(path);
+            path.delete();
           end else begin
-            counter_of[c][l] = (counter_of[c][l] + 1) % 8;
-            last_of[c][l] = stream;
+            path.push_back(v);
           end
         end
+        if (path.size() > 1) paths.push_back(path);
       end
     end
+  endfunction
+
+  // Sends the next word of the pool that allocates with a certain outcome.
+  task automatic allocate_from(ref logic [33:0] pool[$], ref int next_word, output int stream);
+    stream = -1;
+    while (next_word < pool.size()) begin
+      decision_t d;
+      d = decide(trigger_word(pool[next_word], KIND_MISS, 0), cycle + 1);
+      next_word++;
+      if (trace) begin
+        $display("TRACE pool word %0d: action %0d certain %0d hit %0d q %0d %s", next_word - 1, d.action, d.certain, d.hit,
+                 d.q, d.why);
+      end
+      if (d.certain && d.action == ACT_ALLOCATE) begin
+        allocate_on(pool[next_word - 1], stream);
+        return;
+      end
+    end
+    fail("no recorded word left to allocate on");
+  endtask
+
+  task automatic test_victim_order();
+    logic [33:0] pool[$];
+    logic [33:0] filler[$];
+    logic [33:0] toucher;
+    int paths[$][$];
+    int next_word;
+    int stream;
+    int pairs;
+
+    // every stream freed, then allocated again at degree 1 with no idle limit
+    configure(REG_DEGREE, {3'd0, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1);
+    unique_words(filler, 4);
+    record_quiet(filler);
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+    age_paths(tpf_model_pkg::stream_count, paths);
+    pairs = 0;
+    foreach (paths[i]) pairs += paths[i].size() - 1;
+    pool.delete();
+    while (pool.size() < 3 * (pairs + tpf_model_pkg::stream_count) + 64) begin
+      unique_words(filler, 500);
+      record(filler);
+      foreach (filler[i]) pool.push_back(filler[i]);
+    end
+    quiesce();
+    next_word = 0;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      allocate_from(pool, next_word, stream);
+      if (stream != i) fail($sformatf("allocation %0d with free streams took stream %0d", i, stream));
+    end
+    quiesce();
+
+    // One address confirms every stream, so the index keeps the pool.
+    toucher = fresh_address();
+    foreach (paths[p]) begin
+      bit on_path[32];
+      for (int i = 0; i < 32; i++) on_path[i] = 1'b0;
+      foreach (paths[p][i]) on_path[paths[p][i]] = 1'b1;
+      foreach (paths[p][i]) send_trigger(toucher, KIND_HIT, paths[p][i]);
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) if (!on_path[i]) send_trigger(toucher, KIND_HIT, i);
+      wait_triggers();
+      for (int i = 0; i + 1 < paths[p].size(); i++) begin
+        allocate_from(pool, next_word, stream);
+        if (stream != paths[p][i]) fail($sformatf("the model took stream %0d, the path expected %0d", stream, paths[p][i]));
+      end
+      quiesce();
+    end
+    $display("NOTE victim order: %0d paths, %0d ordered pairs of streams met as oldest and next oldest, %0d of %0d pool words used",
+             paths.size(), pairs, next_word, pool.size());
+    check_statistics();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
+  endtask
+
+  // DEGREE WALK
+  // Every stream on a region of its own, taken from degree 1 up to 8 and back down by
+  // useful, late and useless reports, one confirmation each after every step. Two intervals
+  // below both thresholds in a row must leave the degree alone, so neither count may carry
+  // over an interval's end. Then each stream in turn is the only one at the lowest degree
+  // and the youngest, and must be the victim.
+  task automatic test_degree_walk();
+    string steps[$];
+    logic [33:0] region[$];
+    logic [33:0] victims[$];
+    logic [33:0] filler[$];
+    int expected[$];
+    int next_word;
+    int stream;
+
+    configure(REG_DEGREE, {3'd0, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1);
+    unique_words(filler, 4);
+    record_quiet(filler);
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+
+    // Each stream is allocated as soon as its region is recorded, while its lead still hits.
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      unique_words(region, 96);
+      record(region);
+      allocate_on(region[0], stream);
+      if (stream != i) fail($sformatf("allocation %0d with free streams took stream %0d", i, stream));
+    end
+    unique_words(victims, 3 * tpf_model_pkg::stream_count + 16);
+    record_quiet(victims);
+
+    steps = '{"uuuuuuuu", "l", "uuuuuuu", "ll", "uuuuuu", "uuuuuxxx", "uuuuuxxx", "lll", "uuuuu", "xxxxxxxx",
+              "uuuxxxxx", "uuuuxxxx", "xxxxuuuu", "uxuxuuxu", "xxxxxxxx", "xxxxxxxx", "xxxxxxxx", "xxxxxxxx"};
+    expected = '{2, 3, 4, 6, 7, 7, 7, 8, 8, 7, 6, 5, 4, 4, 3, 2, 1, 1};
+    foreach (steps[k]) begin
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, steps[k]);
+      wait_reports();
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].degree != expected[k]) begin
+          fail($sformatf("the model gives stream %0d degree %0d after step %0d, the walk expected %0d", i,
+                         tpf_model_pkg::streams[i].degree, k, expected[k]));
+        end
+      end
+      confirm_all();
+    end
+
+    // the lowest degree alone decides, over the age order
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) queue_pattern(i, "l");
+    wait_reports();
+    next_word = 0;
+    for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+      if (i > 0) queue_pattern(i - 1, "l");
+      queue_pattern(i, "xxxxxxxx");
+      wait_reports();
+      confirm_stream(i);
+      allocate_from(victims, next_word, stream);
+      if (stream != i) fail($sformatf("the model took stream %0d, the only one at the lowest degree was %0d", stream, i));
+      wait_cycles(DECISION_SLACK + 4);
+    end
+    quiesce();
+    check_statistics();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    configure(REG_STREAM_IDLE, 1024);
   endtask
 
   task automatic test_streams();
@@ -921,8 +1360,6 @@
     int count;
     int chosen[$];
     int degrees[6];
-    int counter_of[8][33];
-    int last_of[8][33];
     bit [31:0] requests;
     bit any_live;
     int victim_next;
@@ -967,11 +1404,21 @@
     victim_next = 0;
     for (int k = 0; k < 36; k++) begin
       if (k % 3 == 0) begin
-        for (int i = 0; i < 8; i++) send_trigger(fresh_address(), KIND_HIT, random_range(0, tpf_model_pkg::stream_count - 1));
+        for (int i = 0; i < 8; i++) begin
+          logic [33:0] address;
+          address = fresh_address();
+          stream = random_range(0, tpf_model_pkg::stream_count - 1);
+          send_trigger(address, KIND_HIT, stream);
+        end
         wait_triggers();
       end
       if (k % 4 == 1) begin
-        for (int i = 0; i < 6; i++) queue_pattern(random_range(0, tpf_model_pkg::stream_count - 1), report_pattern(random_range(0, PATTERNS - 1)));
+        for (int i = 0; i < 6; i++) begin
+          int pattern;
+          stream = random_range(0, tpf_model_pkg::stream_count - 1);
+          pattern = random_range(0, PATTERNS - 1);
+          queue_pattern(stream, report_pattern(pattern));
+        end
         wait_reports();
       end
       quiesce();
@@ -991,49 +1438,72 @@
     check_statistics();
 
     // the issue arbiter, with credits returned one at a time
-    chosen = '{1, 4, 7, 12, 18, 23};
-    degrees = '{8, 1, 3, 8, 2, 5};
-    requests = '0;
-    foreach (chosen[i]) begin
-      if (chosen[i] >= tpf_model_pkg::stream_count) chosen[i] = tpf_model_pkg::stream_count - 1 - i;
-      requests[chosen[i]] = 1'b1;
-      // move the degree to the wanted value
-      while (tpf_model_pkg::streams[chosen[i]].degree > degrees[i]) begin
-        queue_pattern(chosen[i], "xxxxxxxx");
-        wait_reports();
-      end
-      while (tpf_model_pkg::streams[chosen[i]].degree < degrees[i]) begin
-        queue_pattern(chosen[i], "l");
-        wait_reports();
-      end
+    // six streams on fresh regions, so that no candidate is dropped and every grant shows
+    // as a request; three sets of degrees, four rounds of seven grants each
+    chosen.delete();
+    for (int i = 0; i < 6; i++) begin
+      unique_words(region, 100);
+      record_quiet(region);
+      allocate_on(region[0], stream);
+      // degree 8 keeps it from being the next victim
+      wait_cycles(DECISION_SLACK + 4);
+      queue_pattern(stream, "llll");
+      wait_reports();
+      foreach (chosen[c]) if (chosen[c] == stream) fail($sformatf("stream %0d allocated twice for the arbiter test", stream));
+      chosen.push_back(stream);
     end
     quiesce();
-    credit_latency = 1000000;
-    credit_latency_max = 1000000;
-    for (int c = 0; c < 8; c++) begin
-      for (int l = 0; l < 33; l++) begin
-        arbiter_live[c][l] = 1'b1;
-        counter_of[c][l] = c;
-        last_of[c][l] = l - 1;
+    any_live = 1'b1;
+    for (int set = 0; set < 3; set++) begin
+      int members[$];
+      // the drain between sets grants too, so each set starts from every state again
+      issue_states.restart();
+      case (set)
+        0: begin members = '{0, 1}; degrees = '{8, 1, 1, 1, 1, 1}; end
+        1: begin members = '{2, 3, 4}; degrees = '{1, 1, 2, 5, 3, 1}; end
+        default: begin members = '{0, 1, 2, 3, 4, 5}; degrees = '{8, 1, 2, 5, 3, 4}; end
+      endcase
+      requests = '0;
+      foreach (members[m]) begin
+        int i;
+        i = members[m];
+        requests[chosen[i]] = 1'b1;
+        while (tpf_model_pkg::streams[chosen[i]].degree > degrees[i]) begin
+          queue_pattern(chosen[i], "xxxxxxxx");
+          wait_reports();
+        end
+        while (tpf_model_pkg::streams[chosen[i]].degree < degrees[i]) begin
+          queue_pattern(chosen[i], "l");
+          wait_reports();
+        end
       end
-    end
-    for (int round = 0; round < 4; round++) begin
-      // budgets of at least 8 for the chosen streams, then the credits run out
-      for (int n = 0; n < 8; n++) begin
-        foreach (chosen[i]) send_trigger(fresh_address(), KIND_HIT, chosen[i]);
-        wait_triggers();
+      quiesce();
+      for (int i = 0; i < tpf_model_pkg::stream_count; i++) begin
+        if (tpf_model_pkg::streams[i].valid && tpf_model_pkg::streams[i].granted_hi > tpf_model_pkg::streams[i].sent) begin
+          fail($sformatf("stream %0d has budget left before an arbiter round", i));
+        end
       end
-      wait_cycles(40);
-      if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
-      arbiter_round(requests, 7, counter_of, last_of);
+      credit_latency = 1000000;
+      credit_latency_max = 1000000;
+      for (int round = 0; round < 4; round++) begin
+        // budgets of at least 8, then the credits run out
+        for (int n = 0; n < 8; n++) begin
+          foreach (members[m]) send_trigger(fresh_address(), KIND_HIT, chosen[members[m]]);
+          wait_triggers();
+        end
+        wait_cycles(40);
+        if (outstanding != CREDIT_LIMIT) fail($sformatf("%0d requests outstanding before the arbiter round, expected 8", outstanding));
+        arbiter_round(requests, 7);
+      end
+      count = 0;
+      count = issue_states.count();
+      $display("NOTE issue arbiter, set %0d: 28 grants, %0d of 264 start states consistent", set, count);
+      if (count == 0) fail($sformatf("the issue order of set %0d breaks the degree-weighted round robin for every start state", set));
+      credit_latency = 2;
+      credit_latency_max = 2;
+      foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
+      quiesce();
     end
-    any_live = 1'b0;
-    for (int c = 0; c < 8; c++) for (int l = 0; l < 33; l++) any_live |= arbiter_live[c][l];
-    if (!any_live) fail("the issue order breaks the degree-weighted round robin for every start state");
-    credit_latency = 2;
-    credit_latency_max = 2;
-    foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
-    quiesce();
 
     // idle freeing stream by stream, at two limits
     for (int pass = 0; pass < 2; pass++) begin
@@ -1064,6 +1534,8 @@
     end
     configure(REG_STREAM_IDLE, 1024);
     check_statistics();
+    test_victim_order();
+    test_degree_walk();
     if (tpf_model_pkg::ambiguous != 0) fail("the stimulus left decisions that the ports could not settle");
   endtask
 
