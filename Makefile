@@ -233,9 +233,10 @@ $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS
 # The timing models come from the layout's own constraints without the port
 # drivers, one corner a session. Each session also measures the registers'
 # mean clock arrival, from which the port budgets count.
-$(HANDOFF_WORK)/model.sdc: $(FLOW_SDC)
+$(HANDOFF_WORK)/model.sdc: $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/$(DESIGN_TOP)_common.sdc > $(@D)/$(DESIGN_TOP)_common.sdc
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 
 $(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_DB) $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl \
 	  $(FLOW_SETTINGS)
@@ -247,7 +248,7 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_DB) $(HA
 
 # Each mode's constraints are read behind the built tree and written back by
 # the timer; the budgets' reference pin then gives way to the mean arrival.
-$(HANDOFF_WORK)/%_timer.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(FLOW_SETTINGS)
+$(HANDOFF_WORK)/%_timer.sdc: constraints/$(DESIGN_TOP)_%.sdc constraints/$(DESIGN_TOP)_common.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef HANDOFF_MODE_SDC=$< HANDOFF_RAW_SDC=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }

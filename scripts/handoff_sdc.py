@@ -3,12 +3,14 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{[^}]*\}\](.*)$")
 OBJECT = re.compile(r"\[get_(?:ports|pins|lib_cells|cells) \{?([^}\]]+?)\}?\]")
 EXPLAINED = ("set_case_analysis", "set_timing_derate")
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] ([\w.]+\.sdc)\]$")
 
 
 class SdcError(Exception):
@@ -24,7 +26,8 @@ def read_arrival(path):
 
 
 def source_reasons(path):
-    """(command, object pattern, comment lines) for each explained command of the committed SDC."""
+    """(command, object pattern, comment lines) for each explained command of the committed SDC and of
+    the files that it sources from its own folder."""
     reasons = []
     comment = []
     with open(path) as handle:
@@ -35,6 +38,9 @@ def source_reasons(path):
                 comment = [] if label.isupper() else comment + [line]
                 continue
             words = line.split()
+            shared = SOURCED.match(line)
+            if shared:
+                reasons.extend(source_reasons(os.path.join(os.path.dirname(path), shared.group(1))))
             if words and words[0] in EXPLAINED:
                 found = OBJECT.search(line)
                 if found and comment:
