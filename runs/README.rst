@@ -14,6 +14,9 @@ routing-first.rst           GDS, one ECO round    +0.7                 0        
 signoff-first.rst           whole sign-off        +23.2, sign-off      0         +8.8, sign-off      0            15,869      8,821 um2, 60%
 signoff-second.rst          whole sign-off        +32.4, sign-off      0         +11.8, sign-off     0            0           8,815 um2, 61%
 power-grid.rst              grid, drop and DRC    +32.4, sign-off      0         +11.8, sign-off     0            0           8,815 um2, 61%
+clock-tree.rst              whole flow, three     +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
+                            layouts
+closure.rst                 clean make signoff    +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
