@@ -17,6 +17,7 @@ power-grid.rst              grid, drop and DRC    +32.4, sign-off      0        
 clock-tree.rst              whole flow, three     +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
                             layouts
 closure.rst                 clean make signoff    +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
+release-1.0.rst             release bars          +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
