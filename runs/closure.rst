@@ -81,8 +81,9 @@ The derates, drivers, loads and port budgets that every mode shares now stand in
 setup and hold figure of the sign-off timing check was the same before and after in all
 three modes at SS, TT and FF, and the flow's stages rebuilt to identical files. The
 planted-fault cases of the project's checks are files in ``tests/cases``. CI runs its
-independent parts side by side on pinned cores and took 14 minutes in a clean clone, against
-40.
+independent parts side by side on pinned cores. In a clean clone of commit ddcd7b7, with an
+empty home folder, ``.ci/run`` took 9 minutes (7 steps passed, none failed), against 40
+before.
 
 Timing of the final layout
 --------------------------
