@@ -439,8 +439,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at ``STREAM_COUNT`` = 24. The testbench reaches 98.9% of the RTL's lines and
-97.9% of its branches. The frozen netlist has 52,485 cells after synthesis (53,232 in the stream-count sweep, made on
-an earlier revision of the RTL), and 53% utilization
-of the free area gives a die of 213.948 x 164.700 um, an outline of 35,237 um2 (core
+97.9% of its branches. The frozen netlist has 52,485 cells after synthesis (53,232 in the
+stream-count sweep, made on an earlier revision of the RTL), and 53% utilization of the free
+area gives a die of 213.948 x 164.700 um, an outline of 35,237 um2 (core
 33,620 um2). Later RTL changes need a reason from a report, a review finding or a failing
 test.
