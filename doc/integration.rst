@@ -109,9 +109,11 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 =====  =====  ====  =====================  ====================================================
 
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
-1.104 um on the south edge (about 1.10 um). Inside the block every port meets exactly one
-buffer, so an input presents one buffer input and an output is driven by one buffer (a
-``BUFx16f_ASAP7_75t_R`` on ``clk``, mostly ``BUFx2_ASAP7_75t_R`` elsewhere).
+1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
+meets exactly one buffer, so an input presents one buffer input and an output is driven by
+one buffer (``BUFx2_ASAP7_75t_R`` at 178 of the 197, larger ones at the rest). The ``clk``
+pin meets two ``BUFx16f_ASAP7_75t_R`` side by side, the roots of the register tree and of
+the macro branch.
 
 The slice connects each interface to the unit that it faces:
 
@@ -185,8 +187,8 @@ Clock
 -----
 
 The block has one clock, ``clk``, at 800 MHz in ``func`` and ``mbist`` and 100 MHz in
-``shift``. The ``clk`` pin drives one root buffer, behind which the block builds its own
-register tree and a separate macro branch.
+``shift``. The ``clk`` pin drives two root buffers, one for the block's register tree and one
+for a separate macro branch.
 
 - The slice must balance the block's insertion delay, which is the mean clock arrival at
   the block's registers counted from the ``clk`` pin (`Clock figures`_ gives it at SS and
@@ -296,8 +298,8 @@ are 17 inputs and 16 outputs beside the request link, and the chip's scan wiring
 them through repeaters from the test controller, which the 3 ns shift budgets at each end
 allow for. How the test controller joins the 16 chains of each of the 32 copies
 (concatenated, in parallel or behind a compressor) is the chip's choice. The block only
-requires that each chain is shifted for exactly its length and that the inversion of
-odd-length chains is allowed for.
+requires that each chain is shifted for exactly its length and that its inversion, which the
+chain file gives, is allowed for.
 
 The chain lengths, their order and the chain file are described in the test document
 (*Uturuncu-TPF memory BIST and scan*).
@@ -330,7 +332,7 @@ The hand-off views are built by ``make handoff`` from the routed layout into a f
 
 - the LEF abstract of the block;
 - Liberty views at SS and FF;
-- standalone SDCs for ``func``, ``mbist`` and ``shift``;
+- standalone SDCs for ``func``, ``mbist`` and ``shift``, one for each of SS and FF;
 - the scan chain file;
 - the GDS, in which the 20 macros are empty boxes, since they have no layout;
 - the scan-inserted netlist;
@@ -342,11 +344,9 @@ hand-off views.
 Figures of the present layout
 -----------------------------
 
-The layout will be built once more with a changed clock tree and scan chain order, so these
-figures will change and are kept here together. Unless a row says otherwise they come from
-the second whole sign-off (run record *Second whole sign-off*), on the routed layout that
-``make gds`` wrote to ``build/flow/final``. Drop and power come from the separate power and
-drop run on the same layout that the same record describes.
+These are the figures of the final layout. Unless a row says otherwise they come from the
+closing whole sign-off run (run record *Closure*), on the routed layout that ``make gds``
+wrote to ``build/flow/final``. Power and drop come from the same run.
 
 Clock figures
 ^^^^^^^^^^^^^
@@ -354,16 +354,16 @@ Clock figures
 ===========================================  ==============  ==============  =============================
 Figure                                       SS              FF              Source
 ===========================================  ==============  ==============  =============================
-mean clock arrival at the registers          396.9 ps        222.9 ps        sign-off, clock arrival
-register arrival range (8,210 registers)     379.5 to 441.6  208.5 to 250.8  ``build/flow/final/clock.rpt``
-port registers from the mean (196)           33.1 ps         27.0 ps         sign-off, port skew
-clock skew                                   62.3 ps                         sign-off
-macro clock pin arrival                      254.1 to 296.4  151.5 to 159.4  ``build/flow/final/clock.rpt``
-macro lead on the register mean              100.7 to 143.0  62.5 to 70.5    ``build/flow/final/clock.rpt``
+mean clock arrival at the registers          327.5 ps        178.4 ps        sign-off, clock arrival
+register arrival range (8,210 registers)     315.5 to 344.9  168.2 to 188.3  ``build/flow/final/clock.rpt``
+port registers from the mean (196)           11.2 ps         7.1 ps          sign-off, port skew
+clock skew                                   30.6 ps                         sign-off
+macro clock pin arrival                      198.9 to 240.0  111.2 to 121.9  ``build/flow/final/clock.rpt``
+macro lead on the register mean              86.2 to 127.4   55.5 to 66.2    ``build/flow/final/clock.rpt``
 ===========================================  ==============  ==============  =============================
 
 Arrivals are in ps, midway between early and late. At TT the sign-off gives a mean arrival
-of 285.8 ps and a worst clock slew of 46.3 ps (limit 60 ps).
+of 232.2 ps and a worst clock slew of 24.0 ps (limit 60 ps).
 
 Timing
 ^^^^^^
@@ -371,10 +371,12 @@ Timing
 =====================  ============  ==========  =================================================
 Check                  Mode          Worst       Path
 =====================  ============  ==========  =================================================
-setup, SS              func, mbist   +32.4 ps    stream degree to a log bank port address (cycle 4)
-hold, FF               func, mbist   +11.8 ps    scan path into a filter entry
-setup, SS              shift         +6,537 ps   stream request register to ``scan_out[5]``
-hold, FF               shift         +11.8 ps    as in func
+setup, SS              func, mbist   +46.4 ps    stream degree through a log bank arbiter to a
+                                                 stream's next bank request (cycle 4)
+hold, FF               func, mbist   +11.7 ps    scan path from one stream's lookahead entry to
+                                                 another's
+setup, SS              shift         +6,554 ps   stream pointer register to ``scan_out[4]``
+hold, FF               shift         +11.7 ps    as in func
 =====================  ============  ==========  =================================================
 
 Port slack
@@ -387,22 +389,23 @@ budgets and are not the slice's to spend.
 ============================================================  =========  ========
 Ports                                                         Setup, SS  Hold, FF
 ============================================================  =========  ========
-``trig_valid``, ``trig_data`` (in)                            +493.6 ps  +22.3 ps
-``trig_ready`` (out)                                          +540.7 ps  +79.1 ps
-``rpt_valid``, ``rpt_data`` (in)                              +436.1 ps  +30.6 ps
-``pf_credit`` (in)                                            +239.0 ps  +57.5 ps
-``pf_rst_n``, ``rst_n`` (in)                                  +334.9 ps  +23.1 ps
-``pf_valid``, ``pf_data`` (out)                               +299.9 ps  +59.4 ps
-``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)       +268.2 ps  +23.8 ps
-``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)  +253.0 ps  +59.7 ps
-``scan_in`` (in), in ``func``                                 +214.3 ps  +18.5 ps
-``scan_out`` (out), in ``func``                               +162.1 ps  +66.8 ps
-``scan_in`` (in), in ``shift``                                +6,589 ps  +18.5 ps
-``scan_out`` (out), in ``shift``                              +6,537 ps  +66.8 ps
+``trig_valid``, ``trig_data`` (in)                            +486.8 ps  +30.9 ps
+``trig_ready`` (out)                                          +536.3 ps  +87.0 ps
+``rpt_valid``, ``rpt_data`` (in)                              +433.8 ps  +32.2 ps
+``pf_credit`` (in)                                            +329.5 ps  +36.3 ps
+``pf_rst_n``, ``rst_n`` (in)                                  +301.2 ps  +39.5 ps
+``pf_valid``, ``pf_data`` (out)                               +341.7 ps  +66.5 ps
+``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)       +225.7 ps  +34.4 ps
+``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)  +323.0 ps  +57.3 ps
+``scan_in`` (in), in ``func``                                 +242.5 ps  +27.6 ps
+``scan_out`` (out), in ``func``                               +179.2 ps  +62.5 ps
+``scan_in`` (in), in ``shift``                                +6,617 ps  +27.6 ps
+``scan_out`` (out), in ``shift``                              +6,554 ps  +62.5 ps
 ============================================================  =========  ========
 
 These come from the sign-off's timing tables for each mode and corner, which we read with a
-short script grouping the endpoints by port.
+short script grouping the endpoints by port. Every port of each group appears in the tables.
+``scan_en`` is held constant in every mode, so it has no row.
 
 Power and drop
 ^^^^^^^^^^^^^^
@@ -410,35 +413,39 @@ Power and drop
 =================================  ===================================================
 Figure                             Value
 =================================  ===================================================
-power on the workload, SS          80.9 mW (about 128 mA at 0.63 V)
+power on the workload, SS          81.0 mW (about 129 mA at 0.63 V)
 in the 20 macros                   73.0 mW
-in the standard cells              7.9 mW (clock 2.4, sequential 3.1, combinational 2.3 mW)
-leakage, SS                        3.6 mW
-static drop, VDD                   1.47% (9.27 mV) at (114.156, 144.45) um
-static drop, VSS                   1.53% (9.67 mV) at (194.13, 15.12) um
+in the standard cells              7.9 mW (clock 2.6, sequential 3.1, combinational 2.2 mW)
+leakage, SS                        3.5 mW
+static drop, VDD                   1.44% (9.06 mV) at (194.13, 144.45) um
+static drop, VSS                   1.42% (8.94 mV) at (194.022, 24.84) um
 =================================  ===================================================
 
 The power comes from the bench's workload run (8,371 ns at 1.25 ns) and the drop from the
-same activity fed at the bump sites of `Power`_. In the whole sign-off run the drop check
-could not run, because the feed points in the configuration at its start belonged to an
-older strap plan. The separate run with the present feed points passed both rails.
+same activity fed at the 81 points of each net at the bump sites of `Power`_. Both worst
+points lie near the east edge, at a clock buffer each.
 
 Caveats
 -------
 
-- The block is not signed off. The second whole sign-off ended in SIGNOFF FAIL on the
-  mutant score (14 of 30 caught, 85% needed), on the drop check's old feed points (passed
-  in the separate run) and on the missing record of a passing run.
+- The closing whole sign-off run (run record *Closure*) ended in SIGNOFF PASS, with 29 checks
+  passed and the frozen, antenna, levels, faults and record checks not applicable. The
+  project's own checks that the same run made afterwards all passed (PROJECT CHECKS PASSED),
+  and every planted-fault case of them failed as it must.
+- The mutant score in that run was 30 of 30 caught (85% needed) and 19 of 20 in the control
+  logic (70% needed). The survivor inverts bit 1 of ``g_stream[6].u_stream.degree_q`` in the
+  branch that releases a stream (``rtl/tpf_stream.sv``, line 201), and no bench run tells it
+  apart yet.
 - The SRAMs have typical views only. Every path through a macro is timed with a 10% derate
   on its delays and on its setup and hold times (55 ps instead of 50), and its figures are
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (108.5 pF of wire at both). The corners differ only in the cell libraries.
+  (113.3 pF of wire at both). The corners differ only in the cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows. The 73,734 markers in the 13 rules that stock
+- DRC ran on 75 of the die's 374 windows. The 72,336 markers in the 14 rules that stock
   blocks break too were not judged.
 - Power and drop are estimates. The 73.0 mW of the macros adds the 27.2 mW that the
   specification states for them (1.2 and 2.0 mW per macro) to the 45.8 mW that their
