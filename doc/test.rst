@@ -129,11 +129,10 @@ and its response is seen 2 cycles after that edge. In the bench run the header a
    5,131 (done) + 2 (wait for the next poll) + 2 (read) = 5,135 cycles
 
 This is the figure that the bench printed (``FIGURE mbist_cycles 5135``, run ``mbist`` of
-the second whole sign-off, run record *Second whole sign-off*). The edge numbers come from
-the same run repeated with the bench's trace on, in which the data beat was taken in cycle
-504 and the done response seen in cycle 5,639. In the same run the start in mid-traffic
-took 5,136 cycles and the two runs with a planted stuck bit took 5,135 each. The limit is
-12,000.
+the closing whole sign-off run, run record *Closure*). The edge numbers were read from a run
+of the same test with the bench's trace on, on the same RTL before that run. The bench
+prints the figure of the first start only, and it fails the run if the start in mid-traffic
+takes more than 40 cycles longer. The limit is 12,000.
 
 State after the test
 ^^^^^^^^^^^^^^^^^^^^
@@ -171,28 +170,49 @@ Every flip-flop of the block, 8,210 in the present netlist, is a scan flip-flop 
 flip-flop that has a scan twin, and the flow swaps each for its twin under the same name,
 so no flip-flop is left out. Off the chains are:
 
-- the 56 integrated clock gates (one for each of the 24 streams and one for each of the 32
-  filter entries), whose latches cannot be scanned. Their test enable is ``scan_en``, which
-  holds every gate open in shift.
+- the 168 integrated clock gates, whose latches cannot be scanned. The RTL has one gate for
+  each of the 24 streams and one for each of the 32 filter entries, and the clock tree stage
+  copies a gate for every group of its registers on one side of the keep-out, which gives
+  135 stream gates and 33 filter gates with 16 to 68 registers each. Every copy keeps its
+  gate's enable, and the test enable of all 168 is ``scan_en``, which holds every gate open
+  in shift.
 - the 20 SRAMs, which the memory BIST tests. The collar multiplexers in front of them are
   plain logic.
 
 The kit's scan flip-flop has only an inverted output, so each flip-flop inverts the bit that
 it passes on. A chain of ``n`` flip-flops gives at ``scan_out`` the bit shifted in ``n``
-cycles earlier, inverted when ``n`` is odd.
+cycles earlier. It is inverted when ``n`` plus the number of inverters between the scan
+ports and the chain's ends is odd, so a chain's inversion must be taken from the chain file
+and not from its length.
 
 Order by location
 ^^^^^^^^^^^^^^^^^
 
-The chains are stitched after global placement. The flow cuts the die into columns 5.4 um
-wide, walks the flip-flops column by column from west to east, up one column and down the
-next, and cuts the walk into 16 pieces of equal length. Chain 0 is the westernmost and
-chain 15 the easternmost. A chain does not end on the first register behind an input port,
-which in a design with such inputs would be a synchronizer's first stage. Where the walk
-puts one there, the last other register of the chain is moved to its end instead. Detailed
-placement and repair then move the flip-flops a little, and the chains keep their order.
+The chains are stitched twice. The first stitch follows global placement, so that the
+placement after it sees the chains' wires. The flow cuts the die into columns 5.4 um wide,
+walks the flip-flops column by column from west to east, up one column and down the next,
+and cuts the walk into 16 pieces of equal length.
 
-``scan_en`` reaches the enable of all 8,210 flip-flops and the test enable of the 56 clock
+The second stitch follows the clock tree and sets the order that is handed over. It walks
+the flip-flops leaf by leaf, a leaf being the flip-flops on one clock net of the tree. The
+leaves are sorted into columns 20 um wide by the centre of their flip-flops and walked from
+west to east, up one column and down the next. Inside a leaf the walk always takes the
+flip-flop nearest the previous one. The walk is again cut into 16 pieces of equal length,
+so chain 0 is the westernmost and chain 15 the easternmost. Two neighbours on one leaf share
+their whole clock path, so only a hop from one leaf to the next sees the spread of the clock
+tree and may need hold buffers. Of the 8,194 hops between flip-flops, 782 change leaf (38 to
+61 in a chain, ``build/flow/11_cts/leaf_hops.rpt``).
+
+In the second stitch a chain starts at the flip-flop input that its ``scan_in`` port
+reaches through the port's buffers, and it ends at its ``scan_out`` port or at the first
+buffer or inverter on the way to the port that serves the port alone. A repeater whose
+output also feeds logic is left in place. In both stitches a chain does not end on the
+first register behind an input port, which in a design with such inputs would be a
+synchronizer's first stage. Where the walk puts one there, the last other register of the
+chain is moved to its end instead. Detailed placement and repair then move the flip-flops
+a little, and the chains keep their order.
+
+``scan_en`` reaches the enable of all 8,210 flip-flops and the test enable of the 168 clock
 gates through a buffer tree that the electrical repair builds from the port's input buffer.
 Shift runs at up to 100 MHz. The ``shift`` constraints give the scan ports 3 ns at each end
 of the 10 ns cycle, and the functional constraints time the same paths at 800 MHz as well.
@@ -200,55 +220,64 @@ of the 10 ns cycle, and the functional constraints time the same paths at 800 MH
 Chains of the present layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lengths come from the stitch stage's report, ``build/flow/8_scan_stitch/chains.rpt``,
-which also names the first and last flip-flop of each chain. The extents are the placement
-origins of each chain's flip-flops in the routed layout that the second whole sign-off
-judged, which we read from ``build/flow/final/tpf.def`` with a short script that follows each
-chain from its ``scan_in`` through buffers and inverters to its ``scan_out``.
+The lengths come from the clock tree stage's report, ``build/flow/11_cts/chains.rpt``, which
+also names the first and last flip-flop of each chain, and the inversion from the chain
+file. The extents are the placement origins of each chain's flip-flops in the routed layout
+that the closing whole sign-off run judged, which we read from ``build/flow/final/tpf.def``
+with a short script that follows each chain from its ``scan_in`` through buffers and
+inverters to its ``scan_out``.
 
 =====  =========  ========  ============
 Chain  Flops      Inverts   x (um)
 =====  =========  ========  ============
-0      513        yes       13.1 to 32.7
-1      513        yes       26.9 to 43.5
-2      513        yes       37.6 to 54.1
-3      513        yes       48.5 to 59.4
-4      513        yes       53.7 to 75.7
-5      513        yes       70.4 to 97.1
-6      513        yes       91.6 to 118.7
-7      514        no        113.3 to 138.9
-8      513        yes       135.1 to 145.8
-9      513        yes       140.2 to 156.1
-10     513        yes       151.0 to 162.1
-11     513        yes       156.4 to 176.0
-12     513        yes       167.6 to 188.9
-13     513        yes       188.2 to 199.8
-14     513        yes       193.3 to 200.0
-15     514        no        194.3 to 210.3
+0      513        no        3.7 to 23.8
+1      513        no        4.9 to 45.0
+2      513        yes       17.5 to 63.1
+3      513        yes       31.1 to 71.9
+4      513        yes       34.0 to 64.5
+5      513        yes       38.7 to 85.3
+6      513        no        59.6 to 120.8
+7      514        no        97.5 to 154.5
+8      513        yes       108.5 to 143.0
+9      513        yes       105.5 to 154.9
+10     513        yes       136.1 to 167.1
+11     513        yes       136.1 to 184.0
+12     513        yes       154.3 to 201.2
+13     513        yes       182.2 to 202.9
+14     513        yes       176.3 to 203.8
+15     514        no        177.1 to 210.2
 =====  =========  ========  ============
 
-The chains differ by one flip-flop (0.2%, limit 10%). Chains 4 to 7 cover wider strips,
-where the columns hold fewer flip-flops.
+The chains differ by one flip-flop (0.2%, limit 10%). Chains 0, 1 and 6 have 513
+flip-flops but do not invert, because the repeaters between their last flip-flop and
+``scan_out`` hold an odd number of inverters (3, 3 and 1). Neighbouring strips overlap,
+because the walk takes whole leaves and 40 of the 785 leaves in the final layout are wider
+than their 20 um column. Chain 6, which spans the keep-out's columns, covers the widest
+strip (61 um).
 
-In the second whole sign-off the worst setup slack in ``shift`` was +6,537 ps at SS (into
-``scan_out[5]``), and the worst hold slack was +11.8 ps at FF, on a scan path into a filter
-entry, the same in every mode.
+In the closing whole sign-off run the worst setup slack in ``shift`` was +6,554 ps at SS
+(into ``scan_out[4]``), and the worst hold slack was +11.7 ps at FF, on a scan path from one
+stream's lookahead entry to another's, the same in every mode.
 
 The chain file
 ^^^^^^^^^^^^^^
 
-The scan chain file is among the hand-off views built by ``make handoff``. The stitch
-stage's own report, ``build/flow/8_scan_stitch/chains.rpt``, gives each chain's length and
-its first and last flip-flop.
+The scan chain file is among the hand-off views built by ``make handoff``, which traces it
+in the final netlist. It gives each chain's ports, length and inversion, and each
+flip-flop's position and inversion from ``scan_in``. The clock tree stage's own report,
+``build/flow/11_cts/chains.rpt``, gives each chain's length and its first and last
+flip-flop.
 
 What was checked and what was not
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The project's shift simulation (``make check-scan``) shifts a pattern through every chain
-  of the gate-level netlist and expects it back after exactly the chain's length, inverted
-  for odd lengths. Its last result that we have is from an earlier layout of the same RTL,
-  with 16 chains of 513 and 514 flip-flops, and it passed there. It was not run on
-  the layout that these figures describe, and it must be run on the final one.
+  of the final routed netlist and expects it back after exactly the chain's length,
+  inverted where the flip-flops and inverters that it traces on the chain's path say so. It
+  is one of the project's checks, and in the closing whole sign-off run it passed with
+  ``PASS scan shift: 16 chains of 513 to 514 flops return the pattern after exactly their
+  length (11 inverted, 4110 bits compared, 4 s)``. Its two planted-fault cases (a missing
+  netlist and a cut test enable) failed as they must.
 - The bench drives ``scan_en`` at 0 in its gate-level runs, and the equivalence proof holds
   it at 0, so neither covers shift.
 - No ATPG patterns were generated, so there is no fault coverage figure and capture was not
