@@ -53,3 +53,14 @@ endef
 # appended to the command.
 SIM := poppy
 gate_sim = $(SIM) sim --top $(1) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f
+
+# TOOLS ON THE MACHINE
+REQUIRED_TOOLS := make python3 signoff verilator openroad klayout $(SYNTH) $(PNR) $(EQCHECK)
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
