@@ -321,7 +321,7 @@ check-views-cases: handoff
 	$(call expect_failure,check-views,short_period,VIEW_BUDGET_SDC=$(CHECK_CASES)/short_period.sdc \
 	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),exceed)
 	$(call expect_failure,check-views,unmatched_port,VIEW_SDCS=SS=$(VIEW_CASES)/unmatched_port.sdc,trig_vaild)
-	$(call expect_failure,check-views,helper_sourced,VIEW_SDCS=SS=constraints/$(DESIGN_TOP)_func.sdc,sources a file)
+	$(call expect_failure,check-views,sourced_file,VIEW_SDCS=SS=constraints/$(DESIGN_TOP)_func.sdc,sources a file)
 	$(call expect_failure,check-views,missing_lef,VIEW_LEF=$(CHECK_CASES)/missing.lef \
 	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),No such file)
 
