@@ -430,7 +430,9 @@ useless threshold, and both counters clear. The degree stays between 1 and 8.
 The degree weights both the log-bank arbiters and the issue arbiter. Each arbiter has a
 3-bit round counter that advances when it grants. A stream is eligible while the counter
 is below its degree, and round-robin picks among the eligible streams, or among all
-requesting streams when none is eligible.
+requesting streams when none is eligible. Round-robin takes the lowest-numbered candidate
+above the stream granted last and wraps round to the lowest-numbered candidate. After a
+reset the counter is 0 and the search starts at stream 0.
 
 Filter and issue
 ^^^^^^^^^^^^^^^^
