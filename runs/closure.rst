@@ -138,6 +138,14 @@ What failed or went unchecked
 -----------------------------
 
 - Nothing failed in the closing run.
+- The bench leaves three outcomes open where the interface does not fix them: whether a
+  word read into a lookahead but not yet sent counts against the budget cap of 8 at a
+  confirmation (the bench keeps degrees at 7 or below there), whether a prefetch hit at the
+  very ends of a stream's window confirms it (the model treats such hits as unknown and the
+  tests avoid them), and that all streams waiting at the log head ask for a new word in the
+  same cycle, which the bank arbiter runs rely on and which held in every bank.
+- One control mutant survives (a degree bit of a stream flipped at the edge that frees it),
+  which no port can observe, as argued above.
 - DRC ran on 75 of 374 windows, as the sign-off command draws them; the other windows were
   not checked in this run.
 - The kit has no antenna rules and no LVS deck with device extraction, so the antenna check
