@@ -6,11 +6,10 @@ import bisect
 import os
 import re
 import struct
-import subprocess
 import sys
 import zlib
 
-from check_floorplan import overlap, union_area
+from check_floorplan import CheckError, overlap, read_settings, union_area
 
 SETTINGS = ["pair_halo", "log_master_name", "tap_cell", "fill_cells", "scan_swap"]
 STREAM_CELL = re.compile(r"^(g_stream\\?\[\d+\\?\]\.|u_stream_ctrl\.)")
@@ -32,25 +31,6 @@ FULL_COLOUR = (200, 20, 20)
 BLOCKED_COLOUR = (190, 190, 190)
 MACRO_COLOUR = (235, 235, 235)
 KEEPOUT_COLOUR = (90, 90, 90)
-
-
-class CheckError(Exception):
-    pass
-
-
-def read_settings(path):
-    script = f"source {{{path}}}\n" + "".join(f"puts [list {name} {{*}}[set {name}]]\n" for name in SETTINGS)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0:
-        raise CheckError(f"settings {path} could not be read: {result.stderr.strip()}")
-    settings = {}
-    for line in result.stdout.splitlines():
-        words = line.split()
-        settings[words[0]] = words[1:]
-    missing = [name for name in SETTINGS if name not in settings]
-    if missing:
-        raise CheckError(f"settings lack {', '.join(missing)}")
-    return settings
 
 
 def read_lefs(paths):
@@ -319,7 +299,7 @@ def main():
     label = "stream band density"
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings, SETTINGS)
         cells, sites = read_lefs(arguments.lef)
         design = read_def(arguments.layout, cells, sites)
         band, keepout, south_count, north_count = find_band(design, settings)

@@ -26,9 +26,9 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(path, names=SETTINGS):
     script = f"source {{{path}}}\n" + "".join(
-        f"puts [list {name} {{*}}[set {name}]]\n" for name in SETTINGS)
+        f"puts [list {name} {{*}}[set {name}]]\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise CheckError(f"settings {path} could not be read: {result.stderr.strip()}")
@@ -36,7 +36,7 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         words = line.split()
         settings[words[0]] = words[1:]
-    missing = [name for name in SETTINGS if name not in settings]
+    missing = [name for name in names if name not in settings]
     if missing:
         raise CheckError(f"settings lack {', '.join(missing)}")
     return settings
