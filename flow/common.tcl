@@ -366,3 +366,21 @@ proc first_stage {inst} {
   }
   return 0
 }
+
+# The flops of one chain out of a walk cut into equal pieces, with a first
+# stage at its end swapped for the last other flop.
+proc chain_members {flops chain} {
+  set count [llength $flops]
+  set start [expr {$chain * $count / $::scan_chain_count}]
+  set end [expr {($chain + 1) * $count / $::scan_chain_count}]
+  set members [lrange $flops $start [expr {$end - 1}]]
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [first_stage [lindex $members $last]]} {
+    incr last -1
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  if {[first_stage [lindex $members end]]} {
+    error "chain $chain can only end on a first stage behind an input"
+  }
+  return $members
+}

@@ -401,26 +401,13 @@ foreach step $walk {
     set here [lrange $member 1 2]
   }
 }
-set flop_count [llength $flops]
 
 set report [open $out_dir/chains.rpt w]
 puts $report "chain\tlength\tfirst\tlast"
 set hop_report [open $out_dir/leaf_hops.rpt w]
 puts $hop_report "chain\tleaf_hops"
-set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $flop_count / $scan_chain_count}]
-  set members [lrange $flops $start [expr {$end - 1}]]
-  set start $end
-  set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [first_stage [lindex $members $last]]} {
-    incr last -1
-  }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-  if {[first_stage [lindex $members end]]} {
-    error "chain $chain can only end on a first stage behind an input"
-  }
-
+  set members [chain_members $flops $chain]
   lassign [lindex $chain_ends $chain] previous end_term
   set leaf_hops 0
   set previous_leaf ""

@@ -48,20 +48,9 @@ proc tied_input {bterm} {
 # STITCHING
 set report [open $out_dir/chains.rpt w]
 puts $report "chain\tlength\tfirst\tlast"
-set start 0
+set flops [lmap flop $flops {lindex $flop 2}]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $flop_count / $scan_chain_count}]
-  set members [lmap flop [lrange $flops $start [expr {$end - 1}]] {lindex $flop 2}]
-  set start $end
-
-  set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [first_stage [lindex $members $last]]} {
-    incr last -1
-  }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-  if {[first_stage [lindex $members end]]} {
-    error "chain $chain can only end on a first stage behind an input"
-  }
+  set members [chain_members $flops $chain]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_in_net [$scan_in getNet]
