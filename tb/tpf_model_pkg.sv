@@ -18,6 +18,7 @@ package tpf_model_pkg;
   localparam int DECISION_SLACK = 5;     // a report or write around a trigger's decision in cycle 3
   localparam int COUNTER_SLACK = 10;     // a statistic behind its port event
   localparam int SEND_SLACK = 4;         // requests sent by the engine and not yet seen at the port
+  localparam int SETTLE_CYCLES = 64;     // every stream's reads done after the last trigger with credits held
 
   // REGISTER INDICES
   localparam int REG_ID = 'h00;
@@ -345,6 +346,9 @@ package tpf_model_pkg;
 
   // credits, kept by the bench's queue
   int outstanding;
+  int credits_out_since = -1000;      // cycle from which all 8 credits have been with the queue
+  int credit_free_at = -1000;         // earliest cycle at which the queue returns a credit
+  int last_trigger_cycle = -1000;
 
   // MBIST
   bit          bist_running;
@@ -395,6 +399,7 @@ package tpf_model_pkg;
     bist_expected = '0;
     bist_start_cycle = -100000;
     outstanding = 0;
+    last_trigger_cycle = -1000;
   endfunction
 
   function automatic void error(int cycle, string text);
@@ -611,18 +616,83 @@ package tpf_model_pkg;
     return p;
   endfunction
 
-  // 1 inside [start, read pointer), 0 outside, -1 either.
-  function automatic int in_window(stream_record s, int q);
-    if (q < s.start) begin
-      return 0;
+  // CREDITS HELD
+  // The queue reports each cycle how many requests it holds and when it returns the next
+  // credit. With all 8 held, nothing is between the issue register and the port, and no
+  // candidate can enter the issue register until a credit comes back.
+  function automatic void credit_state(int cycle, int held, int next_return);
+    if (held == CREDIT_LIMIT && outstanding != CREDIT_LIMIT) begin
+      credits_out_since = cycle;
     end
-    if (q < s.next) begin
-      return 1;
+    outstanding = held;
+    credit_free_at = next_return;
+  endfunction
+
+  function automatic bit credits_held(int cycle);
+    return outstanding == CREDIT_LIMIT && credit_free_at > cycle + DECISION_SLACK;
+  endfunction
+
+  // READ POINTER
+  // A stream reads in order into its two lookahead entries while its budget covers more
+  // words than it holds. With its budget used up it holds nothing, so the pointer is the
+  // next word expected at the port. While the credits are held it keeps what it has read,
+  // so once its reads are done the pointer is that word plus the least of 2, its budget
+  // and the words left before the head.
+  function automatic bit pointer_known(stream_record s, int cycle, output int pointer);
+    int budget;
+    int held;
+    pointer = -1;
+    if (!s.valid || s.loose || s.granted_lo != s.granted_hi || s.lost_allowance != 0) begin
+      return 1'b0;
     end
-    if (s.loose) begin
+    budget = s.granted_hi - s.sent;
+    if (budget <= 0) begin
+      pointer = s.next;
+      return 1'b1;
+    end
+    if (!credits_held(cycle) || cycle - credits_out_since < SETTLE_CYCLES || cycle - last_trigger_cycle < SETTLE_CYCLES) begin
+      return 1'b0;
+    end
+    held = budget < 2 ? budget : 2;
+    if (held > epoch_head(s.log) - s.next) begin
+      held = epoch_head(s.log) - s.next;
+    end
+    for (int p = s.next; p < s.next + held; p++) begin
+      if (droppable(epoch_at(s.log, p), s.sends_before)) begin
+        return 1'b0;
+      end
+    end
+    pointer = s.next + held;
+    return 1'b1;
+  endfunction
+
+  // The window runs upward from the start to the pointer, the start included and the
+  // pointer not, counting positions modulo 4096.
+  function automatic bit window_holds(int start, int pointer, int q);
+    int length;
+    int offset;
+    length = (pointer - start) % LOG_DEPTH;
+    offset = ((q - start) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
+    return offset < length;
+  endfunction
+
+  // 1 inside the window, 0 outside, -1 either. Where the pointer is not known it lies
+  // between the next word expected at the port and the highest it can have reached. The
+  // window of a stream that has read 4,096 words or more is not fixed by the interface.
+  function automatic int in_window(stream_record s, int q, int cycle);
+    int pointer;
+    int highest;
+    if (pointer_known(s, cycle, pointer)) begin
+      return pointer - s.start >= LOG_DEPTH ? -1 : window_holds(s.start, pointer, q);
+    end
+    highest = s.loose ? epoch_head(s.log) : read_limit(s);
+    if (highest - s.start >= LOG_DEPTH) begin
       return -1;
     end
-    if (q >= read_limit(s)) begin
+    if (window_holds(s.start, s.next, q)) begin
+      return 1;
+    end
+    if (!window_holds(s.start, highest, q)) begin
       return 0;
     end
     return -1;
@@ -695,7 +765,7 @@ package tpf_model_pkg;
       if (valid_now == 0) begin
         continue;
       end
-      inside_window = in_window(streams[i], d.q);
+      inside_window = in_window(streams[i], d.q, cycle);
       if (inside_window == 0) begin
         continue;
       end
@@ -704,6 +774,8 @@ package tpf_model_pkg;
         d.stream = i;
         return d;
       end
+      // either a confirmation or an allocation, which make_loose allows for
+      d.action = ACT_ALLOCATE;
       d.certain = 1'b0;
       d.why = $sformatf("hit %0d may lie in the window of stream %0d (start %0d, next %0d)", d.q, i,
                         streams[i].start, streams[i].next);
@@ -790,6 +862,7 @@ package tpf_model_pkg;
       return d;
     end
     serial = head;
+    last_trigger_cycle = cycle;
     log.words.push_back(word[33:0]);
     index_update(word[33:0], serial);
     head++;
@@ -858,10 +931,15 @@ package tpf_model_pkg;
     if (cycle - s.last_event > 2 * RETIRE_CYCLES && s.next < head && read_limit(s) <= s.next) begin
       in_flight = 0;
     end
+    if (credits_held(cycle)) begin
+      in_flight = 0;
+    end
     budget_lo = s.granted_lo - s.sent - in_flight;
     if (budget_lo < 0) begin
       budget_lo = 0;
     end
+    // Every unit not yet sent counts against the cap, those of words already read into the
+    // lookahead included.
     add_lo = MAX_DEGREE - budget_hi < lo ? MAX_DEGREE - budget_hi : lo;
     add_hi = MAX_DEGREE - budget_lo < hi ? MAX_DEGREE - budget_lo : hi;
     if (add_lo < 0) begin

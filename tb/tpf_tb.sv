@@ -504,7 +504,7 @@ module tpf_tb;
       if (trace) $display("TRACE %0d credit, outstanding %0d", cycle, outstanding);
       last_activity = cycle;
     end
-    tpf_model_pkg::outstanding = outstanding;
+    tpf_model_pkg::credit_state(cycle, outstanding, credit_due.size() > 0 ? credit_due[0] : 1 << 30);
   endfunction
 
   function void drive_cfg();

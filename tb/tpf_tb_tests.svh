@@ -899,6 +899,9 @@
     int pf_earlier;
     bit garbage_sent;
 
+    // window ends and the budget cap, before and across the end of the log
+    window_ends();
+
     // MBIST first, so the index holds its last pattern unless the restart clears it
     run_bist('0, cycles);
     for (int bank = 0; bank < 4; bank++) begin
@@ -1537,6 +1540,193 @@
     test_victim_order();
     test_degree_walk();
     if (tpf_model_pkg::ambiguous != 0) fail("the stimulus left decisions that the ports could not settle");
+  endtask
+
+  // WINDOW ENDS AND THE BUDGET CAP
+  // Every stream is freed and the next allocations take the streams in order.
+  task automatic free_every_stream();
+    configure(REG_STREAM_IDLE, 1);
+    repeat (4) send_trigger(fresh_address());
+    quiesce();
+    cfg_check(REG_STREAMS);
+    configure(REG_STREAM_IDLE, 0);
+  endtask
+
+  task automatic wait_budget_used(int stream);
+    int limit;
+    limit = cycle + 400;
+    while (cycle < limit && (tpf_model_pkg::streams[stream].granted_lo != tpf_model_pkg::streams[stream].granted_hi ||
+                             tpf_model_pkg::streams[stream].sent < tpf_model_pkg::streams[stream].granted_hi)) begin
+      tick();
+    end
+    if (cycle >= limit) fail($sformatf("stream %0d did not use up its budget", stream));
+    wait_cycles(4);
+  endtask
+
+  // Sends a trigger on the log word at a serial and checks the model's prediction first.
+  task automatic window_probe(int serial, action_e action, int stream, string what);
+    logic [33:0] address;
+    decision_t d;
+    address = epoch_at(tpf_model_pkg::log, serial);
+    d = decide(trigger_word(address, KIND_MISS, 0), cycle + 1);
+    if (!d.hit || d.q != serial || !d.certain || d.action != action || d.stream != stream) begin
+      fail($sformatf("%s: a hit at %0d (position %0d) should %s stream %0d, the model gives hit %0d at %0d, action %0d on stream %0d%s%s",
+                     what, serial, serial % LOG_DEPTH, action == ACT_CONFIRM ? "confirm" : "allocate", stream, d.hit, d.q,
+                     d.action, d.stream, d.certain ? "" : ", not certain: ", d.why));
+    end
+    send_trigger(address);
+    wait_triggers();
+    wait_cycles(SETTLE_CYCLES + 2);
+  endtask
+
+  // The streams' windows nest, the lowest number innermost. Stream k starts 2 below stream
+  // k - 1 and its read pointer lies 14 above, so a hit on its start or on its last word read
+  // lies in no window of a lower number, and a hit on its pointer confirms stream k + 1.
+  // Each stream is built alone with the credits free and its budget used up at every
+  // confirmation, so the next stream's first requests repeat no word of the last 32 sent.
+  // The last pointer lies 46 above, so that the 32 requests sent last are none of the words
+  // that the others send after the release. Then the credits are held, each stream gets
+  // budget and fills its lookahead, and the three hits of each stream fall while it holds
+  // its words. Released, each must send exactly the budget that the confirmations gave it,
+  // capped at 8 with the words held counted.
+  task automatic window_nest(int first_start, string where);
+    int count;
+    int starts[$];
+    int pointers[$];
+    int degrees[$];
+    int budgets[$];
+    logic [33:0] region[$];
+    logic [33:0] toucher;
+    int pointer;
+    int expected;
+
+    count = tpf_model_pkg::stream_count;
+    for (int k = 0; k < count; k++) begin
+      starts.push_back(first_start - 2 * k);
+      pointers.push_back(first_start + 34 + 14 * k + (k == count - 1 ? 32 : 0));
+      degrees.push_back(k == count - 1 ? 1 : 2 + k % 7);
+      budgets.push_back(0);
+    end
+    if (tpf_model_pkg::head != starts[count - 1] - 1) begin
+      fail($sformatf("%s: the log head is %0d, the nest needs %0d", where, tpf_model_pkg::head, starts[count - 1] - 1));
+      return;
+    end
+    clear_set_uses();
+    unique_words(region, pointers[count - 1] + 24 - tpf_model_pkg::head);
+    record_quiet(region);
+    configure(REG_DEGREE, {3'd7, 4'd4, 4'd6, 4'd8});
+
+    // streams in order, each confirmed with its budget used up until two words short of its
+    // pointer, the last one eight more short
+    toucher = fresh_address();
+    for (int k = 0; k < count; k++) begin
+      int goal;
+      window_probe(starts[k] - 1, ACT_ALLOCATE, k, {where, " allocation"});
+      goal = pointers[k] - 2 - (k == count - 1 ? 8 : 0);
+      wait_budget_used(k);
+      while (tpf_model_pkg::streams[k].next < goal) begin
+        send_trigger(toucher, KIND_HIT, k);
+        wait_triggers();
+        wait_budget_used(k);
+      end
+      if (tpf_model_pkg::streams[k].next != goal) begin
+        fail($sformatf("%s: stream %0d stopped at %0d, the nest needs %0d", where, k, tpf_model_pkg::streams[k].next, goal));
+      end
+    end
+    quiesce();
+
+    // the last stream's eight requests take every credit, which the queue then holds
+    credit_latency = 1000000;
+    credit_latency_max = 1000000;
+    send_trigger(toucher, KIND_HIT, count - 1);
+    wait_triggers();
+    wait_budget_used(count - 1);
+    if (outstanding != CREDIT_LIMIT || tpf_model_pkg::streams[count - 1].next != pointers[count - 1] - 2) begin
+      fail($sformatf("%s: %0d requests held, stream %0d at %0d", where, outstanding, count - 1,
+                     tpf_model_pkg::streams[count - 1].next));
+    end
+
+    // degrees from 2 to 8, the last stream alone at 1, then budget for every stream
+    configure(REG_DEGREE, {3'd7, 4'd1, 4'd1, 4'd1});
+    for (int k = 0; k < count; k++) repeat (8 - degrees[k]) send_report(k, REPORT_USELESS);
+    wait_reports();
+    for (int k = 0; k < count; k++) begin
+      if (tpf_model_pkg::streams[k].degree != degrees[k]) begin
+        fail($sformatf("%s: the model gives stream %0d degree %0d, expected %0d", where, k, tpf_model_pkg::streams[k].degree,
+                       degrees[k]));
+      end
+      send_trigger(toucher, KIND_HIT, k);
+      budgets[k] = degrees[k];
+    end
+    wait_triggers();
+    wait_cycles(SETTLE_CYCLES + 2);
+
+    // start, last word read and pointer of every stream
+    for (int k = 0; k < count; k++) begin
+      for (int probe = 0; probe < 3; probe++) begin
+        int next;
+        next = pointers[k] - 2;
+        expected = next + (budgets[k] < 2 ? budgets[k] : 2);
+        if (!tpf_model_pkg::pointer_known(tpf_model_pkg::streams[k], cycle + 1, pointer) || pointer != expected) begin
+          fail($sformatf("%s: the model gives stream %0d pointer %0d, expected %0d", where, k, pointer, expected));
+          pointer = expected;
+        end
+        case (probe)
+          0: begin
+            window_probe(starts[k], ACT_CONFIRM, k, $sformatf("%s, start of stream %0d", where, k));
+            budgets[k] = budgets[k] + degrees[k] > 8 ? 8 : budgets[k] + degrees[k];
+          end
+          1: begin
+            window_probe(pointer - 1, ACT_CONFIRM, k, $sformatf("%s, last word read by stream %0d", where, k));
+            budgets[k] = budgets[k] + degrees[k] > 8 ? 8 : budgets[k] + degrees[k];
+          end
+          default: begin
+            if (k < count - 1) begin
+              window_probe(pointer, ACT_CONFIRM, k + 1, $sformatf("%s, pointer of stream %0d", where, k));
+              budgets[k + 1] = budgets[k + 1] + degrees[k + 1] > 8 ? 8 : budgets[k + 1] + degrees[k + 1];
+            end else begin
+              // outside every window: the stream alone at the lowest degree is replaced
+              window_probe(pointer, ACT_ALLOCATE, k, $sformatf("%s, pointer of stream %0d", where, k));
+              budgets[k] = 8;
+            end
+          end
+        endcase
+      end
+    end
+
+    // released, each stream sends its budget and no more
+    mark_streams();
+    credit_latency = 2;
+    credit_latency_max = 2;
+    foreach (credit_due[i]) credit_due[i] = cycle + 1 + i;
+    quiesce();
+    for (int k = 0; k < count; k++) begin
+      if (sent_since_mark(k) != budgets[k]) begin
+        fail($sformatf("%s: stream %0d at degree %0d sent %0d requests after its confirmations with two words held, expected %0d",
+                       where, k, degrees[k], sent_since_mark(k), budgets[k]));
+      end
+    end
+    check_statistics();
+    configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
+    free_every_stream();
+  endtask
+
+  task automatic window_ends();
+    logic [33:0] filler[$];
+    int nest_head;
+
+    free_every_stream();
+    window_nest(tpf_model_pkg::head + 2 * tpf_model_pkg::stream_count - 1, "before the end of the log");
+
+    // the innermost pointer on position 0, so that every window crosses from 4,095 to 0
+    nest_head = LOG_DEPTH - 34 - 2 * (tpf_model_pkg::stream_count - 1) - 1;
+    while (tpf_model_pkg::head < nest_head) begin
+      unique_words(filler, nest_head - tpf_model_pkg::head > 200 ? 200 : nest_head - tpf_model_pkg::head);
+      record(filler);
+    end
+    quiesce();
+    window_nest(LOG_DEPTH - 34, "across the end of the log");
+    configure(REG_STREAM_IDLE, 1024);
   endtask
 
   // MID-TRAFFIC FOR THE RESET RUNS
