@@ -20,6 +20,9 @@ package tpf_model_pkg;
   localparam int SEND_SLACK = 4;         // requests sent by the engine and not yet seen at the port
   localparam int SETTLE_CYCLES = 64;     // every stream's reads done after the last trigger with credits held
 
+  // LATENCY
+  localparam int HEAD_LATENCY = 8;       // handshake to the request of a stream waiting at the log head
+
   // REGISTER INDICES
   localparam int REG_ID = 'h00;
   localparam int REG_PARAM = 'h01;

@@ -287,6 +287,11 @@
     repeat (3) send_trigger(fresh_address());
     quiesce();
     check_statistics();
+
+    // every stream alone at the log head
+    head_latency_every_stream();
+    configure(REG_STREAM_IDLE, 1024);
+    check_statistics();
   endtask
 
   // FILTER DROPS AND REPLACEMENT OF A LIVE STREAM
@@ -457,7 +462,8 @@
   // Streams that wait at the log head with budget all ask for the word of each new trigger
   // in the same bank and cycle. The bank's arbiter grants them one after another, the first
   // sends the word and the filter drops the others' copies, so the first grant shows at the
-  // port and the whole run of grants moves the arbiter on.
+  // port and the whole run of grants moves the arbiter on. The first request must leave as
+  // soon as a lone stream's would, so no member asked after the others.
   arbiter_states bank_states[16];
 
   function string list_text(int values[$]);
@@ -589,6 +595,10 @@
             fail($sformatf("no stream sent the word %h of bank %0d", address, bank));
           end else begin
             bank_states[bank].observe(requests, prefetched_by[address], 1'b1);
+            if (prefetched_at[address] - last_handshake != HEAD_LATENCY) begin
+              fail($sformatf("the word %h of bank %0d left %0d cycles after its trigger, a stream alone at the head takes %0d",
+                             address, bank, prefetched_at[address] - last_handshake, HEAD_LATENCY));
+            end
           end
         end
         banks_consistent = 0;
@@ -1709,6 +1719,35 @@
     check_statistics();
     configure(REG_DEGREE, {3'd3, 4'd4, 4'd6, 4'd8});
     free_every_stream();
+  endtask
+
+  // A stream waiting at the log head with budget asks for each new word in a fixed cycle
+  // after the trigger, the same for every stream.
+  task automatic head_latency_every_stream();
+    logic [33:0] leads[$];
+    logic [33:0] address;
+    int stream;
+
+    free_every_stream();
+    for (int k = 0; k < tpf_model_pkg::stream_count; k++) begin
+      unique_words(leads, 2);
+      record_quiet(leads);
+      allocate_on(leads[0], stream);
+      if (stream != k) fail($sformatf("allocation %0d with free streams took stream %0d", k, stream));
+      quiesce();
+      while (budget_of(stream) > 0) begin
+        address = fresh_address();
+        send_trigger(address);
+        wait_triggers();
+        wait_cycles(HEAD_LATENCY + 4);
+        if (!prefetched_at.exists(address) || prefetched_at[address] - last_handshake != HEAD_LATENCY ||
+            prefetched_by[address] != stream) begin
+          fail($sformatf("stream %0d alone at the log head: the new word %h was not sent by it %0d cycles after the trigger",
+                         stream, address, HEAD_LATENCY));
+        end
+        quiesce();
+      end
+    end
   endtask
 
   task automatic window_ends();
