@@ -400,14 +400,38 @@ reset discards from the issue register, gives its unit back to its stream.
 A trigger confirms a stream instead of allocating one in two cases:
 
 - a prefetch hit whose tag names a valid stream confirms that stream;
-- a trigger whose index hit ``q`` lies between a valid stream's start position and its
-  read pointer confirms that stream (the lowest number where several match).
+- a trigger whose index hit ``q`` lies in a valid stream's window confirms that stream
+  (the lowest number where several match).
 
-Positions count modulo 4,096, so the window of a stream that has read past position 4,095
-runs from its start position to the end of the log and on from position 0 up to its read
-pointer.
+A stream's window holds the log positions that it has read. It starts at the stream's
+start position, ``q + 1`` of the hit that allocated the stream, which is included. It ends
+just below the read pointer, which is not included. The read pointer is the position of
+the next word that the stream will read from the log, so the last position of the window
+is the last word read, whether that word has been sent, waits in the lookahead or is still
+on its way from the log. The window is taken as it stands in the third cycle after the
+trigger's transfer edge, and a word whose read is granted in that cycle or later is not
+yet in it.
 
-A confirmation adds the stream's degree to its budget, up to 8.
+A stream reads in order, and keeps a word in its lookahead until the word enters the issue
+register. It holds at most two words, and never more than its budget has units. Once its
+reads have settled, its read pointer is the position after the last word that it sent or
+that the filter dropped, plus the words in its lookahead, the least of 2, its budget and
+the words left before the log head. A stream whose budget is used up holds no word, so its
+pointer is the position after its last request. A stream that waits for a credit keeps
+what it has read, so with a budget of 2 or more its window then holds the two words that
+follow its last request.
+
+Positions count modulo 4,096, and the window runs upward from the start position to the
+read pointer. The window of a stream whose pointer has passed position 4,095 therefore runs
+from its start position to the end of the log and on from position 0. This holds while the
+stream has read fewer than 4,096 words. The window of a stream that has read more is not
+fixed here.
+
+A confirmation adds the stream's degree to its budget, up to 8. The budget counts the units
+not yet used, and a unit is used when its word enters the issue register, so the words that
+a stream has read and not sent count against the cap. For example, a stream with 6 units,
+two of them for words in its lookahead, that is confirmed at degree 4 has a budget of 8 and
+sends 8 more requests.
 
 The victim of an allocation is the lowest-numbered free stream, else the stream with the
 lowest degree and, among those, the oldest allocation or confirmation. Allocation cancels
@@ -450,6 +474,10 @@ Throughput and latency
 - One stream sends at most one request every two cycles.
 - With no contention and a credit available, the first request of a new stream leaves on
   ``pf_valid`` in the ninth cycle after the trigger's transfer edge (limit 10).
+- A stream that waits at the log head with budget left asks for the word of each new good
+  trigger in a fixed cycle after the trigger's transfer edge, the same for every stream.
+  With no contention and a credit available, its request leaves on ``pf_valid`` in the
+  eighth cycle after that edge.
 
 Where requests meet
 -------------------
@@ -469,6 +497,12 @@ Where requests meet
      - The append has the bank. Stream reads wait.
    * - Several streams in one log bank
      - The degree-weighted arbiter of that bank decides.
+   * - Several streams waiting at the log head with budget, and a new trigger
+     - Every one of them asks for the trigger's word in the same cycle, so they meet in
+       the arbiter of its bank, which grants them one per cycle in its order. The first
+       one granted sends the word as a stream alone there would, and the filter drops the
+       later copies. A stream at the head with its budget used up asks only once a
+       confirmation gives it budget.
    * - Candidate matches the filter
      - Dropped, counted, credit given back at the next edge.
    * - Credit counter at 0
