@@ -1750,6 +1750,46 @@
     end
   endtask
 
+  // A stream that has read more than a whole log. Its window should hold every word that it
+  // has read and the log still holds, but the engine keeps only the positions from its start
+  // position upward, modulo 4,096, so a hit on the word just below that position, read a few
+  // words before the pointer, allocates a new stream. Kept as a failing run, outside the
+  // sign-off runs, until the interface fixes this case.
+  task automatic test_lap();
+    logic [33:0] words[$];
+    int stream;
+    int start;
+    int pointer;
+    int serial;
+
+    configure(REG_STREAM_IDLE, 0);
+    configure(REG_DEGREE, {3'd7, 4'd4, 4'd6, 4'd8});
+    unique_words(words, 600);
+    record_quiet(words);
+    allocate_on(words[0], stream);
+    start = tpf_model_pkg::streams[stream].start;
+    while (tpf_model_pkg::streams[stream].next < start + LOG_DEPTH + 16) begin
+      unique_words(words, 8);
+      record(words);
+      wait_budget_used(stream);
+      send_trigger(fresh_address(), KIND_HIT, stream);
+      wait_triggers();
+    end
+    wait_budget_used(stream);
+    quiesce();
+    pointer = tpf_model_pkg::streams[stream].next;
+    serial = start + LOG_DEPTH - 1;
+    mark_streams();
+    send_trigger(epoch_at(tpf_model_pkg::log, serial));
+    wait_triggers();
+    quiesce();
+    if (sent_since_mark(stream) != tpf_model_pkg::streams[stream].degree) begin
+      fail($sformatf("stream %0d has read %0d words up to position %0d; a hit on position %0d, which it read %0d words before, did not confirm it (it sent %0d requests, expected %0d)",
+                     stream, pointer - start, pointer % LOG_DEPTH, serial % LOG_DEPTH, pointer - serial,
+                     sent_since_mark(stream), tpf_model_pkg::streams[stream].degree));
+    end
+  endtask
+
   task automatic window_ends();
     logic [33:0] filler[$];
     int nest_head;
@@ -1992,6 +2032,7 @@
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       "streams": test_streams();
+      "lap": test_lap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
