@@ -34,14 +34,12 @@ proc add_clock_net {name} {
 # gate's registers are cut into groups no wider than clock_gate_span that
 # lie on one side of the keep-out, and every group gets a copy of the gate
 # next to it, on the same enable and test enable.
-set keepout {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set keepout [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "keep-out: [llength $blockages] placement blockages found, exactly one expected"
 }
-if {$keepout eq ""} {
-  error "no placement blockage for the keep-out"
-}
+set box [[lindex $blockages 0] getBBox]
+set keepout [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
 proc sink_box {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
