@@ -8,6 +8,11 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# HAND-OFF PARASITICS
+# laypnr's extraction reads 8% more capacitance than the sign-off extraction on
+# the same layout, so the hand-off SPEF is extracted by OpenROAD as sign-off's is.
+EXTRACT_RUN = openroad -exit -no_splash -threads $(THREADS)
+
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 picture_shrink = magick $(1) -resize 75% -colors 8 -define png:exclude-chunks=date,time $(2)
