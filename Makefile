@@ -221,9 +221,16 @@ $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL)/$(DESIGN_TOP).v $@
 
-$(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DB)
+# The hand-off parasitics are extracted from the final DEF as sign-off
+# extracts them, so that a top reads the signed-off wires.
+$(HANDOFF_WORK)/$(DESIGN_TOP).spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	cp $(FINAL)/$(DESIGN_TOP)_$(corner_$*).spef $@
+	HANDOFF_DEF=$(FINAL)/$(DESIGN_TOP).def HANDOFF_SPEF=$@ \
+	  $(EXTRACT_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_WORK)/$(DESIGN_TOP).spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -231,33 +238,41 @@ $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS
 	  $(PNR_RUN) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 
 # The timing models come from the layout's own constraints without the port
-# drivers, one corner a session. Each session also measures the registers'
-# mean clock arrival, from which the port budgets count.
+# drivers, one corner a session, with the derates in their arcs. Each model is
+# then timed on the functional hand-off SDC of its corner, and an arc that
+# reads better than flat timing at its port is raised by the difference.
 $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/$(DESIGN_TOP)_common.sdc > $(@D)/$(DESIGN_TOP)_common.sdc
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 
-$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_DB) $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl \
-	  $(FLOW_SETTINGS)
-	@mkdir -p $(HANDOFF)
+$(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/model.sdc \
+	  flow/handoff_model.tcl $(FLOW_SETTINGS)
 	HANDOFF_CORNER=$(corner_$*) HANDOFF_CORNER_NAME=$(corner_name_$*) HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SPEF=$(FINAL)/$(DESIGN_TOP)_$(corner_$*).spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
-	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/arrival_$*.txt HANDOFF_LIB=$(HANDOFF)/$(DESIGN_TOP)_$*.lib \
+	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$*.spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@ \
 	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
-# Each mode's constraints are read behind the built tree and written back by
-# the timer; the budgets' reference pin then gives way to the mean arrival.
-$(HANDOFF_WORK)/%_timer.sdc: constraints/$(DESIGN_TOP)_%.sdc constraints/$(DESIGN_TOP)_common.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(FLOW_SETTINGS)
-	@mkdir -p $(@D)
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef HANDOFF_MODE_SDC=$< HANDOFF_RAW_SDC=$@ \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_func_%.sdc \
+	  $(HANDOFF)/$(DESIGN_TOP).v scripts/model_margin.py scripts/time_ports.tcl flow/port_slacks.tcl
+	$(PYTHON) scripts/model_margin.py --top $(DESIGN_TOP) --model $< --netlist $(HANDOFF)/$(DESIGN_TOP).v \
+	  --sdc $(HANDOFF)/$(DESIGN_TOP)_func_$*.sdc --flat $(HANDOFF_WORK)/func_$*_timer.sdc.figures --corner $(corner_$*) \
+	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/time_ports.tcl --work $(HANDOFF_WORK) \
+	  --out $@
 
-# The mean arrival differs between corners, so each mode gets a file a corner.
+# Each mode's constraints are read behind the built tree at one corner and
+# written back by the timer, with the budgets' reference pin turned into
+# values that time every port as before.
 define handoff_sdc
-$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_timer.sdc $(HANDOFF_WORK)/arrival_$(2).txt scripts/handoff_sdc.py
+$(HANDOFF_WORK)/$(1)_$(2)_timer.sdc: constraints/$(DESIGN_TOP)_$(1).sdc constraints/$(DESIGN_TOP)_common.sdc $(HANDOFF_DB) \
+	  $(HANDOFF)/$(DESIGN_TOP)_$(2).spef flow/handoff_sdc.tcl flow/port_slacks.tcl $(FLOW_SETTINGS)
+	@mkdir -p $$(@D)
+	HANDOFF_CORNER=$(corner_$(2)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
+	  HANDOFF_MODE_SDC=$$< HANDOFF_RAW_SDC=$$@ \
+	  $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_timer.sdc scripts/handoff_sdc.py
 	$$(PYTHON) scripts/handoff_sdc.py --raw $$< --source constraints/$(DESIGN_TOP)_$(1).sdc \
-	  --arrival $(HANDOFF_WORK)/arrival_$(2).txt --mode $(1) --corner $(corner_name_$(2)) --out $$@
+	  --figures $$<.figures --mode $(1) --corner $(corner_name_$(2)) --out $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
@@ -293,15 +308,18 @@ VIEW_LEF ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
 VIEW_LIB_SS ?= $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
 VIEW_LIB_FF ?= $(VIEW_DIR)/$(DESIGN_TOP)_ff.lib
 VIEW_BUDGET_SDC ?= $(VIEW_DIR)/$(DESIGN_TOP)_func_ss.sdc
-VIEW_SDCS ?= $(foreach mode,$(HANDOFF_MODES),SS=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ss.sdc FF=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ff.sdc)
+VIEW_SDCS ?= $(foreach mode,$(HANDOFF_MODES),SS:$(mode)=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ss.sdc \
+	FF:$(mode)=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ff.sdc)
+VIEW_MODEL_SDCS ?= SS=$(VIEW_DIR)/$(DESIGN_TOP)_func_ss.sdc FF=$(VIEW_DIR)/$(DESIGN_TOP)_func_ff.sdc
 VIEW_CASES := tests/cases/views
 
 check-views: handoff
 	@$(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --lef $(VIEW_LEF) --def $(FINAL)/$(DESIGN_TOP).def \
 	  --netlist $(HANDOFF)/$(DESIGN_TOP).v --lib-ss $(VIEW_LIB_SS) --lib-ff $(VIEW_LIB_FF) \
-	  --budget-sdc $(VIEW_BUDGET_SDC) $(addprefix --sdc ,$(VIEW_SDCS)) \
+	  --budget-sdc $(VIEW_BUDGET_SDC) $(addprefix --sdc ,$(VIEW_SDCS)) $(addprefix --model-sdc ,$(VIEW_MODEL_SDCS)) \
+	  --constraints constraints \
 	  --spef-ss $(HANDOFF)/$(DESIGN_TOP)_ss.spef --spef-ff $(HANDOFF)/$(DESIGN_TOP)_ff.spef \
-	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/check_views_sdc.tcl \
+	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/time_ports.tcl \
 	  --read-script scripts/check_views_read.tcl --out $(CHECK_RUN_DIR)/views
 
 # Each case spoils one view, from a file or an edit kept in tests/cases/views,
@@ -312,18 +330,24 @@ check-views-cases: handoff
 	@sed -f $(VIEW_CASES)/dropped_hold.sed $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(CHECK_CASES)/dropped_hold.lib
 	@sed -f $(VIEW_CASES)/short_period.sed $(HANDOFF)/$(DESIGN_TOP)_func_ss.sdc > $(CHECK_CASES)/short_period.sdc
 	@head -c 200000 $(HANDOFF)/$(DESIGN_TOP)_ff.lib > $(CHECK_CASES)/cut_short.lib
+	@sed -f $(VIEW_CASES)/shifted_budget.sed $(HANDOFF)/$(DESIGN_TOP)_func_ss.sdc > $(CHECK_CASES)/shifted_budget.sdc
+	@awk -f $(VIEW_CASES)/optimistic_setup.awk $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(CHECK_CASES)/optimistic_setup.lib
 	$(call expect_failure,check-views,moved_pin,VIEW_LEF=$(CHECK_CASES)/moved_pin.lef \
-	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),pin trig_valid has other shapes)
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),pin trig_valid has other shapes)
 	$(call expect_failure,check-views,dropped_hold,VIEW_LIB_SS=$(CHECK_CASES)/dropped_hold.lib \
-	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),trig_valid has no hold rising arc)
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),trig_valid has no hold rising arc)
 	$(call expect_failure,check-views,cut_short,VIEW_LIB_FF=$(CHECK_CASES)/cut_short.lib \
-	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),(unread text|ends early))
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),(unread text|ends early))
 	$(call expect_failure,check-views,short_period,VIEW_BUDGET_SDC=$(CHECK_CASES)/short_period.sdc \
-	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),exceed)
-	$(call expect_failure,check-views,unmatched_port,VIEW_SDCS=SS=$(VIEW_CASES)/unmatched_port.sdc,trig_vaild)
-	$(call expect_failure,check-views,sourced_file,VIEW_SDCS=SS=constraints/$(DESIGN_TOP)_func.sdc,sources a file)
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),exceed)
+	$(call expect_failure,check-views,shifted_budget,VIEW_SDCS=SS:func=$(CHECK_CASES)/shifted_budget.sdc,\
+	  trig_ready setup differs from flat timing)
+	$(call expect_failure,check-views,optimistic_setup,VIEW_LIB_SS=$(CHECK_CASES)/optimistic_setup.lib \
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),model reads better than flat timing)
+	$(call expect_failure,check-views,unmatched_port,VIEW_SDCS=SS:func=$(VIEW_CASES)/unmatched_port.sdc,trig_vaild)
+	$(call expect_failure,check-views,sourced_file,VIEW_SDCS=SS:func=constraints/$(DESIGN_TOP)_func.sdc,sources a file)
 	$(call expect_failure,check-views,missing_lef,VIEW_LEF=$(CHECK_CASES)/missing.lef \
-	  VIEW_SDCS=SS=$(VIEW_BUDGET_SDC),No such file)
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),No such file)
 
 # STREAM COUNT SWEEP
 # Flat and hierarchical synthesis at each candidate count; the hierarchical

@@ -20,15 +20,10 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages message]} {
   error "constraints: $message"
 }
 
-# MEAN CLOCK ARRIVAL
-# The port budgets count from this time; the hand-off constraints take it in.
-set arrival [open $::env(HANDOFF_ARRIVAL) w]
-puts $arrival [format "mean_clock_arrival_ps %.1f" [mean_clock_arrival clk]]
-close $arrival
-
 # TIMING MODEL
-# A leading comment of the writer, which may name its version, gives way to a
-# plain first line, so that the file changes only with the layout.
+# The arcs take in the session's derates. A leading comment of the writer,
+# which may name its version, gives way to a plain first line, so that the
+# file changes only with the layout.
 set model $::env(HANDOFF_LIB)
 write_timing_model -library_name [file rootname [file tail $model]] -cell_name $design_top $model.raw
 set raw [open $model.raw]

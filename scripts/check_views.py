@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+import model_margin
+
 TIMER_LIMIT_S = 600
 SIGNAL_LAYERS = {"west": "M4", "south": "M5"}
 CLOSED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -356,15 +358,13 @@ def read_ports(path, top):
 
 
 def read_budgets(path):
-    """Period, setup uncertainty, global derates, -max port delays and loads of a hand-off SDC."""
+    """Period, setup uncertainty, -max port delays and loads of a hand-off SDC."""
     with open(path) as handle:
         text = handle.read()
     period = re.search(r"^create_clock -name clk -period ([0-9.]+)", text, re.M)
     uncertainty = re.search(r"^set_clock_uncertainty -setup ([0-9.]+) clk$", text, re.M)
-    early = re.search(r"^set_timing_derate -early ([0-9.]+)$", text, re.M)
-    late = re.search(r"^set_timing_derate -late ([0-9.]+)$", text, re.M)
-    if not (period and uncertainty and early and late):
-        raise ViewError(f"{path} has no clk period, setup uncertainty or global derates")
+    if not (period and uncertainty):
+        raise ViewError(f"{path} has no clk period or setup uncertainty")
     delays = {}
     for direction, value, port in re.findall(
             r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{clk\}\] -max -add_delay \[get_ports \{([^}]+)\}\]$",
@@ -372,8 +372,8 @@ def read_budgets(path):
         delays[(direction, port)] = float(value)
     loads = {port: float(value) for value, port in
              re.findall(r"^set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$", text, re.M)}
-    return {"period": float(period.group(1)), "uncertainty": float(uncertainty.group(1)),
-            "early": float(early.group(1)), "late": float(late.group(1)), "delays": delays, "loads": loads}
+    return {"period": float(period.group(1)), "uncertainty": float(uncertainty.group(1)), "delays": delays,
+            "loads": loads}
 
 
 def check_liberty(path, ports, top, budgets=None, slew=20.0):
@@ -411,23 +411,19 @@ def check_liberty(path, ports, top, budgets=None, slew=20.0):
                                                            "constrained_pin_transition": slew})
                             for arc in timing_groups(pin, "setup_rising") for table in arc.groups
                             if table.kind in ("rise_constraint", "fall_constraint"))
-                # The model holds nominal figures. A setup arc is data path plus check less capture clock, so
-                # late data and an early capture clock grow it by at most this much.
-                setup = budgets["late"] * setup + (budgets["late"] - budgets["early"]) * insertion["max"]
                 worst = fit(budgets, "input", name, setup, worst)
         else:
             arcs = [arc for arc in timing_groups(pin, "rising_edge") if arc.attributes.get("related_pin") == "clk"]
             if not arcs:
                 raise ViewError(f"output {name} has no clock-to-output arc from clk")
             if budgets:
-                late = [arc for arc in arcs if "sdf_cond" not in arc.attributes] or arcs
                 load = budgets["loads"].get(name)
                 if load is None:
                     raise ViewError(f"the SDC gives {name} no load")
                 delay = max(table_value(table, templates, {"input_net_transition": slew,
                                                            "total_output_net_capacitance": load})
-                            for arc in late for table in arc.groups if table.kind in ("cell_rise", "cell_fall"))
-                worst = fit(budgets, "output", name, budgets["late"] * delay, worst)
+                            for arc in arcs for table in arc.groups if table.kind in ("cell_rise", "cell_fall"))
+                worst = fit(budgets, "output", name, delay, worst)
     summary = (f"{len(ports)} ports with their arcs, clock insertion {insertion['min']:.1f} to "
                f"{insertion['max']:.1f} ps at a {slew:g} ps clock slew")
     return summary, worst
@@ -440,7 +436,7 @@ def fit(budgets, direction, name, figure, worst):
     available = budgets["period"] - budgets["uncertainty"]
     margin = available - budget - figure
     if margin < 0:
-        raise ViewError(f"{direction} {name}: {figure:.1f} ps in the model with the derates and {budget:.1f} ps "
+        raise ViewError(f"{direction} {name}: {figure:.1f} ps in the model and {budget:.1f} ps "
                         f"outside exceed {available:.1f} ps by {-margin:.1f} ps")
     return (margin, name) if worst is None or margin < worst[0] else worst
 
@@ -499,14 +495,69 @@ def check_read(args, log_path):
     return f"the abstract and both models read with no message, {master[0].split()[1]} pins in the abstract"
 
 
-def check_sdc_timer(path, corner, args, log_path):
-    variables = {"CHECK_NETLIST": args.netlist, "CHECK_SDC": path, "CHECK_CORNER": {"SS": "slow", "FF": "fast"}[corner],
+CORNERS = {"SS": "slow", "FF": "fast"}
+TOLERANCE_PS = 1.0
+
+
+def time_flat(sdc, corner, args, log_path):
+    """Worst slacks and port slacks of the final netlist and SPEF at a corner under one SDC."""
+    variables = {"CHECK_NETLIST": args.netlist, "CHECK_SDC": sdc, "CHECK_CORNER": CORNERS[corner],
                  "CHECK_SPEF": args.spef_ss if corner == "SS" else args.spef_ff}
     output = run_timer(args, args.timer_script, variables, "END SDC", log_path)
     slack = [line.split() for line in output if line.startswith("SLACK ")]
     if len(slack) != 1 or len(slack[0]) != 5:
-        raise ViewError(f"no slack read on {path}")
-    return f"worst setup slack {slack[0][2]} ps, hold {slack[0][4]} ps at {corner}"
+        raise ViewError(f"no slack read on {sdc}, see {log_path}")
+    try:
+        ports = model_margin.read_port_lines(output, "PORT")
+    except model_margin.ModelError as error:
+        raise ViewError(f"{error}, see {log_path}")
+    return (float(slack[0][2]), float(slack[0][4])), ports
+
+
+def compare_sdc(handoff, committed, corner):
+    """The hand-off SDC must time the layout as the committed one does, at every port too."""
+    (setup, hold), ports = handoff
+    (flat_setup, flat_hold), flat_ports = committed
+    gaps = [(abs(setup - flat_setup), "worst setup"), (abs(hold - flat_hold), "worst hold")]
+    if set(ports) != set(flat_ports):
+        raise ViewError(f"ports timed differ from flat timing: {sorted(set(ports) ^ set(flat_ports))[:3]}")
+    for port, row in ports.items():
+        for check, value, flat in zip(("setup", "hold"), row, flat_ports[port]):
+            if (value is None) != (flat is None):
+                raise ViewError(f"{port} {check}: a path in one timing only")
+            if value is not None:
+                gaps.append((abs(value - flat), f"{port} {check}"))
+    gap, where = max(gaps)
+    if gap > TOLERANCE_PS:
+        raise ViewError(f"{where} differs from flat timing of the committed SDC by {gap:.2f} ps "
+                        f"(limit {TOLERANCE_PS:g})")
+    return (f"worst setup {setup:.1f} ps, hold {hold:.1f} ps at {corner}, as flat timing of the committed SDC "
+            f"within {gap:.3f} ps at {len(ports)} ports")
+
+
+def check_model(corner, lib, sdc, flat, args):
+    """No port check may read better on the model than in flat timing of the functional mode."""
+    work = os.path.join(args.out, f"model_{corner.lower()}")
+    os.makedirs(work, exist_ok=True)
+    wrapper = os.path.join(work, f"{args.top}_wrapper.v")
+    wrapper_sdc = os.path.join(work, "wrapper.sdc")
+    try:
+        model_margin.write_wrapper(args.netlist, args.top, wrapper)
+        model_margin.write_wrapper_sdc(sdc, args.top, wrapper_sdc)
+        model = model_margin.time_model(args.timer, args.timer_script, args.settings, CORNERS[corner], lib, wrapper,
+                                        wrapper_sdc, os.path.join(work, "timer.log"))
+        better = model_margin.excess(model, flat)
+    except model_margin.ModelError as error:
+        raise ViewError(str(error))
+    better = {key: value for key, value in better.items() if value > 0.001}
+    if better:
+        (port, check), amount = max(better.items(), key=lambda item: item[1])
+        raise ViewError(f"the model reads better than flat timing at {len(better)} port checks, "
+                        f"the most at {port} {check} by {amount:.3f} ps")
+    pessimism = max((flat[port][index] - model[port][index], port, check) for port in flat
+                    for index, check in enumerate(("setup", "hold")) if flat[port][index] is not None)
+    return (f"no port reads better than flat timing in the functional mode, {len(flat)} ports; "
+            f"the most pessimistic is {pessimism[1]} {pessimism[2]} by {pessimism[0]:.1f} ps")
 
 
 def main():
@@ -519,13 +570,16 @@ def main():
     parser.add_argument("--lib-ff", required=True)
     parser.add_argument("--budget-sdc", required=True, help="hand-off SDC of the functional mode at SS")
     parser.add_argument("--sdc", action="append", default=[],
-                        help="CORNER=PATH, a hand-off SDC to read in the timer at SS or FF (repeat)")
+                        help="CORNER:MODE=PATH, a hand-off SDC to time at SS or FF against the mode's committed SDC")
+    parser.add_argument("--model-sdc", action="append", default=[],
+                        help="CORNER=PATH, the functional hand-off SDC that times the model of that corner")
+    parser.add_argument("--constraints", required=True, help="folder of the committed mode SDCs")
     parser.add_argument("--slew", type=float, default=20.0, help="clock and input slew for the tables (ps)")
     parser.add_argument("--spef-ss", required=True)
     parser.add_argument("--spef-ff", required=True)
     parser.add_argument("--settings", required=True, help="flow settings that name the libraries")
     parser.add_argument("--timer", required=True, help="command that runs a timer script")
-    parser.add_argument("--timer-script", required=True, help="timer script that reads one SDC")
+    parser.add_argument("--timer-script", required=True, help="timer script that times the ports under one SDC")
     parser.add_argument("--read-script", required=True, help="timer script that reads the LEF and the models")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -560,20 +614,43 @@ def main():
     except (OSError, ViewError) as error:
         passed &= report("FAIL", "views read", error)
 
+    flat = {}
+
+    def flat_timing(corner, mode):
+        if (corner, mode) not in flat:
+            committed = os.path.join(args.constraints, f"{args.top}_{mode}.sdc")
+            flat[(corner, mode)] = time_flat(committed, corner, args,
+                                             os.path.join(args.out, f"flat_{mode}_{corner.lower()}.log"))
+        return flat[(corner, mode)]
+
     if not args.sdc:
         passed &= report("FAIL", "hand-off SDC", "none given")
     for entry in args.sdc:
-        corner, _, path = entry.partition("=")
+        key, _, path = entry.partition("=")
+        corner, _, mode = key.partition(":")
         label = f"hand-off SDC {os.path.basename(path)}"
         try:
-            if corner not in ("SS", "FF") or not path:
-                raise ViewError(f"'{entry}' names no corner SS or FF")
+            if corner not in CORNERS or not mode or not path:
+                raise ViewError(f"'{entry}' names no corner SS or FF and mode")
             check_sdc_text(path)
-            log_path = os.path.join(args.out, os.path.basename(path) + ".log")
+            handoff = time_flat(path, corner, args, os.path.join(args.out, os.path.basename(path) + ".log"))
             passed &= report("PASS", label, "standalone, read with nothing unmatched, "
-                             + check_sdc_timer(path, corner, args, log_path))
+                             + compare_sdc(handoff, flat_timing(corner, mode), corner))
         except (OSError, ViewError) as error:
             passed &= report("FAIL", label, error)
+
+    for entry in args.model_sdc:
+        corner, _, path = entry.partition("=")
+        label = f"timing model {corner} against flat timing"
+        try:
+            if corner not in CORNERS or not path:
+                raise ViewError(f"'{entry}' names no corner SS or FF")
+            lib = args.lib_ss if corner == "SS" else args.lib_ff
+            passed &= report("PASS", label, check_model(corner, lib, path, flat_timing(corner, "func")[1], args))
+        except (OSError, ViewError) as error:
+            passed &= report("FAIL", label, error)
+    if not args.model_sdc:
+        passed &= report("FAIL", "timing models against flat timing", "no functional SDC given")
     return 0 if passed else 1
 
 

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{[^}]*\}\](.*)$")
+DELAY = re.compile(r"^set_(input|output)_delay ")
+FIGURES = re.compile(r"^reference (\S+) early (-?[0-9.]+) late (-?[0-9.]+) credit ([0-9.]+)$")
 OBJECT = re.compile(r"\[get_(?:ports|pins|lib_cells|cells) \{?([^}\]]+?)\}?\]")
 EXPLAINED = ("set_case_analysis", "set_timing_derate")
 SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] ([\w.]+\.sdc)\]$")
@@ -17,12 +18,13 @@ class SdcError(Exception):
     pass
 
 
-def read_arrival(path):
+def read_figures(path):
+    """Reference pin, its early and late clock arrival, and the largest reconvergence credit."""
     with open(path) as handle:
-        fields = handle.read().split()
-    if len(fields) != 2 or fields[0] != "mean_clock_arrival_ps":
-        raise SdcError(f"{path} holds no mean clock arrival")
-    return float(fields[1])
+        found = FIGURES.match(handle.readline().strip())
+    if not found:
+        raise SdcError(f"{path} holds no reference arrival")
+    return found.group(1), float(found.group(2)), float(found.group(3)), float(found.group(4))
 
 
 def source_reasons(path):
@@ -50,7 +52,7 @@ def source_reasons(path):
     return reasons
 
 
-def expand(raw_path, source_path, arrival, mode, corner):
+def expand(raw_path, source_path, figures, mode, corner):
     reasons = source_reasons(source_path)
     explained = set()
     budget_noted = False
@@ -78,20 +80,20 @@ def expand(raw_path, source_path, arrival, mode, corner):
                         explained.add(index)
                     break
 
-        match = DELAY.match(line)
-        if match:
-            command, value, options, objects = match.groups()
-            sign = 1 if command == "set_input_delay" else -1
-            if not budget_noted:
-                out.append(f"# Port budgets count from the registers' mean clock arrival, {arrival:.1f} ps at {corner}, which")
-                out.append("# these delays take in. The figure differs between corners, hence one file for each.")
-                budget_noted = True
-            line = f"{command} {float(value) + sign * arrival:.1f} {options}{objects}"
+        if DELAY.match(line) and not budget_noted:
+            reference, early, late, credit = figures
+            out.append("# Port budgets count from the clock pin of the register nearest the mean clock arrival,")
+            out.append(f"# {reference}, reached {early:.1f} ps early and {late:.1f} ps late at {corner}.")
+            out.append("# An input's late delay is its budget plus the late arrival and its early delay the early")
+            out.append("# arrival. An output's late delay is its budget less the early arrival and its early delay")
+            out.append("# less the late one. Each output also takes in the clock reconvergence credit that its")
+            out.append(f"# worst path gets in flat timing (up to {credit:.1f} ps), so every port times as there.")
+            budget_noted = True
         if "-reference_pin" in line:
             raise SdcError(f"an unread reference pin: {line}")
         out.append(line)
     if not budget_noted:
-        raise SdcError(f"{raw_path} has no port budget on the mean clock arrival")
+        raise SdcError(f"{raw_path} has no port delay")
     return out
 
 
@@ -99,13 +101,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--raw", required=True, help="write_sdc output of the mode")
     parser.add_argument("--source", required=True, help="the committed SDC of the mode")
-    parser.add_argument("--arrival", required=True, help="mean clock arrival at the corner")
+    parser.add_argument("--figures", required=True, help="reference arrival and credits of the timer session")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, help="name of the corner, such as SS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        lines = expand(args.raw, args.source, read_arrival(args.arrival), args.mode, args.corner)
+        lines = expand(args.raw, args.source, read_figures(args.figures), args.mode, args.corner)
     except (OSError, SdcError) as error:
         print(f"FAIL  hand-off SDC {args.mode} {args.corner}: {error}")
         return 1
