@@ -338,6 +338,14 @@ The hand-off views are built by ``make handoff`` from the routed layout into a f
 - the scan-inserted netlist;
 - SPEF at SS and FF.
 
+The SPEF is extracted from the final DEF as sign-off extracts it. Each SDC, read with the
+netlist and the SPEF of its corner, times the layout as the committed constraints do, at
+every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
+port reads better on them than in flat timing of the layout (the worst reads 2.9 ps worse), so
+the slice must time the block's instance without derates of its own. The settings that a
+timer needs, and how the values in the SDCs and the models were found, are in the views'
+own notes (*Hand-off views*).
+
 The figures in these notes come from the sign-off and flow reports named below, not from the
 hand-off views.
 
