@@ -423,9 +423,10 @@ follow its last request.
 
 Positions count modulo 4,096, and the window runs upward from the start position to the
 read pointer. The window of a stream whose pointer has passed position 4,095 therefore runs
-from its start position to the end of the log and on from position 0. This holds while the
-stream has read fewer than 4,096 words. The window of a stream that has read more is not
-fixed here.
+from its start position to the end of the log and on from position 0. The window holds at
+most 4,095 positions. Once the read pointer comes round to the start position, the start
+position moves up by one with every further read, so the window of a stream that has read
+more than 4,095 words holds the 4,095 positions below its read pointer.
 
 A confirmation adds the stream's degree to its budget, up to 8. The budget counts the units
 not yet used, and a unit is used when its word enters the issue register, so the words that

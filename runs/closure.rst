@@ -138,22 +138,13 @@ What failed or went unchecked
 -----------------------------
 
 - Nothing failed in the closing run.
-- The three outcomes that the bench left open at the closing run are now fixed in the
-  interface and tested. A hit on a stream's start position or on its last word read
-  confirms the stream, and a hit on its read pointer does not. The wrap run checks this on
-  all 24 streams while each holds words read and not sent, once with every window below
-  position 4,095 and once with every window crossing from 4,095 to 0. Words read and not
-  sent count against the budget cap of 8, and the same run confirms the streams at degrees
-  1 to 8 while they hold those words and counts what each sends once the credits return.
-  Streams waiting at the log head ask for a new word in one fixed cycle, which the
-  interface now states. The latency run checks that every stream alone at the head sends
-  the word 8 cycles after the trigger, and the bank arbiter runs of the filter run check
-  that the first word of each run of grants leaves in that same cycle.
-- The interface does not fix the window of a stream that has read 4,096 words or more. The
-  engine then keeps only the positions from the start position upward, modulo 4,096, so a
-  hit on a word that the stream read 25 positions before its pointer allocates a new
-  stream. The bench run ``+test=lap`` fails on this. It stays out of the sign-off runs,
-  which are at their limit of 12 and must all pass for the mutant check.
+- The bench left three outcomes open where the interface did not fix them: whether words
+  read into a lookahead but not yet sent count against the budget cap of 8, whether a hit
+  at the very ends of a stream's window confirms it, and that all streams waiting at the
+  log head ask for a new word in the same cycle. Release 1.0.1 fixes all three in the
+  interface and tests them on every stream, and its window tests found that a stream that
+  had read more than 4,095 words lost its window, which the RTL now mends (run record
+  *Release 1.0.1*).
 - One control mutant survives (a degree bit of a stream flipped at the edge that frees it),
   which no port can observe, as argued above.
 - DRC ran on 75 of 374 windows, as the sign-off command draws them; the other windows were

@@ -670,27 +670,37 @@ package tpf_model_pkg;
   endfunction
 
   // The window runs upward from the start to the pointer, the start included and the
-  // pointer not, counting positions modulo 4096.
+  // pointer not, counting positions modulo 4096. It holds at most the last 4,095 positions
+  // read, so once the pointer has come round to the start the start moves up with it.
   function automatic bit window_holds(int start, int pointer, int q);
-    int length;
+    int first;
     int offset;
-    length = (pointer - start) % LOG_DEPTH;
-    offset = ((q - start) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
-    return offset < length;
+    first = (pointer - start >= LOG_DEPTH) ? pointer - (LOG_DEPTH - 1) : start;
+    offset = ((q - first) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
+    return offset < pointer - first;
   endfunction
 
   // 1 inside the window, 0 outside, -1 either. Where the pointer is not known it lies
-  // between the next word expected at the port and the highest it can have reached. The
-  // window of a stream that has read 4,096 words or more is not fixed by the interface.
+  // between the next word expected at the port and the highest it can have reached. Below
+  // one lap the window only grows with the pointer, so the two ends decide; past it the
+  // start moves too, and every pointer of a short range is tried.
   function automatic int in_window(stream_record s, int q, int cycle);
     int pointer;
     int highest;
+    int holding;
     if (pointer_known(s, cycle, pointer)) begin
-      return pointer - s.start >= LOG_DEPTH ? -1 : window_holds(s.start, pointer, q);
+      return window_holds(s.start, pointer, q);
     end
     highest = s.loose ? epoch_head(s.log) : read_limit(s);
     if (highest - s.start >= LOG_DEPTH) begin
-      return -1;
+      if (highest - s.next > 16) begin
+        return -1;
+      end
+      holding = 0;
+      for (int p = s.next; p <= highest; p++) begin
+        holding += window_holds(s.start, p, q);
+      end
+      return holding == 0 ? 0 : (holding == highest - s.next + 1 ? 1 : -1);
     end
     if (window_holds(s.start, s.next, q)) begin
       return 1;

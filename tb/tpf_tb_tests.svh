@@ -1750,11 +1750,9 @@
     end
   endtask
 
-  // A stream that has read more than a whole log. Its window should hold every word that it
-  // has read and the log still holds, but the engine keeps only the positions from its start
-  // position upward, modulo 4,096, so a hit on the word just below that position, read a few
-  // words before the pointer, allocates a new stream. Kept as a failing run, outside the
-  // sign-off runs, until the interface fixes this case.
+  // A stream that has read more than a whole log. Its window holds the last 4,095 positions
+  // that it has read, so a hit on a word that it read a few words before its pointer, and
+  // whose position lies below its start position modulo 4,096, confirms it.
   task automatic test_lap();
     logic [33:0] words[$];
     int stream;
@@ -2031,7 +2029,10 @@
       "reset_link": test_reset_link();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
-      "streams": test_streams();
+      "streams": begin
+        test_streams();
+        test_lap();
+      end
       "lap": test_lap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
