@@ -143,20 +143,6 @@ module tpf_stream
   assign request_next = valid_q & ~release_stream & request_case[granted][issued];
   assign pointer_next = granted ? pointer_plus_one : pointer_q;
 
-  // WINDOW START
-  // The window holds at most the last 4,095 positions read. Once the pointer comes round
-  // to the start position, the start moves up with every further read, so that a hit on a
-  // word read within the last lap still confirms the stream.
-  logic                      window_full;
-  logic [POSITION_WIDTH-1:0] start_plus_one;
-  logic [POSITION_WIDTH-1:0] start_if_granted;
-  logic                      wrapped_if_granted;
-
-  assign window_full = (pointer_plus_one == start_q);
-  assign start_plus_one = start_q + 1'b1;
-  assign start_if_granted = window_full ? start_plus_one : start_q;
-  assign wrapped_if_granted = (pointer_plus_one < start_if_granted);
-
   // DEGREE UPDATE
   logic       report_any;
   logic [3:0] useful_next;
@@ -221,7 +207,7 @@ module tpf_stream
       request_bank_q <= request_next ? (LOG_BANKS'(1) << pointer_next[3:0]) : '0;
       budget_q <= budget_next;
       if (granted) begin
-        wrapped_q <= wrapped_if_granted;
+        wrapped_q <= (pointer_plus_one < start_q);
       end
 
       // lookahead ring
@@ -264,9 +250,6 @@ module tpf_stream
       pointer_q <= allocate_start;
       request_row_q <= allocate_start[11:4];
     end else begin
-      if (granted) begin
-        start_q <= start_if_granted;
-      end
       pointer_q <= pointer_next;
       request_row_q <= pointer_next[11:4];
     end
