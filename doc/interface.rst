@@ -423,10 +423,11 @@ follow its last request.
 
 Positions count modulo 4,096, and the window runs upward from the start position to the
 read pointer. The window of a stream whose pointer has passed position 4,095 therefore runs
-from its start position to the end of the log and on from position 0. The window holds at
-most 4,095 positions. Once the read pointer comes round to the start position, the start
-position moves up by one with every further read, so the window of a stream that has read
-more than 4,095 words holds the 4,095 positions below its read pointer.
+from its start position to the end of the log and on from position 0. The window's length
+is the number of words read modulo 4,096, so the window empties each time the read pointer
+comes round to the start position again. A stream that has read 4,120 words, for example,
+is confirmed by a hit on one of the 24 positions below its pointer, and a hit on a word that
+it read before its last pass over the start position allocates a new stream.
 
 A confirmation adds the stream's degree to its budget, up to 8. The budget counts the units
 not yet used, and a unit is used when its word enters the issue register, so the words that

@@ -142,9 +142,9 @@ What failed or went unchecked
   read into a lookahead but not yet sent count against the budget cap of 8, whether a hit
   at the very ends of a stream's window confirms it, and that all streams waiting at the
   log head ask for a new word in the same cycle. Release 1.0.1 fixes all three in the
-  interface and tests them on every stream, and its window tests found that a stream that
-  had read more than 4,095 words lost its window, which the RTL now mends (run record
-  *Release 1.0.1*).
+  interface and tests them on every stream. Its tests also showed that the window of a
+  stream that has read 4,096 words or more counts its words modulo 4,096, which the
+  interface now states (run record *Release 1.0.1*).
 - One control mutant survives (a degree bit of a stream flipped at the edge that frees it),
   which no port can observe, as argued above.
 - DRC ran on 75 of 374 windows, as the sign-off command draws them; the other windows were

@@ -670,20 +670,21 @@ package tpf_model_pkg;
   endfunction
 
   // The window runs upward from the start to the pointer, the start included and the
-  // pointer not, counting positions modulo 4096. It holds at most the last 4,095 positions
-  // read, so once the pointer has come round to the start the start moves up with it.
+  // pointer not, counting positions modulo 4096. Its length is the words read modulo
+  // 4096, so it empties each time a stream has read another 4,096 words.
   function automatic bit window_holds(int start, int pointer, int q);
-    int first;
+    int length;
     int offset;
-    first = (pointer - start >= LOG_DEPTH) ? pointer - (LOG_DEPTH - 1) : start;
-    offset = ((q - first) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
-    return offset < pointer - first;
+    length = (pointer - start) % LOG_DEPTH;
+    offset = ((q - start) % LOG_DEPTH + LOG_DEPTH) % LOG_DEPTH;
+    return offset < length;
   endfunction
 
   // 1 inside the window, 0 outside, -1 either. Where the pointer is not known it lies
-  // between the next word expected at the port and the highest it can have reached. Below
-  // one lap the window only grows with the pointer, so the two ends decide; past it the
-  // start moves too, and every pointer of a short range is tried.
+  // between the next word expected at the port and the highest it can have reached. Within
+  // one lap the window only grows with the pointer, so the two ends decide. A range that
+  // reaches a whole lap empties the window on the way, and every pointer of a short range
+  // is tried.
   function automatic int in_window(stream_record s, int q, int cycle);
     int pointer;
     int highest;
@@ -692,7 +693,7 @@ package tpf_model_pkg;
       return window_holds(s.start, pointer, q);
     end
     highest = s.loose ? epoch_head(s.log) : read_limit(s);
-    if (highest - s.start >= LOG_DEPTH) begin
+    if ((highest - s.start) / LOG_DEPTH != (s.next - s.start) / LOG_DEPTH) begin
       if (highest - s.next > 16) begin
         return -1;
       end

@@ -1750,9 +1750,10 @@
     end
   endtask
 
-  // A stream that has read more than a whole log. Its window holds the last 4,095 positions
-  // that it has read, so a hit on a word that it read a few words before its pointer, and
-  // whose position lies below its start position modulo 4,096, confirms it.
+  // A stream that has read more than a whole log. Its window counts the words read modulo
+  // 4,096, so a hit on a word that it read 25 words before its pointer, but before its last
+  // pass over the start position, allocates a new stream, and a hit on a word read since
+  // that pass confirms it.
   task automatic test_lap();
     logic [33:0] words[$];
     int stream;
@@ -1776,15 +1777,30 @@
     wait_budget_used(stream);
     quiesce();
     pointer = tpf_model_pkg::streams[stream].next;
-    serial = start + LOG_DEPTH - 1;
+
+    // read since the last pass over the start position
+    serial = pointer - 3;
     mark_streams();
     send_trigger(epoch_at(tpf_model_pkg::log, serial));
     wait_triggers();
     quiesce();
     if (sent_since_mark(stream) != tpf_model_pkg::streams[stream].degree) begin
-      fail($sformatf("stream %0d has read %0d words up to position %0d; a hit on position %0d, which it read %0d words before, did not confirm it (it sent %0d requests, expected %0d)",
-                     stream, pointer - start, pointer % LOG_DEPTH, serial % LOG_DEPTH, pointer - serial,
+      fail($sformatf("stream %0d has read %0d words up to position %0d; a hit on position %0d, read since its last pass over its start position, did not confirm it (it sent %0d requests, expected %0d)",
+                     stream, pointer - start, pointer % LOG_DEPTH, serial % LOG_DEPTH,
                      sent_since_mark(stream), tpf_model_pkg::streams[stream].degree));
+    end
+    wait_budget_used(stream);
+    quiesce();
+
+    // read before that pass; the allocation may take this stream as its victim
+    serial = start + LOG_DEPTH - 1;
+    mark_streams();
+    send_trigger(epoch_at(tpf_model_pkg::log, serial));
+    wait_triggers();
+    quiesce();
+    if (tpf_model_pkg::streams[stream].start == start && sent_since_mark(stream) != 0) begin
+      fail($sformatf("stream %0d has read %0d words; a hit on position %0d, read before its last pass over its start position, confirmed it (it sent %0d requests)",
+                     stream, tpf_model_pkg::streams[stream].next - start, serial % LOG_DEPTH, sent_since_mark(stream)));
     end
   endtask
 
