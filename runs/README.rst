@@ -18,6 +18,11 @@ clock-tree.rst              whole flow, three     +46.4, sign-off      0        
                             layouts
 closure.rst                 clean make signoff    +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
 release-1.0.rst             release bars          +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
+release-1.0.1.rst           GDS, window slide     +6.8                 0         +12.0               0            0           not kept
+                            (withdrawn)
+release-1.0.1.rst           global route, slide   -49.7                -82.6     +45.0               0            not routed  not kept
+                            and 1.62 um margin
+release-1.0.1.rst           release bars          +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
