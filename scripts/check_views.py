@@ -5,12 +5,10 @@ import argparse
 import fnmatch
 import os
 import re
-import subprocess
 import sys
 
 import model_margin
 
-TIMER_LIMIT_S = 600
 SIGNAL_LAYERS = {"west": "M4", "south": "M5"}
 CLOSED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
@@ -469,21 +467,11 @@ def check_sdc_text(path):
 
 def run_timer(args, script, variables, end, log_path):
     """Output lines of a timer script that ran to its end marker without a finding."""
-    environment = dict(os.environ, FLOW_SETTINGS=args.settings, **variables)
     try:
-        result = subprocess.run(args.timer.split() + [script], env=environment, capture_output=True,
-                                text=True, timeout=TIMER_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        raise ViewError(f"the timer ran past {TIMER_LIMIT_S} s, see {log_path}")
-    with open(log_path, "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    output = result.stdout.splitlines()
-    if result.returncode != 0 or end not in output:
-        raise ViewError(f"the timer stopped (exit {result.returncode}), see {log_path}")
-    findings = [line[len("FINDING "):] for line in output if line.startswith("FINDING ")]
-    if findings:
-        raise ViewError(f"{len(findings)} findings, the first: {findings[0]}")
-    return output
+        return model_margin.run_timer(args.timer, script, dict(variables, FLOW_SETTINGS=args.settings), end,
+                                      log_path)
+    except model_margin.ModelError as error:
+        raise ViewError(str(error))
 
 
 def check_read(args, log_path):

@@ -53,23 +53,29 @@ def write_wrapper_sdc(sdc, top, path):
         handle.writelines(lines)
 
 
-def time_model(timer, script, settings, corner, model, wrapper, sdc, log_path):
-    """Port slacks of the model as {port: [setup, hold]}, None where a port has no path."""
-    environment = dict(os.environ, FLOW_SETTINGS=settings, CHECK_CORNER=corner, CHECK_MODEL=model,
-                       CHECK_WRAPPER=wrapper, CHECK_SDC=sdc)
+def run_timer(timer, script, variables, end, log_path):
+    """Output lines of a timer script that ran to its end marker without a finding."""
+    environment = dict(os.environ, **variables)
     try:
         result = subprocess.run(timer.split() + [script], env=environment, capture_output=True, text=True,
                                 timeout=TIMER_LIMIT_S)
     except subprocess.TimeoutExpired:
-        raise ModelError(f"the timer ran past {TIMER_LIMIT_S} s")
+        raise ModelError(f"the timer ran past {TIMER_LIMIT_S} s, see {log_path}")
     with open(log_path, "w") as handle:
         handle.write(result.stdout + result.stderr)
     output = result.stdout.splitlines()
-    if result.returncode != 0 or "END SDC" not in output:
+    if result.returncode != 0 or end not in output:
         raise ModelError(f"the timer stopped (exit {result.returncode}), see {log_path}")
-    findings = [line for line in output if line.startswith("FINDING ")]
+    findings = [line[len("FINDING "):] for line in output if line.startswith("FINDING ")]
     if findings:
-        raise ModelError(f"{len(findings)} findings, the first: {findings[0][8:]}, see {log_path}")
+        raise ModelError(f"{len(findings)} findings, the first: {findings[0]}, see {log_path}")
+    return output
+
+
+def time_model(timer, script, settings, corner, model, wrapper, sdc, log_path):
+    """Port slacks of the model as {port: [setup, hold]}, None where a port has no path."""
+    output = run_timer(timer, script, {"FLOW_SETTINGS": settings, "CHECK_CORNER": corner, "CHECK_MODEL": model,
+                                       "CHECK_WRAPPER": wrapper, "CHECK_SDC": sdc}, "END SDC", log_path)
     return read_port_lines(output, "PORT")
 
 
