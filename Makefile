@@ -9,12 +9,25 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 export FLOW_HOME
 
-BUILD := build/flow
+# SPEED GRADE
+# One tree builds the block at two grades, each in a folder of its own. Every
+# tool session reads the grade from TPF_GRADE, and the constraints take the
+# clock period from it.
+GRADES := 800 900
+GRADE ?= 800
+ifneq ($(words $(filter $(GRADES),$(GRADE))) $(words $(GRADE)),1 1)
+$(error GRADE is '$(GRADE)', but the grades are $(GRADES))
+endif
+export TPF_GRADE := $(GRADE)
+DESIGN_JSON := $(if $(filter 800,$(GRADE)),design.json,design_$(GRADE).json)
+
+BUILD_ROOT := build/$(GRADE)
+BUILD := $(BUILD_ROOT)/flow
 RTL_LIST := rtl/files.f
 RTL_FILES := $(shell cat $(RTL_LIST))
 FLOW_SDC := constraints/tpf_flow.sdc
 # Every mode file sources the shared constraints, so the stamps read both.
-FLOW_SDC_FILES := $(FLOW_SDC) constraints/tpf_common.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/tpf_common.sdc constraints/tpf_grade.sdc
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS)
 
@@ -42,7 +55,7 @@ SYNTH_DIR := $(BUILD)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 $(SYNTH_DIR)/inputs.sum: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) FORCE
-	$(call stamp,$(SYNTH_VERSION) STREAM_COUNT=$(STREAM_COUNT))
+	$(call stamp,$(SYNTH_VERSION) STREAM_COUNT=$(STREAM_COUNT) GRADE=$(GRADE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
@@ -59,7 +72,7 @@ LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
-	$$(call stamp,$(PNR_VERSION))
+	$$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
 
 $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
 	STAGE_OUT=$(BUILD)/$(1) $(if $(filter %.odb,$(2)),STAGE_IN=$(2),FLOW_NETLIST=$(2)) FLOW_SDC=$(FLOW_SDC) \
@@ -86,7 +99,7 @@ $(eval $(call layout_stage,final,$(call previous_database,14),final))
 
 # The report stage changes nothing, so its timing report stands for it.
 $(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
-	$(call stamp,$(PNR_VERSION))
+	$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
 
 $(BUILD)/10_placed_report/timing.rpt: $(BUILD)/10_placed_report/inputs.sum
 	STAGE_OUT=$(BUILD)/10_placed_report STAGE_IN=$(call previous_database,8) FLOW_SDC=$(FLOW_SDC) \
@@ -201,8 +214,8 @@ signoff:
 # views/, and sign-off checks that they equal the ones built here.
 .PHONY: handoff views check-views check-views-cases
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
 HANDOFF_MODES := func mbist shift
 HANDOFF_DB := $(FINAL)/$(DESIGN_TOP).odb
 corner_ss := slow
@@ -244,6 +257,7 @@ $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS
 $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/$(DESIGN_TOP)_common.sdc > $(@D)/$(DESIGN_TOP)_common.sdc
+	cp constraints/$(DESIGN_TOP)_grade.sdc $(@D)/
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 
 $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/model.sdc \
@@ -263,7 +277,8 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$
 # written back by the timer, with the budgets' reference pin turned into
 # values that time every port as before.
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)_$(2)_timer.sdc: constraints/$(DESIGN_TOP)_$(1).sdc constraints/$(DESIGN_TOP)_common.sdc $(HANDOFF_DB) \
+$(HANDOFF_WORK)/$(1)_$(2)_timer.sdc: constraints/$(DESIGN_TOP)_$(1).sdc constraints/$(DESIGN_TOP)_common.sdc \
+	  constraints/$(DESIGN_TOP)_grade.sdc $(HANDOFF_DB) \
 	  $(HANDOFF)/$(DESIGN_TOP)_$(2).spef flow/handoff_sdc.tcl flow/port_slacks.tcl $(FLOW_SETTINGS)
 	@mkdir -p $$(@D)
 	HANDOFF_CORNER=$(corner_$(2)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
@@ -379,7 +394,7 @@ clean-flow:
 # since the chains are stitched again once the clock tree stands.
 .PHONY: checks checks-cases check-scan check-xprop check-slvt check-collar check-port-skew check-gating check-filter
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD_ROOT)/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
 CHECK_LAYOUT ?= $(BUILD)/final
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).v
@@ -520,10 +535,10 @@ check-band-cases:
 # its floorplan check, after which the floorplan cases, the equivalence proof
 # and the early sign-off start together on the flow's cores. Every step runs
 # even where another fails, but a step whose prerequisite failed counts as
-# failed without running. Each step's log is build/ci/logs/STEP.log, and the
+# failed without running. Each step's log is $(CI_LOGS)/STEP.log, and the
 # end of a failed step's log is printed before the summary line.
 .PHONY: ci ci-bench ci-coverage ci-mutants ci-early
-CI_DIR := build/ci
+CI_DIR := $(BUILD_ROOT)/ci
 CI_LOGS := $(CI_DIR)/logs
 CI_STEPS := ci-bench ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
 

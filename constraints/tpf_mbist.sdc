@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 1250 [get_ports clk]
+source [file join [file dirname [info script]] tpf_grade.sdc]
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # CASE ANALYSIS
 # Scan shift is off while the march test runs.
