@@ -58,7 +58,18 @@ if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)} {
 }
 
 # CONSTRAINTS
+# The constraints take the clock period from the speed grade in TPF_GRADE.
+# gatesyn only warns on an SDC line that fails, and without the grade it
+# went on with no clock at all, so the grade and the clock are checked here.
+if {![info exists ::env(TPF_GRADE)]} {
+  error "TPF_GRADE is not set, so the constraints give no clock period"
+}
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+set clocks [get_clocks -quiet clk]
+if {[llength $clocks] != 1} {
+  error "the constraints created no clock clk at grade $::env(TPF_GRADE)"
+}
+puts "grade $::env(TPF_GRADE): clock clk with a period of [get_property $clocks period] ps"
 # SLVT twins count as 30% larger, which keeps them to the late paths and the
 # share of SLVT cells well under the limit.
 set_layout_estimate -figures {leak_price 0.3}
