@@ -216,6 +216,8 @@ signoff:
 
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
+# The files carry the grade in their names; the cell inside stays tpf.
+VIEW_NAME := $(DESIGN_TOP)_$(GRADE)
 HANDOFF_MODES := func mbist shift
 HANDOFF_DB := $(FINAL)/$(DESIGN_TOP).odb
 corner_ss := slow
@@ -223,14 +225,14 @@ corner_ff := fast
 corner_name_ss := SS
 corner_name_ff := FF
 
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .v _ss.spef _ff.spef .lef _ss.lib _ff.lib _scan_chains.txt \
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v _ss.spef _ff.spef .lef _ss.lib _ff.lib _scan_chains.txt \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.sdc _$(mode)_ff.sdc))
 
-$(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+$(HANDOFF)/$(VIEW_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_DB)
+$(HANDOFF)/$(VIEW_NAME).v: $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL)/$(DESIGN_TOP).v $@
 
@@ -241,11 +243,11 @@ $(HANDOFF_WORK)/$(DESIGN_TOP).spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(FLOW_S
 	HANDOFF_DEF=$(FINAL)/$(DESIGN_TOP).def HANDOFF_SPEF=$@ \
 	  $(EXTRACT_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF_WORK)/$(DESIGN_TOP).spef
+$(HANDOFF)/$(VIEW_NAME)_%.spef: $(HANDOFF_WORK)/$(DESIGN_TOP).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS)
+$(HANDOFF)/$(VIEW_NAME).lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ \
 	  $(PNR_RUN) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
@@ -260,16 +262,16 @@ $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC_FILES)
 	cp constraints/$(DESIGN_TOP)_grade.sdc $(@D)/
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 
-$(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/model.sdc \
+$(HANDOFF_WORK)/$(VIEW_NAME)_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(VIEW_NAME)_%.spef $(HANDOFF_WORK)/model.sdc \
 	  flow/handoff_model.tcl $(FLOW_SETTINGS)
 	HANDOFF_CORNER=$(corner_$*) HANDOFF_CORNER_NAME=$(corner_name_$*) HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$*.spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@ \
+	  HANDOFF_SPEF=$(HANDOFF)/$(VIEW_NAME)_$*.spef HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@ \
 	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_func_%.sdc \
-	  $(HANDOFF)/$(DESIGN_TOP).v scripts/model_margin.py scripts/time_ports.tcl flow/port_slacks.tcl
-	$(PYTHON) scripts/model_margin.py --top $(DESIGN_TOP) --model $< --netlist $(HANDOFF)/$(DESIGN_TOP).v \
-	  --sdc $(HANDOFF)/$(DESIGN_TOP)_func_$*.sdc --flat $(HANDOFF_WORK)/func_$*_timer.sdc.figures --corner $(corner_$*) \
+$(HANDOFF)/$(VIEW_NAME)_%.lib: $(HANDOFF_WORK)/$(VIEW_NAME)_%.lib $(HANDOFF)/$(VIEW_NAME)_func_%.sdc \
+	  $(HANDOFF)/$(VIEW_NAME).v scripts/model_margin.py scripts/time_ports.tcl flow/port_slacks.tcl
+	$(PYTHON) scripts/model_margin.py --top $(DESIGN_TOP) --model $< --netlist $(HANDOFF)/$(VIEW_NAME).v \
+	  --sdc $(HANDOFF)/$(VIEW_NAME)_func_$*.sdc --flat $(HANDOFF_WORK)/func_$*_timer.sdc.figures --corner $(corner_$*) \
 	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/time_ports.tcl --work $(HANDOFF_WORK) \
 	  --out $@
 
@@ -279,20 +281,20 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$
 define handoff_sdc
 $(HANDOFF_WORK)/$(1)_$(2)_timer.sdc: constraints/$(DESIGN_TOP)_$(1).sdc constraints/$(DESIGN_TOP)_common.sdc \
 	  constraints/$(DESIGN_TOP)_grade.sdc $(HANDOFF_DB) \
-	  $(HANDOFF)/$(DESIGN_TOP)_$(2).spef flow/handoff_sdc.tcl flow/port_slacks.tcl $(FLOW_SETTINGS)
+	  $(HANDOFF)/$(VIEW_NAME)_$(2).spef flow/handoff_sdc.tcl flow/port_slacks.tcl $(FLOW_SETTINGS)
 	@mkdir -p $$(@D)
-	HANDOFF_CORNER=$(corner_$(2)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
+	HANDOFF_CORNER=$(corner_$(2)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(VIEW_NAME)_$(2).spef \
 	  HANDOFF_MODE_SDC=$$< HANDOFF_RAW_SDC=$$@ \
 	  $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_timer.sdc scripts/handoff_sdc.py
+$(HANDOFF)/$(VIEW_NAME)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_timer.sdc scripts/handoff_sdc.py
 	$$(PYTHON) scripts/handoff_sdc.py --raw $$< --source constraints/$(DESIGN_TOP)_$(1).sdc \
-	  --figures $$<.figures --mode $(1) --corner $(corner_name_$(2)) --out $$@
+	  --figures $$<.figures --mode $(1) --corner $(corner_name_$(2)) --grade $(GRADE) --out $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # The cell table's rule stands further down, so it is made on the way.
-$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(HANDOFF_DB) scripts/scan_chains.py scripts/netlist.py
+$(HANDOFF)/$(VIEW_NAME)_scan_chains.txt: $(HANDOFF_DB) scripts/scan_chains.py scripts/netlist.py
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory $(CELL_TABLE)
 	$(PYTHON) scripts/scan_chains.py --netlist $(FINAL)/$(DESIGN_TOP).v --cells $(CELL_TABLE) \
@@ -319,21 +321,21 @@ views: handoff
 # the final netlist and SPEF of its corner with no message. They read the
 # built views unless VIEW_DIR or a single file is given.
 VIEW_DIR ?= $(HANDOFF)
-VIEW_LEF ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
-VIEW_LIB_SS ?= $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
-VIEW_LIB_FF ?= $(VIEW_DIR)/$(DESIGN_TOP)_ff.lib
-VIEW_BUDGET_SDC ?= $(VIEW_DIR)/$(DESIGN_TOP)_func_ss.sdc
-VIEW_SDCS ?= $(foreach mode,$(HANDOFF_MODES),SS:$(mode)=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ss.sdc \
-	FF:$(mode)=$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_ff.sdc)
-VIEW_MODEL_SDCS ?= SS=$(VIEW_DIR)/$(DESIGN_TOP)_func_ss.sdc FF=$(VIEW_DIR)/$(DESIGN_TOP)_func_ff.sdc
+VIEW_LEF ?= $(VIEW_DIR)/$(VIEW_NAME).lef
+VIEW_LIB_SS ?= $(VIEW_DIR)/$(VIEW_NAME)_ss.lib
+VIEW_LIB_FF ?= $(VIEW_DIR)/$(VIEW_NAME)_ff.lib
+VIEW_BUDGET_SDC ?= $(VIEW_DIR)/$(VIEW_NAME)_func_ss.sdc
+VIEW_SDCS ?= $(foreach mode,$(HANDOFF_MODES),SS:$(mode)=$(VIEW_DIR)/$(VIEW_NAME)_$(mode)_ss.sdc \
+	FF:$(mode)=$(VIEW_DIR)/$(VIEW_NAME)_$(mode)_ff.sdc)
+VIEW_MODEL_SDCS ?= SS=$(VIEW_DIR)/$(VIEW_NAME)_func_ss.sdc FF=$(VIEW_DIR)/$(VIEW_NAME)_func_ff.sdc
 VIEW_CASES := tests/cases/views
 
 check-views: handoff
 	@$(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --lef $(VIEW_LEF) --def $(FINAL)/$(DESIGN_TOP).def \
-	  --netlist $(HANDOFF)/$(DESIGN_TOP).v --lib-ss $(VIEW_LIB_SS) --lib-ff $(VIEW_LIB_FF) \
+	  --netlist $(HANDOFF)/$(VIEW_NAME).v --lib-ss $(VIEW_LIB_SS) --lib-ff $(VIEW_LIB_FF) \
 	  --budget-sdc $(VIEW_BUDGET_SDC) $(addprefix --sdc ,$(VIEW_SDCS)) $(addprefix --model-sdc ,$(VIEW_MODEL_SDCS)) \
 	  --constraints constraints \
-	  --spef-ss $(HANDOFF)/$(DESIGN_TOP)_ss.spef --spef-ff $(HANDOFF)/$(DESIGN_TOP)_ff.spef \
+	  --spef-ss $(HANDOFF)/$(VIEW_NAME)_ss.spef --spef-ff $(HANDOFF)/$(VIEW_NAME)_ff.spef \
 	  --settings $(FLOW_SETTINGS) --timer '$(PNR_RUN)' --timer-script scripts/time_ports.tcl \
 	  --read-script scripts/check_views_read.tcl --out $(CHECK_RUN_DIR)/views
 
@@ -341,12 +343,12 @@ check-views: handoff
 # and reads the functional SDC at SS beside it to keep the runs short.
 check-views-cases: handoff
 	@mkdir -p $(CHECK_CASES)
-	@sed -f $(VIEW_CASES)/moved_pin.sed $(HANDOFF)/$(DESIGN_TOP).lef > $(CHECK_CASES)/moved_pin.lef
-	@sed -f $(VIEW_CASES)/dropped_hold.sed $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(CHECK_CASES)/dropped_hold.lib
-	@sed -f $(VIEW_CASES)/short_period.sed $(HANDOFF)/$(DESIGN_TOP)_func_ss.sdc > $(CHECK_CASES)/short_period.sdc
-	@head -c 200000 $(HANDOFF)/$(DESIGN_TOP)_ff.lib > $(CHECK_CASES)/cut_short.lib
-	@sed -f $(VIEW_CASES)/shifted_budget.sed $(HANDOFF)/$(DESIGN_TOP)_func_ss.sdc > $(CHECK_CASES)/shifted_budget.sdc
-	@awk -f $(VIEW_CASES)/optimistic_setup.awk $(HANDOFF)/$(DESIGN_TOP)_ss.lib > $(CHECK_CASES)/optimistic_setup.lib
+	@sed -f $(VIEW_CASES)/moved_pin.sed $(HANDOFF)/$(VIEW_NAME).lef > $(CHECK_CASES)/moved_pin.lef
+	@sed -f $(VIEW_CASES)/dropped_hold.sed $(HANDOFF)/$(VIEW_NAME)_ss.lib > $(CHECK_CASES)/dropped_hold.lib
+	@awk -f $(VIEW_CASES)/short_period.awk $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc > $(CHECK_CASES)/short_period.sdc
+	@head -c 200000 $(HANDOFF)/$(VIEW_NAME)_ff.lib > $(CHECK_CASES)/cut_short.lib
+	@sed -f $(VIEW_CASES)/shifted_budget.sed $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc > $(CHECK_CASES)/shifted_budget.sdc
+	@awk -f $(VIEW_CASES)/optimistic_setup.awk $(HANDOFF)/$(VIEW_NAME)_ss.lib > $(CHECK_CASES)/optimistic_setup.lib
 	$(call expect_failure,check-views,moved_pin,VIEW_LEF=$(CHECK_CASES)/moved_pin.lef \
 	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),pin trig_valid has other shapes)
 	$(call expect_failure,check-views,dropped_hold,VIEW_LIB_SS=$(CHECK_CASES)/dropped_hold.lib \

@@ -29,7 +29,7 @@ write_timing_model -library_name [file rootname [file tail $model]] -cell_name $
 set raw [open $model.raw]
 set text [read $raw]
 close $raw
-regsub {^(/\*[^\n]*\*/\n)*} $text "/* Timing model of $design_top at $::env(HANDOFF_CORNER_NAME), from the routed and extracted layout (make handoff) */\n" text
+regsub {^(/\*[^\n]*\*/\n)*} $text "/* Timing model of $design_top at $::env(HANDOFF_CORNER_NAME) for the $::env(TPF_GRADE) MHz grade, from the routed and extracted layout (make handoff) */\n" text
 set out [open $model w]
 puts -nonewline $out $text
 close $out

@@ -52,12 +52,12 @@ def source_reasons(path):
     return reasons
 
 
-def expand(raw_path, source_path, figures, mode, corner):
+def expand(raw_path, source_path, figures, mode, corner, grade):
     reasons = source_reasons(source_path)
     explained = set()
     budget_noted = False
-    out = [f"# Constraints of the {mode} mode at {corner} for the routed block, written by make handoff from",
-           f"# {source_path} as the timer reads it on the final layout."]
+    out = [f"# Constraints of the {mode} mode at {corner} for the routed block of the {grade} MHz grade, written by",
+           f"# make handoff from {source_path} as the timer reads it on the final layout."]
     with open(raw_path) as handle:
         lines = handle.read().splitlines()
     if not any(line.startswith("current_design ") for line in lines):
@@ -104,10 +104,11 @@ def main():
     parser.add_argument("--figures", required=True, help="reference arrival and credits of the timer session")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, help="name of the corner, such as SS")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        lines = expand(args.raw, args.source, read_figures(args.figures), args.mode, args.corner)
+        lines = expand(args.raw, args.source, read_figures(args.figures), args.mode, args.corner, args.grade)
     except (OSError, SdcError) as error:
         print(f"FAIL  hand-off SDC {args.mode} {args.corner}: {error}")
         return 1
