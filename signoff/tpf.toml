@@ -1,10 +1,18 @@
 include = "signoff/tpf.limits.toml"
+name = "tpf-$grade"
+design = "$design"
+
+# SPEED GRADES
+# One configuration serves both grades: signoff run signoff/tpf.toml -D grade=900 -D design=design_900.json
+[vars]
+grade = "800"
 design = "design.json"
+build = "build/$grade"
 
 [files]
-synth = "build/flow/1_synth/tpf.v"
-def = "build/flow/final/tpf.def"
-gds = "build/flow/final/tpf.gds"
+synth = "$build/flow/1_synth/tpf.v"
+def = "$build/flow/final/tpf.def"
+gds = "$build/flow/final/tpf.gds"
 
 # POWER
 # The feed points stand for the micro-bumps of the stacked cache die above the
@@ -42,14 +50,17 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/tpf_func.sdc"]
+vars = { TPF_GRADE = "$grade" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tpf_mbist.sdc"]
+vars = { TPF_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tpf_shift.sdc"]
+vars = { TPF_GRADE = "$grade" }
 
 # PORTS
 [[timing.port]]
@@ -112,20 +123,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow"
 
+# CLOCK OF THE GRADE
+# period_ns at most 1.25 ns for the 800 MHz grade and 1.1111 ns for the 900 MHz one
+[[goal]]
+figure = "clock_period_of_grade"
+value = "period_ns * $grade / 1000"
+max = 1.0
+
 # HAND-OFF VIEWS
-# make handoff builds them from the final layout; views/ holds the committed copies.
+# make handoff GRADE=N builds them from the final layout of that grade; views/ holds the committed copies.
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
+committed = "views/tpf_$grade.lef"
+built = "$build/handoff/tpf_$grade.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
+committed = "views/tpf_${grade}_*.lib"
+built = "$build/handoff/tpf_${grade}_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/handoff/*.sdc"
+committed = "views/tpf_${grade}_*.sdc"
+built = "$build/handoff/tpf_${grade}_*.sdc"
 
 [[rebuilt]]
-committed = "views/*_scan_chains.txt"
-built = "build/handoff/*_scan_chains.txt"
+committed = "views/tpf_${grade}_scan_chains.txt"
+built = "$build/handoff/tpf_${grade}_scan_chains.txt"
