@@ -531,6 +531,29 @@ check-band-cases:
 	$(call expect_failure,check-band,band_cut_short,CHECK_DEF=$(CHECK_CASES)/band_cut_short.def,ends early)
 	$(call expect_failure,check-band,band_missing,CHECK_DEF=$(CHECK_CASES)/band_missing.def,is missing)
 
+# GRADE DESCRIPTIONS
+# Each grade's design description must equal the 800 MHz one but for the
+# clock period, which must be the one that the constraints give the grade.
+# The cases spoil the 900 MHz description once outside the clock entry and
+# once in its target.
+.PHONY: check-design-grades check-design-grades-cases
+
+DESIGN_GRADES ?= 900=design_900.json
+
+check-design-grades:
+	@$(PYTHON) scripts/check_design_grades.py --constraints constraints/tpf_grade.sdc --reference 800=design.json \
+	  $(addprefix --grade ,$(DESIGN_GRADES))
+
+check-design-grades-cases:
+	@mkdir -p $(CHECK_CASES)
+	@sed -f tests/cases/design/longer_bench.sed design_900.json > $(CHECK_CASES)/longer_bench.json
+	@sed -f tests/cases/design/slow_target.sed design_900.json > $(CHECK_CASES)/slow_target.json
+	$(call expect_failure,check-design-grades,longer_bench,DESIGN_GRADES=900=$(CHECK_CASES)/longer_bench.json,\
+	  outside the clock period)
+	$(call expect_failure,check-design-grades,slow_target,DESIGN_GRADES=900=$(CHECK_CASES)/slow_target.json,\
+	  target_ns is 1.25)
+	$(call expect_failure,check-design-grades,missing,DESIGN_GRADES=900=$(CHECK_CASES)/missing.json,No such file)
+
 # CONTINUOUS INTEGRATION
 # The steps run side by side on cores of their own, 15 at most: the three
 # function runs of the sign-off command, and the flow through placement with

@@ -1,0 +1,1 @@
+s/"seconds": 10,/"seconds": 20,/
