@@ -189,21 +189,23 @@ runs/routed.png: $(FINAL)/$(DESIGN_TOP).odb flow/picture.tcl
 routed-picture: runs/routed.png
 
 # SIGN-OFF
-# Rebuilds the layout from the sources to GDS, then runs the sign-off command
-# on the whole configuration and after it the project's own checks, the make
-# targets listed in SIGNOFF_CHECKS. Both run even where the other fails, and
-# the target fails if either does. The hand-off views are built first, since
-# sign-off compares the committed ones with them. SIGNOFF_ARGS passes options
-# such as --record. It is not part of CI.
+# Rebuilds the layout of the grade from the sources to GDS, then runs the
+# sign-off command on the whole configuration and after it the project's own
+# checks, the make targets listed in SIGNOFF_CHECKS. Both run even where the
+# other fails, and the target fails if either does. The hand-off views are
+# built first, since sign-off compares the committed ones with them.
+# SIGNOFF_ARGS passes options such as --record. It is not part of CI.
 SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_GRADE := -D grade=$(GRADE) -D design=$(DESIGN_JSON)
 
+# The layout picture in runs/ is the 800 MHz grade's.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds routed-picture handoff
+	$(MAKE) gds $(if $(filter 800,$(GRADE)),routed-picture) handoff
 	@status=0; \
-	signoff run signoff/tpf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -555,19 +557,22 @@ check-design-grades-cases:
 	$(call expect_failure,check-design-grades,missing,DESIGN_GRADES=900=$(CHECK_CASES)/missing.json,No such file)
 
 # CONTINUOUS INTEGRATION
-# The steps run side by side on cores of their own, 15 at most: the three
+# The steps run side by side on cores of their own, 15 at most: the four
 # function runs of the sign-off command, and the flow through placement with
 # its floorplan check, after which the floorplan cases, the equivalence proof
 # and the early sign-off start together on the flow's cores. Every step runs
 # even where another fails, but a step whose prerequisite failed counts as
-# failed without running. Each step's log is $(CI_LOGS)/STEP.log, and the
-# end of a failed step's log is printed before the summary line.
-.PHONY: ci ci-bench ci-coverage ci-mutants ci-early
+# failed without running. Each step's log is $(CI_LOGS)/STEP.log, and the end
+# of a failed step's log is printed before the summary line. The layout steps
+# build the grade of GRADE, 800 unless given, and ci-bench-900 runs the
+# testbench at the 900 MHz period beside them.
+.PHONY: ci ci-bench ci-bench-900 ci-coverage ci-mutants ci-early
 CI_DIR := $(BUILD_ROOT)/ci
 CI_LOGS := $(CI_DIR)/logs
-CI_STEPS := ci-bench ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
+CI_STEPS := ci-bench ci-bench-900 ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
 
-CI_THREADS_ci-bench := 2
+CI_THREADS_ci-bench := 1
+CI_THREADS_ci-bench-900 := 1
 CI_THREADS_ci-coverage := 1
 CI_THREADS_ci-mutants := 8
 CI_THREADS_ci-flow := 4
@@ -576,16 +581,20 @@ CI_THREADS_equivalence := 2
 CI_THREADS_ci-early := 1
 
 ci-bench:
-	signoff run signoff/tpf.toml --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)
+	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)
+
+ci-bench-900: check-design-grades check-design-grades-cases
+	signoff run signoff/tpf.toml -D grade=900 -D design=design_900.json --only design,bench --out $(CI_DIR)/bench_900 \
+	  -j $(THREADS)
 
 ci-coverage:
-	signoff run signoff/tpf.toml --only coverage --out $(CI_DIR)/coverage -j $(THREADS)
+	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --only coverage --out $(CI_DIR)/coverage -j $(THREADS)
 
 ci-mutants:
-	signoff run signoff/tpf.toml --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
+	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
 
 ci-early: detail-place
-	signoff run signoff/tpf.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
 CI_RUNS := $(addprefix $(CI_LOGS)/,$(addsuffix .status,$(CI_STEPS)))
 $(CI_LOGS)/check-floorplan-cases.status $(CI_LOGS)/equivalence.status $(CI_LOGS)/ci-early.status: \
