@@ -1,5 +1,5 @@
-# Constraints of the func mode at FF for the routed block, written by make handoff from
-# constraints/tpf_func.sdc as the timer reads it on the final layout.
+# Constraints of the func mode at FF for the routed block of the 800 MHz grade, written by
+# make handoff from constraints/tpf_func.sdc as the timer reads it on the final layout.
 current_design tpf
 ###############################################################################
 # Timing Constraints

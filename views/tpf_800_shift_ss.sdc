@@ -1,5 +1,5 @@
-# Constraints of the shift mode at SS for the routed block, written by make handoff from
-# constraints/tpf_shift.sdc as the timer reads it on the final layout.
+# Constraints of the shift mode at SS for the routed block of the 800 MHz grade, written by
+# make handoff from constraints/tpf_shift.sdc as the timer reads it on the final layout.
 current_design tpf
 ###############################################################################
 # Timing Constraints
