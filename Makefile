@@ -173,20 +173,23 @@ equivalence: detail-place
 
 # PICTURE
 # Drawn at a quarter micron a pixel, where single cells still show, then
-# shrunk to a few colours.
-runs/placed.png: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
+# shrunk to a few colours. The pictures in runs/ are the 800 MHz grade's, and
+# another grade's stay in its build folder.
+PICTURE_DIR := $(if $(filter 800,$(GRADE)),runs,$(BUILD_ROOT))
+
+$(PICTURE_DIR)/placed.png: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(call picture_shrink,$(BUILD)/placed_full.png,$@)
 
-picture: runs/placed.png
+picture: $(PICTURE_DIR)/placed.png
 
-runs/routed.png: $(FINAL)/$(DESIGN_TOP).odb flow/picture.tcl
+$(PICTURE_DIR)/routed.png: $(FINAL)/$(DESIGN_TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL)/$(DESIGN_TOP).def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	$(call picture_shrink,$(BUILD)/routed_full.png,$@)
 
-routed-picture: runs/routed.png
+routed-picture: $(PICTURE_DIR)/routed.png
 
 # SIGN-OFF
 # Rebuilds the layout of the grade from the sources to GDS, then runs the
@@ -200,10 +203,9 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADE := -D grade=$(GRADE) -D design=$(DESIGN_JSON)
 
-# The layout picture in runs/ is the 800 MHz grade's.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds $(if $(filter 800,$(GRADE)),routed-picture) handoff
+	$(MAKE) gds routed-picture handoff
 	@status=0; \
 	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
