@@ -97,6 +97,7 @@ module tpf
 
   // STREAM ARRAYS
   logic [STREAM_COUNT-1:0]                     allocate;
+  logic [STREAM_COUNT-1:0]                     allocate_possible;
   logic [STREAM_COUNT-1:0]                     cancel;
   logic [STREAM_COUNT-1:0]                     confirm;
   logic [STREAM_COUNT-1:0]                     budget_return;
@@ -116,7 +117,7 @@ module tpf
   logic [STREAM_COUNT-1:0][POSITION_WIDTH-1:0] stream_start;
   logic [STREAM_COUNT-1:0][POSITION_WIDTH-1:0] stream_pointer;
   logic [STREAM_COUNT-1:0]                     stream_wrapped;
-  logic [STREAM_COUNT-1:0][2:0]                degree_minus_one;
+  logic [STREAM_COUNT-1:0][2:0]                degree_next_minus_one;
   logic                                        log_busy;
 
   // ISSUE TO FILTER
@@ -176,8 +177,10 @@ module tpf
     .stream_start      (stream_start),
     .stream_pointer    (stream_pointer),
     .stream_wrapped    (stream_wrapped),
-    .degree_minus_one  (degree_minus_one),
+    .degree_next_minus_one (degree_next_minus_one),
+    .initial_degree_minus_one (initial_degree_minus_one),
     .allocate          (allocate),
+    .allocate_possible (allocate_possible),
     .cancel            (cancel),
     .confirm           (confirm),
     .release_stream    (release_stream),
@@ -192,6 +195,7 @@ module tpf
       .rst_sample_n             (rst_sample_n),
       .scan_en                  (scan_en),
       .allocate                 (allocate[i]),
+      .allocate_possible        (allocate_possible[i]),
       .allocate_start           (lookup_start),
       .confirm                  (confirm[i]),
       .budget_return            (budget_return[i]),
@@ -216,7 +220,7 @@ module tpf
       .start                    (stream_start[i]),
       .pointer                  (stream_pointer[i]),
       .wrapped                  (stream_wrapped[i]),
-      .degree_minus_one         (degree_minus_one[i])
+      .degree_next_minus_one    (degree_next_minus_one[i])
     );
   end
 
@@ -244,7 +248,9 @@ module tpf
     .rst_sample_n     (rst_sample_n),
     .request_bank     (request_bank),
     .request_row      (request_row),
-    .degree_minus_one (degree_minus_one),
+    .degree_next_minus_one (degree_next_minus_one),
+    .allocate         (allocate),
+    .initial_degree_minus_one (initial_degree_minus_one),
     .request_granted  (request_granted),
     .append_bank      (append_bank),
     .append_row       (append_row),
@@ -272,7 +278,9 @@ module tpf
     .quiesce           (quiesce),
     .candidate         (issue_request),
     .candidate_address (issue_candidate),
-    .degree_minus_one  (degree_minus_one),
+    .degree_next_minus_one (degree_next_minus_one),
+    .allocate          (allocate),
+    .initial_degree_minus_one (initial_degree_minus_one),
     .issue_granted     (issue_granted),
     .issue_live        (issue_live),
     .issue_address     (issue_address),

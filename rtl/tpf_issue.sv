@@ -15,7 +15,9 @@ module tpf_issue
   // CANDIDATES
   input  logic [STREAM_COUNT-1:0]                     candidate,
   input  logic [STREAM_COUNT-1:0][ADDRESS_WIDTH-1:0]  candidate_address,
-  input  logic [STREAM_COUNT-1:0][2:0]                degree_minus_one,
+  input  logic [STREAM_COUNT-1:0][2:0]                degree_next_minus_one,   // unless allocated
+  input  logic [STREAM_COUNT-1:0]                     allocate,
+  input  logic [2:0]                                  initial_degree_minus_one,
   output logic [STREAM_COUNT-1:0]                     issue_granted,
 
   // ISSUE REGISTER TO THE FILTER
@@ -60,22 +62,50 @@ module tpf_issue
   logic                    can_issue;
   logic [7:0]              round_q;        // one-hot round counter
   logic [STREAM_COUNT-1:0] upper_q;
-  logic [STREAM_COUNT-1:0] eligible;
+  logic [7:0]              round_moved;
+  logic [STREAM_COUNT-1:0] eligible_q;     // stream's degree above the round count
+  logic [STREAM_COUNT-1:0] eligible_kept;
+  logic [STREAM_COUNT-1:0] eligible_moved;
+  logic                    initial_kept;
+  logic                    initial_moved;
   logic [STREAM_COUNT-1:0] grant;
   logic                    any_grant;
 
   assign can_issue = engine_run & link_run & ctrl_enable & ~quiesce & (credit_q != 4'd0);
 
+  // Eligibility is registered from the round count and the degrees that the streams hold
+  // after the edge, an allocated stream taking the initial degree, with the late grant
+  // picking whether the round moves on.
+  assign round_moved = {round_q[6:0], round_q[7]};
+
   always_comb begin
     for (int s = 0; s < STREAM_COUNT; s++) begin
-      eligible[s] = |(round_q & degree_mask(degree_minus_one[s]));
+      eligible_kept[s] = |(round_q & degree_mask(degree_next_minus_one[s]));
+      eligible_moved[s] = |(round_moved & degree_mask(degree_next_minus_one[s]));
+    end
+  end
+
+  assign initial_kept = |(round_q & degree_mask(initial_degree_minus_one));
+  assign initial_moved = |(round_moved & degree_mask(initial_degree_minus_one));
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      eligible_q <= '1;
+    end else begin
+      for (int s = 0; s < STREAM_COUNT; s++) begin
+        if (allocate[s]) begin
+          eligible_q[s] <= any_grant ? initial_moved : initial_kept;
+        end else begin
+          eligible_q[s] <= any_grant ? eligible_moved[s] : eligible_kept[s];
+        end
+      end
     end
   end
 
   always_comb begin
     grant = '0;
     if (can_issue) begin
-      grant = STREAM_COUNT'(weighted_pick(MAX_STREAMS'(candidate), MAX_STREAMS'(eligible), MAX_STREAMS'(upper_q)));
+      grant = STREAM_COUNT'(weighted_pick(MAX_STREAMS'(candidate), MAX_STREAMS'(eligible_q), MAX_STREAMS'(upper_q)));
     end
   end
 
@@ -87,7 +117,7 @@ module tpf_issue
       round_q <= 8'b0000_0001;
       upper_q <= '0;
     end else if (any_grant) begin
-      round_q <= {round_q[6:0], round_q[7]};
+      round_q <= round_moved;
       upper_q <= STREAM_COUNT'(any_below(MAX_STREAMS'(grant)));
     end
   end

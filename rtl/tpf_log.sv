@@ -10,7 +10,9 @@ module tpf_log
   // STREAM REQUESTS
   input  logic [STREAM_COUNT-1:0][LOG_BANKS-1:0]      request_bank,     // one-hot, zero when idle
   input  logic [STREAM_COUNT-1:0][ROW_WIDTH-1:0]      request_row,
-  input  logic [STREAM_COUNT-1:0][2:0]                degree_minus_one,
+  input  logic [STREAM_COUNT-1:0][2:0]                degree_next_minus_one,   // unless allocated
+  input  logic [STREAM_COUNT-1:0]                     allocate,
+  input  logic [2:0]                                  initial_degree_minus_one,
   output logic [STREAM_COUNT-1:0]                     request_granted,
 
   // APPEND
@@ -46,18 +48,28 @@ module tpf_log
   logic [LOG_BANKS-1:0]                   bank_busy;
 
   // DEGREE MASKS
+  // Of the degrees that the streams hold after the edge, an allocated stream taking the
+  // initial degree.
   logic [STREAM_COUNT-1:0][7:0] stream_degree_mask;
+  logic [7:0]                   initial_degree_mask;
 
   always_comb begin
     for (int s = 0; s < STREAM_COUNT; s++) begin
-      stream_degree_mask[s] = degree_mask(degree_minus_one[s]);
+      stream_degree_mask[s] = degree_mask(degree_next_minus_one[s]);
     end
   end
+
+  assign initial_degree_mask = degree_mask(initial_degree_minus_one);
 
   // BANKS
   for (genvar b = 0; b < LOG_BANKS; b++) begin : g_bank
     logic [STREAM_COUNT-1:0] bank_requests;
-    logic [STREAM_COUNT-1:0] eligible;
+    logic [STREAM_COUNT-1:0] eligible_q;     // stream's degree above the round count
+    logic [STREAM_COUNT-1:0] eligible_kept;
+    logic [STREAM_COUNT-1:0] eligible_moved;
+    logic [7:0]              round_moved;
+    logic                    initial_kept;
+    logic                    initial_moved;
     logic [STREAM_COUNT-1:0] bank_grant;
     logic [STREAM_COUNT-1:0] grant_port_q;   // grant beside the bank port register
     logic [STREAM_COUNT-1:0] grant_read_q;   // grant in the cycle of the read data
@@ -76,7 +88,34 @@ module tpf_log
     always_comb begin
       for (int s = 0; s < STREAM_COUNT; s++) begin
         bank_requests[s] = request_bank[s][b];
-        eligible[s] = |(round_q & stream_degree_mask[s]);
+      end
+    end
+
+    // Eligibility is registered from the round count and the degrees after the edge, with
+    // the late grant picking whether the round moves on.
+    assign round_moved = {round_q[6:0], round_q[7]};
+
+    always_comb begin
+      for (int s = 0; s < STREAM_COUNT; s++) begin
+        eligible_kept[s] = |(round_q & stream_degree_mask[s]);
+        eligible_moved[s] = |(round_moved & stream_degree_mask[s]);
+      end
+    end
+
+    assign initial_kept = |(round_q & initial_degree_mask);
+    assign initial_moved = |(round_moved & initial_degree_mask);
+
+    always_ff @(posedge clk) begin
+      if (!rst_local_n) begin
+        eligible_q <= '1;
+      end else begin
+        for (int s = 0; s < STREAM_COUNT; s++) begin
+          if (allocate[s]) begin
+            eligible_q[s] <= any_grant ? initial_moved : initial_kept;
+          end else begin
+            eligible_q[s] <= any_grant ? eligible_moved[s] : eligible_kept[s];
+          end
+        end
       end
     end
 
@@ -86,7 +125,7 @@ module tpf_log
     always_comb begin
       bank_grant = '0;
       if (!append_here) begin
-        bank_grant = STREAM_COUNT'(weighted_pick(MAX_STREAMS'(bank_requests), MAX_STREAMS'(eligible), MAX_STREAMS'(upper_q)));
+        bank_grant = STREAM_COUNT'(weighted_pick(MAX_STREAMS'(bank_requests), MAX_STREAMS'(eligible_q), MAX_STREAMS'(upper_q)));
       end
     end
 
@@ -133,7 +172,7 @@ module tpf_log
         grant_read_q <= '0;
       end else begin
         if (any_grant) begin
-          round_q <= {round_q[6:0], round_q[7]};
+          round_q <= round_moved;
           upper_q <= upper_next;
         end
         grant_port_q <= bank_grant;

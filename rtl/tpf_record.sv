@@ -169,7 +169,7 @@ module tpf_record
 
   // COMPARE STAGE REGISTERS
   logic                      compare_valid_q;
-  logic [1:0]                compare_bank_q;
+  logic [INDEX_BANKS-1:0]    compare_select_q;    // one-hot index bank
   logic [ROW_WIDTH-1:0]      compare_row_q;
   logic [TAG_WIDTH-1:0]      compare_tag_q;
   logic [POINTER_WIDTH-1:0]  compare_pointer_q;   // position this trigger takes
@@ -186,7 +186,7 @@ module tpf_record
 
   always_ff @(posedge clk) begin
     if (good) begin
-      compare_bank_q <= trigger_bank;
+      compare_select_q <= INDEX_BANKS'(1) << trigger_bank;
       compare_row_q <= trigger_row;
       compare_tag_q <= trigger_tag;
       compare_pointer_q <= head_q;
@@ -210,7 +210,12 @@ module tpf_record
   logic [POSITION_WIDTH-1:0] hit_position;
   logic [POSITION_WIDTH-1:0] hit_start;
 
-  assign compare_row_data = index_read_data[compare_bank_q];
+  always_comb begin
+    compare_row_data = '0;
+    for (int i = 0; i < INDEX_BANKS; i++) begin
+      compare_row_data = compare_row_data | ({64{compare_select_q[i]}} & index_read_data[i]);
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -257,7 +262,7 @@ module tpf_record
   // the next cycle, when the sweep writes the row back.
   logic [9:0]           sweep_cursor_q;
   logic                 sweep_pending_q;
-  logic [1:0]           sweep_bank_q;
+  logic [INDEX_BANKS-1:0] sweep_select_q;      // one-hot index bank
   logic [ROW_WIDTH-1:0] sweep_row_q;
   logic                 sweep_start;
   logic [63:0]          sweep_row_data;
@@ -270,7 +275,7 @@ module tpf_record
                      & ~trig_ready_q
                      & ~sweep_pending_q
                      & ~(good & (trigger_bank == sweep_cursor_q[1:0]))
-                     & ~(compare_valid_q & (compare_bank_q == sweep_cursor_q[1:0]));
+                     & ~(compare_valid_q & compare_select_q[sweep_cursor_q[1:0]]);
 
   always_ff @(posedge clk) begin
     if (!rst_local_n || restart) begin
@@ -286,13 +291,18 @@ module tpf_record
 
   always_ff @(posedge clk) begin
     if (sweep_start) begin
-      sweep_bank_q <= sweep_cursor_q[1:0];
+      sweep_select_q <= INDEX_BANKS'(1) << sweep_cursor_q[1:0];
       sweep_row_q <= sweep_cursor_q[9:2];
     end
   end
 
   // clear every way that is a lap or more behind the head
-  assign sweep_row_data = index_read_data[sweep_bank_q];
+  always_comb begin
+    sweep_row_data = '0;
+    for (int i = 0; i < INDEX_BANKS; i++) begin
+      sweep_row_data = sweep_row_data | ({64{sweep_select_q[i]}} & index_read_data[i]);
+    end
+  end
 
   always_comb begin
     sweep_merged_row = sweep_row_data;
@@ -315,9 +325,9 @@ module tpf_record
     logic [63:0]          func_wd;
 
     assign trigger_read = good & (trigger_bank == 2'(i));
-    assign trigger_write = compare_valid_q & (compare_bank_q == 2'(i));
+    assign trigger_write = compare_valid_q & compare_select_q[i];
     assign sweep_read = sweep_start & (sweep_cursor_q[1:0] == 2'(i));
-    assign sweep_write = sweep_pending_q & (sweep_bank_q == 2'(i));
+    assign sweep_write = sweep_pending_q & sweep_select_q[i];
 
     assign func_ce = clear_write | trigger_read | trigger_write | sweep_read | sweep_write;
     assign func_we = clear_write | trigger_write | sweep_write;

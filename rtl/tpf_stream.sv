@@ -8,6 +8,7 @@ module tpf_stream
 
   // ALLOCATION AND CONFIRMATION
   input  logic                          allocate,
+  input  logic                          allocate_possible, // allocate can only follow this
   input  logic [POSITION_WIDTH-1:0]     allocate_start,
   input  logic                          confirm,
   input  logic                          budget_return,
@@ -42,7 +43,7 @@ module tpf_stream
   output logic [POSITION_WIDTH-1:0]     start,
   output logic [POSITION_WIDTH-1:0]     pointer,
   output logic                          wrapped,           // pointer below start, window wraps
-  output logic [2:0]                    degree_minus_one
+  output logic [2:0]                    degree_next_minus_one  // unless allocated
 );
 
   // LOCAL RESET
@@ -53,12 +54,14 @@ module tpf_stream
   end
 
   // CLOCK GATE
-  // A free stream changes only when it is allocated, so its clock stops.
+  // A free stream changes only when it is allocated, so its clock stops. The gate opens
+  // for every lookup that could allocate the stream, since the allocate itself arrives too
+  // late for the gate; a free stream's registers hold their values on such an edge.
   logic valid_q;
   logic clock_enable;
   logic stream_clk;
 
-  assign clock_enable = valid_q | allocate | ~rst_local_n;
+  assign clock_enable = valid_q | allocate_possible | ~rst_local_n;
 
   tpf_clock_gate u_clock_gate (
     .clk       (clk),
@@ -84,6 +87,7 @@ module tpf_stream
   logic                         reserve_q;
   logic                         fill_q;
   logic                         issue_q;
+  logic                         candidate_q;       // valid and the issue entry full
 
   // EVENTS
   logic granted;
@@ -143,6 +147,20 @@ module tpf_stream
   assign request_next = valid_q & ~release_stream & request_case[granted][issued];
   assign pointer_next = granted ? pointer_plus_one : pointer_q;
 
+  // The bank of the next request for either outcome of the grant; the pointer's bank
+  // moves up by one with each grant.
+  logic [LOG_BANKS-1:0] bank_here;
+  logic [LOG_BANKS-1:0] bank_after;
+  logic [LOG_BANKS-1:0] request_bank_held;
+  logic [LOG_BANKS-1:0] request_bank_moved;
+  logic [LOG_BANKS-1:0] request_bank_next;
+
+  assign bank_here = LOG_BANKS'(1) << pointer_q[3:0];
+  assign bank_after = {bank_here[LOG_BANKS-2:0], bank_here[LOG_BANKS-1]};
+  assign request_bank_held = request_case[0][issued] ? bank_here : '0;
+  assign request_bank_moved = request_case[1][issued] ? bank_after : '0;
+  assign request_bank_next = granted ? request_bank_moved : request_bank_held;
+
   // DEGREE UPDATE
   logic       report_any;
   logic [3:0] useful_next;
@@ -168,43 +186,96 @@ module tpf_stream
     end
   end
 
+  // The arbiters register their eligibility, so they take the degree that the stream
+  // holds after the edge. The allocate arrives late, so they pick the initial degree
+  // themselves.
+  logic [2:0] degree_kept;
+  logic [2:0] degree_d;
+
+  always_comb begin
+    if (!rst_local_n) begin
+      degree_kept = '0;
+    end else if (!release_stream && valid_q && report_any) begin
+      degree_kept = degree_next;
+    end else begin
+      degree_kept = degree_q;
+    end
+  end
+
+  assign degree_d = allocate ? initial_degree_minus_one : degree_kept;
+
+  always_ff @(posedge stream_clk) begin
+    degree_q <= degree_d;
+  end
+
+  // ISSUE CANDIDATE
+  // The issue arbiter takes a registered candidate, formed from the next state of the
+  // valid flag, the lookahead entries and the issue pointer.
+  logic       valid_d;
+  logic [1:0] entry_full_d;
+  logic       issue_d;
+
+  always_comb begin
+    valid_d = valid_q;
+    entry_full_d = entry_full_q;
+    issue_d = issue_q;
+    if (!rst_local_n) begin
+      valid_d = 1'b0;
+      entry_full_d = '0;
+      issue_d = 1'b0;
+    end else if (allocate) begin
+      valid_d = 1'b1;
+      entry_full_d = '0;
+      issue_d = 1'b0;
+    end else if (release_stream) begin
+      valid_d = 1'b0;
+      entry_full_d = '0;
+    end else if (valid_q) begin
+      for (int e = 0; e < 2; e++) begin
+        if (arrived && fill_q == 1'(e)) begin
+          entry_full_d[e] = 1'b1;
+        end else if (issued && issue_q == 1'(e)) begin
+          entry_full_d[e] = 1'b0;
+        end
+      end
+      issue_d = issue_q ^ issued;
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    valid_q <= valid_d;
+    entry_full_q <= entry_full_d;
+    issue_q <= issue_d;
+    candidate_q <= valid_d & entry_full_d[issue_d];
+  end
+
   // CONTROL REGISTERS
   always_ff @(posedge stream_clk) begin
     if (!rst_local_n) begin
-      valid_q <= 1'b0;
       request_bank_q <= '0;
       entry_busy_q <= '0;
-      entry_full_q <= '0;
       reserve_q <= 1'b0;
       fill_q <= 1'b0;
-      issue_q <= 1'b0;
       budget_q <= '0;
-      degree_q <= '0;
       useful_q <= '0;
       useless_q <= '0;
       report_count_q <= '0;
       wrapped_q <= 1'b0;
     end else if (allocate) begin
-      valid_q <= 1'b1;
       request_bank_q <= (allocate_start == head_position) ? '0 : (LOG_BANKS'(1) << allocate_start[3:0]);
       entry_busy_q <= '0;
-      entry_full_q <= '0;
       reserve_q <= 1'b0;
       fill_q <= 1'b0;
-      issue_q <= 1'b0;
       budget_q <= {1'b0, initial_degree_minus_one} + 4'd1;
-      degree_q <= initial_degree_minus_one;
       useful_q <= '0;
       useless_q <= '0;
       report_count_q <= '0;
       wrapped_q <= 1'b0;
     end else if (release_stream) begin
-      valid_q <= 1'b0;
       request_bank_q <= '0;
       entry_busy_q <= '0;
-      entry_full_q <= '0;
     end else if (valid_q) begin
-      request_bank_q <= request_next ? (LOG_BANKS'(1) << pointer_next[3:0]) : '0;
+      request_bank_q <= request_bank_next;
       budget_q <= budget_next;
       if (granted) begin
         wrapped_q <= (pointer_plus_one < start_q);
@@ -217,19 +288,12 @@ module tpf_stream
         end else if (issued && issue_q == 1'(e)) begin
           entry_busy_q[e] <= 1'b0;
         end
-        if (arrived && fill_q == 1'(e)) begin
-          entry_full_q[e] <= 1'b1;
-        end else if (issued && issue_q == 1'(e)) begin
-          entry_full_q[e] <= 1'b0;
-        end
       end
       reserve_q <= reserve_q ^ granted;
       fill_q <= fill_q ^ arrived;
-      issue_q <= issue_q ^ issued;
 
       // report counters
       if (report_any) begin
-        degree_q <= degree_next;
         if (interval_done) begin
           useful_q <= '0;
           useless_q <= '0;
@@ -266,13 +330,13 @@ module tpf_stream
   // OUTPUTS
   assign request_bank = request_bank_q;
   assign request_row = request_row_q;
-  assign issue_request = valid_q & entry_full_q[issue_q];
+  assign issue_request = candidate_q;
   assign issue_address = entry_data_q[issue_q];
   assign valid = valid_q;
   assign start = start_q;
   assign pointer = pointer_q;
   assign wrapped = wrapped_q;
-  assign degree_minus_one = degree_q;
+  assign degree_next_minus_one = degree_kept;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) issue_request |-> (budget_q != 4'd0));
@@ -280,5 +344,7 @@ module tpf_stream
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) request_granted |-> (request_bank_q != '0));
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) issue_granted |-> issue_request);
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0(request_bank_q));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) candidate_q == (valid_q & entry_full_q[issue_q]));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) allocate |-> allocate_possible);
 
 endmodule

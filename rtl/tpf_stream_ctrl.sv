@@ -24,10 +24,12 @@ module tpf_stream_ctrl
   input  logic [STREAM_COUNT-1:0][POSITION_WIDTH-1:0]   stream_start,
   input  logic [STREAM_COUNT-1:0][POSITION_WIDTH-1:0]   stream_pointer,
   input  logic [STREAM_COUNT-1:0]                       stream_wrapped,
-  input  logic [STREAM_COUNT-1:0][2:0]                  degree_minus_one,
+  input  logic [STREAM_COUNT-1:0][2:0]                  degree_next_minus_one,   // unless allocated
+  input  logic [2:0]                                    initial_degree_minus_one,
 
   // COMMANDS
   output logic [STREAM_COUNT-1:0]                       allocate,
+  output logic [STREAM_COUNT-1:0]                       allocate_possible,
   output logic [STREAM_COUNT-1:0]                       cancel,
   output logic [STREAM_COUNT-1:0]                       confirm,
   output logic [STREAM_COUNT-1:0]                       release_stream,
@@ -94,6 +96,7 @@ module tpf_stream_ctrl
   assign allocate_any = active & lookup_hit & ~tag_confirm & ~window_confirm;
 
   assign allocate = allocate_any ? victim_q : '0;
+  assign allocate_possible = lookup_valid ? victim_q : '0;
   assign touch = allocate | (confirm_any ? confirm_select : '0);
 
   always_ff @(posedge clk) begin
@@ -168,38 +171,46 @@ module tpf_stream_ctrl
 
   // VICTIM
   // The lowest free stream, else the oldest of the streams with the lowest degree. It is
-  // registered every cycle, and triggers come two cycles apart, so it is never stale.
-  logic [STREAM_COUNT-1:0] free_streams;
-  logic [STREAM_COUNT-1:0] free_pick;
-  logic [7:0]              degree_present;
-  logic [7:0]              lowest_degree;
-  logic [STREAM_COUNT-1:0] lowest_set;
-  logic [STREAM_COUNT-1:0] oldest;
-  logic [STREAM_COUNT-1:0] victim_next;
+  // registered every cycle, and triggers come two cycles apart, so it is never stale. The
+  // streams with the lowest degree are registered beside it, from the degrees that the
+  // streams hold after the edge. Both outcomes of the late allocate are formed, the
+  // victim taking the initial degree in one.
+  logic [STREAM_COUNT-1:0]      free_streams;
+  logic [STREAM_COUNT-1:0]      free_pick;
+  logic [1:0][STREAM_COUNT-1:0][2:0] degree_case;      // [allocated]
+  logic [1:0][7:0]              degree_present;
+  logic [1:0][7:0]              lowest_degree;
+  logic [1:0][STREAM_COUNT-1:0] lowest_set_case;
+  logic [STREAM_COUNT-1:0]      lowest_set_q;
+  logic [STREAM_COUNT-1:0]      oldest;
+  logic [STREAM_COUNT-1:0]      victim_next;
 
   assign free_streams = ~stream_valid;
   assign free_pick = STREAM_COUNT'(first_one(MAX_STREAMS'(free_streams)));
 
   always_comb begin
-    degree_present = '0;
-    for (int s = 0; s < STREAM_COUNT; s++) begin
-      degree_present = degree_present | (8'(1) << degree_minus_one[s]);
+    for (int a = 0; a < 2; a++) begin
+      degree_present[a] = '0;
+      for (int s = 0; s < STREAM_COUNT; s++) begin
+        degree_case[a][s] = (a == 1 && victim_q[s]) ? initial_degree_minus_one : degree_next_minus_one[s];
+        degree_present[a] = degree_present[a] | (8'(1) << degree_case[a][s]);
+      end
+      lowest_degree[a] = 8'(first_one(MAX_STREAMS'(degree_present[a])));
+      for (int s = 0; s < STREAM_COUNT; s++) begin
+        lowest_set_case[a][s] = lowest_degree[a][degree_case[a][s]];
+      end
     end
   end
 
-  assign lowest_degree = 8'(first_one(MAX_STREAMS'(degree_present)));
-
-  always_comb begin
-    for (int s = 0; s < STREAM_COUNT; s++) begin
-      lowest_set[s] = lowest_degree[degree_minus_one[s]];
-    end
+  always_ff @(posedge clk) begin
+    lowest_set_q <= allocate_any ? lowest_set_case[1] : lowest_set_case[0];
   end
 
   always_comb begin
     for (int i = 0; i < STREAM_COUNT; i++) begin
-      oldest[i] = lowest_set[i];
+      oldest[i] = lowest_set_q[i];
       for (int j = 0; j < STREAM_COUNT; j++) begin
-        oldest[i] = oldest[i] & (~lowest_set[j] | older[i][j]);
+        oldest[i] = oldest[i] & (~lowest_set_q[j] | older[i][j]);
       end
     end
   end
