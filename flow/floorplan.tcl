@@ -31,12 +31,10 @@ set macro_height [um [$log_master getHeight]]
 set macro_area [expr {16 * $log_width * $macro_height + 4 * $index_width * $macro_height}]
 
 # OUTLINE
-# The die height is found by bisection: the core less the pair footprints
-# (macros, channels and halos) and the keep-out must hold the cells at the
-# target utilization.
-proc free_area {die_height} {
-  global aspect_ratio core_margin keepout_area_share keepout_centre log_width index_width macro_height
-  set die_width [expr {$aspect_ratio * $die_height}]
+# The die is held at the released outline, so that every speed grade drops into the
+# same place on the chip. The free area left for the cells is reported beside it.
+proc free_area {die_width die_height} {
+  global core_margin keepout_area_share keepout_centre log_width index_width macro_height
   set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
   set blocked {}
   foreach footprint [pair_footprints $core $log_width $index_width $macro_height] {
@@ -51,42 +49,32 @@ proc free_area {die_height} {
   return [expr {$core_area - [union_area $blocked]}]
 }
 
-set low 100.0
-set high 600.0
-while {$high - $low > 0.01} {
-  set middle [expr {($low + $high) / 2}]
-  if {$cell_area / [free_area $middle] > $target_utilization} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-
-# The north log row must clear the keep-out's top edge, which sets a least
-# height where the cells alone would ask for less.
-proc north_row_clears {die_height} {
-  global aspect_ratio core_margin keepout_area_share keepout_centre macro_height
-  set side [expr {sqrt($keepout_area_share * $aspect_ratio) * $die_height}]
-  set keepout_top [expr {[lindex $keepout_centre 1] * $die_height + $side / 2}]
-  return [expr {$die_height - $core_margin - $macro_height >= $keepout_top + 0.5}]
-}
-set height_bound utilization
-while {![north_row_clears $high]} {
-  set high [expr {$high + 0.27}]
-  set height_bound keepout
-}
-
-# Core sides snap to whole rows and pairs of sites.
+lassign $die_size die_width die_height
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set core_height [expr {ceil(($high - 2 * $core_margin) / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect_ratio * $high - 2 * $core_margin) / (2 * $site_width)) * 2 * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+foreach {length step} [list $core_height $row_height $core_width [expr {2 * $site_width}]] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "outline: core side $length um is no whole number of $step um steps"
+  }
+}
+
+# The north log row must clear the keep-out's top edge.
+set side [expr {sqrt($keepout_area_share * $die_width * $die_height)}]
+set keepout_top [expr {[lindex $keepout_centre 1] * $die_height + $side / 2}]
+if {$die_height - $core_margin - $macro_height < $keepout_top + 0.5} {
+  error "outline: the north log row overlaps the keep-out"
+}
+set utilization [expr {$cell_area / [free_area $die_width $die_height]}]
+if {$utilization > $utilization_limit} {
+  error [format "outline: cells fill %.3f of the free area, over %.3f" $utilization $utilization_limit]
+}
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -113,11 +101,10 @@ cut_rows_around [list [expr {[lindex $obstruction 0] - $row_height}] [expr {[lin
   [expr {[lindex $obstruction 2] + $row_height}] [expr {[lindex $obstruction 3] + $row_height}]]
 
 # REPORT
-set free [free_area $die_height]
+set free [free_area $die_width $die_height]
 set report [open $out_dir/outline.rpt w]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $report [format "aspect %.3f" [expr {$die_width / $die_height}]]
-puts $report "height_set_by $height_bound"
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "keepout_um %.3f %.3f %.3f %.3f" {*}$keepout]

@@ -42,9 +42,12 @@ set slvt_share_limit 0.28
 
 # FLOORPLAN
 set site_name asap7sc7p5t
+# The outline of release 1.0.1, derived there at 53% utilization of the free
+# area and an aspect ratio of 1.3. It is held for every speed grade, and a
+# netlist that would fill more than the limit of the free area stops the stage.
 set core_margin 2.16
-set aspect_ratio 1.3
-set target_utilization 0.53
+set die_size {213.948 164.700}
+set utilization_limit 0.58
 set keepout_area_share 0.04
 set keepout_centre {0.40 0.60}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}

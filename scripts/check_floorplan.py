@@ -8,12 +8,11 @@ import subprocess
 import sys
 
 SETTINGS = [
-    "target_utilization", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
+    "die_size", "utilization_limit", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
     "pair_halo", "log_master_name", "index_master_name", "scan_chain_count", "signal_layers",
     "clock_layers", "west_pin_layer", "south_pin_layer", "tech_lef", "cell_lefs", "macro_lefs",
     "scan_swap", "tap_cell",
 ]
-UTILIZATION_TOLERANCE = 0.01
 KEEPOUT_SHARE_TOLERANCE = 0.002
 KEEPOUT_CENTRE_TOLERANCE_UM = 0.5
 KEEPOUT_SQUARE_TOLERANCE_UM = 0.3
@@ -304,10 +303,14 @@ def check_utilization(design, scan_design, cells, settings, footprints, keepout,
                 total += cell["size"][0] * cell["size"][1]
         return total
 
+    die = design["die"]
+    width, height = (float(value) for value in settings["die_size"])
+    report.check(abs(die[2] - die[0] - width) < 1e-6 and abs(die[3] - die[1] - height) < 1e-6,
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the held outline {width:.3f} x {height:.3f}")
     start = cell_area(scan_design) / free
-    target = float(settings["target_utilization"][0])
-    report.check(abs(start - target) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * start:.1f}% of {free:.0f} um2 free area ({100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+    limit = float(settings["utilization_limit"][0])
+    report.check(start <= limit,
+                 f"starting utilization {100 * start:.1f}% of {free:.0f} um2 free area (at most {100 * limit:.0f}%)")
     print(f"INFO  placed utilization {100 * cell_area(design) / free:.1f}% of the free area")
 
 
