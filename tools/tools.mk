@@ -52,12 +52,53 @@ define equivalence_run
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 endef
 
+# RTL AGAINST A RELEASE
+# The release's reference is proven against a synthesis of the current RTL,
+# with registers free, from all three resets held low for three cycles. The
+# argument is the check's real folder, which holds the list of released
+# sources and the synthesis. A reference or job that cannot be written exits
+# 9, apart from the checker's own codes, and a run past the budget is ended.
+HISTORY_EQ_BUDGET_S ?= 1200
+
+define history_proof
+( cd $(1) && mkdir -p proof/in && \
+  $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+    --remove-port scan_out --findings proof/in/findings.txt -o proof/in/ref.v $$(cat released_sources.txt) && \
+  sed -e 's/\bscan_out, *//; s/, *scan_out\b//' \
+      -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+    synth/$(DESIGN_TOP).v > proof/in/net.v && \
+  cp -r synth/stages proof/in/st && \
+  { echo "input_paths:"; \
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+    echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]"; \
+    echo "mode: reset"; \
+    echo "registers: free"; \
+    echo "reset: {rst_n: 0, pf_rst_n: 0, cfg_rst_n: 0}"; \
+    echo "reset_cycles: 3"; \
+    echo "golden_x: free"; \
+    echo "coarse_cells: true"; \
+    echo "clock: ['clk']"; \
+    echo "constants: {scan_en: 0}"; \
+    echo "hints: ['in/st']"; \
+    echo "threads: $(THREADS)"; \
+    echo "budget_wall_s: $(HISTORY_EQ_BUDGET_S)"; \
+    echo "report_json: 'report.json'"; \
+    echo "log_file: 'eqcheck.log'"; } > proof/job.yaml || exit 9; \
+  cd proof && timeout $$(($(HISTORY_EQ_BUDGET_S) + 600)) $(EQCHECK) --config job.yaml )
+endef
+
 # SIMULATION
 # The project's checks run generated benches on gate-level netlists in four
 # states. The bench's top module is the argument, and the file list is
 # appended to the command.
 SIM := poppy
 gate_sim = $(SIM) sim --top $(1) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f
+
+# The RTL comparison runs its seeds side by side, one thread each.
+history_sim = $(SIM) sim --top $(1) --threads 1 --build-threads 1 --timescale 1ns/1ps -f
 
 # TOOLS ON THE MACHINE
 REQUIRED_TOOLS := make python3 signoff verilator openroad klayout $(SYNTH) $(PNR) $(EQCHECK)
