@@ -158,6 +158,72 @@ EQ_LIBS = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $$slow_libs $$macr
 equivalence: detail-place
 	$(equivalence_run)
 
+# RTL AGAINST THE RELEASE
+# The current RTL must behave at the ports cycle for cycle as the RTL of a
+# release, which is taken from the repository's history. The equivalence
+# checker tries first, on the release's reference and a synthesis of the
+# current RTL. Where it decides nothing, both RTLs run side by side in one
+# simulation on random stimulus, the released modules renamed by a prefix,
+# and every output is compared on every cycle.
+# Release 1.0.1
+HISTORY_COMMIT ?= 215ebeb
+HISTORY_RELEASE ?= 1.0.1
+HISTORY_RTL ?= $(RTL_LIST)
+HISTORY_OUT ?= build/history
+HISTORY_PROOF ?= 1
+HISTORY_SEEDS ?= 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16
+HISTORY_BIST_SEEDS ?= 3,6,9,12,15
+HISTORY_CYCLES ?= 300000
+HISTORY_BENCH := tests/history/tpf_history_tb.sv
+CHECK_HISTORY = $(PYTHON) scripts/check_rtl_history.py
+
+.PHONY: check-rtl-history check-rtl-history-cases
+
+# The cell models' rule stands further down, so they are made on the way.
+check-rtl-history:
+	@$(MAKE) --no-print-directory $(CELL_TABLE)
+	@rm -rf $(HISTORY_OUT)
+	@mkdir -p $(HISTORY_OUT)/synth
+	@$(CHECK_HISTORY) prepare --release $(HISTORY_RELEASE) --commit $(HISTORY_COMMIT) --rtl $(HISTORY_RTL) \
+	  --prefix released_ $(addprefix --model ,$(CHECK_MACRO_MODELS) $(CELL_MODELS)) --bench $(HISTORY_BENCH) \
+	  --out $(HISTORY_OUT)
+	@if [ "$(HISTORY_PROOF)" != 1 ]; then \
+	  echo off > $(HISTORY_OUT)/proof.status; \
+	elif FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(HISTORY_RTL) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
+	    SYNTH_OUT=$(HISTORY_OUT)/synth STREAM_COUNT= $(SYNTH_RUN) > $(HISTORY_OUT)/proof.log 2>&1; then \
+	  start=$$(date +%s); \
+	  $(call history_proof,$$(realpath -m $(HISTORY_OUT))) >> $(HISTORY_OUT)/proof.log 2>&1; \
+	  echo $$? $$(($$(date +%s) - start)) > $(HISTORY_OUT)/proof.status; \
+	else \
+	  echo synthesis > $(HISTORY_OUT)/proof.status; \
+	fi
+	@$(CHECK_HISTORY) judge --release $(HISTORY_RELEASE) --proof-status $(HISTORY_OUT)/proof.status \
+	  --proof-log $(HISTORY_OUT)/proof.log --simulator '$(call history_sim,tpf_history_tb)' --seeds $(HISTORY_SEEDS) \
+	  --bist-seeds $(HISTORY_BIST_SEEDS) --cycles $(HISTORY_CYCLES) --jobs $(THREADS) --out $(HISTORY_OUT)
+
+# The check must fail on each case of tests/cases/history, an edit of one
+# file in a copy of the current RTL, and name the port that differs. The
+# first case runs the whole check. The second, a credit given back a cycle
+# late, shows only under traffic, so it runs the simulation alone.
+HISTORY_CASES := build/history_cases
+HISTORY_CASE_REASON := differs from release $(HISTORY_RELEASE) at the ports: (pf_valid at cycle|the equivalence checker)
+history_case_args = HISTORY_RTL=$(HISTORY_CASES)/$(1)/rtl/files.f HISTORY_OUT=$(HISTORY_CASES)/$(1)/check
+
+define history_case
+	@rm -rf $(HISTORY_CASES)/$(1)
+	@mkdir -p $(HISTORY_CASES)/$(1)
+	@cp -r rtl $(HISTORY_CASES)/$(1)/
+	@sed -i -f tests/cases/history/$(1).sed $(HISTORY_CASES)/$(1)/rtl/$(2)
+	@! cmp -s rtl/$(2) $(HISTORY_CASES)/$(1)/rtl/$(2) || { echo "the case $(1) leaves rtl/$(2) unchanged"; exit 1; }
+endef
+
+check-rtl-history-cases:
+	@mkdir -p $(CHECK_CASES)
+	$(call history_case,one_cycle,tpf_filter.sv)
+	$(call history_case,late_credit,tpf_issue.sv)
+	$(call expect_failure,check-rtl-history,history_one_cycle,$(call history_case_args,one_cycle),$(HISTORY_CASE_REASON))
+	$(call expect_failure,check-rtl-history,history_late_credit,$(call history_case_args,late_credit) HISTORY_PROOF=0,$(HISTORY_CASE_REASON))
+
 # PICTURE
 # Drawn at a quarter micron a pixel, where single cells still show, then
 # shrunk to a few colours.

@@ -19,9 +19,9 @@ def write_file_list(path, files):
         handle.write("\n".join(os.path.abspath(name) for name in files) + "\n")
 
 
-def run(command, file_list, log_path, limit_s):
-    """Runs the command with the file list appended; returns (exit code, log text, seconds)."""
-    arguments = shlex.split(command) + [file_list]
+def run(command, file_list, log_path, limit_s, plusargs=()):
+    """Runs the command with the file list and the plusargs appended; returns (exit code, log text, seconds)."""
+    arguments = shlex.split(command) + [file_list] + list(plusargs)
     start = time.monotonic()
     with open(log_path, "w") as log:
         process = subprocess.Popen(arguments, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
