@@ -237,7 +237,10 @@ module tpf_history_tb;
   endfunction
 
   task automatic drive_resets();
-    if (engine_left == 0 && engine_gap-- <= 0) begin
+    if (engine_left == 0) engine_gap--;
+    if (link_left == 0) link_gap--;
+    if (cfg_left == 0) cfg_gap--;
+    if (engine_left == 0 && engine_gap < 0) begin
       engine_left = random_range(3, 10);
       engine_resets++;
       engine_gap = reset_gap();
@@ -249,12 +252,12 @@ module tpf_history_tb;
         cfg_resets++;
       end
     end
-    if (link_left == 0 && link_gap-- <= 0) begin
+    if (link_left == 0 && link_gap < 0) begin
       link_left = random_range(3, 10);
       link_resets++;
       link_gap = reset_gap();
     end
-    if (cfg_left == 0 && cfg_gap-- <= 0) begin
+    if (cfg_left == 0 && cfg_gap < 0) begin
       cfg_left = random_range(3, 10);
       cfg_resets++;
       cfg_gap = reset_gap();
@@ -262,7 +265,10 @@ module tpf_history_tb;
     rst_n = engine_left == 0;
     pf_rst_n = link_left == 0;
     cfg_rst_n = cfg_left == 0;
-    if (engine_left > 0 && --engine_left == 0) configure_after_reset();
+    if (engine_left > 0) begin
+      engine_left--;
+      if (engine_left == 0) configure_after_reset();
+    end
     if (link_left > 0) link_left--;
     if (cfg_left > 0) cfg_left--;
   endtask
@@ -605,18 +611,24 @@ module tpf_history_tb;
     end
 
     // new work
-    if (enable_off_left > 0 && --enable_off_left == 0) cfg_queue.push_back(write_request(REG_CTRL, 32'd1));
-    if (cfg_traffic_gap-- <= 0) begin
+    if (enable_off_left > 0) begin
+      enable_off_left--;
+      if (enable_off_left == 0) cfg_queue.push_back(write_request(REG_CTRL, 32'd1));
+    end
+    cfg_traffic_gap--;
+    if (cfg_traffic_gap < 0) begin
       random_cfg_traffic();
       cfg_traffic_gap = random_range(20, 1500);
     end
-    if (bist_runs && !bist_polling && bist_gap-- <= 0) begin
+    if (bist_runs && !bist_polling) bist_gap--;
+    if (bist_runs && !bist_polling && bist_gap < 0) begin
       cfg_queue.push_back(write_request(REG_BIST_CTRL, 32'd1));
       bist_starts++;
       bist_polling = 1'b1;
       bist_gap = random_range(cycle_limit / 4, cycle_limit / 2);
     end
-    if (bist_polling && agent_state == AGENT_IDLE && cfg_queue.size() == 0 && bist_poll_gap-- <= 0) begin
+    if (bist_polling && agent_state == AGENT_IDLE && cfg_queue.size() == 0) bist_poll_gap--;
+    if (bist_polling && agent_state == AGENT_IDLE && cfg_queue.size() == 0 && bist_poll_gap < 0) begin
       cfg_queue.push_back(read_request(REG_BIST_STATUS));
       bist_poll_gap = random_range(10, 200);
     end
@@ -646,7 +658,8 @@ module tpf_history_tb;
     if (running) begin
       cycle++;
       compare_outputs();
-      if (phase_left-- <= 0) next_phase();
+      phase_left--;
+      if (phase_left < 0) next_phase();
       drive_resets();
       drive_triggers();
       drive_reports();
