@@ -284,3 +284,104 @@ What was checked and what was not
   simulated. Capture uses the functional paths, which are timed in ``func``.
 - ``scan_en`` is held constant in every signed-off mode, so its change between shift and
   capture is not timed.
+
+RTL against the release
+-----------------------
+
+A change of the RTL that is meant to keep its behaviour, such as a restructure for timing,
+must leave the ports exactly as they were in release 1.0.1. ``make check-rtl-history``
+checks this. It takes the released RTL from the repository's history (commit 215ebeb,
+``HISTORY_COMMIT``) and compares it with the RTL in the working tree, cycle for cycle at
+every output. Two methods are tried in turn, and the verdict line names the one that
+decided.
+
+- The equivalence checker compares the released RTL with a synthesis of the current RTL.
+  Both start from all three resets held low together for three cycles, ``scan_en`` is held
+  at 0 and ``scan_out`` is left out, as in the proof of the placed netlist. Registers need
+  not match one to one, and the 20 macros are compared at their pins. The budget is 20
+  minutes. A proof passes the check and a difference fails it.
+- Where the checker gives no answer or refuses the job, both RTLs run side by side in one
+  simulation on the same random inputs, the released modules renamed with a prefix. Every
+  output is compared at every cycle, and the first difference stops the run with its cycle,
+  port and both values. A bit that the release leaves unknown is not judged, because
+  datapath registers have no reset.
+
+The bench, ``tests/history/tpf_history_tb.sv``, drives the ports as the slice would:
+
+- each of the three resets 4 to 8 times at random cycles, held low for 3 to 10 cycles, and
+  ``rst_n`` sometimes together with one of the link resets;
+- triggers that mostly replay short address sequences from a pool of 12, in bursts of one
+  to four interleaved sequences, so that streams allocate and a second pass confirms them,
+  mixed with fresh addresses, aliases in ``a[33:28]``, prefetch hits on recent requests, bad
+  parity and reserved kinds, with a gap between triggers that changes from 0 to 80 cycles;
+- reports for recent and for random streams, of all four kinds, some with bad parity;
+- one credit for each request, returned after 1 to 400 cycles, so that the counter also
+  stands at 0 for a while;
+- after every ``rst_n``, random legal values of ``DEGREE``, ``STREAM_IDLE`` and ``CTRL``,
+  then random reads, writes, periods with ``CTRL.enable`` at 0, counter clears and requests
+  that draw each error code, and in seeds 3, 6, 9, 12 and 15 MBIST, started and polled
+  until done.
+
+Each of 16 seeds runs 300,000 cycles, four at a time. Each must reach at least 10,000
+triggers, 2,000 prefetches from 16 streams, 500 allocations, 100 confirmations, 20 filter
+drops, 100 configuration responses with 5 errors among them, 3 resets of each kind and,
+where it runs MBIST, one finished test, or the check fails. ``HISTORY_PROOF=0`` runs the
+simulation alone.
+
+Today the RTL equals the released RTL, and the checker proves it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Run
+     - Result
+     - Time
+   * - ``make check-rtl-history``
+     - proven by the equivalence checker (12 s)
+     - 21 s
+   * - ``make check-rtl-history HISTORY_PROOF=0``
+     - no difference in 4,800,000 cycles over 16 seeds, with 1,143,320 triggers, 845,380
+       prefetches, 280,930 allocations, 288,387 confirmations, 13,952 configuration
+       responses and 9 finished MBIST runs
+     - 30 s
+
+We also tried the check once on a restructure that keeps the behaviour, an edit of the
+working tree that was then taken back: the issue arbiter read the zero test of the credit
+counter from a register of its own, computed from the counter's next value. The checker
+gave no answer (exit 2 after 938 s, no relation found between the registers), and the
+simulation found no difference in its 4,800,000 cycles, so the check passed by random
+stimulus in 16 minutes. A restructure of the kind planned for the faster speed grade should
+therefore be expected to fall to the simulation.
+
+``make check-rtl-history-cases`` runs the check on two edits of a copy of the RTL, kept in
+``tests/cases/history``. It passes only if the check fails on each, either because the
+simulation names ``pf_valid`` or because the checker finds a difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Case
+     - Edit
+     - Result
+   * - ``one_cycle``
+     - ``pf_valid`` registered one cycle more
+     - The checker finds a difference in ``pf_valid`` after 915 s. The simulation alone
+       finds it at cycle 2 of seed 1, where the release drives 0 and the edit still X.
+   * - ``late_credit``
+     - a dropped candidate's credit given back one cycle late
+     - Run by simulation alone, since it shows only under traffic. ``pf_valid`` differs at
+       cycle 387 of seed 1, and each of the 16 seeds finds it, the last at cycle 20,589.
+
+The whole case run takes about 16 minutes, most of it the checker's.
+
+What the check leaves out:
+
+- The proof starts from all three resets asserted together. The simulation covers each
+  reset alone and in pairs, but only on its random stimulus, which is evidence and not a
+  proof.
+- A bit that the release leaves unknown is not compared, so a restructure may drive a value
+  there, for example ``pf_data`` before the first request.
+- ``scan_en`` is held at 0 in both methods, so shift is not compared.
+- Both RTLs are compared at the build value of 24 streams.
