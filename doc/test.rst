@@ -308,7 +308,7 @@ decided.
 
 The bench, ``tests/history/tpf_history_tb.sv``, drives the ports as the slice would:
 
-- each of the three resets 4 to 8 times at random cycles, held low for 3 to 10 cycles, and
+- each of the three resets 4 to 9 times at random cycles, held low for 3 to 10 cycles, and
   ``rst_n`` sometimes together with one of the link resets;
 - triggers that mostly replay short address sequences from a pool of 12, in bursts of one
   to four interleaved sequences, so that streams allocate and a second pass confirms them,
