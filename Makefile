@@ -264,7 +264,10 @@ routed-picture: $(PICTURE_DIR)/routed.png
 # other fails, and the target fails if either does. The hand-off views are
 # built first, since sign-off compares the committed ones with them.
 # SIGNOFF_ARGS passes options such as --record. It is not part of CI.
-SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases
+# The RTL is the same at every grade, so its comparison with the released RTL
+# runs with the 800 MHz grade alone.
+SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases \
+	$(if $(filter 800,$(GRADE)),check-rtl-history check-rtl-history-cases)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADE := -D grade=$(GRADE) -D design=$(DESIGN_JSON)
