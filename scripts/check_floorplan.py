@@ -355,7 +355,7 @@ def check_chains(design, settings, report):
     flops = {name for name, component in components.items() if component["master"] in scan_masters}
 
     def is_repeater(instance):
-        return re.match(r"(BUF|INV|HB)", components[instance]["master"]) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", components[instance]["master"]) is not None
 
     def reachable(net):
         """The scan inputs and scan output ports that a net reaches through repeaters."""
