@@ -5,6 +5,7 @@ Uturuncu-TPF is the temporal replay prefetch engine of one L3 slice. It logs the
 address of every L3 miss in a circular history, finds the previous occurrence of a new
 miss through an index table, and replays the addresses that followed it as prefetches.
 The block is hardened once, flat, in ASAP7 at 800 MHz, and placed 32 times on the chip.
+A second speed grade builds the same RTL in the same outline at 900 MHz (see Speed grades).
 What the ports see is specified in the interface document (*Uturuncu-TPF interface*).
 
 Data flow
@@ -141,14 +142,15 @@ interleaved sequences.
 Arbitration
 -----------
 
-Each stream registers its one-hot bank request and its eligibility, so the 16 bank
-arbiters start from registers. Each bank arbiter is a round-robin over ``STREAM_COUNT``
+Each stream registers its one-hot bank request, and every bank arbiter registers each
+stream's eligibility from the round count and the degree that the stream holds after the
+edge, so the 16 bank arbiters start from registers. Each bank arbiter is a round-robin over ``STREAM_COUNT``
 requesters, masked by degree eligibility from a 3-bit round counter. The crossbar is an
 AND-OR multiplexer per stream and bit, selected by the one-hot grant delayed to the read
 data's cycle. It grows linearly with ``STREAM_COUNT``.
 
-The issue arbiter works the same way over the streams with a word and budget. It stops at
-zero credits.
+The issue arbiter works the same way over the streams with a word and budget, each
+stream registering its candidate. It stops at zero credits.
 
 Clocking and modes
 ------------------
@@ -170,10 +172,10 @@ stays short and clear of the keep-out.
      - Period
      - Case analysis
    * - ``func``
-     - 1.25 ns
+     - 1.25 ns (800 MHz grade), 1.111 ns (900 MHz grade)
      - ``scan_en`` = 0, BIST-active bit free
    * - ``mbist``
-     - 1.25 ns
+     - as ``func``
      - ``scan_en`` = 0, BIST-active bit = 1
    * - ``shift``
      - 10 ns
@@ -181,7 +183,7 @@ stays short and clear of the keep-out.
 
 The BIST-active bit is the output of one register in the BIST controller that drives
 about 1,000 collar selects. It has no case analysis in ``func``, so the select tree and the
-BIST paths are timed at 1.25 ns there too.
+BIST paths are timed at the functional period there too.
 
 The macro clock pins are taken off the register tree and given a branch of their own, at
 least 40 ps ahead of the registers' mean arrival at the fast corner. With the port
@@ -224,6 +226,76 @@ The budgets come from 1,250 ps less the uncertainty (35 ps), the capture registe
 (about 25 ps) and the 5% derate on what is left. The port budgets are 1,250 ps less the
 outside delay, the uncertainty and the derate.
 
+Speed grades
+------------
+
+The same RTL is built at two grades from one tree. Each grade has its own build folder,
+sign-off configuration name, hand-off views and run record, and both keep the outline,
+pins, macros and keep-out of release 1.0.1, so either drops into the same place on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``func``, ``mbist``
+     - ``shift``
+     - Design description
+     - Sign-off name
+   * - 800 MHz
+     - 1,250 ps
+     - 10,000 ps
+     - ``design.json``
+     - ``tpf-800``
+   * - 900 MHz
+     - 1,111 ps
+     - 10,000 ps
+     - ``design_900.json``
+     - ``tpf-900``
+
+The port budgets are the specification's outside delays in ps, and they do not scale with
+the period. At 1,111 ps the block therefore keeps less of each port path than a share in
+proportion would give it. The table gives the inside budget, the period less the outside
+delay and the 35 ps of setup uncertainty, and what a proportional outside delay (8/9 of
+the 800 MHz figure) would have left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 800 MHz
+     - Inside at 900 MHz
+     - In proportion at 900 MHz
+   * - ``trig_*``
+     - 440 ps
+     - 775 ps
+     - 636 ps
+     - 685 ps
+   * - ``rpt_*``
+     - 500 ps
+     - 715 ps
+     - 576 ps
+     - 632 ps
+   * - ``pf_*``, ``rst_n``, scan ports
+     - 625 ps
+     - 590 ps
+     - 451 ps
+     - 520 ps
+   * - ``cfg_*``
+     - 685 ps
+     - 530 ps
+     - 391 ps
+     - 467 ps
+
+Every port is registered at the block's edge, so these paths are a port register and its
+wire. The internal paths lose 139 ps each. At 1,111 ps the released layout failed 728
+endpoints by up to 124 ps in the flow's timer, most of them from a stream's degree through
+a bank arbiter's eligibility into another stream's request. The arbiters' eligibility, the
+issue candidates, the lowest-degree set and the index bank selects are therefore registered
+one cycle ahead from the next state of the registers they come from, and the stream clock
+gates open on every lookup that could allocate their stream. Nothing changes at the ports.
+The record of the closure is in the runs folder (900 MHz grade).
+
 Constraints
 -----------
 
@@ -234,8 +306,8 @@ That file holds what every mode shares: the uncertainty, the derates, the port d
 and loads, and the port budgets per interface. A budget is therefore changed in one
 place. Everything is written in ps and fF.
 
-The clock ``clk`` has a period of 1,250 ps in ``func`` and ``mbist`` and 10,000 ps in
-``shift``, with 35 ps of setup and 8 ps of hold uncertainty in every mode. Cells and nets
+The clock ``clk`` has the grade's period in ``func`` and ``mbist`` (1,250 ps or 1,111 ps,
+set in ``tpf_grade.sdc`` from ``TPF_GRADE``) and 10,000 ps in ``shift``, with 35 ps of setup and 8 ps of hold uncertainty in every mode. Cells and nets
 carry a 5% derate, early and late. The macros have only a typical view, so their delays
 carry 10% each way, and their setup and hold times are raised by 10% (55 ps), which gives
 the 63 ps of hold at a macro input used above.
@@ -297,7 +369,7 @@ the functional figure:
 
 - ``func``: ``scan_en`` is 0, because scan shift is off in functional operation. The
   BIST-active register has no case analysis, so its select tree to the collars and the
-  BIST paths into the macros are timed at 1.25 ns (DR-4 in the design review).
+  BIST paths into the macros are timed at the functional period (DR-4 in the design review).
 - ``mbist``: ``scan_en`` is 0, and the BIST-active register is 1, so only the BIST paths
   into the macros are timed. The case analysis is set on the register's output pin
   (``u_mbist.bist_active_q$*/QN``). Synthesis keeps the register's true value and the
@@ -349,8 +421,11 @@ synthesis.
 Floorplan
 ---------
 
-The outline is derived from the cell area, not chosen. The free area is the core less the
-macros, their halos and the keep-out, and the standard cells after scan fill 53% of it.
+The outline was derived from the cell area of release 1.0.1, where the standard cells after
+scan filled 53% of the free area, the core less the macros, their halos and the keep-out.
+It is now held at 213.948 x 164.700 um for both speed grades, so that either grade drops
+into the same place on the chip. The changed RTL of the speed grades fills about 57% of the
+free area at both grades, and the floorplan stage stops above 60%.
 
 - Macros: 16 x 8.93 x 42 + 4 x 16.72 x 42 = 8,810 um2.
 - Halos: a 10 um pin channel between the two macros of a pair and 4 um round each pair,
@@ -362,7 +437,8 @@ macros, their halos and the keep-out, and the standard cells after scan fill 53%
 For the first cut at 24 streams, about 7,000 um2 of cells need 13,200 um2 of free area.
 With about 9,100 um2 of halos and channels, the core is (13,200 + 8,810 + 9,100) / 0.96 =
 32,400 um2, which at 1.3:1 is about 205 x 158 um with a keep-out of 36 um on a side centred
-at (82, 95) um. The floorplan script repeats this from the synthesized cell area.
+at (82, 95) um. The floorplan script repeated this from the synthesized cell area until the
+outline was held.
 
 - The log banks form facing pairs with a shared pin channel, four pairs in a north row
   along the top edge and four in a south row raised 10 um off the bottom edge, both from
