@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it. Each finding
 below came with a failing case, and the plan was fixed for every one without easing a
 requirement. A second reading of the plan against the requirements added the R2 rows.
-Later faults found by the project are added at the end.
+Later faults found by the project are added at the end, and the G rows give the risks of
+the 900 MHz grade with the run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +141,53 @@ Later faults found by the project are added at the end.
      - Closed. The placer aims at 57% density, and ``make check-band`` finds no 10 um bin
        of the band over 65%, 61.8% at most after placement and 63.4% after routing (see
        below).
+   * - G-1
+     - serious
+     - The restructure for the 900 MHz grade (eligibility, issue candidate, lowest-degree
+       set and index bank selects registered one cycle ahead, a wider stream clock-gate
+       enable) could change what the ports see in some cycle.
+     - Every new register is formed from the next state of the registers it stands for,
+       and the late grant or allocate picks between formed values last.
+     - ``make check-rtl-history`` against the RTL of release 1.0.1 (the equivalence checker
+       gives no answer on it, and 16 seeds of random stimulus, 4.8 million cycles, show no
+       difference at any port), and the held bench's 15 runs at both periods.
+   * - G-2
+     - moderate
+     - A stream's clock gate now opens on every lookup whose victim is the stream, so a
+       free stream's registers see edges that the released RTL never gave them.
+     - On such an edge every register of a free stream takes its own value (no grant,
+       arrival or issue is possible while it is free).
+     - ``make check-rtl-history``, ``make check-gating`` (every stream register behind its
+       gate) and the power figure of the workload run at both grades.
+   * - G-3
+     - moderate
+     - The added registers and the tighter synthesis fill the held outline more: the
+       starting utilization rises from 53% to about 57%, and the band could pass 65%.
+     - The floorplan stage and the floorplan check stop above 60%, and the placer keeps
+       its 57% density aim.
+     - ``make check-band`` and ``make check-floorplan`` on both grades, and routing with no
+       violation at both.
+   * - G-4
+     - moderate
+     - The port budgets stay in ps at 900 MHz, so the block keeps 139 ps less of every
+       port path than at 800 MHz, more than a share in proportion would take.
+     - Every port is registered at the edge, and each grade's hand-off SDCs carry its own
+       period and values.
+     - Sign-off setup and hold at every port in ``func`` and ``mbist`` at both grades, and
+       ``make check-views`` on each grade's views.
+   * - G-5
+     - moderate
+     - The macro power is the specification's figure per macro at any clock, so the drop
+       at 900 MHz leaves out the macros' higher rate.
+     - The README gives the drop that the power report's own figures imply with the
+       macros' power scaled by 9/8.
+     - Sign-off power and drop at 900 MHz, and the scaled figure worked out from its
+       reports.
+   * - G-6
+     - minor
+     - Mutants in the new logic survive the held bench, which may not be changed.
+     - Each survivor is listed in the pending list with its cause.
+     - Sign-off mutants at 27 of 30, control logic 18 of 20.
 
 Stream band density
 -------------------

@@ -23,6 +23,14 @@ release-1.0.1.rst           GDS, window slide     +6.8                 0        
 release-1.0.1.rst           global route, slide   -49.7                -82.6     +45.0               0            not routed  not kept
                             and 1.62 um margin
 release-1.0.1.rst           release bars          +46.4, sign-off      0         +11.7, sign-off     0            0           8,562 um2, 59%
+grade-900.rst               1.0.1 layout read     -123.7               -21,774   not timed           0            0           8,562 um2, 59%
+                            at 1.111 ns
+grade-900.rst               GDS, 900 MHz, first   +21.9, sign-off      0         +12.9, sign-off     0            0           not kept
+                            changed RTL
+grade-900.rst               GDS, 800 MHz,         +33.9, sign-off      0         +12.6, sign-off     0            0           not kept
+                            changed RTL
+release-1.1.rst             release, 800 MHz      +33.9, sign-off      0         +12.6, sign-off     0            0           9,174 um2, 58%
+release-1.1.rst             release, 900 MHz      +21.9, sign-off      0         +12.9, sign-off     0            0           9,304 um2, 58%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
