@@ -1,11 +1,13 @@
 Uturuncu-TPF integration notes
 ==============================
 
-Uturuncu-TPF is hardened once, flat, and placed in each of the 32 L3 slices. The block is a
-rectangle of 213.948 x 164.700 um (35,237 um2) with one clock, three synchronous resets and
-pins on its west and south edges only. Its supply pins are the M9 straps of its own grid,
-which take power from the micro-bumps of the stacked cache die above it. The TSV field of
-that die crosses the block through a square keep-out.
+Uturuncu-TPF is hardened once, flat, and placed in each of the 32 L3 slices. It is built at
+two speed grades, 800 MHz and 900 MHz, from the same RTL, and both grades have the outline,
+pins and LEF abstract described here. The block is a rectangle of 213.948 x 164.700 um
+(35,237 um2) with one clock, three synchronous resets and pins on its west and south edges
+only. Its supply pins are the M9 straps of its own grid, which take power from the
+micro-bumps of the stacked cache die above it. The TSV field of that die crosses the block
+through a square keep-out.
 
 What the ports do is specified in the interface document (*Uturuncu-TPF interface*), and
 the constraints are derived in the specification (*Uturuncu-TPF specification*,
@@ -111,8 +113,10 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
 1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
 meets exactly one buffer, so an input presents one buffer input and an output is driven by
-one buffer (``BUFx2_ASAP7_75t_R`` at 178 of the 197, larger ones at the rest). The ``clk``
-pin meets two ``BUFx16f_ASAP7_75t_R`` side by side, the roots of the register tree and of
+one buffer. The buffer is a ``BUFx2`` at 158 of the 197 ports at 800 MHz and at 191 at
+900 MHz (38 of them the SLVT ``BUFx2_ASAP7_75t_SL``), and a larger one at the rest, as the
+sign-off timing tables of the release 1.1 runs give them. The ``clk`` pin meets two
+``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register tree and of
 the macro branch.
 
 The slice connects each interface to the unit that it faces:
@@ -186,21 +190,23 @@ above it, if the chip holds the whole path to that limit.
 Clock
 -----
 
-The block has one clock, ``clk``, at 800 MHz in ``func`` and ``mbist`` and 100 MHz in
-``shift``. The ``clk`` pin drives two root buffers, one for the block's register tree and one
-for a separate macro branch.
+The block has one clock, ``clk``. It runs at 800 MHz or 900 MHz in ``func`` and ``mbist``,
+by grade (1,250 ps or 1,111 ps), and at 100 MHz in ``shift`` at both grades. The ``clk`` pin
+drives two root buffers, one for the block's register tree and one for a separate macro
+branch.
 
 - The slice must balance the block's insertion delay, which is the mean clock arrival at
-  the block's registers counted from the ``clk`` pin (`Clock figures`_ gives it at SS and
-  FF). The slice's tree therefore reaches the ``clk`` pin earlier than its own registers on
-  the links by that amount, at both corners. The delay at SS is close to twice that at FF,
-  and a slice tree that scales differently between the corners turns the difference into
-  skew at one of them.
+  the block's registers counted from the ``clk`` pin. Each grade has its own clock tree and
+  its own insertion delay (`Clock figures`_ gives both at SS, TT and FF), and the slice
+  balances the one of the grade that it places. The slice's tree therefore reaches the
+  ``clk`` pin earlier than its own registers on the links by that amount, at both corners.
+  The delay at SS is close to twice that at FF, and a slice tree that scales differently
+  between the corners turns the difference into skew at one of them.
 - Every port budget counts from that mean arrival. The constraints take as reference the
   register clock pin whose arrival is nearest the mean at the corner timed (over all
   corners when several are timed together). The port
-  registers must lie within 5% of the period (62.5 ps) of the mean, and their present
-  spread is in `Clock figures`_.
+  registers must lie within 5% of the period of the mean (62.5 ps at 800 MHz and 55.6 ps
+  at 900 MHz), and their present spread is in `Clock figures`_.
 - The 20 macro clock pins hang on a branch of their own that reaches them ahead of the
   registers' mean, by at least 40 ps at FF. This lead gives the hold margin at the macro
   inputs and is internal to the block.
@@ -341,10 +347,12 @@ The hand-off views are built by ``make handoff`` from the routed layout into a f
 The SPEF is extracted from the final DEF as sign-off extracts it. Each SDC, read with the
 netlist and the SPEF of its corner, times the layout as the committed constraints do, at
 every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
-port reads better on them than in flat timing of the layout (the worst reads 2.9 ps worse), so
-the slice must time the block's instance without derates of its own. The settings that a
-timer needs, and how the values in the SDCs and the models were found, are in the views'
-own notes (*Hand-off views*).
+port reads better on them than in flat timing of the layout, so the slice must time the
+block's instance without derates of its own. The most pessimistic port, a ``scan_in`` hold,
+reads 3.6 ps worse at 800 MHz and 3.0 ps worse at 900 MHz (project checks of the release
+1.1 runs). Each grade has its own views, and the two LEF abstracts are identical. The
+settings that a timer needs, and how the values in the SDCs and the models were found, are
+in the views' own notes (*Hand-off views*).
 
 The figures in these notes come from the sign-off and flow reports named below, not from the
 hand-off views.
@@ -352,40 +360,72 @@ hand-off views.
 Figures of the present layout
 -----------------------------
 
-These are the figures of the final layout. Unless a row says otherwise they come from the
-closing whole sign-off run (run record *Closure*), on the routed layout that ``make gds``
-wrote to ``build/flow/final``. Power and drop come from the same run.
+These are the figures of the two layouts of release 1.1, both built from commit 84b0257 by
+``make signoff GRADE=800`` and ``make signoff GRADE=900`` (run record *Release 1.1*). Each
+run built its grade's layout, wrote the routed layout to ``build/800/flow/final`` or
+``build/900/flow/final``, and then ran the whole sign-off (``tpf-800`` and ``tpf-900``), which
+ended in SIGNOFF PASS at both grades. A figure comes from that run's sign-off report unless
+its row names a flow report, which is then the one in the ``final`` folder of its grade.
+Power and drop come from the same runs.
 
 Clock figures
 ^^^^^^^^^^^^^
 
-===========================================  ==============  ==============  =============================
-Figure                                       SS              FF              Source
-===========================================  ==============  ==============  =============================
-mean clock arrival at the registers          327.5 ps        178.4 ps        sign-off, clock arrival
-register arrival range (8,210 registers)     315.5 to 344.9  168.2 to 188.3  ``build/flow/final/clock.rpt``
-port registers from the mean (196)           11.2 ps         7.1 ps          sign-off, port skew
-clock skew                                   30.6 ps                         sign-off
-macro clock pin arrival                      198.9 to 240.0  111.2 to 121.9  ``build/flow/final/clock.rpt``
-macro lead on the register mean              86.2 to 127.4   55.5 to 66.2    ``build/flow/final/clock.rpt``
-===========================================  ==============  ==============  =============================
+=========================================  ==============  ==============  ==========================
+Figure                                     800 MHz         900 MHz         Source
+=========================================  ==============  ==============  ==========================
+mean clock arrival at the registers, SS    342.8           326.2           sign-off, clock arrival
+mean clock arrival at the registers, TT    243.8           231.4           sign-off, clock arrival
+mean clock arrival at the registers, FF    188.8           178.2           sign-off, clock arrival
+register arrival range, SS                 324.2 to 369.1  312.8 to 345.5  flow, ``clock.rpt``
+register arrival range, FF                 170.4 to 211.1  162.6 to 195.2  flow, ``clock.rpt``
+port registers from the mean, SS           24.0            12.1            sign-off, port skew
+port registers from the mean, TT           22.7            11.6            sign-off, port skew
+port registers from the mean, FF           21.6            11.6            sign-off, port skew
+clock skew, worst corner                   44.7 (SS)       33.5 (FF)       sign-off
+clock slew at TT, worst clock pin          31.9            34.2            sign-off, limit 60
+macro clock pin arrival, SS                210.4 to 236.5  197.7 to 223.4  flow, ``clock.rpt``
+macro clock pin arrival, FF                115.4 to 124.3  108.1 to 123.2  flow, ``clock.rpt``
+macro lead on the register mean, SS        106.4 to 132.5  104.0 to 129.7  flow, ``clock.rpt``
+macro lead on the register mean, FF        63.9 to 72.8    55.0 to 70.1    flow, ``clock.rpt``
+=========================================  ==============  ==============  ==========================
 
-Arrivals are in ps, midway between early and late. At TT the sign-off gives a mean arrival
-of 232.2 ps and a worst clock slew of 24.0 ps (limit 60 ps).
+Arrivals are in ps, midway between early and late. Both grades have 8,670 registers. The
+sign-off counts 195 port registers at 800 MHz and 196 at 900 MHz, and holds them to 62.5 ps
+and 55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
+arrivals over the three corners. Every macro clock pin leads the register mean by more than
+the 40 ps at FF that `Clock`_ asks for.
 
 Timing
 ^^^^^^
 
-=====================  ============  ==========  =================================================
-Check                  Mode          Worst       Path
-=====================  ============  ==========  =================================================
-setup, SS              func, mbist   +46.4 ps    stream degree through a log bank arbiter to a
-                                                 stream's next bank request (cycle 4)
-hold, FF               func, mbist   +11.7 ps    scan path from one stream's lookahead entry to
-                                                 another's
-setup, SS              shift         +6,554 ps   stream pointer register to ``scan_out[4]``
-hold, FF               shift         +11.7 ps    as in func
-=====================  ============  ==========  =================================================
+Worst slack over every endpoint, from the sign-off's slack check. ``mbist`` gives the same
+figures as ``func`` at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Check
+     - Mode
+     - 800 MHz
+     - 900 MHz
+   * - setup, SS
+     - ``func``, ``mbist``
+     - +33.9 ps, log bank 5's ``eligible_q`` to stream 15's ``request_bank_q``
+     - +21.9 ps, stream 3's ``request_bank_q`` to log bank 13's ``port_addr_q``
+   * - hold, FF
+     - ``func``, ``mbist``
+     - +12.6 ps, scan path from stream 17's ``entry_data_q`` to stream 16's
+     - +12.9 ps, scan path from stream 10's ``entry_data_q`` to stream 9's
+   * - setup, SS
+     - ``shift``
+     - +6,576 ps, stream 12's ``pointer_q`` to ``scan_out[3]``
+     - +6,562 ps, ``scan_in[10]`` to log bank 4's ``port_wd_q``
+   * - hold, FF
+     - ``shift``
+     - +12.6 ps, as in ``func``
+     - +12.9 ps, as in ``func``
 
 Port slack
 ^^^^^^^^^^
@@ -394,77 +434,181 @@ Worst slack on the paths that start or end at each interface, in ``func`` (``mbi
 the same figures), setup at SS and hold at FF. These are the block's margins inside its
 budgets and are not the slice's to spend.
 
-============================================================  =========  ========
-Ports                                                         Setup, SS  Hold, FF
-============================================================  =========  ========
-``trig_valid``, ``trig_data`` (in)                            +486.8 ps  +30.9 ps
-``trig_ready`` (out)                                          +536.3 ps  +87.0 ps
-``rpt_valid``, ``rpt_data`` (in)                              +433.8 ps  +32.2 ps
-``pf_credit`` (in)                                            +329.5 ps  +36.3 ps
-``pf_rst_n``, ``rst_n`` (in)                                  +301.2 ps  +39.5 ps
-``pf_valid``, ``pf_data`` (out)                               +341.7 ps  +66.5 ps
-``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)       +225.7 ps  +34.4 ps
-``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)  +323.0 ps  +57.3 ps
-``scan_in`` (in), in ``func``                                 +242.5 ps  +27.6 ps
-``scan_out`` (out), in ``func``                               +179.2 ps  +62.5 ps
-``scan_in`` (in), in ``shift``                                +6,617 ps  +27.6 ps
-``scan_out`` (out), in ``shift``                              +6,554 ps  +62.5 ps
-============================================================  =========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
 
-These come from the sign-off's timing tables for each mode and corner, which we read with a
-short script grouping the endpoints by port. Every port of each group appears in the tables.
+   * - Ports
+     - Setup, SS, 800 MHz
+     - Setup, SS, 900 MHz
+     - Hold, FF, 800 MHz
+     - Hold, FF, 900 MHz
+   * - ``trig_valid``, ``trig_data`` (in)
+     - +494.1 ps
+     - +266.3 ps
+     - +19.8 ps
+     - +57.1 ps
+   * - ``trig_ready`` (out)
+     - +526.9 ps
+     - +357.0 ps
+     - +93.9 ps
+     - +108.0 ps
+   * - ``rpt_valid``, ``rpt_data`` (in)
+     - +405.8 ps
+     - +231.2 ps
+     - +31.1 ps
+     - +25.3 ps
+   * - ``pf_credit`` (in)
+     - +274.3 ps
+     - +177.6 ps
+     - +40.6 ps
+     - +37.7 ps
+   * - ``pf_rst_n``, ``rst_n`` (in)
+     - +323.6 ps
+     - +107.8 ps
+     - +20.8 ps
+     - +33.6 ps
+   * - ``pf_valid``, ``pf_data`` (out)
+     - +258.1 ps
+     - +198.6 ps
+     - +87.0 ps
+     - +62.2 ps
+   * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)
+     - +209.5 ps
+     - +30.0 ps
+     - +24.3 ps
+     - +25.1 ps
+   * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
+     - +330.6 ps
+     - +158.5 ps
+     - +71.5 ps
+     - +68.2 ps
+   * - ``scan_in`` (in), in ``func``
+     - +247.9 ps
+     - +47.8 ps
+     - +17.9 ps
+     - +21.8 ps
+   * - ``scan_out`` (out), in ``func``
+     - +201.4 ps
+     - +125.3 ps
+     - +91.3 ps
+     - +71.4 ps
+   * - ``scan_in`` (in), in ``shift``
+     - +6,623 ps
+     - +6,562 ps
+     - +17.9 ps
+     - +21.8 ps
+   * - ``scan_out`` (out), in ``shift``
+     - +6,576 ps
+     - +6,639 ps
+     - +91.3 ps
+     - +71.4 ps
+
+We read these from the sign-off's timing tables of the release 1.1 runs, which give the
+worst path to every endpoint with its start, for each mode at each corner (SS for setup, FF
+for hold). A short script assigned each row to the input port that starts its path or the
+output port that ends it, grouped the ports by interface and kept the worst slack of each
+group, for ``func``, ``mbist`` and ``shift``. Every port of each group appears in the tables,
+and every input port starts the worst path to exactly one endpoint, its port register.
 ``scan_en`` is held constant in every mode, so it has no row.
 
 Power and drop
 ^^^^^^^^^^^^^^
 
-=================================  ===================================================
-Figure                             Value
-=================================  ===================================================
-power on the workload, SS          81.0 mW (about 129 mA at 0.63 V)
-in the 20 macros                   73.0 mW
-in the standard cells              7.9 mW (clock 2.6, sequential 3.1, combinational 2.2 mW)
-leakage, SS                        3.5 mW
-static drop, VDD                   1.44% (9.06 mV) at (194.13, 144.45) um
-static drop, VSS                   1.42% (8.94 mV) at (194.022, 24.84) um
-=================================  ===================================================
+=====================================  ============================  ============================
+Figure                                 800 MHz                       900 MHz
+=====================================  ============================  ============================
+power on the workload, SS              81.5 mW (about 129 mA at      88.1 mW (about 140 mA at
+                                       0.63 V)                       0.63 V)
+in the 20 macros                       73.0 mW                       78.4 mW
+in the macros, specification's figure  27.2 mW                       27.2 mW
+in the macros, typical Liberty views   45.8 mW                       51.2 mW
+in the standard cells                  8.4 mW (clock 2.6,            9.6 mW (clock 2.9,
+                                       sequential 3.5,               sequential 3.9,
+                                       combinational 2.3 mW)         combinational 2.8 mW)
+leakage, SS, cells and macros          3.5 mW (standard cells 0.9)   3.8 mW (standard cells 1.2)
+static drop, VDD                       1.28% (8.09 mV) at            1.45% (9.16 mV) at
+                                       (23.868, 160.11) um           (114.264, 154.71) um
+static drop, VSS                       1.49% (9.41 mV) at            1.74% (10.94 mV) at
+                                       (50.274, 116.1) um            (50.274, 145.26) um
+workload run                           8,371 ns at 1.25 ns           7,447 ns at 1.112 ns
+=====================================  ============================  ============================
 
-The power comes from the bench's workload run (8,371 ns at 1.25 ns) and the drop from the
-same activity fed at the 81 points of each net at the bump sites of `Power`_. Both worst
-points lie near the east edge, at a clock buffer each.
+The power comes from the bench's workload run at the clock of the grade, and the drop from
+the same activity fed at the 81 points of each net at the bump sites of `Power`_. All four
+worst points lie at clock buffers in the north half of the block. The Liberty row of the
+macros and the standard cells' share of leakage are sums over the sign-off's power table of
+each instance.
+
+The macros' power in the sign-off is what their typical Liberty views give plus the
+specification's figure, 1.2 mW for each fakeram7_256x34 and 2.0 mW for each fakeram_256x64,
+27.2 mW in all. The sign-off adds that figure as given at both grades and does not scale it
+with the clock. If the macros' own power scales with the clock from 800 MHz, it is 9/8 of
+that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the 900 MHz run took. We scaled each
+rail's drop of that run by (P + 3.4) / P, with P = 88.05 mW the run's total power:
+
+=====================  ====================  ========================================
+Figure, 900 MHz        Sign-off              With the macros' 27.2 mW scaled by 9/8
+=====================  ====================  ========================================
+total power            88.1 mW               91.5 mW (about 145 mA at 0.63 V)
+static drop, VDD       1.45% (9.16 mV)       1.51% (9.51 mV)
+static drop, VSS       1.74% (10.94 mV)      1.80% (11.37 mV)
+=====================  ====================  ========================================
+
+These scaled figures assume that the drop scales with the block's total current, and no
+analysis was run for them. Each macro's current enters the drop at one point, in the
+sign-off's analysis and therefore here too. Both rails stay under the limit of 3%
+(18.9 mV).
 
 Caveats
 -------
 
-- The closing whole sign-off run (run record *Closure*) ended in SIGNOFF PASS, with 29 checks
-  passed and the frozen, antenna, levels, faults and record checks not applicable. The
-  project's own checks that the same run made afterwards all passed (PROJECT CHECKS PASSED),
-  and every planted-fault case of them failed as it must.
-- The mutant score in that run was 30 of 30 caught (85% needed) and 19 of 20 in the control
-  logic (70% needed). The survivor inverts bit 1 of ``g_stream[6].u_stream.degree_q`` in the
-  branch that releases a stream (``rtl/tpf_stream.sv``, line 201), and no bench run tells it
-  apart yet.
+- Both recorded sign-off runs of release 1.1 (run record *Release 1.1*) ended in SIGNOFF
+  PASS, each with 29 checks passed and the frozen, antenna, levels, faults and record checks
+  not applicable.
+- The project's own checks that the same runs made afterwards passed at 800 MHz, the view
+  check included, and every planted-fault case of them failed as it must, so
+  ``make signoff`` ended without error there. Its comparison with the RTL of release 1.0.1,
+  which only the 800 MHz target runs, passed by random stimulus (no difference at the ports
+  in 4,800,000 cycles over 16 seeds) after the equivalence checker gave no answer in
+  1,026 s. The ports' behaviour is therefore shown by simulation and not proven.
+- At 900 MHz the project's checks passed except the view check, so ``make signoff`` ended
+  in an error there. The view check failed on its own sum for the SS timing model at
+  ``cfg_req_data[24]`` (35.7 ps in the model and 1,040.3 ps outside, against 1,076.0 ps,
+  over by less than 0.05 ps), and its ``dropped_hold`` case then failed on that line before
+  its own, so the view check's other seven cases did not run at 900 MHz. The comparison of
+  both models with flat timing passed at every port, and the hand-off SDCs matched flat
+  timing at 197 ports. Where the sum loses the margin is not found yet, and the miss stands
+  on the sign-off's pending list (``signoff/pending``).
+- The mutant score was 27 of 30 caught (85% needed) and 18 of 20 in the control logic (70%
+  needed), the same at both grades. The five survivors stand on the pending list, each
+  with its cause: bit 7 of the initial degree mask stuck at 1 in log bank 2, bit 1 of
+  stream 14's next degree inverted in the issue arbiter's eligibility, stream 12's issued
+  flag stuck at 0 in its request case, and in the control logic bit 0 of stream 22's
+  ``useful_q`` stuck at 0 and stream 13's local reset stuck inactive. The bench is held
+  fixed, and no bench run tells them apart yet.
 - The SRAMs have typical views only. Every path through a macro is timed with a 10% derate
   on its delays and on its setup and hold times (55 ps instead of 50), and its figures are
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (113.3 pF of wire at both). The corners differ only in the cell libraries.
+  (123.1 pF of wire at 800 MHz and 125.9 pF at 900 MHz). The corners differ only in the
+  cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows. The 72,336 markers in the 14 rules that stock
-  blocks break too were not judged.
-- Power and drop are estimates. The 73.0 mW of the macros adds the 27.2 mW that the
-  specification states for them (1.2 and 2.0 mW per macro) to the 45.8 mW that their
-  typical Liberty views give. Whether the two describe the same access energy, which would
-  make the figure high, was not established. The activity comes from a run without cell
-  delays, so glitch power is left out, and each macro's current enters the drop at one
-  point. Current density was not judged, since the kit has no current limits.
+- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 13 rules that
+  stock blocks break too (70,971 at 800 MHz and 72,475 at 900 MHz) were not judged.
+- Power and drop are estimates. Whether the specification's macro figure and the Liberty
+  views describe the same access energy, which would make the macros' power high, was not
+  established, and neither was the clock at which the specification's figure holds. The
+  activity comes from a run without cell delays, so glitch power is left out, and each
+  macro's current enters the drop at one point. Current density was not judged, since the
+  kit has no current limits.
 - The drop holds for the bump lattice of `Power`_ only.
 - Equivalence compared the netlist with ``scan_en`` held at 0, and the scan outputs were
   left out. The scan shift simulation and the missing ATPG are covered in the test
   document.
 - ``scan_en`` is constant in every signed-off mode, so its change between shift and capture
-  is not timed. The layout's own constraints leave it live at 625 ps, which gave its buffer
-  tree setup and hold repair at 800 MHz.
+  is not timed. The layout's own constraints leave it live with its 625 ps budget at the
+  grade's period, so its buffer tree gets setup and hold repair with the functional paths.

@@ -128,6 +128,11 @@ and its response is seen 2 cycles after that edge. In the bench run the header a
 
    5,131 (done) + 2 (wait for the next poll) + 2 (read) = 5,135 cycles
 
+The count is in cycles and is the same at both speed grades: 5,135 cycles are 6.4 us at
+800 MHz and 5.7 us at 900 MHz. The ``mbist`` mode times the BIST paths at each grade's
+period, 1.25 ns or 1.111 ns, and the held bench runs every test at the period of the grade's
+design description (``design.json`` or ``design_900.json``), with the same figures at both.
+
 This is the figure that the bench printed (``FIGURE mbist_cycles 5135``, run ``mbist`` of
 the closing whole sign-off run, run record *Closure*). The edge numbers were read from a run
 of the same test with the bench's trace on, on the same RTL before that run. The bench
@@ -215,7 +220,8 @@ a little, and the chains keep their order.
 ``scan_en`` reaches the enable of all 8,210 flip-flops and the test enable of the 168 clock
 gates through a buffer tree that the electrical repair builds from the port's input buffer.
 Shift runs at up to 100 MHz. The ``shift`` constraints give the scan ports 3 ns at each end
-of the 10 ns cycle, and the functional constraints time the same paths at 800 MHz as well.
+of the 10 ns cycle, and the functional constraints time the same paths at the grade's
+functional period as well (1.25 ns or 1.111 ns).
 
 Chains of the present layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -328,7 +334,9 @@ drops, 100 configuration responses with 5 errors among them, 3 resets of each ki
 where it runs MBIST, one finished test, or the check fails. ``HISTORY_PROOF=0`` runs the
 simulation alone.
 
-Today the RTL equals the released RTL, and the checker proves it:
+Before the restructure for the 900 MHz grade the RTL equalled the released RTL, and the
+checker proved it. On the restructured RTL of release 1.1 it gives no answer, and the check
+passes by random stimulus:
 
 .. list-table::
    :header-rows: 1
@@ -337,14 +345,21 @@ Today the RTL equals the released RTL, and the checker proves it:
    * - Run
      - Result
      - Time
-   * - ``make check-rtl-history``
+   * - ``make check-rtl-history``, RTL of release 1.0.1
      - proven by the equivalence checker (12 s)
      - 21 s
-   * - ``make check-rtl-history HISTORY_PROOF=0``
+   * - ``make check-rtl-history HISTORY_PROOF=0``, RTL of release 1.0.1
      - no difference in 4,800,000 cycles over 16 seeds, with 1,143,320 triggers, 845,380
        prefetches, 280,930 allocations, 288,387 confirmations, 13,952 configuration
        responses and 9 finished MBIST runs
      - 30 s
+   * - ``make check-rtl-history``, RTL of release 1.1
+     - the checker gives no answer (exit 2 after 1,026 s, no relation found between the
+       registers); no difference in 4,800,000 cycles over 16 seeds, so the check passes by
+       random stimulus
+     - 17 min
+
+The counts are those of the ports, so they come out the same on both RTLs.
 
 We also tried the check once on a restructure that keeps the behaviour, an edit of the
 working tree that was then taken back: the issue arbiter read the zero test of the credit
