@@ -201,8 +201,12 @@ What was not run or not checked
 
 - The view check of the 900 MHz grade fails on its own sum of the SS model's setup arc and
   the outside delay of ``cfg_req_data[24]`` (0.0 ps over), while the model timed with its
-  hand-off SDC and flat sign-off timing both give +30.4 ps at that port. Its
-  ``dropped_hold`` case then fails on that line before its own. Listed in
+  hand-off SDC and flat sign-off timing both give +30.4 ps at that port. Timed in the
+  timer, the capture clock reaches the model's clock pin 21.4 ps late through the port
+  driver that the hand-off SDC sets, and the setup arc reads 25.3 ps at the path's own slews.
+  The sum leaves out the driver and takes the larger arc at 20 ps slews (35.7 ps), so it is
+  about 30 ps pessimistic; it is not mended in this release. Its ``dropped_hold`` case then
+  fails on that line before its own. Listed in
   ``signoff/pending``.
 - Five mutants survive the held bench, each listed in ``signoff/pending`` with its cause.
 - The equivalence checker gives no answer on the changed RTL against release 1.0.1, so the
