@@ -382,7 +382,7 @@ simulation names ``pf_valid`` or because the checker finds a difference:
      - Result
    * - ``one_cycle``
      - ``pf_valid`` registered one cycle more
-     - The checker finds a difference in ``pf_valid`` after 915 s. The simulation alone
+     - The checker finds a difference in ``pf_valid`` in about 15 minutes. The simulation alone
        finds it at cycle 2 of seed 1, where the release drives 0 and the edit still X.
    * - ``late_credit``
      - a dropped candidate's credit given back one cycle late
