@@ -23,15 +23,18 @@ picture_shrink = magick $(1) -resize 75% -colors 8 -define png:exclude-chunks=da
 EQCHECK := eqcheck
 EQCHECK_BUDGET_S := 3600
 
+# The netlist copy loses the scan outputs, as the reference does, so that the
+# two have the same ports.
+strip_scan_out = sed -e 's/\bscan_out, *//; s/, *scan_out\b//' \
+  -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/'
+
 define equivalence_run
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	  $(if $(STREAM_COUNT),-G STREAM_COUNT=$(STREAM_COUNT)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	sed -e 's/\bscan_out, *//; s/, *scan_out\b//' \
-	    -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	$(strip_scan_out) $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -64,9 +67,7 @@ define history_proof
 ( cd $(1) && mkdir -p proof/in && \
   $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
     --remove-port scan_out --findings proof/in/findings.txt -o proof/in/ref.v $$(cat released_sources.txt) && \
-  sed -e 's/\bscan_out, *//; s/, *scan_out\b//' \
-      -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-    synth/$(DESIGN_TOP).v > proof/in/net.v && \
+  $(strip_scan_out) synth/$(DESIGN_TOP).v > proof/in/net.v && \
   cp -r synth/stages proof/in/st && \
   { echo "input_paths:"; \
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
