@@ -70,7 +70,8 @@ set keepout_top [expr {[lindex $keepout_centre 1] * $die_height + $side / 2}]
 if {$die_height - $core_margin - $macro_height < $keepout_top + 0.5} {
   error "outline: the north log row overlaps the keep-out"
 }
-set utilization [expr {$cell_area / [free_area $die_width $die_height]}]
+set free [free_area $die_width $die_height]
+set utilization [expr {$cell_area / $free}]
 if {$utilization > $utilization_limit} {
   error [format "outline: cells fill %.3f of the free area, over %.3f" $utilization $utilization_limit]
 }
@@ -82,7 +83,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # KEEP-OUT
 # The square is snapped to whole rows and sites, so the rows cut clean round it.
-set side [expr {sqrt($keepout_area_share * $die_width * $die_height)}]
 set keepout_x0 [expr {$core_margin + round(([lindex $keepout_centre 0] * $die_width - $side / 2 - $core_margin) / $site_width) * $site_width}]
 set keepout_y0 [expr {$core_margin + round(([lindex $keepout_centre 1] * $die_height - $side / 2 - $core_margin) / $row_height) * $row_height}]
 set keepout_x1 [expr {$keepout_x0 + round($side / $site_width) * $site_width}]
@@ -101,7 +101,6 @@ cut_rows_around [list [expr {[lindex $obstruction 0] - $row_height}] [expr {[lin
   [expr {[lindex $obstruction 2] + $row_height}] [expr {[lindex $obstruction 3] + $row_height}]]
 
 # REPORT
-set free [free_area $die_width $die_height]
 set report [open $out_dir/outline.rpt w]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $report [format "aspect %.3f" [expr {$die_width / $die_height}]]
@@ -110,7 +109,7 @@ puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "keepout_um %.3f %.3f %.3f %.3f" {*}$keepout]
 puts $report [format "free_area_um2 %.1f" $free]
 puts $report [format "cell_area_after_scan_um2 %.1f" $cell_area]
-puts $report [format "utilization %.4f" [expr {$cell_area / $free}]]
+puts $report [format "utilization %.4f" $utilization]
 close $report
 
 save_stage
