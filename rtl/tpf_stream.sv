@@ -125,7 +125,6 @@ module tpf_stream
   logic [POSITION_WIDTH-1:0] pointer_plus_one;
   logic [1:0]                at_head;           // pointer, pointer + 1
   logic [1:0][1:0]           request_case;      // [granted][issued]
-  logic                      request_next;
   logic [POSITION_WIDTH-1:0] pointer_next;
 
   assign pointer_plus_one = pointer_q + 1'b1;
@@ -144,7 +143,6 @@ module tpf_stream
     end
   end
 
-  assign request_next = valid_q & ~release_stream & request_case[granted][issued];
   assign pointer_next = granted ? pointer_plus_one : pointer_q;
 
   // The bank of the next request for either outcome of the grant; the pointer's bank
