@@ -35,9 +35,14 @@ Each release run started once its grade's recorded sign-off had ended, beside th
 project checks. The two clones ran side by side on the 15 cores. Each recorded run wrote its own rows,
 ``tpf-800`` and ``tpf-900``, to ``runs/signoff.csv``, and the committed file holds both sets
 beside the ``tpf`` rows of release 1.0.1. The committed views of both grades equalled the
-built ones in both runs (``rebuilt``, 10 of 10). Commits after 84b0257 change only the
-documents, the run records, the pictures, ``runs/signoff.csv`` and one row of the
-project's own in ``signoff/pending``.
+built ones in both runs (``rebuilt``, 10 of 10). Commits after 84b0257 change the documents,
+the run records, the pictures, ``runs/signoff.csv`` and two rows of the project's own in
+``signoff/pending``. Three more change sources without changing what they build: an unread
+wire leaves the stream RTL (the synthesized netlists of both grades are byte for byte the
+same, and the bench and the mutant draw give the same results), the floorplan stage computes
+its free area once (the floorplan DEF and report are byte for byte the same), and the two
+equivalence recipes share the command that strips the scan outputs (both expand to the same
+commands; the placed netlist's proof passes).
 
 Targets against the measured figures
 ------------------------------------
