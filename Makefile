@@ -459,6 +459,24 @@ synth-sweep:
 	@mv $(BUILD)/sweep/cells.new $(BUILD)/sweep/cells.tsv
 	@cat $(BUILD)/sweep/cells.tsv
 
+# CELLS PER UNIT
+# Synthesis of the grade with every module kept gives the cells of each unit,
+# and the flat netlist of the flow gives its registers. An earlier release is
+# counted with RTL_LIST set to its file list and BUILD to a folder of its own.
+.PHONY: synth-units
+UNITS_DIR := $(BUILD)/units
+
+synth-units: $(SYNTH_NETLIST)
+	@mkdir -p $(UNITS_DIR)
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
+	  SYNTH_OUT=$(UNITS_DIR) STREAM_COUNT=$(STREAM_COUNT) SYNTH_HIERARCHY=1 $(SYNTH_RUN) > $(UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	@awk '!/^#/ && $$2 == "kept" { unit = $$1; sub(/\..*/, "", unit); sub(/\[[0-9]+\]$$/, "", unit); \
+	  if (unit == $$1) unit = "$(DESIGN_TOP) (top)"; count[unit]++; total++ } \
+	  END { print "unit\tregisters"; for (unit in count) print unit "\t" count[unit] | "sort"; close("sort"); \
+	  print "total\t" total }' $(SYNTH_DIR)/registers.tsv > $(UNITS_DIR)/unit_registers.tsv
+	@cat $(UNITS_DIR)/unit_cells.tsv $(UNITS_DIR)/unit_registers.tsv
+
 clean-flow:
 	rm -rf $(BUILD)
 
