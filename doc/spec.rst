@@ -388,10 +388,118 @@ by a port register on ``clk``.
 Size
 ----
 
-The planned size is about 50,000 cells. The plan estimated about 29,000 cells at 16 streams
-before buffering and about 1,500 more for each stream with its crossbar slice and its share
-of the arbiters. The first flat synthesis at the slow corner counted these cells, without
-the 20 macros and before scan:
+The planned size is about 57,000 cells after synthesis at ``STREAM_COUNT`` 24, without the
+20 macros and before scan. It is taken from the measured design of release 1.1, whose flat
+synthesis counts 56,948 cells at 800 MHz and 57,260 at 900 MHz. The layout adds scan, the
+clock tree, port buffers and repair, and the routed design holds 66,376 and 68,858 cells.
+``STREAM_COUNT`` stays 24.
+
+The cells of each unit come from synthesis with every module kept, which stops optimization
+at the module edges and so counts 7 to 11% more than the flat netlist. Registers are counted
+in the flat netlist. Release 1.0.1 is the RTL before the speed grades, synthesized with the
+same script at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 1.0.1
+     - Cells, 1.1 at 800 MHz
+     - Cells, 1.1 at 900 MHz
+     - Registers, 1.0.1
+     - Registers, 1.1
+   * - ``tpf_log`` (crossbar, bank arbiters)
+     - 22,686
+     - 23,767
+     - 24,058
+     - 1,985
+     - 2,369
+   * - ``tpf_stream``, 24 instances
+     - 18,456
+     - 18,949
+     - 19,204
+     - 3,480
+     - 3,504
+   * - ``tpf_stream_ctrl``
+     - 4,899
+     - 5,531
+     - 5,649
+     - 639
+     - 663
+   * - ``tpf_filter``
+     - 3,056
+     - 3,018
+     - 3,126
+     - 1,168
+     - 1,168
+   * - ``tpf_sram_log``, 16, and ``tpf_sram_index``, 4 (collars)
+     - 2,448
+     - 2,448
+     - 2,448
+     - 0
+     - 0
+   * - ``tpf_record``
+     - 1,747
+     - 1,749
+     - 1,788
+     - 232
+     - 236
+   * - ``tpf_mbist``
+     - 1,731
+     - 1,751
+     - 1,756
+     - 205
+     - 205
+   * - ``tpf_cfg``
+     - 1,417
+     - 1,395
+     - 1,431
+     - 309
+     - 309
+   * - ``tpf_issue``
+     - 1,323
+     - 1,536
+     - 1,541
+     - 104
+     - 128
+   * - ``tpf_degree``
+     - 283
+     - 283
+     - 281
+     - 83
+     - 83
+   * - ``tpf`` (top) and 56 clock gates
+     - 201
+     - 225
+     - 307
+     - 5
+     - 5
+   * - Total, modules kept
+     - 58,247
+     - 60,652
+     - 61,589
+     - 8,210
+     - 8,670
+   * - Total, flat
+     - 52,485
+     - 56,948
+     - 57,260
+     -
+     -
+
+The growth is the registers that the 900 MHz paths called for and the logic that forms
+their next values: eligibility registered in the 16 log bank arbiters (384 registers) and in
+the issue arbiter (24), the issue candidate of every stream (24), the lowest-degree set in
+stream control (24) and the one-hot bank selects in the record unit (4). Both grades share
+this RTL, so the 800 MHz grade carries the same registers, and the rest of the difference
+between the grades is the mapping at the shorter period. The SRAM wrappers count each macro
+as one cell.
+
+The stream count was chosen from the first flat synthesis of the full RTL, before the
+speed grades, against a planned size of about 50,000 cells. The plan estimated about 29,000
+cells at 16 streams before buffering and about 1,500 more for each stream with its crossbar
+slice and its share of the arbiters. That synthesis counted these cells, without the 20
+macros and before scan:
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +521,10 @@ the 20 macros and before scan:
      - 8,211
 
 Each stream costs about 1,850 cells, more than the estimate, mostly in the read crossbar and
-the bank arbiters. ``STREAM_COUNT`` is set to 24, whose 53,232 cells come nearest 50,000
+the bank arbiters. ``STREAM_COUNT`` was set to 24, whose 53,232 cells came nearest 50,000
 (20 streams fall 8% short, 24 are 6% over). The floorplan and the cycle-4 budget were drawn
-for 24 from the start. The cells of each unit are in the run record of the stream-count
-synthesis.
+for 24 from the start. The cells of each unit at each count are in the run record of the
+stream-count synthesis.
 
 Floorplan
 ---------
