@@ -230,11 +230,14 @@ def read_liberty(path):
         raise ViewError(f"{path}: unread text '{leftover[0]}'")
     position = 0
 
-    def take(expected=None):
-        nonlocal position
+    def peek():
         if position >= len(tokens):
             raise ViewError(f"{path} ends early")
-        token = tokens[position]
+        return tokens[position]
+
+    def take(expected=None):
+        nonlocal position
+        token = peek()
         position += 1
         if expected is not None and token != expected:
             raise ViewError(f"{path}: '{expected}' expected, '{token}' found (token {position})")
@@ -245,7 +248,7 @@ def read_liberty(path):
         separator = take()
         if separator == ":":
             values = []
-            while tokens[position] != ";":
+            while peek() != ";":
                 values.append(take().strip('"'))
             take(";")
             into.attributes[name] = " ".join(values)
@@ -264,7 +267,7 @@ def read_liberty(path):
             into.attributes[name] = arguments
         elif following == "{":
             group = Group(name, arguments)
-            while tokens[position] != "}":
+            while peek() != "}":
                 statement(group)
             take("}")
             into.groups.append(group)
