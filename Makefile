@@ -429,7 +429,7 @@ check-views-cases: handoff
 	$(call expect_failure,check-views,cut_short,VIEW_LIB_FF=$(CHECK_CASES)/cut_short.lib \
 	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),(unread text|ends early))
 	$(call expect_failure,check-views,short_period,VIEW_BUDGET_SDC=$(CHECK_CASES)/short_period.sdc \
-	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),exceed)
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),ports miss their budgets)
 	$(call expect_failure,check-views,shifted_budget,VIEW_SDCS=SS:func=$(CHECK_CASES)/shifted_budget.sdc,\
 	  trig_ready setup differs from flat timing)
 	$(call expect_failure,check-views,optimistic_setup,VIEW_LIB_SS=$(CHECK_CASES)/optimistic_setup.lib \

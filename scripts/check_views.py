@@ -358,26 +358,26 @@ def read_ports(path, top):
     return ports
 
 
-def read_budgets(path):
-    """Period, setup uncertainty, -max port delays and loads of a hand-off SDC."""
+def read_boundary(path, ports):
+    """-max port delays of a hand-off SDC that sets a driver on every input and a load on every output."""
     with open(path) as handle:
         text = handle.read()
-    period = re.search(r"^create_clock -name clk -period ([0-9.]+)", text, re.M)
-    uncertainty = re.search(r"^set_clock_uncertainty -setup ([0-9.]+) clk$", text, re.M)
-    if not (period and uncertainty):
-        raise ViewError(f"{path} has no clk period or setup uncertainty")
-    delays = {}
-    for direction, value, port in re.findall(
-            r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{clk\}\] -max -add_delay \[get_ports \{([^}]+)\}\]$",
-            text, re.M):
-        delays[(direction, port)] = float(value)
-    loads = {port: float(value) for value, port in
-             re.findall(r"^set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$", text, re.M)}
-    return {"period": float(period.group(1)), "uncertainty": float(uncertainty.group(1)), "delays": delays,
-            "loads": loads}
+    driven = set(re.findall(r"^set_driving_cell .*\[get_ports \{([^}]+)\}\]$", text, re.M))
+    loaded = set(re.findall(r"^set_load -pin_load [0-9.]+ \[get_ports \{([^}]+)\}\]$", text, re.M))
+    delays = {port: float(value) for value, port in re.findall(
+        r"^set_(?:input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{clk\}\] -max -add_delay "
+        r"\[get_ports \{([^}]+)\}\]$", text, re.M)}
+    for name, direction in sorted(ports.items()):
+        if direction == "input" and name not in driven:
+            raise ViewError(f"{path} sets no driving cell on {name}")
+        if direction == "output" and name not in loaded:
+            raise ViewError(f"{path} sets no load on {name}")
+        if name != "clk" and name not in delays:
+            raise ViewError(f"{path} gives {direction} {name} no -max delay")
+    return delays
 
 
-def check_liberty(path, ports, top, budgets=None, slew=20.0):
+def check_liberty(path, ports, top, slew):
     library = read_liberty(path)
     templates = {group.arguments[0]: group for group in library.find("lu_table_template")}
     pins = liberty_pins(library, top)
@@ -395,7 +395,6 @@ def check_liberty(path, ports, top, budgets=None, slew=20.0):
             raise ViewError(f"clk has no {side} clock tree path")
         insertion[side] = max(table_value(table, templates, {"input_net_transition": slew})
                               for table in tree[0].groups if table.kind in ("cell_rise", "cell_fall"))
-    worst = None
     for name, direction in sorted(ports.items()):
         pin = pins[name]
         if pin.attributes.get("direction") != direction:
@@ -407,39 +406,10 @@ def check_liberty(path, ports, top, budgets=None, slew=20.0):
                 arcs = [arc for arc in timing_groups(pin, kind) if arc.attributes.get("related_pin") == "clk"]
                 if not arcs:
                     raise ViewError(f"input {name} has no {kind.replace('_', ' ')} arc to clk")
-            if budgets:
-                setup = max(table_value(table, templates, {"related_pin_transition": slew,
-                                                           "constrained_pin_transition": slew})
-                            for arc in timing_groups(pin, "setup_rising") for table in arc.groups
-                            if table.kind in ("rise_constraint", "fall_constraint"))
-                worst = fit(budgets, "input", name, setup, worst)
-        else:
-            arcs = [arc for arc in timing_groups(pin, "rising_edge") if arc.attributes.get("related_pin") == "clk"]
-            if not arcs:
-                raise ViewError(f"output {name} has no clock-to-output arc from clk")
-            if budgets:
-                load = budgets["loads"].get(name)
-                if load is None:
-                    raise ViewError(f"the SDC gives {name} no load")
-                delay = max(table_value(table, templates, {"input_net_transition": slew,
-                                                           "total_output_net_capacitance": load})
-                            for arc in arcs for table in arc.groups if table.kind in ("cell_rise", "cell_fall"))
-                worst = fit(budgets, "output", name, delay, worst)
-    summary = (f"{len(ports)} ports with their arcs, clock insertion {insertion['min']:.1f} to "
-               f"{insertion['max']:.1f} ps at a {slew:g} ps clock slew")
-    return summary, worst
-
-
-def fit(budgets, direction, name, figure, worst):
-    budget = budgets["delays"].get((direction, name))
-    if budget is None:
-        raise ViewError(f"the SDC gives {direction} {name} no -max delay")
-    available = budgets["period"] - budgets["uncertainty"]
-    margin = available - budget - figure
-    if margin < 0:
-        raise ViewError(f"{direction} {name}: {figure:.1f} ps in the model and {budget:.1f} ps "
-                        f"outside exceed {available:.1f} ps by {-margin:.1f} ps")
-    return (margin, name) if worst is None or margin < worst[0] else worst
+        elif not [arc for arc in timing_groups(pin, "rising_edge") if arc.attributes.get("related_pin") == "clk"]:
+            raise ViewError(f"output {name} has no clock-to-output arc from clk")
+    return (f"{len(ports)} ports with their arcs, clock insertion {insertion['min']:.1f} to "
+            f"{insertion['max']:.1f} ps at a {slew:g} ps clock slew")
 
 
 # SDC
@@ -488,6 +458,7 @@ def check_read(args, log_path):
 
 CORNERS = {"SS": "slow", "FF": "fast"}
 TOLERANCE_PS = 1.0
+NOISE_PS = 0.001
 
 
 def time_flat(sdc, corner, args, log_path):
@@ -526,21 +497,27 @@ def compare_sdc(handoff, committed, corner):
             f"within {gap:.3f} ps at {len(ports)} ports")
 
 
-def check_model(corner, lib, sdc, flat, args):
-    """No port check may read better on the model than in flat timing of the functional mode."""
-    work = os.path.join(args.out, f"model_{corner.lower()}")
+def time_model(corner, lib, sdc, args, work):
+    """Port slacks of a model in its wrapper under one hand-off SDC."""
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, f"{args.top}_wrapper.v")
     wrapper_sdc = os.path.join(work, "wrapper.sdc")
     try:
         model_margin.write_wrapper(args.netlist, args.top, wrapper)
         model_margin.write_wrapper_sdc(sdc, args.top, wrapper_sdc)
-        model = model_margin.time_model(args.timer, args.timer_script, args.settings, CORNERS[corner], lib, wrapper,
-                                        wrapper_sdc, os.path.join(work, "timer.log"))
+        return model_margin.time_model(args.timer, args.timer_script, args.settings, CORNERS[corner], lib, wrapper,
+                                       wrapper_sdc, os.path.join(work, "timer.log"))
+    except model_margin.ModelError as error:
+        raise ViewError(str(error))
+
+
+def check_model(model, flat):
+    """No port check may read better on the model than in flat timing of the functional mode."""
+    try:
         better = model_margin.excess(model, flat)
     except model_margin.ModelError as error:
         raise ViewError(str(error))
-    better = {key: value for key, value in better.items() if value > 0.001}
+    better = {key: value for key, value in better.items() if value > NOISE_PS}
     if better:
         (port, check), amount = max(better.items(), key=lambda item: item[1])
         raise ViewError(f"the model reads better than flat timing at {len(better)} port checks, "
@@ -549,6 +526,46 @@ def check_model(corner, lib, sdc, flat, args):
                     for index, check in enumerate(("setup", "hold")) if flat[port][index] is not None)
     return (f"no port reads better than flat timing in the functional mode, {len(flat)} ports; "
             f"the most pessimistic is {pessimism[1]} {pessimism[2]} by {pessimism[0]:.1f} ps")
+
+
+def check_budgets(ports, delays, model, flat, table_path):
+    """A port's margin on its functional budget is its setup slack on the model under the hand-off SDC."""
+    rows = []
+    for name in sorted(delays):
+        if name not in model or name not in flat:
+            raise ViewError(f"{name} is missing from the model's or the flat timing session")
+        rows.append((name, ports[name], delays[name], model[name][0], flat[name][0]))
+    with open(table_path, "w") as handle:
+        handle.write("port\tdirection\tmax_delay_ps\tmargin_ps\tflat_slack_ps\n")
+        for row in rows:
+            handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) + "\n")
+
+    timed = [row for row in rows if row[3] is not None]
+    unpathed = [row[0] for row in rows if row[3] is None]
+    if any((row[3] is None) != (row[4] is None) for row in rows):
+        raise ViewError("a port has a setup path on the model or in flat timing alone")
+    # The model may be more pessimistic than the layout, never less.
+    kinder = [(margin - slack, name) for name, _, _, margin, slack in timed if margin - slack > NOISE_PS]
+    if kinder:
+        amount, name = max(kinder)
+        raise ViewError(f"{len(kinder)} budget margins read better than flat timing, {name} by {amount:.3f} ps")
+    misses = sorted((margin, direction, name) for name, direction, _, margin, _ in timed if margin < 0)
+    if len(misses) == 1:
+        margin, direction, name = misses[0]
+        raise ViewError(f"{direction} {name} misses its budget by {-margin:.1f} ps, see {table_path}")
+    if misses:
+        margin, direction, name = misses[0]
+        raise ViewError(f"{len(misses)} ports miss their budgets, the most {direction} {name} by {-margin:.1f} ps, "
+                        f"see {table_path}")
+
+    least = {}
+    for name, direction, _, margin, _ in timed:
+        if direction not in least or margin < least[direction][0]:
+            least[direction] = (margin, name)
+    return (f"{len(timed)} ports timed on the model with the SDC's drivers and loads, least margin "
+            + ", ".join(f"{least[side][0]:+.1f} ps on the {side}s ({least[side][1]})" for side in sorted(least))
+            + f", none better than flat timing; no functional path at {', '.join(unpathed) or 'no port'}; "
+            f"every port in {table_path}")
 
 
 def main():
@@ -565,7 +582,7 @@ def main():
     parser.add_argument("--model-sdc", action="append", default=[],
                         help="CORNER=PATH, the functional hand-off SDC that times the model of that corner")
     parser.add_argument("--constraints", required=True, help="folder of the committed mode SDCs")
-    parser.add_argument("--slew", type=float, default=20.0, help="clock and input slew for the tables (ps)")
+    parser.add_argument("--slew", type=float, default=20.0, help="clock slew of the insertion figures (ps)")
     parser.add_argument("--spef-ss", required=True)
     parser.add_argument("--spef-ff", required=True)
     parser.add_argument("--settings", required=True, help="flow settings that name the libraries")
@@ -592,11 +609,7 @@ def main():
         try:
             if ports is None:
                 raise ViewError("no ports to compare with")
-            budgets = read_budgets(args.budget_sdc) if corner == "SS" else None
-            summary, worst = check_liberty(path, ports, args.top, budgets, args.slew)
-            if worst:
-                summary += f", least margin on the functional budgets {worst[0]:.1f} ps ({worst[1]})"
-            passed &= report("PASS", label, summary)
+            passed &= report("PASS", label, check_liberty(path, ports, args.top, args.slew))
         except (OSError, ValueError, KeyError, IndexError, ViewError) as error:
             passed &= report("FAIL", label, error)
 
@@ -630,18 +643,39 @@ def main():
         except (OSError, ViewError) as error:
             passed &= report("FAIL", label, error)
 
+    models = {}
+
+    def model_timing(corner, sdc):
+        lib = args.lib_ss if corner == "SS" else args.lib_ff
+        key = (corner, os.path.realpath(lib), os.path.realpath(sdc))
+        if key not in models:
+            name = os.path.splitext(os.path.basename(sdc))[0]
+            models[key] = time_model(corner, lib, sdc, args, os.path.join(args.out, f"model_{corner.lower()}_{name}"))
+        return models[key]
+
     for entry in args.model_sdc:
         corner, _, path = entry.partition("=")
         label = f"timing model {corner} against flat timing"
         try:
             if corner not in CORNERS or not path:
                 raise ViewError(f"'{entry}' names no corner SS or FF")
-            lib = args.lib_ss if corner == "SS" else args.lib_ff
-            passed &= report("PASS", label, check_model(corner, lib, path, flat_timing(corner, "func")[1], args))
+            passed &= report("PASS", label, check_model(model_timing(corner, path), flat_timing(corner, "func")[1]))
         except (OSError, ViewError) as error:
             passed &= report("FAIL", label, error)
     if not args.model_sdc:
         passed &= report("FAIL", "timing models against flat timing", "no functional SDC given")
+
+    # The model session of the budget SDC is the one above when the two files are the same.
+    label = "functional budgets SS"
+    try:
+        if ports is None:
+            raise ViewError("no ports to compare with")
+        delays = read_boundary(args.budget_sdc, ports)
+        passed &= report("PASS", label, check_budgets(ports, delays, model_timing("SS", args.budget_sdc),
+                                                      flat_timing("SS", "func")[1],
+                                                      os.path.join(args.out, "budgets_ss.tsv")))
+    except (OSError, ViewError) as error:
+        passed &= report("FAIL", label, error)
     return 0 if passed else 1
 
 
