@@ -413,7 +413,11 @@ check-views: handoff
 	  --read-script scripts/check_views_read.tcl --out $(CHECK_RUN_DIR)/views
 
 # Each case spoils one view, from a file or an edit kept in tests/cases/views,
-# and reads the functional SDC at SS beside it to keep the runs short.
+# and reads the functional SDC at SS beside it to keep the runs short. The
+# late input passes the margin of cfg_req_data[24] at its grade by about 10 ps.
+VIEW_LATE_INPUT_800 := 220
+VIEW_LATE_INPUT_900 := 40
+
 check-views-cases: handoff
 	@mkdir -p $(CHECK_CASES)
 	@sed -f $(VIEW_CASES)/moved_pin.sed $(HANDOFF)/$(VIEW_NAME).lef > $(CHECK_CASES)/moved_pin.lef
@@ -422,6 +426,9 @@ check-views-cases: handoff
 	@head -c 200000 $(HANDOFF)/$(VIEW_NAME)_ff.lib > $(CHECK_CASES)/cut_short.lib
 	@sed -f $(VIEW_CASES)/shifted_budget.sed $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc > $(CHECK_CASES)/shifted_budget.sdc
 	@awk -f $(VIEW_CASES)/optimistic_setup.awk $(HANDOFF)/$(VIEW_NAME)_ss.lib > $(CHECK_CASES)/optimistic_setup.lib
+	@awk -v raise=$(VIEW_LATE_INPUT_$(GRADE)) -f $(VIEW_CASES)/late_input.awk $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc \
+	  > $(CHECK_CASES)/late_input.sdc
+	@sed -f $(VIEW_CASES)/no_clock_driver.sed $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc > $(CHECK_CASES)/no_clock_driver.sdc
 	$(call expect_failure,check-views,moved_pin,VIEW_LEF=$(CHECK_CASES)/moved_pin.lef \
 	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),pin trig_valid has other shapes)
 	$(call expect_failure,check-views,dropped_hold,VIEW_LIB_SS=$(CHECK_CASES)/dropped_hold.lib \
@@ -430,6 +437,10 @@ check-views-cases: handoff
 	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),(unread text|ends early))
 	$(call expect_failure,check-views,short_period,VIEW_BUDGET_SDC=$(CHECK_CASES)/short_period.sdc \
 	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),ports miss their budgets)
+	$(call expect_failure,check-views,late_input,VIEW_BUDGET_SDC=$(CHECK_CASES)/late_input.sdc \
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),input cfg_req_data\[24\] misses its budget)
+	$(call expect_failure,check-views,no_clock_driver,VIEW_BUDGET_SDC=$(CHECK_CASES)/no_clock_driver.sdc \
+	  VIEW_SDCS=SS:func=$(VIEW_BUDGET_SDC),sets no driving cell on clk)
 	$(call expect_failure,check-views,shifted_budget,VIEW_SDCS=SS:func=$(CHECK_CASES)/shifted_budget.sdc,\
 	  trig_ready setup differs from flat timing)
 	$(call expect_failure,check-views,optimistic_setup,VIEW_LIB_SS=$(CHECK_CASES)/optimistic_setup.lib \

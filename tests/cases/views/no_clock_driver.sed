@@ -1,0 +1,1 @@
+/^set_driving_cell .*\[get_ports {clk}\]$/d
