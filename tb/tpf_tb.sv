@@ -1035,6 +1035,7 @@ module tpf_tb;
   endtask
 
   `include "tpf_tb_tests.svh"
+  `include "tpf_tb_stream_state.svh"
 
   // MAIN
   initial begin

@@ -1929,6 +1929,7 @@
     for (int phase = 0; phase < 8; phase++) begin
       reset_engine_case(phase);
     end
+    reset_every_stream();
     start_traffic();
     wait_cycles(300);
     stop_traffic();
@@ -2047,6 +2048,7 @@
       "reset_both": test_reset_both();
       "streams": begin
         test_streams();
+        report_spacing();
         test_lap();
       end
       "lap": test_lap();
