@@ -400,3 +400,112 @@ What the check leaves out:
   there, for example ``pf_data`` before the first request.
 - ``scan_en`` is held at 0 in both methods, so shift is not compared.
 - Both RTLs are compared at the build value of 24 streams.
+
+Functional bench
+----------------
+
+The self-checking testbench (``tb/tpf_tb.sv``) drives the ports as the slice would and
+compares every request, configuration response and statistic with its reference model
+(``tb/tpf_model_pkg.sv``). The sign-off command runs it once for each entry of the design
+description's bench list, twelve runs, which is the most it accepts. A new check therefore
+goes into an existing run. The stream-state checks below are kept in
+``tb/tpf_tb_stream_state.svh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - One stream and then six interleaved ones at full rate, with reports; the throughput
+       figures
+   * - ``latency``
+     - First-request latency, one stream per sequence, the latency at the log head for every
+       stream
+   * - ``filter``
+     - Filter drops, replacement of a live stream, the degree-weighted log-bank arbiters
+   * - ``idle``
+     - Streams freed after ``STREAM_IDLE`` triggers
+   * - ``mbist``
+     - The memory test, clean, in mid-traffic and with planted stuck bits
+   * - ``wrap``
+     - The log across its end, the age sweep, every stream across the end of the log,
+       window ends
+   * - ``errors``
+     - Bad parity, reserved kinds, configuration errors
+   * - ``streams``
+     - Every stream: report patterns, victims by degree and age, the issue arbiter, idle
+       freeing, the degree walk, reports spread over all streams, a stream that reads more
+       than a whole log
+   * - ``reset_engine``
+     - ``rst_n`` alone in mid-traffic in eight phases of a configuration request, then with
+       every stream valid
+   * - ``reset_link``
+     - ``pf_rst_n`` alone with requests outstanding
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone in each beat of a request
+   * - ``reset_both``
+     - ``rst_n`` with ``pf_rst_n``
+
+The four reset runs start from a random state of every register.
+
+Stream state across reports and resets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two control mutants of the release 1.1 draw survived the bench of that release. We ran the
+bench on each with a probe bound to every stream instance, to see what the runs did to the
+mutated logic.
+
+- Bit 0 of stream 22's ``useful_q`` stuck at 0 on its hold path (number 91). The useful
+  count then loses its low bit in every cycle without a report to the stream. In the
+  ``streams`` run stream 22 held an odd count for 18,278 cycles, and its count came out one
+  lower at 4 of its 25 interval ends, but the degree decision changed at none of them. Every
+  report pattern reached a stream in consecutive cycles, so a count was held only before an
+  interval had its last report, and there the lost unit never decided a threshold. The
+  same loss on stream 8 would have been caught, on the other 23 streams it was not.
+- Stream 13's local reset stuck inactive in its next valid flag (number 107). A stream that
+  is valid when ``rst_n`` acts then stays valid. No run had stream 13 valid at an ``rst_n``.
+  Only ``reset_engine`` and ``reset_both`` assert ``rst_n`` after power-up, and they had
+  streams 0 to 2 valid at it. The random start state of the reset runs left stream 13
+  invalid at power-up, and streams 4 and 7 valid in ``reset_link``.
+
+The interface document fixes both outcomes. A stream's counts run over the whole interval,
+however its reports are spaced, and ``rst_n`` clears every stream. We added two parts to
+existing runs:
+
+- Spread reports, in ``streams``. Every stream is allocated on a region of its own at degree
+  1, and each report pattern goes to all 24 streams in turn, so that one stream's reports lie
+  24 cycles apart. Six steps with their own thresholds take the degree to 2, 3, 4, 5, 7 and
+  6, among them a useful threshold of 1 met by the first report of eight, a late report
+  followed by two useful ones, and a step split by a confirmation in mid-interval. One
+  confirmation of every stream after each step must give exactly its degree in requests.
+- Every stream valid at a reset, in ``reset_engine``. All 24 streams are allocated, and
+  ``rst_n`` falls after half of a confirmation for each of them has been taken. Once the
+  engine is quiet again, ``STREAMS`` must read 0, a prefetch hit tagged with each stream
+  number must start nothing, and 24 allocations must take streams 0 to 23 in order.
+
+To see that each part reaches every stream, we planted each fault at every one of the 24
+streams in a copy of the RTL. The held runs caught the lost bit at 1 stream and the stuck
+reset at 3. The new runs catch both at all 24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Run
+     - First failure, stream 22 or 13
+   * - ``useful_q`` bit 0 lost between reports (91)
+     - ``streams``
+     - ``stream 22 stopped at position 10447 ... with 1 budget left``, its degree still 1
+       after the first step
+   * - valid flag kept through ``rst_n`` (107)
+     - ``reset_engine``
+     - ``STREAMS read 002000, expected 000000``, then a request from stream 13, which is not
+       valid
+
+In the sign-off command's mutant draw, which is unchanged from release 1.1, both mutants are
+now caught, number 91 by ``streams`` and number 107 by ``reset_engine``. The two parts take
+``streams`` from 57,848 to 62,590 cycles and ``reset_engine`` from 9,330 to 11,047, and each
+run still takes under 1.5 s.
