@@ -1036,6 +1036,7 @@ module tpf_tb;
 
   `include "tpf_tb_tests.svh"
   `include "tpf_tb_stream_state.svh"
+  `include "tpf_tb_arbitration.svh"
 
   // MAIN
   initial begin

@@ -2036,8 +2036,14 @@
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
-      "filter": test_filter();
+      "latency": begin
+        test_latency();
+        test_issue_loop();
+      end
+      "filter": begin
+        test_filter();
+        test_bank_first_request();
+      end
       "idle": test_idle();
       "mbist": test_mbist();
       "wrap": test_wrap();
@@ -2050,8 +2056,14 @@
         test_streams();
         report_spacing();
         test_lap();
+        test_issue_share();
       end
       "lap": test_lap();
+      "arbitration": begin
+        test_issue_loop();
+        test_bank_first_request();
+        test_issue_share();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
