@@ -404,12 +404,13 @@ What the check leaves out:
 Functional bench
 ----------------
 
-The self-checking testbench (``tb/tpf_tb.sv``) drives the ports as the slice would and
-compares every request, configuration response and statistic with its reference model
-(``tb/tpf_model_pkg.sv``). The sign-off command runs it once for each entry of the design
-description's bench list, twelve runs, which is the most it accepts. A new check therefore
-goes into an existing run. The stream-state checks below are kept in
-``tb/tpf_tb_stream_state.svh``.
+The functional testbench (``tb/tpf_tb.sv``) drives the ports as the slice would and checks
+every request, configuration response, statistic and counter against the reference model
+(``tb/tpf_model_pkg.sv``). The sign-off command runs it once for each entry of the bench
+list in the design description, at the grade's clock period. The list holds twelve runs,
+the most that the sign-off accepts, so a new check joins the run whose subject it shares.
+The arbitration checks are kept in ``tb/tpf_tb_arbitration.svh`` and the stream-state
+checks in ``tb/tpf_tb_stream_state.svh``.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +422,11 @@ goes into an existing run. The stream-state checks below are kept in
      - One stream and then six interleaved ones at full rate, with reports; the throughput
        figures
    * - ``latency``
-     - First-request latency, one stream per sequence, the latency at the log head for every
-       stream
+     - First-request latency, one stream per sequence, degree moves, the latency at the log
+       head for every stream, and the lookahead loop of every stream
    * - ``filter``
-     - Filter drops, replacement of a live stream, the degree-weighted log-bank arbiters
+     - Filter drops, replacement of a live stream, the degree-weighted log-bank arbiters at
+       the head, and the first request of a new stream in every log bank
    * - ``idle``
      - Streams freed after ``STREAM_IDLE`` triggers
    * - ``mbist``
@@ -433,11 +435,11 @@ goes into an existing run. The stream-state checks below are kept in
      - The log across its end, the age sweep, every stream across the end of the log,
        window ends
    * - ``errors``
-     - Bad parity, reserved kinds, configuration errors
+     - Bad triggers and reports, configuration errors and error counters
    * - ``streams``
-     - Every stream: report patterns, victims by degree and age, the issue arbiter, idle
-       freeing, the degree walk, reports spread over all streams, a stream that reads more
-       than a whole log
+     - Every stream: report patterns, victims by degree and age, the issue order of chosen
+       streams, idle freeing, the degree walk, reports spread over all streams, a stream
+       that reads more than a whole log, and the issue share of all streams
    * - ``reset_engine``
      - ``rst_n`` alone in mid-traffic in eight phases of a configuration request, then with
        every stream valid
@@ -449,6 +451,63 @@ goes into an existing run. The stream-state checks below are kept in
      - ``rst_n`` with ``pf_rst_n``
 
 The four reset runs start from a random state of every register.
+
+Arbitration timing and share
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench used to judge a stream's requests by order and count. Three checks now also fix
+the cycle of a log request where the pipeline and the arbiters' rules decide it, and the
+share of issue slots between streams.
+
+The timing rules come from the pipeline of the specification. A new stream asks for its
+first word in cycle 4 after the trigger and sends it in cycle 9, so a word reaches
+``pf_valid`` five cycles after its log request. A lookahead entry goes round a loop of four
+cycles, so an entry freed by an issue asks for its next word in the cycle after the issue.
+A credit returned in cycle ``c`` lets a waiting candidate into the issue register in cycle
+``c + 2``, and it leaves in cycle ``c + 4``.
+
+- Lookahead loop (run ``latency``). Each of the 24 streams in turn takes all 8 credits,
+  is confirmed at degree 8 and fills its lookahead, and then gets one credit a cycle. Its
+  eight words must leave in pairs four cycles apart, at ``p``, ``p + 1``, ``p + 4``,
+  ``p + 5`` and so on, where ``p`` is the first.
+- First request in every log bank (run ``filter``). A stream allocated in a cycle in which
+  its first bank grants nothing takes its eligibility there from the initial degree and the
+  round count. Every stream is valid, most at degree 8, and two at the initial degree 4:
+  stream 12 waits with two words and budget while the credits are taken, and stream 5 is
+  replaced. Stream 5 is first allocated on a word of bank ``b`` and reads it, so it is the
+  bank's last grant. It is then replaced by a trigger on another word of bank ``b``, and
+  stream 12's next word is in bank ``b``. A credit returned in cycle 1 after that trigger
+  lets stream 12 issue in cycle 3, the allocation cycle, so both streams ask for bank ``b``
+  in cycle 4. Both have degree 4, so the round count does not decide and round-robin from
+  stream 5 must grant stream 12 first. Its word must leave in cycle 9 and the new stream's
+  later. Each trial adds three grants in the bank, so eight trials meet all eight round
+  counts, and the check runs in all 16 banks.
+- Issue share (run ``streams``). All 24 streams hold words and budget while credits come
+  back one at a time, for 32 slots in each of nine sets. Two sets mix the degrees, and in
+  seven every stream has one degree from 1 to 7 except three at degree 8 (streams 7, 15 and
+  23). Each grant must follow the degree-weighted round robin from one start state, using
+  the same reference as the log-bank runs. The bench prints the slots per degree, for
+  example ``5:20/21 8:12/3`` (21 streams at degree 5 share 20 slots and three at degree 8
+  share 12).
+
+The three checks add about 100,000 cycles to their runs. We saw each fail on a planted
+fault in a copy of the RTL: the loop check and the first-request check with stream 12's
+request held back one cycle after an issue, the first-request check with bank 2's initial
+eligibility forced on at round count 7 (in bank 2 only, at the trial with the count at 7),
+and the share check with bit 1 of stream 14's degree inverted in the issue arbiter's
+eligibility.
+
+What these checks leave out:
+
+- The share sets repeat the same pointer pattern in every round of eight slots, so not
+  every stream meets every round count in a slot that its eligibility decides. A single
+  comparison inverted for one stream at one round count can pass. We saw this with bit 1
+  inverted in stream 14's comparison with round count 5, which the share check missed.
+- The first-request check takes stream 12 as the waiting stream and stream 5 as the replaced
+  one in every bank. Other pairs of streams meet in a bank only in the runs of grants at
+  the log head.
+- The timing of the lookahead loop is judged only for a stream that restarts from a full
+  lookahead, not for two streams that share a bank while they read.
 
 Stream state across reports and resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -505,7 +564,35 @@ reset at 3. The new runs catch both at all 24:
      - ``STREAMS read 002000, expected 000000``, then a request from stream 13, which is not
        valid
 
-In the sign-off command's mutant draw, which is unchanged from release 1.1, both mutants are
-now caught, number 91 by ``streams`` and number 107 by ``reset_engine``. The two parts take
-``streams`` from 57,848 to 62,590 cycles and ``reset_engine`` from 9,330 to 11,047, and each
-run still takes under 1.5 s.
+The two parts take ``streams`` from 57,848 to 62,590 cycles and ``reset_engine`` from 9,330
+to 11,047.
+
+Mutants
+^^^^^^^
+
+MUTANT_FIGURES
+
+Five mutants of the release 1.1 draw survived the bench of that release, which was held
+fixed then. The draw is the same in this release, since the RTL is unchanged.
+
+====  ==============================================  ======================================
+No.   Change                                          Outcome
+====  ==============================================  ======================================
+5     bank 2's initial degree mask, bit 7 stuck at 1  caught by run ``filter``, bank 2 at
+                                                      round count 7
+10    bit 1 of stream 14's degree inverted in the     open, equivalent to the RTL
+      issue arbiter's comparison with round count 4
+21    stream 12's ``issued`` stuck at 0 in its        caught by runs ``latency`` and
+      request case without a grant                    ``filter``
+91    bit 0 of stream 22's ``useful_q`` stuck at 0    caught by run ``streams`` (spread
+      on its hold path                                reports)
+107   stream 13's local reset stuck inactive in its   caught by run ``reset_engine`` (every
+      next valid flag                                 stream valid at a reset)
+====  ==============================================  ======================================
+
+Mutant 10 changes stream 14's comparison ``3'(4) <= degree_minus_one`` into
+``3'(4) <= {d[2], ~d[1], d[0]}``, with ``d`` the degree less one. Both are true exactly
+when ``d[2]`` is set, for all eight values of ``d``, so the mutated logic gives the value of
+the RTL in every state and no test can tell them apart. The sign-off's own proof of the
+whole block ran out of its time limit, so the draw keeps it as a survivor, and the pending
+list keeps its row with this reason. The share check covers the arbiter that it sits in.
