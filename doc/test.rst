@@ -570,7 +570,12 @@ to 11,047.
 Mutants
 ^^^^^^^
 
-MUTANT_FIGURES
+The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic. The
+bench catches 29 of the 30 and all 20 of the control logic (85% and 70% needed). Release
+1.0.1 caught 30 of 30, and release 1.1, on the bench held from before its RTL changes, 27 of
+30 and 18 of 20. The figures come from ``signoff run signoff/tpf.toml --only mutants`` on
+the merged bench (run record *Release 1.1.1*), and the first run to fail each mutant is
+named below.
 
 Five mutants of the release 1.1 draw survived the bench of that release, which was held
 fixed then. The draw is the same in this release, since the RTL is unchanged.
