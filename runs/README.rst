@@ -31,6 +31,8 @@ grade-900.rst               GDS, 800 MHz,         +33.9, sign-off      0        
                             changed RTL
 release-1.1.rst             release, 800 MHz      +33.9, sign-off      0         +12.6, sign-off     0            0           9,174 um2, 58%
 release-1.1.rst             release, 900 MHz      +21.9, sign-off      0         +12.9, sign-off     0            0           9,304 um2, 58%
+release-1.1.1.rst           release, 800 MHz      +33.9, sign-off      0         +12.6, sign-off     0            0           9,174 um2, 58%
+release-1.1.1.rst           release, 900 MHz      +21.9, sign-off      0         +12.9, sign-off     0            0           9,304 um2, 58%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
