@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it. Eac
 below came with a failing case, and the plan was fixed for every one without easing a
 requirement. A second reading of the plan against the requirements added the R2 rows.
 Later faults found by the project are added at the end, and the G rows give the risks of
-the 900 MHz grade with the run that covers each.
+the 900 MHz grade with the run that covers each. The P rows are the open items of release
+1.1 that release 1.1.1 closes.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +188,37 @@ the 900 MHz grade with the run that covers each.
      - minor
      - Mutants in the new logic survive the held bench, which may not be changed.
      - Each survivor is listed in the pending list with its cause.
-     - Sign-off mutants at 27 of 30, control logic 18 of 20.
+     - Sign-off mutants at 27 of 30, control logic 18 of 20, in release 1.1. Release 1.1.1
+       opened the bench and closed it (P-3).
+   * - P-1
+     - moderate
+     - The view check summed the SS model's setup arc at 20 ps slews and an ideal clock pin
+       with each port's outside delay, about 30 ps more pessimistic than the hand-off
+       boundary, and failed ``cfg_req_data[24]`` at 900 MHz where flat timing gives +30.4 ps.
+     - Each port's margin is its setup slack on the SS model timed under the hand-off SDC,
+       with its drivers and loads, and may never read better than flat timing. An SDC
+       without a driver on an input or ``clk`` is refused.
+     - ``make check-views`` and ``make check-views-cases`` at both grades (cases
+       ``late_input`` and ``no_clock_driver`` among them), in the release runs of 1.1.1.
+   * - P-2
+     - minor
+     - The planned size of about 50,000 cells lay 14% under the measured design.
+     - The specification gives the planned size of about 57,000 cells, unit by unit, from
+       the measured design, and keeps the first synthesis's table for the stream count.
+     - ``make synth-units GRADE=800`` and ``GRADE=900``, and the synthesis of both release
+       runs of 1.1.1 (56,948 and 57,260 cells).
+   * - P-3
+     - moderate
+     - Five mutants survived the bench held for release 1.1: a new stream's first request
+       in bank 2 at round count 7, a degree bit in the issue arbiter, the cycle of a log
+       request after an issue, a stream's useful count between reports, and a stream valid
+       at an engine reset.
+     - The bench checks the lookahead loop's timing, the first request in every bank at
+       every round count, the degree-weighted share of issue slots, reports spread over
+       all streams and a reset with every stream valid. The degree-bit mutant is
+       equivalent to the RTL and stays listed.
+     - Sign-off mutants at 29 of 30, control logic 20 of 20, on the bench of release 1.1.1,
+       and coverage at 98.98% of lines and 98.44% of branches.
 
 Stream band density
 -------------------

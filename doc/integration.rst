@@ -563,30 +563,24 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- Both recorded sign-off runs of release 1.1 (run record *Release 1.1*) ended in SIGNOFF
-  PASS, each with 29 checks passed and the frozen, antenna, levels, faults and record checks
-  not applicable.
-- The project's own checks that the same runs made afterwards passed at 800 MHz, the view
-  check included, and every planted-fault case of them failed as it must, so
-  ``make signoff`` ended without error there. Its comparison with the RTL of release 1.0.1,
-  which only the 800 MHz target runs, passed by random stimulus (no difference at the ports
-  in 4,800,000 cycles over 16 seeds) after the equivalence checker gave no answer in
-  1,026 s. The ports' behaviour is therefore shown by simulation and not proven.
-- At 900 MHz the project's checks passed except the view check, so ``make signoff`` ended
-  in an error there. The view check failed on its own sum for the SS timing model at
-  ``cfg_req_data[24]`` (35.7 ps in the model and 1,040.3 ps outside, against 1,076.0 ps,
-  over by less than 0.05 ps), and its ``dropped_hold`` case then failed on that line before
-  its own, so the view check's other seven cases did not run at 900 MHz. The comparison of
-  both models with flat timing passed at every port, and the hand-off SDCs matched flat
-  timing at 197 ports. Where the sum loses the margin is not found yet, and the miss stands
-  on the sign-off's pending list (``signoff/pending``).
-- The mutant score was 27 of 30 caught (85% needed) and 18 of 20 in the control logic (70%
-  needed), the same at both grades. The five survivors stand on the pending list, each
-  with its cause: bit 7 of the initial degree mask stuck at 1 in log bank 2, bit 1 of
-  stream 14's next degree inverted in the issue arbiter's eligibility, stream 12's issued
-  flag stuck at 0 in its request case, and in the control logic bit 0 of stream 22's
-  ``useful_q`` stuck at 0 and stream 13's local reset stuck inactive. The bench is held
-  fixed, and no bench run tells them apart yet.
+- Both recorded sign-off runs of release 1.1.1 (run record *Release 1.1.1*) ended in
+  SIGNOFF PASS, each with 29 checks passed and the frozen, antenna, levels, faults and
+  record checks not applicable. The layouts are those of release 1.1.
+- The project's own checks that the same runs made afterwards passed at both grades, and
+  every planted-fault case of them failed as it must, so ``make signoff`` ended without
+  error at both. The view check judges each port's functional budget on the SS model timed
+  under the hand-off SDC; the least margin is +163.6 ps at 800 MHz (``scan_out[3]``) and
+  +30.0 ps at 900 MHz (``cfg_req_data[26]``), and no margin reads better than flat timing.
+  ``scan_en`` is constant in every mode, so its budget is not judged.
+- The comparison with the RTL of release 1.0.1, which only the 800 MHz target runs, passed
+  by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds) after
+  the equivalence checker gave no answer. The ports' behaviour is therefore shown by
+  simulation and not proven.
+- The mutant score is 29 of 30 caught (85% needed) and 20 of 20 in the control logic (70%
+  needed), the same at both grades. The survivor, bit 1 of stream 14's degree inverted in
+  the issue arbiter's comparison with round count 4, is equivalent to the RTL, since that
+  comparison reads only bit 2; the sign-off's proof runs out of time on it, and it stands
+  on the pending list.
 - The SRAMs have typical views only. Every path through a macro is timed with a 10% derate
   on its delays and on its setup and hold times (55 ps instead of 50), and its figures are
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS

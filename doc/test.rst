@@ -130,7 +130,7 @@ and its response is seen 2 cycles after that edge. In the bench run the header a
 
 The count is in cycles and is the same at both speed grades: 5,135 cycles are 6.4 us at
 800 MHz and 5.7 us at 900 MHz. The ``mbist`` mode times the BIST paths at each grade's
-period, 1.25 ns or 1.111 ns, and the held bench runs every test at the period of the grade's
+period, 1.25 ns or 1.111 ns, and the bench runs every test at the period of the grade's
 design description (``design.json`` or ``design_900.json``), with the same figures at both.
 
 This is the figure that the bench printed (``FIGURE mbist_cycles 5135``, run ``mbist`` of
