@@ -540,15 +540,18 @@ def check_budgets(ports, delays, model, flat, table_path):
         for row in rows:
             handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) + "\n")
 
-    timed = [row for row in rows if row[3] is not None]
-    unpathed = [row[0] for row in rows if row[3] is None]
-    if any((row[3] is None) != (row[4] is None) for row in rows):
-        raise ViewError("a port has a setup path on the model or in flat timing alone")
     # The model may be more pessimistic than the layout, never less.
-    kinder = [(margin - slack, name) for name, _, _, margin, slack in timed if margin - slack > NOISE_PS]
+    try:
+        better = model_margin.excess({name: model[name] for name in delays}, {name: flat[name] for name in delays})
+    except model_margin.ModelError as error:
+        raise ViewError(str(error))
+    kinder = [(amount, port) for (port, check), amount in better.items() if check == "setup" and amount > NOISE_PS]
     if kinder:
         amount, name = max(kinder)
         raise ViewError(f"{len(kinder)} budget margins read better than flat timing, {name} by {amount:.3f} ps")
+
+    timed = [row for row in rows if row[3] is not None]
+    unpathed = [row[0] for row in rows if row[3] is None]
     misses = sorted((margin, direction, name) for name, direction, _, margin, _ in timed if margin < 0)
     if len(misses) == 1:
         margin, direction, name = misses[0]
