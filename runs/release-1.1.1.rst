@@ -39,7 +39,29 @@ with an empty ``HOME``: 8 steps passed and none failed in 835 s, the mutant step
 22 figures to its rows in ``runs/signoff.csv`` (``tpf-800`` and ``tpf-900``), and every figure came out
 as release 1.1 had recorded it, so the committed file is unchanged. The committed views
 equalled the built ones in both runs (``rebuilt``, 10 of 10); no view changed in this
-release. Commits after 0738c3e change the documents and this record only.
+release. Commits after 0738c3e change the documents and this record, and one changes the
+view check's code without changing what it judges: its budget line takes the comparison
+with flat timing from the function that the model check already uses. ``make check-views``
+and ``make check-views-cases`` were run again after it at both grades, on builds of the
+same layouts, and gave the same lines (budget margins, least ports and the eleven cases'
+failures).
+
+The sign-off summaries of the recorded runs read, in part:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1655 s
+   PASS  ir           2 of 2 items passed, 1601 s
+   PASS  mutants      2 of 2 items passed, 2631 s
+   SIGNOFF PASS tpf-800: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   PASS  slack        54 of 54 items passed, 1135 s
+   PASS  ir           2 of 2 items passed, 2128 s
+   PASS  mutants      2 of 2 items passed, 2615 s
+   SIGNOFF PASS tpf-900: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and the mutant lines of both: "29 of 30 caught (1 others proved equivalent)" and, for the
+control logic, "20 of 20 caught (2 others proved equivalent)".
 
 The layouts are release 1.1's
 -----------------------------
