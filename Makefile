@@ -29,14 +29,16 @@ FLOW_SDC := constraints/tpf_flow.sdc
 # Every mode file sources the shared constraints, so the stamps read both.
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/tpf_common.sdc constraints/tpf_grade.sdc
 FLOW_SETTINGS := flow/settings.tcl
-FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS)
+# The settings source the generated list of spare-cell places.
+FLOW_SETTINGS_FILES := $(FLOW_SETTINGS) flow/spare_places.tcl
+FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS_FILES)
 
 comma := ,
 space := $(subst ,, )
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan macros pins power scan-swap global-place scan-stitch detail-place \
-	placed-report picture check-floorplan check-floorplan-cases ci-flow equivalence synth-sweep clean-flow \
+.PHONY: FORCE synth floorplan macros pins power spares spare-plan spare-budget spares-picture scan-swap \
+	global-place scan-stitch detail-place placed-report picture check-floorplan check-floorplan-cases ci-flow equivalence synth-sweep clean-flow \
 	cts repair global-route fill detail-route route eco final gds routed-picture signoff
 
 # CONTENT STAMPS
@@ -487,6 +489,37 @@ synth-units: $(SYNTH_NETLIST)
 	  END { print "unit\tregisters"; for (unit in count) print unit "\t" count[unit] | "sort"; close("sort"); \
 	  print "total\t" total }' $(SYNTH_DIR)/registers.tsv > $(UNITS_DIR)/unit_registers.tsv
 	@cat $(UNITS_DIR)/unit_cells.tsv $(UNITS_DIR)/unit_registers.tsv
+
+# SPARE CELLS
+# The plan of the spare-cell clusters is generated from the DEF of the power
+# stage (rows, macros and halos) and committed. That stage's stamp reads the
+# plan too, so the target takes the DEF as it stands and builds nothing. A
+# placed DEF of an earlier layout names the units near each cluster. The
+# reach budget gives what a detour through a spare gate costs by distance,
+# and the setup slack that the register inputs of the routed layout of this
+# grade have to spare.
+SPARE_PLAN_REACH := 22.5
+SPARE_PLAN_CHANNEL_REACH := 33.0
+SPARE_PLAN_PLACED ?=
+
+spare-plan:
+	$(PYTHON) scripts/plan_spares.py --floorplan $(BUILD)/5_power/$(DESIGN_TOP).def \
+	  $(addprefix --lef ,$(call flow_setting,cell_lefs macro_lefs)) --halo $(call flow_setting,pair_halo) \
+	  --reach $(SPARE_PLAN_REACH) --far-reach $(SPARE_PLAN_CHANNEL_REACH) \
+	  --cluster-width $(call flow_setting,spare_cluster_width) --cluster-rows $(shell echo 'source $(FLOW_SETTINGS); puts [llength $$spare_rows]' | tclsh) \
+	  $(if $(SPARE_PLAN_PLACED),--placed $(SPARE_PLAN_PLACED)) --out flow/spare_places.tcl
+
+SPARE_BUDGET_DIR = $(BUILD_ROOT)/spare_budget
+spare-budget:
+	@mkdir -p $(SPARE_BUDGET_DIR)
+	@rm -f $(SPARE_BUDGET_DIR)/detour.tsv $(SPARE_BUDGET_DIR)/slack.tsv
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) WORK=$(SPARE_BUDGET_DIR) OUT=$(SPARE_BUDGET_DIR)/detour.tsv REACHES="0 10 20 25 30 35 40" \
+	  sta -no_splash -exit scripts/spare_detour.tcl > $(SPARE_BUDGET_DIR)/detour.log 2>&1
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(FINAL)/$(DESIGN_TOP).v SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef \
+	  SDC=constraints/tpf_func.sdc OUT=$(SPARE_BUDGET_DIR)/slack.tsv THRESHOLDS="50 75 100 125 150 200" \
+	  sta -no_splash -exit scripts/endpoint_slack.tcl > $(SPARE_BUDGET_DIR)/slack.log 2>&1
+	@grep -q '^40' $(SPARE_BUDGET_DIR)/detour.tsv && grep -q '^all' $(SPARE_BUDGET_DIR)/slack.tsv
+	@cat $(SPARE_BUDGET_DIR)/detour.tsv $(SPARE_BUDGET_DIR)/slack.tsv
 
 clean-flow:
 	rm -rf $(BUILD)

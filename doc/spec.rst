@@ -571,6 +571,194 @@ outline was held.
 Pins are on M4 on the west edge (``trig_*``, ``rpt_*``) and on M5 on the south edge (all
 others). No pins are on the north or east edges.
 
+Spare cells
+~~~~~~~~~~~
+
+The block is placed 32 times on the chip, so a fix found after tape-out must be made in
+metal alone. Clusters of spare cells stand in the base layers for that, planned for the
+block as a whole rather than for one change.
+
+What a metal-only change here most often needs sets the mix of a cluster:
+
+- A register bit with its synchronous reset and write enable takes a flop, an AND-OR
+  inverting gate for the enable multiplexer, a NAND or NOR for the reset term and an
+  inverter. Two such bits per cluster cover a two-bit counter or a state bit with its valid.
+- A term added to a decode or an enable takes a two-input NAND or NOR, or a three- or
+  four-input AND-OR or OR-AND inverting gate where it merges into an existing product.
+- An inversion takes an inverter, and a repeater on a longer net takes a buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1`` (the design's register cell)
+     - 2
+     - register bits; scan pins tied low, so a change may also stitch them
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - reset and decode terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - enable multiplexer, merged terms
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - added term on an existing product or sum
+   * - ``INVx2``
+     - 2
+     - inversion, polarity of a new term
+   * - ``BUFx4``
+     - 1
+     - repeater for a net beyond the cluster's reach
+   * - ``TIELOx1``
+     - 2
+     - hold the spare inputs
+   * - ``TIEHIx1``
+     - 1
+     - a spare constant one; drives nothing
+
+A cluster holds 16 cells and 1.954 um2, laid out on three rows 3.0 um wide (one tap may
+fall inside). All cells are RVT, so the SLVT share only falls.
+
+Every input but a flop's clock is tied low. The inputs are shared out in row order over the
+cluster's two low tie cells, 16 on the first and 15 on the second. The kit's tie cells
+have no capacitance limit and the constraints set no fanout limit, so the figure follows
+the flow's own fanout limit of 24 with room to spare. The spare outputs are left open, and
+no spare is on a scan chain, since a chain through a spare would make the later change
+rewire the chain too.
+
+The spare flops' clock pins hang on the clock from the start, so the tree builder takes
+them as sinks on the free branch and balances them. This costs the clock pins of 120 flops
+(1.4% of the 8,670 registers) at the full clock rate. Tying the clocks instead would save
+that power, but a later change would then have to connect a clock pin to a leaf net of the
+built tree, which moves that leaf's arrivals and changes the clock tree that a metal-only
+change is meant to keep. With the clocks on the tree, using a spare flop changes no clock
+net.
+
+Reach
+^^^^^
+
+A change through a spare leads a net out to the cluster and back. At SS, with the leg
+driven by a ``BUFx2`` and loaded by the spare ``NAND2x1``, each micrometre of the two legs
+on M2 and M3 adds about 1.2 ps through capacitance and slew, and the gate itself about
+36 ps (``make spare-budget``, wire values of the platform's RC script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance to the cluster (um)
+     - 0
+     - 10
+     - 20
+     - 25
+     - 30
+     - 35
+     - 40
+   * - Detour at SS (ps)
+     - 35.5
+     - 59.8
+     - 84.1
+     - 96.3
+     - 108.8
+     - 121.6
+     - 134.8
+
+In the routed release 1.1.1 layout at 900 MHz, 95.7% of the 12,389 timed register and
+macro data inputs have at least 100 ps of setup slack at SS, and 91.0% at least 125 ps
+(same target, the endpoint count of the final netlist and slow SPEF). We therefore give
+every logic cell a cluster within 25 um (Manhattan, cell centre to cluster centre), where
+a detour costs about 96 ps, about a twelfth of the 900 MHz period. The pin channels cannot
+take a cluster, and the far side of an index pair's channel lies 32 um from the nearest place
+that can. Cells in pin channels are held to 35 um, where a detour costs about 122 ps, which
+91% of the inputs have to spare. A longer net there can take the cluster's ``BUFx4`` as a
+repeater.
+
+Places
+^^^^^^
+
+The places are generated from the floorplan after the power stage
+(``scripts/plan_spares.py``, ``make spare-plan``, committed as ``flow/spare_places.tcl``).
+Points are sampled along every row, and a cluster may stand on three rows that run
+unbroken across its width outside the pin channels. Clusters are chosen greedily, each
+covering the most points still uncovered, first within 22.5 um for the points outside the
+pin channels, then within 33 um for the channel points. The margin covers the sampling step
+(2 um along a row, every fourth row). A cluster's cells do not straddle a tap, so a place
+is taken only where no tap stands inside it but at its west end. Measured again on every
+row at a 0.25 um step, the farthest row point lies 23.86 um from a cluster's centre outside
+the channels and 34.65 um inside them, so any placement of the logic meets the reach. Rows exist only outside the keep-out
+and the halos, so no cluster can stand there either, and the spare stage refuses a place
+that touches the keep-out, a halo or a channel.
+
+The plan has 60 clusters, 960 cells and 117.2 um2. Against the logic of release 1.1.1
+(9,174 um2 of cells at 800 MHz, 9,304 um2 at 900 MHz) that is 1.28% and 1.26%. The
+clusters add 0.8 points to the floorplan's starting utilization of the 14,226 um2 free
+area, which was 58.2% at 800 MHz and 58.3% at 900 MHz, so both stay under the limit of
+60%.
+
+Registers of the release 1.1.1 placement at 800 MHz show which units each cluster serves
+(clusters that are nearest to at least ten registers of the unit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Unit
+     - Clusters
+     - Names
+   * - Configuration decoder
+     - 3
+     - c00, c01, c07
+   * - Record unit
+     - 7
+     - c36, c37, c38, c44, c45, c49, c54
+   * - Stream state
+     - 42
+     - all but c00 to c07, c10, c14, c19 to c21, c36, c49, c50, c56, c57
+   * - Stream control
+     - 8
+     - c09, c11, c15, c20, c24, c29, c35, c36
+   * - Degree controller
+     - 4
+     - c11, c12, c15, c24
+   * - Issue arbiter
+     - 4
+     - c17, c29, c30, c31
+   * - Filter
+     - 9
+     - c02, c03, c06, c10, c13, c18, c26, c31, c41
+   * - Log bank arbiters
+     - 13
+     - c10, c14, c19, c21, c25, c27, c28, c33, c39, c40, c42, c43, c46
+   * - Log bank ports (pin channels)
+     - 19
+     - c03, c07, c10, c12 to c14, c18, c21, c22, c39, c46, c48 to c53, c56, c57
+   * - MBIST controller
+     - 9
+     - c10, c14, c21, c45, c46, c49 to c51, c56
+
+Twelve clusters stand in the stream band between the log rows (c21 to c23, c26, c31 to
+c34, c39 to c42), so the band's cells are reached within 25 um like the rest. Each adds 1.95 um2 to a 10 um bin of 100 um2. The placer counts the fixed spares
+in its density, so it moves logic out of such a bin rather than adding to it, and the band
+check after routing shows what remains. Six clusters (c48, c53 to c55, c58, c59) stand close
+together in the column between the north-west index pair and the first north log pair,
+because that column is the only place within 35 um of the far side of the north-west index
+channel.
+
+Flow and checks
+^^^^^^^^^^^^^^^
+
+The spare stage comes after the power grid and before the scan swap and placement. It
+places each cluster's rows west to east from the planned corner, past any tap, fixed, and
+marks every spare and tie net dont-touch (the flops only once the clock tree stands, since
+the tree builder stops at a sink it may not touch). Every later stage checks before it
+saves that each planned spare stands with its planned cell, fixed, and connects only to its
+ties and the clock. Every spare is named ``spare_<cluster>_<slot>`` (for example
+``spare_c07_nand1``), and its tie nets ``spare_<cluster>_<slot>_net``. The floorplan check
+holds the placed layout to the plan, the scan checks leave the spares out of the chains,
+and ``make handoff`` lists every spare with its cell, place and connections.
+
 Power
 -----
 
