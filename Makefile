@@ -69,8 +69,8 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT STAGES
 # Each stage starts from the database of the one before it and writes its
 # own database and DEF.
-LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
-	11_cts 12_repair 13_global_route 14_fill 15_detail_route 16_eco
+LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_spares 7_scan_swap 8_global_place 9_scan_stitch 10_detail_place \
+	12_cts 13_repair 14_global_route 15_fill 16_detail_route 17_eco
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
@@ -86,43 +86,45 @@ $(eval $(call layout_stage,2_floorplan,$(SYNTH_NETLIST),floorplan))
 $(eval $(call layout_stage,3_macros,$(call previous_database,1),macros))
 $(eval $(call layout_stage,4_pins,$(call previous_database,2),pins))
 $(eval $(call layout_stage,5_power,$(call previous_database,3),power))
-$(eval $(call layout_stage,6_scan_swap,$(call previous_database,4),scan_swap))
-$(eval $(call layout_stage,7_global_place,$(call previous_database,5),global_place))
-$(eval $(call layout_stage,8_scan_stitch,$(call previous_database,6),scan_stitch))
-$(eval $(call layout_stage,9_detail_place,$(call previous_database,7),detail_place))
+$(eval $(call layout_stage,6_spares,$(call previous_database,4),spares))
+$(eval $(call layout_stage,7_scan_swap,$(call previous_database,5),scan_swap))
+$(eval $(call layout_stage,8_global_place,$(call previous_database,6),global_place))
+$(eval $(call layout_stage,9_scan_stitch,$(call previous_database,7),scan_stitch))
+$(eval $(call layout_stage,10_detail_place,$(call previous_database,8),detail_place))
 
-$(eval $(call layout_stage,11_cts,$(call previous_database,8),cts))
-$(eval $(call layout_stage,12_repair,$(call previous_database,9),repair))
-$(eval $(call layout_stage,13_global_route,$(call previous_database,10),global_route))
-$(eval $(call layout_stage,14_fill,$(call previous_database,11),fill))
-$(eval $(call layout_stage,15_detail_route,$(call previous_database,12),detail_route))
-$(eval $(call layout_stage,16_eco,$(call previous_database,13),eco))
-$(eval $(call layout_stage,final,$(call previous_database,14),final))
+$(eval $(call layout_stage,12_cts,$(call previous_database,9),cts))
+$(eval $(call layout_stage,13_repair,$(call previous_database,10),repair))
+$(eval $(call layout_stage,14_global_route,$(call previous_database,11),global_route))
+$(eval $(call layout_stage,15_fill,$(call previous_database,12),fill))
+$(eval $(call layout_stage,16_detail_route,$(call previous_database,13),detail_route))
+$(eval $(call layout_stage,17_eco,$(call previous_database,14),eco))
+$(eval $(call layout_stage,final,$(call previous_database,15),final))
 
 # The report stage changes nothing, so its timing report stands for it.
-$(BUILD)/10_placed_report/inputs.sum: $(call previous_database,8) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
+$(BUILD)/11_placed_report/inputs.sum: $(call previous_database,9) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
 
-$(BUILD)/10_placed_report/timing.rpt: $(BUILD)/10_placed_report/inputs.sum
-	STAGE_OUT=$(BUILD)/10_placed_report STAGE_IN=$(call previous_database,8) FLOW_SDC=$(FLOW_SDC) \
-	  $(PNR_RUN) flow/placed_report.tcl > $(BUILD)/10_placed_report/stage.log 2>&1 || { tail -20 $(BUILD)/10_placed_report/stage.log; exit 1; }
+$(BUILD)/11_placed_report/timing.rpt: $(BUILD)/11_placed_report/inputs.sum
+	STAGE_OUT=$(BUILD)/11_placed_report STAGE_IN=$(call previous_database,9) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR_RUN) flow/placed_report.tcl > $(BUILD)/11_placed_report/stage.log 2>&1 || { tail -20 $(BUILD)/11_placed_report/stage.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan/$(DESIGN_TOP).odb
 macros: $(BUILD)/3_macros/$(DESIGN_TOP).odb
 pins: $(BUILD)/4_pins/$(DESIGN_TOP).odb
 power: $(BUILD)/5_power/$(DESIGN_TOP).odb
-scan-swap: $(BUILD)/6_scan_swap/$(DESIGN_TOP).odb
-global-place: $(BUILD)/7_global_place/$(DESIGN_TOP).odb
-scan-stitch: $(BUILD)/8_scan_stitch/$(DESIGN_TOP).odb
-detail-place: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb
-placed-report: $(BUILD)/10_placed_report/timing.rpt
-cts: $(BUILD)/11_cts/$(DESIGN_TOP).odb
-repair: $(BUILD)/12_repair/$(DESIGN_TOP).odb
-global-route: $(BUILD)/13_global_route/$(DESIGN_TOP).odb
-fill: $(BUILD)/14_fill/$(DESIGN_TOP).odb
-detail-route: $(BUILD)/15_detail_route/$(DESIGN_TOP).odb
+spares: $(BUILD)/6_spares/$(DESIGN_TOP).odb
+scan-swap: $(BUILD)/7_scan_swap/$(DESIGN_TOP).odb
+global-place: $(BUILD)/8_global_place/$(DESIGN_TOP).odb
+scan-stitch: $(BUILD)/9_scan_stitch/$(DESIGN_TOP).odb
+detail-place: $(BUILD)/10_detail_place/$(DESIGN_TOP).odb
+placed-report: $(BUILD)/11_placed_report/timing.rpt
+cts: $(BUILD)/12_cts/$(DESIGN_TOP).odb
+repair: $(BUILD)/13_repair/$(DESIGN_TOP).odb
+global-route: $(BUILD)/14_global_route/$(DESIGN_TOP).odb
+fill: $(BUILD)/15_fill/$(DESIGN_TOP).odb
+detail-route: $(BUILD)/16_detail_route/$(DESIGN_TOP).odb
 route: detail-route
-eco: $(BUILD)/16_eco/$(DESIGN_TOP).odb
+eco: $(BUILD)/17_eco/$(DESIGN_TOP).odb
 final: $(BUILD)/final/$(DESIGN_TOP).odb
 
 # GDS
@@ -145,8 +147,8 @@ $(FINAL_GDS): $(FINAL)/$(DESIGN_TOP).odb
 gds: $(FINAL_GDS)
 
 # CHECKS
-PLACED_DEF := $(BUILD)/9_detail_place/$(DESIGN_TOP).def
-SCAN_DEF := $(BUILD)/6_scan_swap/$(DESIGN_TOP).def
+PLACED_DEF := $(BUILD)/10_detail_place/$(DESIGN_TOP).def
+SCAN_DEF := $(BUILD)/7_scan_swap/$(DESIGN_TOP).def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
@@ -167,7 +169,7 @@ ci-flow: detail-place check-floorplan
 # The proof runs in the real folder behind build/, since the checker refuses
 # a path through a link.
 EQ_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
-EQ_NETLIST := $(BUILD)/9_detail_place/$(DESIGN_TOP).v
+EQ_NETLIST := $(BUILD)/10_detail_place/$(DESIGN_TOP).v
 EQ_LIBS = $(shell echo 'source $(FLOW_SETTINGS); puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
 equivalence: detail-place
@@ -245,7 +247,7 @@ check-rtl-history-cases:
 # another grade's stay in its build folder.
 PICTURE_DIR := $(if $(filter 800,$(GRADE)),runs,$(BUILD_ROOT))
 
-$(PICTURE_DIR)/placed.png: $(BUILD)/9_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
+$(PICTURE_DIR)/placed.png: $(BUILD)/10_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(call picture_shrink,$(BUILD)/placed_full.png,$@)
@@ -538,7 +540,7 @@ CHECK_NETLIST ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).v
 CHECK_DEF ?= $(CHECK_LAYOUT)/$(DESIGN_TOP).def
 CHECK_SPEF_SS ?= $(wildcard $(dir $(CHECK_DEF))$(DESIGN_TOP)_slow.spef)
 CHECK_SPEF_FF ?= $(wildcard $(dir $(CHECK_DEF))$(DESIGN_TOP)_fast.spef)
-CHECK_CHAIN_REPORT ?= $(BUILD)/11_cts/chains.rpt
+CHECK_CHAIN_REPORT ?= $(BUILD)/12_cts/chains.rpt
 CHECK_SDC := constraints/tpf_func.sdc
 CHECK_MACRO_MODELS := tb/tpf_bench_pkg.sv tb/fakeram7_256x34.sv tb/fakeram_256x64.sv
 PYTHON := python3

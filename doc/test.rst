@@ -206,7 +206,7 @@ flip-flop nearest the previous one. The walk is again cut into 16 pieces of equa
 so chain 0 is the westernmost and chain 15 the easternmost. Two neighbours on one leaf share
 their whole clock path, so only a hop from one leaf to the next sees the spread of the clock
 tree and may need hold buffers. Of the 8,194 hops between flip-flops, 782 change leaf (38 to
-61 in a chain, ``build/flow/11_cts/leaf_hops.rpt``).
+61 in a chain, ``build/flow/12_cts/leaf_hops.rpt``).
 
 In the second stitch a chain starts at the flip-flop input that its ``scan_in`` port
 reaches through the port's buffers, and it ends at its ``scan_out`` port or at the first
@@ -226,7 +226,7 @@ functional period as well (1.25 ns or 1.111 ns).
 Chains of the present layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lengths come from the clock tree stage's report, ``build/flow/11_cts/chains.rpt``, which
+The lengths come from the clock tree stage's report, ``build/flow/12_cts/chains.rpt``, which
 also names the first and last flip-flop of each chain, and the inversion from the chain
 file. The extents are the placement origins of each chain's flip-flops in the routed layout
 that the closing whole sign-off run judged, which we read from ``build/flow/final/tpf.def``
@@ -271,7 +271,7 @@ The chain file
 The scan chain file is among the hand-off views built by ``make handoff``, which traces it
 in the final netlist. It gives each chain's ports, length and inversion, and each
 flip-flop's position and inversion from ``scan_in``. The clock tree stage's own report,
-``build/flow/11_cts/chains.rpt``, gives each chain's length and its first and last
+``build/flow/12_cts/chains.rpt``, gives each chain's length and its first and last
 flip-flop.
 
 What was checked and what was not

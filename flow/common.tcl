@@ -65,9 +65,66 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# Every stage from the spare cells on checks them before it saves.
 proc save_stage {} {
+  if {[regexp {^(\d+)_} [file tail $::out_dir] -> number] ? $number >= 6 : [file tail $::out_dir] eq "final"} {
+    check_spares
+  }
   write_db $::out_dir/$::design_top.odb
   write_def $::out_dir/$::design_top.def
+}
+
+# SPARE CELLS
+# Each planned spare stands with its planned cell, fixed, and connects to
+# nothing but its cluster's tie nets and, at a flop's clock pin, the clock.
+# No other instance carries the spare prefix.
+proc check_spares {} {
+  set expected 0
+  foreach place $::spare_places {
+    set cluster [lindex $place 0]
+    set tie_pattern "${::spare_prefix}${cluster}_*_net"
+    foreach row_cells $::spare_rows {
+      foreach {slot master_name} $row_cells {
+        incr expected
+        set name ${::spare_prefix}${cluster}_$slot
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+          error "spare $name is missing"
+        }
+        if {[[$inst getMaster] getName] ne $master_name} {
+          error "spare $name is [[$inst getMaster] getName], planned $master_name"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+          error "spare $name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} continue
+          set net [$iterm getNet]
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && !($master_name eq $::tie_low_cell && [string match $tie_pattern [$net getName]])} {
+              error "spare $name/$pin drives [$net getName]"
+            }
+          } elseif {$pin eq $::spare_clock_pin} {
+            if {$net eq "NULL" || [string match "${::spare_prefix}*" [$net getName]]} {
+              error "spare $name/$pin is not on the clock"
+            }
+          } elseif {$net eq "NULL" || ![string match $tie_pattern [$net getName]]} {
+            error "spare $name/$pin is not held by its cluster's tie cells"
+          }
+        }
+      }
+    }
+  }
+  set found 0
+  foreach inst [$::block getInsts] {
+    if {[string match "${::spare_prefix}*" [$inst getName]]} {
+      incr found
+    }
+  }
+  if {$found != $expected} {
+    error "$found instances carry the spare prefix, $expected are planned"
+  }
 }
 
 # MACRO PAIRS

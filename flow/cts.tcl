@@ -364,7 +364,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set scan_master_names [dict values [dict create {*}$scan_swap]]
 set leaves [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_master_names} continue
+  if {[[$inst getMaster] getName] ni $scan_master_names || [string match "${spare_prefix}*" [$inst getName]]} continue
   lassign [$inst getLocation] x y
   dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst [um $x] [um $y]]
 }
@@ -443,5 +443,9 @@ report_worst_slack -max > $out_dir/slack.rpt
 report_worst_slack -min >> $out_dir/slack.rpt
 report_tns >> $out_dir/slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+
+# The spare flops, free while the tree was built, are now held as the other
+# spares are.
+set_dont_touch [get_cells "${spare_prefix}*"]
 
 save_stage

@@ -2,11 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 # SCAN FLOPS IN PLACE ORDER
 # The flops are walked in columns from west to east, up one column and down
-# the next, and the walk is cut into equal chains.
+# the next, and the walk is cut into equal chains. Spare flops join no chain.
 set scan_master_names [dict values [dict create {*}$scan_swap]]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_master_names} {
+  if {[[$inst getMaster] getName] in $scan_master_names && ![string match "${spare_prefix}*" [$inst getName]]} {
     lassign [$inst getLocation] x y
     set column [expr {int([um $x] / $scan_column_width)}]
     set key [expr {$column % 2 ? -$y : $y}]
@@ -79,9 +79,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 
-# Tie cells that drove the scan outputs and now drive nothing go.
+# Tie cells that drove the scan outputs and now drive nothing go; spare tie
+# cells stay.
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
+  if {![regexp {^TIE} [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -46,7 +46,7 @@ set site_name asap7sc7p5t
 # area and an aspect ratio of 1.3. It is held for every speed grade, and a
 # netlist that would fill more than the limit of the free area stops the stage.
 # The floorplan check counts the free area after the rows are cut, about 2%
-# less, and reads about 58% for both grades.
+# less, and reads about 58% for both grades, 59% with the spare cells.
 set core_margin 2.16
 set die_size {213.948 164.700}
 set utilization_limit 0.60
@@ -113,6 +113,33 @@ set place_density 0.57
 set max_fanout 24
 set tie_low_cell TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
+
+# SPARE CELLS
+# Clusters of spare cells in the base layers for a later metal-only change
+# (specification, Floorplan, Spare cells). Each cluster stands on three rows
+# from its lower-left corner in spare_places, each row's cells placed west to
+# east and past any tap, within spare_cluster_width. Every spare instance is
+# named spare_<cluster>_<slot>, every tie net spare_<cluster>_<slot>_net. The
+# flops' clock pins hang on the clock; every other input is held by the
+# cluster's low tie cells, at most spare_tie_fanout pins on each. The high tie
+# cell is a spare constant and drives nothing.
+set spare_prefix spare_
+set spare_rows {
+  {ff0 SDFHx1_ASAP7_75t_R ff1 SDFHx1_ASAP7_75t_R lo0 TIELOx1_ASAP7_75t_R}
+  {nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R
+   aoi22 AOI22x1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R lo1 TIELOx1_ASAP7_75t_R}
+  {oai22 OAI22x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R
+   buf0 BUFx4_ASAP7_75t_R hi0 TIEHIx1_ASAP7_75t_R}
+}
+set spare_cluster_width 3.0
+set spare_clock_pin CLK
+set spare_tie_fanout 16
+# Reach (um, Manhattan) from a logic cell's centre to the nearest cluster's
+# centre; cells in a pin channel, where no cluster may stand, are held to the
+# channel reach.
+set spare_reach 25
+set spare_channel_reach 35
+source [file join [file dirname [info script]] spare_places.tcl]
 
 # CORNERS
 # From the clock tree on, every stage times the fast corner beside the slow
