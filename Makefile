@@ -565,7 +565,7 @@ NETLIST_CHECK = $(PYTHON) scripts/$(1) --netlist $(CHECK_NETLIST) --cells $(CELL
 check-scan: $(CELL_TABLE)
 	@$(call NETLIST_CHECK,check_scan.py) --models $(CELL_MODELS) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS)) \
 	  --chains $(call flow_setting,scan_chain_count) $(if $(CHECK_CHAIN_REPORT),--chain-report $(CHECK_CHAIN_REPORT)) \
-	  --simulator '$(call gate_sim,check_bench)' --out $(CHECK_RUN_DIR)/scan
+	  --spare-prefix $(call flow_setting,spare_prefix) --simulator '$(call gate_sim,check_bench)' --out $(CHECK_RUN_DIR)/scan
 
 # The resets are held low for the specification's minimum of three cycles.
 # They reach every control output through two registers, the port register

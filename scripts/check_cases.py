@@ -82,6 +82,86 @@ def move_pin(text, pin, x_um):
     return text[:start] + f"( {x} {die.group(1)} )" + text[end:]
 
 
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
+    if not match:
+        raise CaseError(f"the DEF has no {name} section")
+    return match, match.group(1).split(";\n")[:-1]
+
+
+def with_section(text, match, name, statements):
+    body = f"{name} {len(statements)} ;\n" + "".join(statement + ";\n" for statement in statements)
+    return text[:match.start()] + body + text[match.start(1) + len(match.group(1)):]
+
+
+def remove_cells(text, prefix):
+    match, statements = def_section(text, "COMPONENTS")
+    kept = [statement for statement in statements if not re.match(r"\s*- " + re.escape(prefix), statement)]
+    removed = len(statements) - len(kept)
+    if not removed:
+        raise CaseError(f"no component starts with {prefix}")
+    text = with_section(text, match, "COMPONENTS", kept)
+
+    # connections go, and a net left with none goes too
+    match, statements = def_section(text, "NETS")
+    connection = re.compile(r" \( " + re.escape(prefix) + r"\S* \S+ \)")
+    kept = []
+    for statement in statements:
+        stripped = connection.sub("", statement)
+        if stripped != statement and not re.search(r"\( \S+ \S+ \)", stripped.split(" + ")[0]):
+            continue
+        kept.append(stripped)
+    return with_section(text, match, "NETS", kept), removed, len(statements) - len(kept)
+
+
+def move_cells(text, prefix, anchor, dx_um, dy_um):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise CaseError("the DEF has no units")
+    scale = int(units.group(1))
+    match, statements = def_section(text, "COMPONENTS")
+    place = re.compile(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+    anchor_place = next((place.search(statement) for statement in statements
+                         if re.match(r"\s*- " + re.escape(anchor) + " ", statement)), None)
+    if not anchor_place:
+        raise CaseError(f"no placed component {anchor}")
+    moved = [index for index, statement in enumerate(statements)
+             if re.match(r"\s*- " + re.escape(prefix), statement) and place.search(statement)]
+    if not moved:
+        raise CaseError(f"no placed component starts with {prefix}")
+    x0 = min(int(place.search(statements[index]).group(2)) for index in moved)
+    y0 = min(int(place.search(statements[index]).group(3)) for index in moved)
+    dx = int(anchor_place.group(2)) + round(dx_um * scale) - x0
+    dy = int(anchor_place.group(3)) + round(dy_um * scale) - y0
+    for index in moved:
+        statements[index] = place.sub(lambda found: f"+ {found.group(1)} ( {int(found.group(2)) + dx} "
+                                                    f"{int(found.group(3)) + dy} )", statements[index], count=1)
+    return with_section(text, match, "COMPONENTS", statements), len(moved), dx / scale, dy / scale
+
+
+def stitch_flop(text, flop):
+    """The flop goes into a scan chain ahead of a flop that another flop's QN feeds."""
+    match, statements = def_section(text, "NETS")
+    own = f"( {flop} SI )"
+    if not any(own in statement for statement in statements):
+        raise CaseError(f"{flop}/SI is on no net")
+    if any(f"( {flop} QN )" in statement for statement in statements):
+        raise CaseError(f"{flop}/QN is already connected")
+    hop = None
+    for index, statement in enumerate(statements):
+        loads = [name for name in re.findall(r"\( (\S+) SI \)", statement) if name != flop]
+        if loads and re.search(r"\( \S+ QN \)", statement) and own not in statement:
+            hop = index, loads[0]
+            break
+    if hop is None:
+        raise CaseError("no net runs from one flop's QN to another's SI")
+    index, follower = hop
+    statements = [statement.replace(" " + own, "") for statement in statements]
+    statements[index] = statements[index].replace(f"( {follower} SI )", own)
+    statements.append(f"    - {flop}_scan ( {flop} QN ) ( {follower} SI ) + USE SIGNAL ")
+    return with_section(text, match, "NETS", statements), follower
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True, help="netlist, or DEF for the DEF faults")
@@ -113,13 +193,22 @@ def main():
     move = commands.add_parser("move-pin", help="a DEF pin moves to the north edge")
     move.add_argument("--pin", required=True)
     move.add_argument("--x", type=float, required=True, help="its new place along the edge (um)")
+    remove = commands.add_parser("remove-cells", help="DEF components of a name prefix go, with their connections")
+    remove.add_argument("--prefix", required=True)
+    shift = commands.add_parser("move-cells", help="DEF components of a name prefix move as a group beside another")
+    shift.add_argument("--prefix", required=True)
+    shift.add_argument("--anchor", required=True, help="component whose origin the offsets start from")
+    shift.add_argument("--dx", type=float, required=True, help="the group's new lower-left corner from it (um)")
+    shift.add_argument("--dy", type=float, required=True)
+    stitch = commands.add_parser("stitch-flop", help="a DEF flop goes into a scan chain")
+    stitch.add_argument("--flop", required=True)
     arguments = parser.parse_args()
 
     try:
         with open(arguments.input) as handle:
             text = handle.read()
         design = None
-        if arguments.case not in ("cut-short", "move-pin"):
+        if arguments.case not in ("cut-short", "move-pin", "remove-cells", "move-cells", "stitch-flop"):
             if not arguments.cells:
                 raise CaseError("the netlist faults need the cell table")
             design = netlist.Netlist(arguments.input, arguments.cells)
@@ -131,6 +220,18 @@ def main():
         elif arguments.case == "move-pin":
             text = move_pin(text, arguments.pin, arguments.x)
             note = f"pin {arguments.pin} moved to the north edge at x = {arguments.x} um"
+
+        elif arguments.case == "remove-cells":
+            text, cells, nets = remove_cells(text, arguments.prefix)
+            note = f"{cells} components of {arguments.prefix}* removed with their connections, {nets} nets left empty"
+
+        elif arguments.case == "move-cells":
+            text, cells, dx, dy = move_cells(text, arguments.prefix, arguments.anchor, arguments.dx, arguments.dy)
+            note = f"{cells} components of {arguments.prefix}* moved by ({dx:.3f}, {dy:.3f}) um"
+
+        elif arguments.case == "stitch-flop":
+            text, follower = stitch_flop(text, arguments.flop)
+            note = f"{arguments.flop} stitched into a scan chain ahead of {follower}"
 
         elif arguments.case == "hold-register":
             register = find_register(design, arguments.register)

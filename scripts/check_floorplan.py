@@ -11,7 +11,8 @@ SETTINGS = [
     "die_size", "utilization_limit", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
     "pair_halo", "log_master_name", "index_master_name", "scan_chain_count", "signal_layers",
     "clock_layers", "west_pin_layer", "south_pin_layer", "tech_lef", "cell_lefs", "macro_lefs",
-    "scan_swap", "tap_cell",
+    "scan_swap", "tap_cell", "tie_low_cell", "spare_prefix", "spare_rows", "spare_places", "spare_clock_pin",
+    "spare_tie_fanout", "spare_reach", "spare_channel_reach",
 ]
 KEEPOUT_SHARE_TOLERANCE = 0.002
 KEEPOUT_CENTRE_TOLERANCE_UM = 0.5
@@ -19,15 +20,18 @@ KEEPOUT_SQUARE_TOLERANCE_UM = 0.3
 CHAIN_SPREAD = 0.10
 PAIR_CHANNEL_TOLERANCE_UM = 0.11
 TOP_SIGNAL_LAYER = 7
+CLOCK_PORT = "clk"
+REPEATER = re.compile(r"(BUF|INV|CKINV|HB)")
 
 
 class CheckError(Exception):
     pass
 
 
+# Nested lists (the spare rows and places) come out flattened by one level.
 def read_settings(path, names=SETTINGS):
     script = f"source {{{path}}}\n" + "".join(
-        f"puts [list {name} {{*}}[set {name}]]\n" for name in names)
+        f"puts [list {name} {{*}}[concat {{*}}[set {name}]]]\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise CheckError(f"settings {path} could not be read: {result.stderr.strip()}")
@@ -41,23 +45,34 @@ def read_settings(path, names=SETTINGS):
     return settings
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef_cells(paths):
+    cells = {}
     for path in paths:
         with open(path) as handle:
             macro = None
+            pin = None
             for line in handle:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
-                    sizes[macro] = {"class": "", "size": None}
+                    cells[macro] = {"class": "", "size": None, "pins": {}}
                 elif macro and words[:1] == ["CLASS"]:
-                    sizes[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                    cells[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif macro and words[:1] == ["SIZE"]:
-                    sizes[macro]["size"] = (float(words[1]), float(words[3]))
-    if not sizes:
+                    cells[macro]["size"] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    cells[macro]["pins"][pin] = None
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif pin and words[:1] == ["DIRECTION"]:
+                    cells[macro]["pins"][pin] = words[1]
+                elif pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+                    del cells[macro]["pins"][pin]
+                    pin = None
+    if not cells:
         raise CheckError("no cells in the LEF files")
-    return sizes
+    return cells
 
 
 def def_statements(text, section):
@@ -86,6 +101,7 @@ def read_def(path):
         components[match.group(1)] = {
             "master": match.group(2),
             "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+            "status": place.group(1) if place else "UNPLACED",
         }
     design["components"] = components
 
@@ -218,7 +234,9 @@ def check_macros(design, cells, settings, report):
                 report.check(False, f"macros {name_a} and {name_b} overlap")
 
     channel = float(settings["pair_channel"][0])
+    halo = float(settings["pair_halo"][0])
     footprints = []
+    channels = []
     for kind in ("log", "index"):
         banks = {bank: (name, component) for bank, name, component in macros[kind]}
         for pair in range(len(banks) // 2):
@@ -233,8 +251,11 @@ def check_macros(design, cells, settings, report):
                       and abs(east_box[0] - west_box[2] - channel) <= PAIR_CHANNEL_TOLERANCE_UM)
             report.check(facing, f"{kind} pair {pair}: banks {2 * pair} (MY) and {2 * pair + 1} (R0) face a "
                                  f"{east_box[0] - west_box[2]:.3f} um channel")
-            footprints.append((west_box[0], west_box[1], east_box[2], east_box[3]))
-    return footprints
+            footprints.append((f"{kind} pair {pair}", (west_box[0], west_box[1], east_box[2], east_box[3])))
+            channels.append((f"pin channel of {kind} pair {pair}",
+                             (west_box[2], min(west_box[1], east_box[1]) - halo,
+                              east_box[0], max(west_box[3], east_box[3]) + halo)))
+    return footprints, channels
 
 
 def core_box(design, cells):
@@ -279,16 +300,21 @@ def check_keepout(design, cells, settings, report):
     return keepout
 
 
-def check_utilization(design, scan_design, cells, settings, footprints, keepout, report):
-    core = core_box(design, cells)
-    halo = float(settings["pair_halo"][0])
-    blocked = []
-    for box in footprints:
+def pair_halos(footprints, core, halo):
+    halos = []
+    for name, box in footprints:
         grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
         # no halo where a pair meets the core edge
         grown = (core[0] if box[0] - core[0] < halo else grown[0], core[1] if box[1] - core[1] < halo else grown[1],
                  core[2] if core[2] - box[2] < halo else grown[2], core[3] if core[3] - box[3] < halo else grown[3])
-        blocked.append((max(grown[0], core[0]), max(grown[1], core[1]), min(grown[2], core[2]), min(grown[3], core[3])))
+        halos.append((f"halo of {name}", (max(grown[0], core[0]), max(grown[1], core[1]),
+                                          min(grown[2], core[2]), min(grown[3], core[3]))))
+    return halos
+
+
+def check_utilization(design, scan_design, cells, settings, footprints, keepout, report):
+    core = core_box(design, cells)
+    blocked = [box for _, box in pair_halos(footprints, core, float(settings["pair_halo"][0]))]
     if keepout:
         blocked.append(keepout)
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
@@ -338,7 +364,7 @@ def check_pins(design, settings, report):
                  f"{len(signal_pins)} signal pins on their edges and layers")
 
 
-def check_chains(design, settings, report):
+def check_chains(design, settings, prefix, report):
     scan_masters = set(settings["scan_swap"][1::2])
     components = design["components"]
     loads = {}
@@ -353,9 +379,10 @@ def check_chains(design, settings, report):
     pin_nets = {pin: net for net, connections in design["nets"].items()
                 for instance, pin in connections if instance == "PIN"}
     flops = {name for name, component in components.items() if component["master"] in scan_masters}
+    spares = {name for name in flops if name.startswith(prefix)}
 
     def is_repeater(instance):
-        return re.match(r"(BUF|INV|CKINV|HB)", components[instance]["master"]) is not None
+        return REPEATER.match(components[instance]["master"]) is not None
 
     def reachable(net):
         """The scan inputs and scan output ports that a net reaches through repeaters."""
@@ -375,6 +402,7 @@ def check_chains(design, settings, report):
         return inputs, ports
 
     chained = set()
+    chained_spares = []
     lengths = []
     for chain in range(int(settings["scan_chain_count"][0])):
         net = pin_nets.get(f"scan_in[{chain}]")
@@ -388,6 +416,8 @@ def check_chains(design, settings, report):
             if len(inputs) != 1 or inputs[0] in chained:
                 break
             chained.add(inputs[0])
+            if inputs[0] in spares:
+                chained_spares.append(f"{inputs[0]} in chain {chain}")
             length += 1
             net = drivers[inputs[0]].get("QN")
         report.check(reached, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] over {length} flops")
@@ -395,8 +425,9 @@ def check_chains(design, settings, report):
     if lengths and min(lengths) > 0:
         spread = max(lengths) / min(lengths) - 1
         report.check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)} within {100 * CHAIN_SPREAD:.0f}% ({100 * spread:.1f}%)")
-    missing = flops - chained
-    report.check(not missing, f"every scan flop is in a chain ({len(flops) - len(missing)} of {len(flops)})")
+    counted = flops - spares
+    missing = counted - chained
+    report.check(not missing, f"every scan flop is in a chain ({len(counted) - len(missing)} of {len(counted)})")
 
     enable = pin_nets.get("scan_en")
     reached = set()
@@ -410,8 +441,10 @@ def check_chains(design, settings, report):
                 reached.add(instance)
             elif is_repeater(instance) and pin == "A":
                 frontier.append(drivers[instance].get("Y"))
-    unreached = flops - reached
-    report.check(not unreached, f"SE of every scan flop hangs on scan_en ({len(flops) - len(unreached)} of {len(flops)})")
+    unreached = counted - reached
+    report.check(not unreached, f"SE of every scan flop hangs on scan_en ({len(counted) - len(unreached)} of {len(counted)})")
+    report.check(not chained_spares, f"no spare on a scan chain ({len(chained_spares)}"
+                                     f"{': ' + chained_spares[0] if chained_spares else ''})")
 
 
 def check_layers(design, settings, report):
@@ -423,6 +456,196 @@ def check_layers(design, settings, report):
     high = [layer for section, layer, _ in design["shapes"]
             if section == "NETS" and re.fullmatch(r"M\d+", layer) and int(layer[1:]) > TOP_SIGNAL_LAYER]
     report.check(not high, f"no signal wire above M{TOP_SIGNAL_LAYER} ({len(high)})")
+
+
+def spare_plan(settings):
+    """Planned spares by instance name, as (cluster, slot, cell)."""
+    prefix = settings["spare_prefix"][0] if settings["spare_prefix"] else ""
+    rows, places = settings["spare_rows"], settings["spare_places"]
+    if not prefix:
+        raise CheckError("the spare prefix is empty")
+    if not rows or len(rows) % 2 or not places or len(places) % 3:
+        raise CheckError("spare rows or places are not slot and cell pairs and cluster triples")
+    for value in places[1::3] + places[2::3]:
+        float(value)
+    planned = {}
+    for cluster in places[0::3]:
+        for slot, master in zip(rows[0::2], rows[1::2]):
+            planned[f"{prefix}{cluster}_{slot}"] = (cluster, slot, master)
+    return prefix, planned
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check_spare_cells(design, prefix, planned, report):
+    components = design["components"]
+    carried = {name: component for name, component in components.items() if name.startswith(prefix)}
+    wanted, found = {}, {}
+    for _, _, master in planned.values():
+        wanted[master] = wanted.get(master, 0) + 1
+    for component in carried.values():
+        found[component["master"]] = found.get(component["master"], 0) + 1
+    counts = ", ".join(f"{master} {found.get(master, 0)} of {count}" for master, count in wanted.items())
+    extra = sorted(set(found) - set(wanted))
+    report.check(found == wanted, f"spare cells per type: {counts}"
+                                  f"{''.join(f', {master} {found[master]} unplanned' for master in extra)}")
+
+    wrong = []
+    for name, (_, _, master) in planned.items():
+        component = components.get(name)
+        if component is None:
+            wrong.append(f"{name} is missing")
+        elif component["master"] != master:
+            wrong.append(f"{name} is {component['master']}, planned {master}")
+        elif component["status"] != "FIXED":
+            wrong.append(f"{name} is {component['status']}, not FIXED")
+    report.check(not wrong, f"every planned spare stands FIXED with its planned cell "
+                            f"({len(planned) - len(wrong)} of {len(planned)}{': ' + wrong[0] if wrong else ''})")
+
+    unplanned = sorted(set(carried) - set(planned))
+    report.check(not unplanned, f"no unplanned instance carries the prefix {prefix} "
+                                f"({len(unplanned)}{': ' + plain(unplanned[0]) if unplanned else ''})")
+
+
+def spare_boxes(design, cells, planned):
+    boxes = {}
+    for name, (_, _, master) in planned.items():
+        component = design["components"].get(name)
+        if component and component["place"] and component["master"] == master and cells.get(master, {}).get("size"):
+            boxes[name] = cell_box(component, cells)
+    return boxes
+
+
+def check_spare_areas(boxes, areas, report):
+    offenders = []
+    for name, box in sorted(boxes.items()):
+        area = next((label for label, area_box in areas if overlap(box, area_box)), None)
+        if area:
+            offenders.append(f"{name} in the {area}")
+    report.check(not offenders, f"no spare in the keep-out, a macro halo or a pin channel ({len(offenders)} of "
+                                f"{len(boxes)}{': ' + offenders[0] if offenders else ''})")
+
+
+def check_spare_reach(design, cells, settings, planned, boxes, channels, report):
+    clusters = {}
+    for name, box in boxes.items():
+        cluster = planned[name][0]
+        if cluster in clusters:
+            known = clusters[cluster]
+            box = (min(known[0], box[0]), min(known[1], box[1]), max(known[2], box[2]), max(known[3], box[3]))
+        clusters[cluster] = box
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in clusters.values()]
+    if not centres:
+        raise CheckError("no spare cluster is placed, so the reach cannot be measured")
+
+    tap = settings["tap_cell"][0]
+    farthest = {False: (-1.0, None), True: (-1.0, None)}
+    beyond = {False: 0, True: 0}
+    limits = {False: float(settings["spare_reach"][0]), True: float(settings["spare_channel_reach"][0])}
+    for name, component in design["components"].items():
+        cell = cells.get(component["master"])
+        if cell is None:
+            raise CheckError(f"cell {component['master']} is in no LEF")
+        if (not cell["class"].startswith("CORE") or cell["class"] in ("CORE SPACER", "CORE WELLTAP")
+                or component["master"] == tap or name in planned):
+            continue
+        if not component["place"]:
+            raise CheckError(f"logic cell {plain(name)} is not placed")
+        box = cell_box(component, cells)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        in_channel = any(area[0] <= x <= area[2] and area[1] <= y <= area[3] for _, area in channels)
+        distance = min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres)
+        if distance > farthest[in_channel][0]:
+            farthest[in_channel] = (distance, name)
+        if distance > limits[in_channel]:
+            beyond[in_channel] += 1
+
+    for in_channel, where in ((False, "outside the pin channels"), (True, "in a pin channel")):
+        distance, name = farthest[in_channel]
+        if name is None:
+            report.check(False, f"spare reach {where}: no logic cell found there")
+            continue
+        report.check(distance <= limits[in_channel],
+                     f"spare reach {where}: farthest logic cell {plain(name)} lies {distance:.1f} um from a cluster "
+                     f"centre (at most {limits[in_channel]:g} um, {beyond[in_channel]} cells beyond)")
+
+
+def check_spare_ties(design, cells, settings, planned, report):
+    components = design["components"]
+    tie_low = settings["tie_low_cell"][0]
+    clock_pin = settings["spare_clock_pin"][0]
+    fanout = int(settings["spare_tie_fanout"][0])
+    connected = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            connected[(instance, pin)] = net
+
+    # nets that the clock port reaches through repeaters
+    clock_nets, frontier = set(), [connected.get(("PIN", CLOCK_PORT))]
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in clock_nets:
+            continue
+        clock_nets.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            if instance != "PIN" and pin == "A" and REPEATER.match(components[instance]["master"]):
+                frontier.append(connected.get((instance, "Y")))
+
+    tie_nets = {}
+    for name, (cluster, _, master) in planned.items():
+        if master == tie_low:
+            tie_nets[f"{name}_net"] = cluster
+
+    inputs = clocks = 0
+    input_faults, clock_faults, output_faults = [], [], []
+    for name, (cluster, _, master) in sorted(planned.items()):
+        if name not in components or components[name]["master"] != master:
+            continue
+        for pin, direction in cells[master]["pins"].items():
+            net = connected.get((name, pin))
+            if direction == "INPUT" and pin == clock_pin:
+                clocks += 1
+                if net not in clock_nets or net in tie_nets:
+                    clock_faults.append(f"{name}/{pin} is on {plain(net) if net else 'no net'}")
+            elif direction == "INPUT":
+                inputs += 1
+                if tie_nets.get(net) != cluster:
+                    input_faults.append(f"{name}/{pin} is on {plain(net) if net else 'no net'}")
+            elif direction != "OUTPUT":
+                raise CheckError(f"pin {pin} of {master} has direction {direction}")
+            elif master == tie_low:
+                if net != f"{name}_net":
+                    output_faults.append(f"{name}/{pin} drives {plain(net) if net else 'no net'}")
+            elif net is not None and len(design["nets"][net]) > 1:
+                output_faults.append(f"{name}/{pin} drives {plain(net)}")
+    report.check(not input_faults, f"spare inputs but {clock_pin} on their own cluster's tie nets "
+                                   f"({inputs - len(input_faults)} of {inputs}{': ' + input_faults[0] if input_faults else ''})")
+
+    most, most_net = 0, None
+    load_faults = []
+    for net, cluster in sorted(tie_nets.items()):
+        if net not in design["nets"]:
+            load_faults.append(f"{net} is missing")
+            continue
+        tie = net[:-len("_net")]
+        loads = [(instance, pin) for instance, pin in design["nets"][net] if instance != tie]
+        if len(loads) > most:
+            most, most_net = len(loads), net
+        if len(loads) > fanout:
+            load_faults.append(f"{net} has {len(loads)} loads")
+        strangers = [f"{plain(instance)}/{pin}" for instance, pin in loads
+                     if planned.get(instance, ("",))[0] != cluster]
+        if strangers:
+            load_faults.append(f"{net} reaches {strangers[0]}")
+    report.check(not load_faults, f"spare tie nets load only their own cluster's spares, at most {fanout} each "
+                                  f"({most} on {most_net}{'; ' + load_faults[0] if load_faults else ''})")
+
+    report.check(not clock_faults, f"spare flop clocks on the clock ({clocks - len(clock_faults)} of {clocks}"
+                                   f"{': ' + clock_faults[0] if clock_faults else ''})")
+    report.check(not output_faults, f"spare outputs drive nothing but the low ties' own nets ({len(output_faults)}"
+                                    f"{': ' + output_faults[0] if output_faults else ''})")
 
 
 def main():
@@ -438,15 +661,24 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         settings = read_settings(arguments.settings)
-        cells = read_lef_sizes([settings["tech_lef"][0]] + settings["cell_lefs"] + settings["macro_lefs"])
+        cells = read_lef_cells([settings["tech_lef"][0]] + settings["cell_lefs"] + settings["macro_lefs"])
         design = read_def(arguments.placed)
         scan_design = read_def(arguments.scan_def)
-        footprints = check_macros(design, cells, settings, report)
+        prefix, planned = spare_plan(settings)
+        footprints, channels = check_macros(design, cells, settings, report)
         keepout = check_keepout(design, cells, settings, report)
         check_utilization(design, scan_design, cells, settings, footprints, keepout, report)
         check_pins(design, settings, report)
-        check_chains(design, settings, report)
+        check_chains(design, settings, prefix, report)
         check_layers(design, settings, report)
+
+        check_spare_cells(design, prefix, planned, report)
+        boxes = spare_boxes(design, cells, planned)
+        halos = pair_halos(footprints, core_box(design, cells), float(settings["pair_halo"][0]))
+        areas = ([("keep-out", keepout)] if keepout else []) + channels + halos
+        check_spare_areas(boxes, areas, report)
+        check_spare_reach(design, cells, settings, planned, boxes, channels, report)
+        check_spare_ties(design, cells, settings, planned, report)
     except (CheckError, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"FAIL  {error}")
         return 1

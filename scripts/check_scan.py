@@ -29,7 +29,7 @@ def flop_inverts(design, instance):
     return pin, high == 0
 
 
-def trace_chains(design, count):
+def trace_chains(design, count, spare_prefix):
     chains = []
     chained = set()
     for chain in range(count):
@@ -58,6 +58,8 @@ def trace_chains(design, count):
             (instance, _, _), invs = stages[0]
             if instance in chained:
                 raise CheckError(f"{instance} is in two chains or twice in chain {chain}")
+            if instance.startswith(spare_prefix):
+                raise CheckError(f"chain {chain} holds the spare flop {instance}")
             chained.add(instance)
             flops.append(instance)
             output, inverts = flop_inverts(design, instance)
@@ -67,7 +69,7 @@ def trace_chains(design, count):
                 raise CheckError(f"{instance}/{output} is not connected")
         chains.append({"length": len(flops), "inverted": inversions % 2, "first": flops[0] if flops else None,
                        "last": flops[-1] if flops else None})
-    flops = [name for name in design.instances if design.kind(name) == "flop"]
+    flops = [name for name in design.instances if design.kind(name) == "flop" and not name.startswith(spare_prefix)]
     missing = [name for name in flops if name not in chained]
     return chains, len(flops), missing
 
@@ -185,14 +187,17 @@ def main():
     parser.add_argument("--macro-model", action="append", default=[], help="macro model source (repeat)")
     parser.add_argument("--chains", type=int, required=True, help="number of chains")
     parser.add_argument("--chain-report", help="the layout's chain table, compared with the trace")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, whose flops join no chain")
     parser.add_argument("--simulator", required=True, help="command that takes a file list")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
+        if not arguments.spare_prefix:
+            raise CheckError("the spare prefix is empty")
         os.makedirs(arguments.out, exist_ok=True)
         design = netlist.Netlist(arguments.netlist, arguments.cells)
-        chains, flop_count, missing = trace_chains(design, arguments.chains)
+        chains, flop_count, missing = trace_chains(design, arguments.chains, arguments.spare_prefix)
         if missing:
             raise CheckError(f"{len(missing)} of {flop_count} flops are in no chain, such as {missing[0]}")
         if arguments.chain_report:
