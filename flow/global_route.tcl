@@ -20,6 +20,16 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# The resizer times its changed nets by placement estimates, and the hold
+# buffers and legalization move cells after it, so the routes of the first
+# round can read worse. A second round repairs setup on those routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # REPORTS
 estimate_parasitics -global_routing
 write_timing_report $out_dir/after
