@@ -261,6 +261,14 @@ $(PICTURE_DIR)/routed.png: $(FINAL)/$(DESIGN_TOP).odb flow/picture.tcl
 
 routed-picture: $(PICTURE_DIR)/routed.png
 
+# The placed layout with the spare clusters marked.
+$(PICTURE_DIR)/spares.png: $(BUILD)/10_detail_place/$(DESIGN_TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/10_detail_place/$(DESIGN_TOP).def PICTURE_PNG=$(BUILD)/spares_full.png PICTURE_RESOLUTION=0.25 \
+	  PICTURE_MARK_SPARES=1 $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/spares_picture.log 2>&1
+	$(call picture_shrink,$(BUILD)/spares_full.png,$@)
+
+spares-picture: $(PICTURE_DIR)/spares.png
+
 # SIGN-OFF
 # Rebuilds the layout of the grade from the sources to GDS, then runs the
 # sign-off command on the whole configuration and after it the project's own
@@ -302,7 +310,7 @@ corner_ff := fast
 corner_name_ss := SS
 corner_name_ff := FF
 
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v _ss.spef _ff.spef .lef _ss.lib _ff.lib _scan_chains.txt \
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v _ss.spef _ff.spef .lef _ss.lib _ff.lib _scan_chains.txt _spares.txt \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.sdc _$(mode)_ff.sdc))
 
 $(HANDOFF)/$(VIEW_NAME).gds: $(FINAL_GDS)
@@ -377,6 +385,12 @@ $(HANDOFF)/$(VIEW_NAME)_scan_chains.txt: $(HANDOFF_DB) scripts/scan_chains.py sc
 	$(PYTHON) scripts/scan_chains.py --netlist $(FINAL)/$(DESIGN_TOP).v --cells $(CELL_TABLE) \
 	  --chains $(call flow_setting,scan_chain_count) --out $@
 
+# The spare cells, for a later metal-only change.
+$(HANDOFF)/$(VIEW_NAME)_spares.txt: $(HANDOFF_DB) scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py --def $(FINAL)/$(DESIGN_TOP).def --prefix $(call flow_setting,spare_prefix) \
+	  --grade $(GRADE) --out $@
+
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
 	@{ printf 'file\tbytes\tsha256\n'; \
 	  for file in $(sort $(notdir $^)); do \
@@ -387,7 +401,7 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
 handoff: $(HANDOFF)/MANIFEST.tsv
 
 # The committed copies of the small views are renewed from the built ones.
-COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %_scan_chains.txt,$(HANDOFF_FILES))
+COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %_scan_chains.txt %_spares.txt,$(HANDOFF_FILES))
 
 views: handoff
 	cp $(COMMITTED_VIEWS) views/

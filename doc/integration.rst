@@ -298,7 +298,7 @@ Scan
 ----
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, which together hold every
-flip-flop of the block. ``scan_en`` high selects shift at up to 100 MHz, and it also holds
+flip-flop of the logic. The spare flip-flops are on no chain (see Spare cells). ``scan_en`` high selects shift at up to 100 MHz, and it also holds
 every clock gate open, so every flip-flop shifts in every cycle. The scan ports of one copy
 are 17 inputs and 16 outputs beside the request link, and the chip's scan wiring reaches
 them through repeaters from the test controller, which the 3 ns shift budgets at each end
@@ -340,6 +340,7 @@ The hand-off views are built by ``make handoff`` from the routed layout into a f
 - Liberty views at SS and FF;
 - standalone SDCs for ``func``, ``mbist`` and ``shift``, one for each of SS and FF;
 - the scan chain file;
+- the list of spare cells;
 - the GDS, in which the 20 macros are empty boxes, since they have no layout;
 - the scan-inserted netlist;
 - SPEF at SS and FF.
@@ -356,6 +357,29 @@ in the views' own notes (*Hand-off views*).
 
 The figures in these notes come from the sign-off and flow reports named below, not from the
 hand-off views.
+
+Spare cells
+-----------
+
+The base layers hold 60 clusters of 16 spare cells each, 960 cells in all, for a metal-only
+change after tape-out. Their mix, places and reach are derived in the specification
+(*Uturuncu-TPF specification*, Floorplan, Spare cells). ``make handoff`` writes the list
+``tpf_<grade>_spares.txt`` (also committed in ``views/``), with each spare's instance name,
+cell, lower-left corner, orientation and connections. The instance names follow
+``spare_<cluster>_<slot>``.
+
+- The spare flip-flops (``SDFHx1``) have their clock pins on the clock tree, balanced with
+  the other registers, so a change that uses one rewires only its D, QN and, if wanted, its
+  scan pins. Their ``D``, ``SE`` and ``SI`` are tied low and ``QN`` is open.
+- Every other spare input is tied low by one of the cluster's two ``TIELOx1`` cells, and
+  every spare output is open. The ``TIEHIx1`` of a cluster drives nothing and is there as a
+  constant one.
+- The spares are fixed and dont-touch in the layout, and appear in the hand-off netlist as
+  cells with open outputs. A chip-level equivalence or LVS run sees them as such. The
+  timing models and the SDCs are unchanged by them, since no port path passes a spare.
+
+A change made with the spares keeps every cell and its place, so the block's LEF, its GDS
+base layers and its pins stay those of the release, and the chip sees new metal only.
 
 Figures of the present layout
 -----------------------------

@@ -147,3 +147,7 @@ built = "$build/handoff/tpf_${grade}_*.sdc"
 [[rebuilt]]
 committed = "views/tpf_${grade}_scan_chains.txt"
 built = "$build/handoff/tpf_${grade}_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/tpf_${grade}_spares.txt"
+built = "$build/handoff/tpf_${grade}_spares.txt"
