@@ -383,7 +383,7 @@ $(HANDOFF)/$(VIEW_NAME)_scan_chains.txt: $(HANDOFF_DB) scripts/scan_chains.py sc
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory $(CELL_TABLE)
 	$(PYTHON) scripts/scan_chains.py --netlist $(FINAL)/$(DESIGN_TOP).v --cells $(CELL_TABLE) \
-	  --chains $(call flow_setting,scan_chain_count) --out $@
+	  --chains $(call flow_setting,scan_chain_count) --spare-prefix $(call flow_setting,spare_prefix) --out $@
 
 # The spare cells, for a later metal-only change.
 $(HANDOFF)/$(VIEW_NAME)_spares.txt: $(HANDOFF_DB) scripts/spare_list.py

@@ -170,10 +170,10 @@ rests on March C- alone.
 Scan chains
 -----------
 
-Every flip-flop of the block, 8,210 in the present netlist, is a scan flip-flop on one of
-16 chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps every register to a
-flip-flop that has a scan twin, and the flow swaps each for its twin under the same name,
-so no flip-flop is left out. Off the chains are:
+Every functional flip-flop of the block, 8,210 in the present netlist, is a scan
+flip-flop on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps every
+register to a flip-flop that has a scan twin, and the flow swaps each for its twin under the
+same name, so no flip-flop is left out. Off the chains are:
 
 - the 168 integrated clock gates, whose latches cannot be scanned. The RTL has one gate for
   each of the 24 streams and one for each of the 32 filter entries, and the clock tree stage
@@ -183,6 +183,9 @@ so no flip-flop is left out. Off the chains are:
   in shift.
 - the 20 SRAMs, which the memory BIST tests. The collar multiplexers in front of them are
   plain logic.
+- the 120 spare flip-flops of the spare-cell clusters, which serve no function until a
+  metal-only change uses them. Their ``SE`` and ``SI`` are tied low, and both scan checks
+  fail if a chain holds one.
 
 The kit's scan flip-flop has only an inverted output, so each flip-flop inverts the bit that
 it passes on. A chain of ``n`` flip-flops gives at ``scan_out`` the bit shifted in ``n``

@@ -57,15 +57,22 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", required=True, help="pin table of the cells")
     parser.add_argument("--chains", type=int, required=True, help="number of chains")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, which are on no chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
+        if not args.spare_prefix:
+            raise ChainError("the spare prefix is empty")
         design = netlist.Netlist(args.netlist, args.cells)
         chains = [trace(design, chain) for chain in range(args.chains)]
-        flops = sum(1 for name in design.instances if design.kind(name) == "flop")
+        spares = [name for flops, _, _ in chains for name, _ in flops if name.startswith(args.spare_prefix)]
+        if spares:
+            raise ChainError(f"a chain holds the spare flop {spares[0]}")
+        flops = sum(1 for name in design.instances
+                    if design.kind(name) == "flop" and not name.startswith(args.spare_prefix))
         chained = sum(len(flops) for flops, _, _ in chains)
         if chained != flops:
-            raise ChainError(f"the chains hold {chained} of the {flops} flops")
+            raise ChainError(f"the chains hold {chained} of the {flops} flops that are not spares")
     except (OSError, netlist.NetlistError, ChainError) as error:
         print(f"FAIL  scan chains: {error}")
         return 1
