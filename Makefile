@@ -70,7 +70,7 @@ synth: $(SYNTH_NETLIST)
 # Each stage starts from the database of the one before it and writes its
 # own database and DEF.
 LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_spares 7_scan_swap 8_global_place 9_scan_stitch 10_detail_place \
-	12_cts 13_repair 14_global_route 15_fill 16_detail_route 17_eco
+	12_cts 13_repair 14_global_route 15_fill 16_detail_route 17_eco 18_eco
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sum: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
@@ -81,6 +81,9 @@ $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sum
 	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/stage.log 2>&1 || { tail -20 $(BUILD)/$(1)/stage.log; exit 1; }
 endef
 
+# The ECO script runs twice. A round repairs by estimates on the nets that it
+# reroutes, so the second round, on the extracted wires of the first, mends
+# what that left; on a clean database it copies it.
 previous_database = $(BUILD)/$(word $(1),$(LAYOUT_STAGES))/$(DESIGN_TOP).odb
 $(eval $(call layout_stage,2_floorplan,$(SYNTH_NETLIST),floorplan))
 $(eval $(call layout_stage,3_macros,$(call previous_database,1),macros))
@@ -98,7 +101,8 @@ $(eval $(call layout_stage,14_global_route,$(call previous_database,11),global_r
 $(eval $(call layout_stage,15_fill,$(call previous_database,12),fill))
 $(eval $(call layout_stage,16_detail_route,$(call previous_database,13),detail_route))
 $(eval $(call layout_stage,17_eco,$(call previous_database,14),eco))
-$(eval $(call layout_stage,final,$(call previous_database,15),final))
+$(eval $(call layout_stage,18_eco,$(call previous_database,15),eco))
+$(eval $(call layout_stage,final,$(call previous_database,16),final))
 
 # The report stage changes nothing, so its timing report stands for it.
 $(BUILD)/11_placed_report/inputs.sum: $(call previous_database,9) flow/placed_report.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
@@ -124,7 +128,7 @@ global-route: $(BUILD)/14_global_route/$(DESIGN_TOP).odb
 fill: $(BUILD)/15_fill/$(DESIGN_TOP).odb
 detail-route: $(BUILD)/16_detail_route/$(DESIGN_TOP).odb
 route: detail-route
-eco: $(BUILD)/17_eco/$(DESIGN_TOP).odb
+eco: $(BUILD)/18_eco/$(DESIGN_TOP).odb
 final: $(BUILD)/final/$(DESIGN_TOP).odb
 
 # GDS

@@ -70,6 +70,7 @@ if {![llength $misses]} {
     file copy -force $stem.$extension $out_dir/$design_top.$extension
     file mtime $out_dir/$design_top.$extension [clock seconds]
   }
+  file copy -force $route_report $out_dir/route.rpt
   exit
 }
 puts $report "violations: [join $misses {, }]"

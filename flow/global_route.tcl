@@ -22,13 +22,17 @@ global_route -end_incremental
 
 # The resizer times its changed nets by placement estimates, and the hold
 # buffers and legalization move cells after it, so the routes of the first
-# round can read worse. A second round repairs setup on those routes.
+# round can read worse. Where they miss the gate below, a second round
+# repairs setup on those routes. Run where it was not needed, it resized most
+# cells again and the new routes read worse than before it.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+if {min([worst_slack -max -scene slow], [worst_slack -max -scene fast]) < $route_gate_setup} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+}
 
 # REPORTS
 estimate_parasitics -global_routing

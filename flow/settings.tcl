@@ -107,9 +107,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
 # The placer's density aim. At 0.65 the band between the log rows reached
-# 69% in its densest 10 um bins, over the 65% that the floorplan allows it;
-# 0.57 keeps every bin there under 65% after routing.
-set place_density 0.57
+# 69% in its densest 10 um bins, over the 65% that the floorplan allows it.
+# 0.57 kept every bin there under 65% after routing until the spare cells
+# took fixed room outside the band, which pushed the densest bins to 65.4%
+# (800 MHz) and 67.8% (900 MHz); at 0.55 they end at 63.0% and 60.8%.
+set place_density 0.55
 set max_fanout 24
 set tie_low_cell TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
