@@ -536,7 +536,7 @@ spare-budget:
 	@FLOW_SETTINGS=$(FLOW_SETTINGS) WORK=$(SPARE_BUDGET_DIR) OUT=$(SPARE_BUDGET_DIR)/detour.tsv REACHES="0 10 20 25 30 35 40" \
 	  sta -no_splash -exit scripts/spare_detour.tcl > $(SPARE_BUDGET_DIR)/detour.log 2>&1
 	@FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(FINAL)/$(DESIGN_TOP).v SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef \
-	  SDC=constraints/tpf_func.sdc OUT=$(SPARE_BUDGET_DIR)/slack.tsv THRESHOLDS="50 75 100 125 150 200" \
+	  SDC=constraints/tpf_func.sdc OUT=$(SPARE_BUDGET_DIR)/slack.tsv THRESHOLDS="50 75 100 115 125 150 175 200" \
 	  sta -no_splash -exit scripts/endpoint_slack.tcl > $(SPARE_BUDGET_DIR)/slack.log 2>&1
 	@grep -q '^40' $(SPARE_BUDGET_DIR)/detour.tsv && grep -q '^all' $(SPARE_BUDGET_DIR)/slack.tsv
 	@cat $(SPARE_BUDGET_DIR)/detour.tsv $(SPARE_BUDGET_DIR)/slack.tsv

@@ -6,7 +6,9 @@ below came with a failing case, and the plan was fixed for every one without eas
 requirement. A second reading of the plan against the requirements added the R2 rows.
 Later faults found by the project are added at the end, and the G rows give the risks of
 the 900 MHz grade with the run that covers each. The P rows are the open items of release
-1.1 that release 1.1.1 closes.
+1.1 that release 1.1.1 closes. The S rows come from the review of the spare-cell plan of
+release 1.2 (specification, Floorplan, Spare cells), made on its first layouts by a reviewer
+who had no part in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +221,72 @@ the 900 MHz grade with the run that covers each. The P rows are the open items o
        equivalent to the RTL and stays listed.
      - Sign-off mutants at 29 of 30, control logic 20 of 20, on the bench of release 1.1.1,
        and coverage at 98.98% of lines and 98.44% of branches.
+   * - S-1
+     - serious
+     - With the spare clusters in, the densest 10 um bin of the stream band held 65.4% at
+       800 MHz and 67.8% at 900 MHz after routing, over the limit of 65%. No failing bin
+       holds a spare: the fixed spares outside the band took room where the placer had put
+       logic, and the band's bins next to the keep-out took it.
+     - The placer's density aim goes from 0.57 to 0.55, which leaves the band the 6 to 8
+       points that the clock tree and the repairs add after placement.
+     - ``make check-band`` at both grades in the release runs (``make signoff``).
+   * - S-2
+     - serious
+     - At 900 MHz sign-off found three pins over the slew limit of 320 ps (337 ps at worst).
+       Detailed routing had left eleven, up to 494 ps, on nets that run round the keep-out,
+       whose routes read far more than the repair's estimates, and one ECO round mended all
+       but these.
+     - The ECO runs a second round on the extracted wires of the first, which mends what the
+       first one's estimates missed, and copies a clean database unchanged.
+     - Sign-off electrical at both grades in the release runs.
+   * - S-3
+     - minor
+     - The generator could choose two clusters that overlap, since a chosen place did not
+       take the places that overlap it out of the race (at a reach of 23 um clusters c12
+       and c13 overlapped), and a tap inside a place made its cells overflow the width.
+     - A chosen place removes every place that overlaps it, the generator fails where a
+       point then has no free place in reach, and a place takes no tap but at its west end.
+       The spare stage still refuses a cluster that does not fit.
+     - ``make spare-plan`` at reaches of 22, 22.5 and 23 um (62, 60 and 61 clusters, none
+       overlapping), and the spare stage at both grades.
+   * - S-4
+     - minor
+     - The reach derivation counted the inputs of AND4, AND5, OR4 and OR5 gates as
+       endpoints and left out the macro inputs.
+     - The slack count takes the D pins of the registers and the inputs of the macros.
+     - ``make spare-budget GRADE=900`` on the release 1.1.1 layout.
+   * - S-5
+     - minor
+     - The detour model drove the legs with a ``BUFx2``, tied both NAND inputs to the leg and
+       left out the 5% late derate, so it read 10 to 20 ps low for the x1 drivers that most
+       nets have.
+     - The model drives the leg from an ``INVx1``, holds the other NAND input high and takes
+       the derate. The reach stays at 25 and 35 um, with the detour and slack figures
+       restated.
+     - ``make spare-budget GRADE=900``.
+   * - S-6
+     - minor
+     - A later change cannot use a spare through the flow: the spares and their tie nets are
+       dont-touch in the database, and every stage's spare check would stop a change that
+       connects one.
+     - A change lists the spares it uses in ``spare_used``, clears dont-touch on them and
+       their tie nets, and the check holds the used ones only to their cell and place.
+     - The spare check at every stage; the procedure is in the integration notes.
+   * - S-7
+     - note
+     - The flip-flop has only an inverted output, so a bit with reset and enable takes two
+       inversions, and two such bits in one cluster need the NAND2 or NOR2 cells as
+       inverters.
+     - The specification says so; the mix is unchanged.
+     - None needed.
+   * - S-8
+     - note
+     - The flow gives each tie load of the logic a tie cell of its own, and the spare ties
+       with 15 and 16 loads are exempt only by dont-touch, for which the resizer warns at
+       every stage.
+     - The specification states the exemption. The warning names exactly the 120 spare
+       low ties.
+     - Stage logs of the release runs.
 
 Stream band density
 -------------------

@@ -377,6 +377,9 @@ cell, lower-left corner, orientation and connections. The instance names follow
 - The spares are fixed and dont-touch in the layout, and appear in the hand-off netlist as
   cells with open outputs. A chip-level equivalence or LVS run sees them as such. The
   timing models and the SDCs are unchanged by them, since no port path passes a spare.
+- A change clears dont-touch on the spares that it uses and on their tie nets, and names
+  them in the flow setting ``spare_used``, so that the flow's spare check holds them to
+  their cell and place alone and the others to their ties.
 
 A change made with the spares keeps every cell and its place, so the block's LEF, its GDS
 base layers and its pins stay those of the release, and the chip sees new metal only.

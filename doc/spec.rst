@@ -581,8 +581,10 @@ block as a whole rather than for one change.
 What a metal-only change here most often needs sets the mix of a cluster:
 
 - A register bit with its synchronous reset and write enable takes a flop, an AND-OR
-  inverting gate for the enable multiplexer, a NAND or NOR for the reset term and an
-  inverter. Two such bits per cluster cover a two-bit counter or a state bit with its valid.
+  inverting gate for the enable multiplexer, a NAND or NOR for the reset term and, since
+  the flop has only an inverted output, up to two inversions. Two such bits per cluster
+  cover a two-bit counter or a state bit with its valid, with the NAND2 or NOR2 cells as
+  the third and fourth inverter.
 - A term added to a decode or an enable takes a two-input NAND or NOR, or a three- or
   four-input AND-OR or OR-AND inverting gate where it merges into an existing product.
 - An inversion takes an inverter, and a repeater on a longer net takes a buffer.
@@ -623,9 +625,11 @@ A cluster holds 16 cells and 1.954 um2, laid out on three rows 3.0 um wide (one 
 fall inside). All cells are RVT, so the SLVT share only falls.
 
 Every input but a flop's clock is tied low. The inputs are shared out in row order over the
-cluster's two low tie cells, 16 on the first and 15 on the second. The kit's tie cells
-have no capacitance limit and the constraints set no fanout limit, so the figure follows
-the flow's own fanout limit of 24 with room to spare. The spare outputs are left open, and
+cluster's two low tie cells, 16 on the first and 15 on the second. The flow gives each tie
+load of the logic a tie cell of its own, but the spare ties are exempt through dont-touch,
+and the resizer's warning at each stage names exactly their 120 low ties. The kit's tie
+cells have no capacitance limit and the constraints set no fanout limit, and each tie net
+has 2.6 to 5.4 um of wire. The spare outputs are left open, and
 no spare is on a scan chain, since a chain through a spare would make the later change
 rewire the chain too.
 
@@ -641,9 +645,10 @@ Reach
 ^^^^^
 
 A change through a spare leads a net out to the cluster and back. At SS, with the leg
-driven by a ``BUFx2`` and loaded by the spare ``NAND2x1``, each micrometre of the two legs
-on M2 and M3 adds about 1.2 ps through capacitance and slew, and the gate itself about
-36 ps (``make spare-budget``, wire values of the platform's RC script):
+driven by an ``INVx1`` (most nets have an x1 driver), loaded by the spare ``NAND2x1`` and
+with the 5% late derate of sign-off, each micrometre of the two legs on M2 and M3 adds about
+1.6 ps through capacitance and slew, and the gate itself about 33 ps (``make
+spare-budget``, wire values of the platform's RC script):
 
 .. list-table::
    :header-rows: 1
@@ -657,23 +662,23 @@ on M2 and M3 adds about 1.2 ps through capacitance and slew, and the gate itself
      - 35
      - 40
    * - Detour at SS (ps)
-     - 35.5
-     - 59.8
-     - 84.1
-     - 96.3
-     - 108.8
-     - 121.6
-     - 134.8
+     - 33.4
+     - 66.7
+     - 99.0
+     - 115.2
+     - 131.9
+     - 149.0
+     - 166.3
 
-In the routed release 1.1.1 layout at 900 MHz, 95.7% of the 12,389 timed register and
-macro data inputs have at least 100 ps of setup slack at SS, and 91.0% at least 125 ps
-(same target, the endpoint count of the final netlist and slow SPEF). We therefore give
-every logic cell a cluster within 25 um (Manhattan, cell centre to cluster centre), where
-a detour costs about 96 ps, about a twelfth of the 900 MHz period. The pin channels cannot
-take a cluster, and the far side of an index pair's channel lies 32 um from the nearest place
-that can. Cells in pin channels are held to 35 um, where a detour costs about 122 ps, which
-91% of the inputs have to spare. A longer net there can take the cluster's ``BUFx4`` as a
-repeater.
+In the routed release 1.1.1 layout at 900 MHz, 94.1% of the 9,670 register data and macro
+inputs have at least 115 ps of setup slack at SS, and 86.9% at least 150 ps (same target,
+on the final netlist and slow SPEF). We therefore give every logic cell a cluster within
+25 um (Manhattan, cell centre to cluster centre), where a detour costs about 115 ps, a tenth
+of the 900 MHz period. The pin channels cannot take a cluster, and the far side of an index
+pair's channel lies 32 um from the nearest place that can. Cells in pin channels are held
+to 35 um, where a detour costs about 149 ps, which 87% of the inputs have to spare. A
+critical path there can take the cluster's ``BUFx4`` as a repeater, or the change can use
+a stronger driver of its own net.
 
 Places
 ^^^^^^
@@ -739,12 +744,17 @@ Registers of the release 1.1.1 placement at 800 MHz show which units each cluste
      - c10, c14, c21, c45, c46, c49 to c51, c56
 
 Twelve clusters stand in the stream band between the log rows (c21 to c23, c26, c31 to
-c34, c39 to c42), so the band's cells are reached within 25 um like the rest. Each adds 1.95 um2 to a 10 um bin of 100 um2. The placer counts the fixed spares
-in its density, so it moves logic out of such a bin rather than adding to it, and the band
-check after routing shows what remains. Six clusters (c48, c53 to c55, c58, c59) stand close
-together in the column between the north-west index pair and the first north log pair,
-because that column is the only place within 35 um of the far side of the north-west index
-channel.
+c34, c39 to c42), so the band's cells are reached within 25 um like the rest. Each adds
+1.95 um2 to a 10 um bin of 100 um2. The placer counts the fixed spares in its density, so
+it moves logic out of such a bin rather than adding to it. The logic
+that the spares displace inside and outside the band went to the band's bins beside the
+keep-out: at the former density aim of 0.57 the densest bin held 65.4% at 800 MHz and 67.8%
+at 900 MHz after routing, none of them holding a spare. The aim is therefore 0.55, which
+leaves the band room for what the clock tree and the repairs add after placement.
+
+Six clusters (c48, c53 to c55, c58, c59) stand close together in the column between the
+north-west index pair and the first north log pair, because that column is the only place
+within 35 um of the far side of the north-west index channel.
 
 Flow and checks
 ^^^^^^^^^^^^^^^
@@ -754,7 +764,9 @@ places each cluster's rows west to east from the planned corner, past any tap, f
 marks every spare and tie net dont-touch (the flops only once the clock tree stands, since
 the tree builder stops at a sink it may not touch). Every later stage checks before it
 saves that each planned spare stands with its planned cell, fixed, and connects only to its
-ties and the clock. Every spare is named ``spare_<cluster>_<slot>`` (for example
+ties and the clock. A later change lists the spares that it uses in ``spare_used``, clears
+dont-touch on them and on their tie nets, and the check then holds those to their cell and
+place alone. Every spare is named ``spare_<cluster>_<slot>`` (for example
 ``spare_c07_nand1``), and its tie nets ``spare_<cluster>_<slot>_net``. The floorplan check
 holds the placed layout to the plan, the scan checks leave the spares out of the chains,
 and ``make handoff`` lists every spare with its cell, place and connections.
@@ -789,7 +801,8 @@ configuration registers, the BIST status and the credit count.
 Scan
 ----
 
-Every register is a scan register, and there are 16 chains of equal length within 10%.
+Every functional register is a scan register, and there are 16 chains of equal length
+within 10%. The spare flops are on no chain.
 They are stitched by location after the first global placement, so that placement sees
 them, and stitched again once the clock tree stands: the flops are then walked leaf by
 leaf of the tree, so that neighbours in a chain share their clock branch and a shift path

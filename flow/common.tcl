@@ -77,7 +77,8 @@ proc save_stage {} {
 # SPARE CELLS
 # Each planned spare stands with its planned cell, fixed, and connects to
 # nothing but its cluster's tie nets and, at a flop's clock pin, the clock.
-# No other instance carries the spare prefix.
+# A spare that a later change uses, listed in spare_used, keeps only its cell
+# and place. No other instance carries the spare prefix.
 proc check_spares {} {
   set expected 0
   foreach place $::spare_places {
@@ -97,6 +98,7 @@ proc check_spares {} {
         if {[$inst getPlacementStatus] ne "FIRM"} {
           error "spare $name is [$inst getPlacementStatus], not fixed"
         }
+        if {$name in $::spare_used} continue
         foreach iterm [$inst getITerms] {
           if {[$iterm getSigType] in {POWER GROUND}} continue
           set net [$iterm getNet]

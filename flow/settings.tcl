@@ -141,6 +141,8 @@ set spare_tie_fanout 16
 # channel reach.
 set spare_reach 25
 set spare_channel_reach 35
+# Spares that a change has connected; none in the base design.
+set spare_used {}
 source [file join [file dirname [info script]] spare_places.tcl]
 
 # CORNERS

@@ -1,5 +1,5 @@
-# Setup slack at SS of every register and macro data input of a routed
-# layout, counted against a list of thresholds.
+# Setup slack at SS of every register data input and macro input of a
+# routed layout, counted against a list of thresholds.
 source $::env(FLOW_SETTINGS)
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
@@ -14,7 +14,14 @@ set counts [dict create]
 foreach threshold $::env(THRESHOLDS) {
   dict set counts $threshold 0
 }
-foreach pin [get_pins -hierarchical */D] {
+# Register data inputs and macro inputs other than the clock.
+set endpoints [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+foreach macro $macro_libs {
+  set name [file rootname [file tail $macro]]
+  set endpoints [concat $endpoints [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $name"] \
+    -filter "direction == input && lib_pin_name != clk"]]
+}
+foreach pin $endpoints {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || $slack eq "INF"} continue
   incr total

@@ -182,19 +182,34 @@ def main():
     if (~far_covers.any(axis=0) & far).any():
         raise PlanError(f"{int((~far_covers.any(axis=0) & far).sum())} row points lie beyond the far reach of every place")
     uncovered = ~far
+    boxes = numpy.array(candidates)
+
+    def take(best):
+        """Keeps the pick and takes every candidate that overlaps it out of the race."""
+        chosen.append(best)
+        overlaps = ((boxes[:, 0] < boxes[best, 2] - 1e-6) & (boxes[best, 0] < boxes[:, 2] - 1e-6)
+                    & (boxes[:, 1] < boxes[best, 3] - 1e-6) & (boxes[best, 1] < boxes[:, 3] - 1e-6))
+        overlaps[best] = False
+        covers[overlaps] = False
+        far_covers[overlaps] = False
+
     while uncovered.any():
         counts = covers.astype(numpy.int32) @ uncovered.astype(numpy.int32)
         best = int(numpy.argmax(counts))
-        chosen.append(best)
+        if counts[best] == 0:
+            raise PlanError(f"{int(uncovered.sum())} row points lie beyond the reach of every free place")
         uncovered &= ~covers[best]
+        take(best)
     uncovered = far.copy()
     for index in chosen:
         uncovered &= ~far_covers[index]
     while uncovered.any():
         counts = far_covers.astype(numpy.int32) @ uncovered.astype(numpy.int32)
         best = int(numpy.argmax(counts))
-        chosen.append(best)
+        if counts[best] == 0:
+            raise PlanError(f"{int(uncovered.sum())} row points lie beyond the far reach of every free place")
         uncovered &= ~far_covers[best]
+        take(best)
 
     clusters = sorted((candidates[i] for i in chosen), key=lambda b: (round(b[1], 3), b[0]))
     cluster_centres = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in clusters])

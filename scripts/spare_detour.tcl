@@ -3,10 +3,11 @@
 source $::env(FLOW_SETTINGS)
 
 # DETOUR MODEL
-# A net from a driver to its load is cut and led through one spare NAND2 of
-# a cluster that lies L um away, out and back on M2 and M3. The timer sees
-# each leg as its wire capacitance; the wire's own resistance adds the Elmore
-# term 0.5 r c L^2 + r L Cpin on top (kohm/um and fF/um give ps).
+# A net from an x1 driver to its load is cut and led through one spare NAND2
+# of a cluster that lies L um away, out and back on M2 and M3, with the other
+# NAND2 input held high. The timer sees each leg as its wire capacitance; the
+# wire's own resistance adds the Elmore term 0.5 r c L^2 + r L Cpin on top
+# (kohm/um and fF/um give ps). Cells take the sign-off's 5% late derate.
 set rc_file [open $platform_dir/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
@@ -25,12 +26,12 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 set netlist [open $::env(WORK)/detour.v w]
-puts $netlist "module detour(input a, output direct, output through);
+puts $netlist "module detour(input a, input high, output direct, output through);
   wire d0, d1, l0, l1;
-  BUFx2_ASAP7_75t_R driver_direct(.A(a), .Y(d0));
+  INVx1_ASAP7_75t_R driver_direct(.A(a), .Y(d0));
   INVx1_ASAP7_75t_R load_direct(.A(d0), .Y(direct));
-  BUFx2_ASAP7_75t_R driver_through(.A(a), .Y(d1));
-  NAND2x1_ASAP7_75t_R spare(.A(d1), .B(d1), .Y(l0));
+  INVx1_ASAP7_75t_R driver_through(.A(a), .Y(d1));
+  NAND2x1_ASAP7_75t_R spare(.A(d1), .B(high), .Y(l0));
   INVx1_ASAP7_75t_R load_through(.A(l0), .Y(through));
 endmodule"
 close $netlist
@@ -39,6 +40,8 @@ link_design detour
 create_clock -name virtual -period 10000
 set_input_delay 0 -clock virtual [get_ports a]
 set_input_transition 40 [get_ports a]
+set_case_analysis 1 [get_ports high]
+set_timing_derate -late -cell_delay 1.05
 set_output_delay 0 -clock virtual [get_ports {direct through}]
 set_load 0.6 [get_ports {direct through}]
 
@@ -52,7 +55,7 @@ set table [open $::env(OUT) w]
 puts $table "reach_um\tdetour_ps"
 foreach reach $::env(REACHES) {
   set leg_cap [expr {$wire_c * $reach}]
-  set_load [expr {$leg_cap + 2 * $pin_cap}] [get_nets d1]
+  set_load [expr {$leg_cap + $pin_cap}] [get_nets d1]
   set_load [expr {$leg_cap + $pin_cap}] [get_nets l0]
   set elmore [expr {2 * (0.5 * $wire_r * $wire_c * $reach * $reach + $wire_r * $reach * $pin_cap)}]
   set detour [expr {[arrival through] - [arrival direct] + $elmore}]
