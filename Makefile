@@ -437,8 +437,8 @@ check-views: handoff
 # Each case spoils one view, from a file or an edit kept in tests/cases/views,
 # and reads the functional SDC at SS beside it to keep the runs short. The
 # late input passes the margin of cfg_req_data[24] at its grade by about 10 ps.
-VIEW_LATE_INPUT_800 := 220
-VIEW_LATE_INPUT_900 := 40
+VIEW_LATE_INPUT_800 := 250
+VIEW_LATE_INPUT_900 := 125
 
 check-views-cases: handoff
 	@mkdir -p $(CHECK_CASES)
