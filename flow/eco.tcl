@@ -23,8 +23,8 @@ proc electrical_violations {} {
 
 # WHAT IS LEFT
 # The routed database is timed on extracted wires at both corners. With no
-# setup, hold, slew or load violation and a clean route, it passes on
-# unchanged.
+# setup, hold, slew or load violation, the worst setup slack at SS at least
+# eco_setup_margin and a clean route, it passes on unchanged.
 extract_and_time before
 set misses {}
 foreach corner {slow fast} {
@@ -33,6 +33,9 @@ foreach corner {slow fast} {
       lappend misses "$corner $side"
     }
   }
+}
+if {![llength $misses] && [worst_slack -max -scene slow] < $eco_setup_margin} {
+  lappend misses "slow max under $eco_setup_margin ps"
 }
 if {[electrical_violations] > 0} {
   lappend misses electrical
@@ -95,7 +98,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0
 
 # Each input path short of port_hold_margin gets delay buffers in front of

@@ -215,3 +215,8 @@ set cell_gds [list \
 set port_hold_margin 20
 set hold_delay_cell BUFx2_ASAP7_75t_R
 set hold_delay_step 8
+# Setup kept in hand on the extracted wires of the routed layout (ps, at SS).
+# Detailed routing leaves the worst setup slack where it falls, and a repair
+# to zero keeps nothing above it: at 900 MHz the routed layout read -40 ps,
+# the repair left +6.6 ps, and sign-off read +13.8 ps.
+set eco_setup_margin 15
