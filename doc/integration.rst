@@ -113,11 +113,11 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
 1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
 meets exactly one buffer, so an input presents one buffer input and an output is driven by
-one buffer. The buffer is a ``BUFx2`` at 158 of the 197 ports at 800 MHz and at 191 at
-900 MHz (38 of them the SLVT ``BUFx2_ASAP7_75t_SL``), and a larger one at the rest, as the
-sign-off timing tables of the release 1.1 runs give them. The ``clk`` pin meets two
-``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register tree and of
-the macro branch.
+one buffer. The buffer is a ``BUFx2`` at 192 of the 197 ports at 800 MHz (one of them the
+SLVT ``BUFx2_ASAP7_75t_SL``) and at 167 at 900 MHz (37 of them SLVT), and a larger one at
+the rest, as the sign-off timing tables of the release 1.2 runs give them. The ``clk`` pin
+meets two ``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register
+tree and of the macro branch.
 
 The slice connects each interface to the unit that it faces:
 
@@ -350,10 +350,10 @@ netlist and the SPEF of its corner, times the layout as the committed constraint
 every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
 port reads better on them than in flat timing of the layout, so the slice must time the
 block's instance without derates of its own. The most pessimistic port, a ``scan_in`` hold,
-reads 3.6 ps worse at 800 MHz and 3.0 ps worse at 900 MHz (project checks of the release
-1.1 runs). Each grade has its own views, and the two LEF abstracts are identical. The
-settings that a timer needs, and how the values in the SDCs and the models were found, are
-in the views' own notes (*Hand-off views*).
+reads 3.0 ps worse at both grades (project checks of the release 1.2 runs). Each grade has
+its own views, and the two LEF abstracts are identical. The settings that a timer needs, and
+how the values in the SDCs and the models were found, are in the views' own notes
+(*Hand-off views*).
 
 The figures in these notes come from the sign-off and flow reports named below, not from the
 hand-off views.
@@ -387,13 +387,13 @@ base layers and its pins stay those of the release, and the chip sees new metal 
 Figures of the present layout
 -----------------------------
 
-These are the figures of the two layouts of release 1.1, both built from commit 84b0257 by
-``make signoff GRADE=800`` and ``make signoff GRADE=900`` (run record *Release 1.1*). Each
-run built its grade's layout, wrote the routed layout to ``build/800/flow/final`` or
-``build/900/flow/final``, and then ran the whole sign-off (``tpf-800`` and ``tpf-900``), which
-ended in SIGNOFF PASS at both grades. A figure comes from that run's sign-off report unless
-its row names a flow report, which is then the one in the ``final`` folder of its grade.
-Power and drop come from the same runs.
+These are the figures of the two layouts of release 1.2, both built from commit 5372c20 by
+``make signoff GRADE=800`` and ``make signoff GRADE=900`` in clean clones (run record
+*Release 1.2*). Each run built its grade's layout, wrote the routed layout to
+``build/800/flow/final`` or ``build/900/flow/final``, and then ran the whole sign-off
+(``tpf-800`` and ``tpf-900``), which ended in SIGNOFF PASS at both grades. A figure comes
+from that run's sign-off report unless its row names a flow report, which is then the one in
+the ``final`` folder of its grade. Power and drop come from the same runs.
 
 Clock figures
 ^^^^^^^^^^^^^
@@ -401,25 +401,26 @@ Clock figures
 =========================================  ==============  ==============  ==========================
 Figure                                     800 MHz         900 MHz         Source
 =========================================  ==============  ==============  ==========================
-mean clock arrival at the registers, SS    342.8           326.2           sign-off, clock arrival
-mean clock arrival at the registers, TT    243.8           231.4           sign-off, clock arrival
-mean clock arrival at the registers, FF    188.8           178.2           sign-off, clock arrival
-register arrival range, SS                 324.2 to 369.1  312.8 to 345.5  flow, ``clock.rpt``
-register arrival range, FF                 170.4 to 211.1  162.6 to 195.2  flow, ``clock.rpt``
-port registers from the mean, SS           24.0            12.1            sign-off, port skew
-port registers from the mean, TT           22.7            11.6            sign-off, port skew
-port registers from the mean, FF           21.6            11.6            sign-off, port skew
-clock skew, worst corner                   44.7 (SS)       33.5 (FF)       sign-off
-clock slew at TT, worst clock pin          31.9            34.2            sign-off, limit 60
-macro clock pin arrival, SS                210.4 to 236.5  197.7 to 223.4  flow, ``clock.rpt``
-macro clock pin arrival, FF                115.4 to 124.3  108.1 to 123.2  flow, ``clock.rpt``
-macro lead on the register mean, SS        106.4 to 132.5  104.0 to 129.7  flow, ``clock.rpt``
-macro lead on the register mean, FF        63.9 to 72.8    55.0 to 70.1    flow, ``clock.rpt``
+mean clock arrival at the registers, SS    332.6           346.4           sign-off, clock arrival
+mean clock arrival at the registers, TT    235.9           245.6           sign-off, clock arrival
+mean clock arrival at the registers, FF    181.7           189.1           sign-off, clock arrival
+register arrival range, SS                 319.8 to 379.1  334.4 to 365.8  flow, ``clock.rpt``
+register arrival range, FF                 170.0 to 213.8  178.4 to 200.0  flow, ``clock.rpt``
+port registers from the mean, SS           13.9            12.7            sign-off, port skew
+port registers from the mean, TT           10.1            8.4             sign-off, port skew
+port registers from the mean, FF           8.0             9.5             sign-off, port skew
+clock skew, worst corner                   59.3 (SS)       29.7 (SS)       sign-off
+clock slew at TT, worst clock pin          28.5            31.0            sign-off, limit 60
+macro clock pin arrival, SS                203.0 to 245.4  206.0 to 250.3  flow, ``clock.rpt``
+macro clock pin arrival, FF                112.6 to 124.1  115.2 to 124.8  flow, ``clock.rpt``
+macro lead on the register mean, SS        88.7 to 131.0   95.5 to 139.8   flow, ``clock.rpt``
+macro lead on the register mean, FF        57.7 to 69.2    63.5 to 73.0    flow, ``clock.rpt``
 =========================================  ==============  ==============  ==========================
 
-Arrivals are in ps, midway between early and late. Both grades have 8,670 registers. The
-sign-off counts 195 port registers at 800 MHz and 196 at 900 MHz, and holds them to 62.5 ps
-and 55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
+Arrivals are in ps, midway between early and late. Both grades have 8,670 registers, and
+the tree also clocks the 120 spare flip-flops, so the register figures cover 8,790 clock
+pins. The sign-off counts 196 port registers at both grades, and holds them to 62.5 ps and
+55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
 arrivals over the three corners. Every macro clock pin leads the register mean by more than
 the 40 ps at FF that `Clock`_ asks for.
 
@@ -439,20 +440,20 @@ figures as ``func`` at both grades.
      - 900 MHz
    * - setup, SS
      - ``func``, ``mbist``
-     - +33.9 ps, log bank 5's ``eligible_q`` to stream 15's ``request_bank_q``
-     - +21.9 ps, stream 3's ``request_bank_q`` to log bank 13's ``port_addr_q``
+     - +52.1 ps, stream 1's ``request_bank_q`` to stream 20's ``request_bank_q``
+     - +35.7 ps, log bank 1's ``upper_q`` to the same bank's ``eligible_q``
    * - hold, FF
      - ``func``, ``mbist``
-     - +12.6 ps, scan path from stream 17's ``entry_data_q`` to stream 16's
-     - +12.9 ps, scan path from stream 10's ``entry_data_q`` to stream 9's
+     - +13.0 ps, scan path from filter entry 21's ``address_q`` to filter entry 29's
+     - +12.4 ps, scan path within stream 7's ``useful_q``
    * - setup, SS
      - ``shift``
-     - +6,576 ps, stream 12's ``pointer_q`` to ``scan_out[3]``
-     - +6,562 ps, ``scan_in[10]`` to log bank 4's ``port_wd_q``
+     - +6,574 ps, log bank 8's ``upper_q`` to ``scan_out[4]``
+     - +6,646 ps, log bank 1's ``upper_q`` to ``scan_out[3]``
    * - hold, FF
      - ``shift``
-     - +12.6 ps, as in ``func``
-     - +12.9 ps, as in ``func``
+     - +13.0 ps, as in ``func``
+     - +12.4 ps, as in ``func``
 
 Port slack
 ^^^^^^^^^^
@@ -471,67 +472,67 @@ budgets and are not the slice's to spend.
      - Hold, FF, 800 MHz
      - Hold, FF, 900 MHz
    * - ``trig_valid``, ``trig_data`` (in)
-     - +494.1 ps
-     - +266.3 ps
-     - +19.8 ps
-     - +57.1 ps
+     - +482.2 ps
+     - +356.3 ps
+     - +30.1 ps
+     - +18.8 ps
    * - ``trig_ready`` (out)
-     - +526.9 ps
-     - +357.0 ps
-     - +93.9 ps
-     - +108.0 ps
+     - +539.5 ps
+     - +375.8 ps
+     - +88.2 ps
+     - +101.3 ps
    * - ``rpt_valid``, ``rpt_data`` (in)
-     - +405.8 ps
-     - +231.2 ps
-     - +31.1 ps
-     - +25.3 ps
+     - +424.9 ps
+     - +208.8 ps
+     - +36.5 ps
+     - +20.3 ps
    * - ``pf_credit`` (in)
-     - +274.3 ps
-     - +177.6 ps
-     - +40.6 ps
-     - +37.7 ps
+     - +301.3 ps
+     - +175.8 ps
+     - +43.4 ps
+     - +37.1 ps
    * - ``pf_rst_n``, ``rst_n`` (in)
-     - +323.6 ps
-     - +107.8 ps
-     - +20.8 ps
-     - +33.6 ps
+     - +306.6 ps
+     - +187.8 ps
+     - +37.5 ps
+     - +27.3 ps
    * - ``pf_valid``, ``pf_data`` (out)
-     - +258.1 ps
-     - +198.6 ps
-     - +87.0 ps
-     - +62.2 ps
+     - +340.6 ps
+     - +189.1 ps
+     - +54.4 ps
+     - +67.0 ps
    * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)
-     - +209.5 ps
-     - +30.0 ps
-     - +24.3 ps
-     - +25.1 ps
+     - +224.6 ps
+     - +96.9 ps
+     - +36.8 ps
+     - +18.5 ps
    * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
-     - +330.6 ps
-     - +158.5 ps
-     - +71.5 ps
-     - +68.2 ps
+     - +339.8 ps
+     - +148.8 ps
+     - +59.7 ps
+     - +72.9 ps
    * - ``scan_in`` (in), in ``func``
-     - +247.9 ps
-     - +47.8 ps
-     - +17.9 ps
-     - +21.8 ps
+     - +254.3 ps
+     - +148.2 ps
+     - +24.2 ps
+     - +21.2 ps
    * - ``scan_out`` (out), in ``func``
-     - +201.4 ps
-     - +125.3 ps
-     - +91.3 ps
-     - +71.4 ps
+     - +198.8 ps
+     - +132.0 ps
+     - +72.2 ps
+     - +76.2 ps
    * - ``scan_in`` (in), in ``shift``
-     - +6,623 ps
-     - +6,562 ps
-     - +17.9 ps
-     - +21.8 ps
+     - +6,629 ps
+     - +6,662 ps
+     - +24.2 ps
+     - +21.2 ps
    * - ``scan_out`` (out), in ``shift``
-     - +6,576 ps
-     - +6,639 ps
-     - +91.3 ps
-     - +71.4 ps
+     - +6,574 ps
+     - +6,646 ps
+     - +72.2 ps
+     - +76.2 ps
 
-We read these from the sign-off's timing tables of the release 1.1 runs, which give the
+We read these from the sign-off's timing tables of the release 1.2 runs, which give the
 worst path to every endpoint with its start, for each mode at each corner (SS for setup, FF
 for hold). A short script assigned each row to the input port that starts its path or the
 output port that ends it, grouped the ports by interface and kept the worst slack of each
@@ -545,41 +546,42 @@ Power and drop
 =====================================  ============================  ============================
 Figure                                 800 MHz                       900 MHz
 =====================================  ============================  ============================
-power on the workload, SS              81.5 mW (about 129 mA at      88.1 mW (about 140 mA at
+power on the workload, SS              82.0 mW (about 130 mA at      88.3 mW (about 140 mA at
                                        0.63 V)                       0.63 V)
-in the 20 macros                       73.0 mW                       78.4 mW
+in the 20 macros                       73.1 mW                       78.4 mW
 in the macros, specification's figure  27.2 mW                       27.2 mW
-in the macros, typical Liberty views   45.8 mW                       51.2 mW
-in the standard cells                  8.4 mW (clock 2.6,            9.6 mW (clock 2.9,
-                                       sequential 3.5,               sequential 3.9,
-                                       combinational 2.3 mW)         combinational 2.8 mW)
-leakage, SS, cells and macros          3.5 mW (standard cells 0.9)   3.8 mW (standard cells 1.2)
-static drop, VDD                       1.28% (8.09 mV) at            1.45% (9.16 mV) at
-                                       (23.868, 160.11) um           (114.264, 154.71) um
-static drop, VSS                       1.49% (9.41 mV) at            1.74% (10.94 mV) at
-                                       (50.274, 116.1) um            (50.274, 145.26) um
+in the macros, typical Liberty views   45.9 mW                       51.2 mW
+in the standard cells                  8.9 mW (clock 3.0,            9.9 mW (clock 3.1,
+                                       sequential 3.6,               sequential 4.0,
+                                       combinational 2.4 mW)         combinational 2.8 mW)
+leakage, SS, cells and macros          3.6 mW (standard cells 1.1)   3.8 mW (standard cells 1.2)
+static drop, VDD                       1.31% (8.27 mV) at            1.70% (10.73 mV) at
+                                       (107.082, 114.21) um          (105.597, 114.21) um
+static drop, VSS                       1.60% (10.09 mV) at           1.68% (10.60 mV) at
+                                       (194.13, 17.28) um            (74.817, 159.84) um
 workload run                           8,371 ns at 1.25 ns           7,447 ns at 1.112 ns
 =====================================  ============================  ============================
 
 The power comes from the bench's workload run at the clock of the grade, and the drop from
-the same activity fed at the 81 points of each net at the bump sites of `Power`_. All four
-worst points lie at clock buffers in the north half of the block. The Liberty row of the
-macros and the standard cells' share of leakage are sums over the sign-off's power table of
-each instance.
+the same activity fed at the 81 points of each net at the bump sites of `Power`_. At
+800 MHz both worst points lie at clock buffers, the VDD point in the north half of the block
+and the VSS point near its south edge. At 900 MHz they lie at an inverter and at a log bank
+register, both in the north half. The Liberty row of the macros and the standard cells'
+share of leakage are sums over the sign-off's power table of each instance.
 
 The macros' power in the sign-off is what their typical Liberty views give plus the
 specification's figure, 1.2 mW for each fakeram7_256x34 and 2.0 mW for each fakeram_256x64,
 27.2 mW in all. The sign-off adds that figure as given at both grades and does not scale it
 with the clock. If the macros' own power scales with the clock from 800 MHz, it is 9/8 of
 that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the 900 MHz run took. We scaled each
-rail's drop of that run by (P + 3.4) / P, with P = 88.05 mW the run's total power:
+rail's drop of that run by (P + 3.4) / P, with P = 88.31 mW the run's total power:
 
 =====================  ====================  ========================================
 Figure, 900 MHz        Sign-off              With the macros' 27.2 mW scaled by 9/8
 =====================  ====================  ========================================
-total power            88.1 mW               91.5 mW (about 145 mA at 0.63 V)
-static drop, VDD       1.45% (9.16 mV)       1.51% (9.51 mV)
-static drop, VSS       1.74% (10.94 mV)      1.80% (11.37 mV)
+total power            88.3 mW               91.7 mW (about 146 mA at 0.63 V)
+static drop, VDD       1.70% (10.73 mV)      1.77% (11.15 mV)
+static drop, VSS       1.68% (10.60 mV)      1.75% (11.01 mV)
 =====================  ====================  ========================================
 
 These scaled figures assume that the drop scales with the block's total current, and no
@@ -590,14 +592,14 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- Both recorded sign-off runs of release 1.1.1 (run record *Release 1.1.1*) ended in
-  SIGNOFF PASS, each with 29 checks passed and the frozen, antenna, levels, faults and
-  record checks not applicable. The layouts are those of release 1.1.
+- Both recorded sign-off runs of release 1.2 (run record *Release 1.2*) ended in SIGNOFF
+  PASS, each with 29 checks passed and the frozen, antenna, levels, faults and record checks
+  not applicable.
 - The project's own checks that the same runs made afterwards passed at both grades, and
   every planted-fault case of them failed as it must, so ``make signoff`` ended without
   error at both. The view check judges each port's functional budget on the SS model timed
-  under the hand-off SDC; the least margin is +163.6 ps at 800 MHz (``scan_out[3]``) and
-  +30.0 ps at 900 MHz (``cfg_req_data[26]``), and no margin reads better than flat timing.
+  under the hand-off SDC; the least margin is +155.4 ps at 800 MHz (``scan_out[4]``) and
+  +90.4 ps at 900 MHz (``scan_out[3]``), and no margin reads better than flat timing.
   ``scan_en`` is constant in every mode, so its budget is not judged.
 - The comparison with the RTL of release 1.0.1, which only the 800 MHz target runs, passed
   by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds) after
@@ -613,13 +615,13 @@ Caveats
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (123.1 pF of wire at 800 MHz and 125.9 pF at 900 MHz). The corners differ only in the
+  (119.3 pF of wire at 800 MHz and 128.5 pF at 900 MHz). The corners differ only in the
   cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 13 rules that
-  stock blocks break too (70,971 at 800 MHz and 72,475 at 900 MHz) were not judged.
+- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 14 rules that
+  stock blocks break too (71,344 at 800 MHz and 70,901 at 900 MHz) were not judged.
 - Power and drop are estimates. Whether the specification's macro figure and the Liberty
   views describe the same access energy, which would make the macros' power high, was not
   established, and neither was the clock at which the specification's figure holds. The

@@ -627,7 +627,7 @@ fall inside). All cells are RVT, so the SLVT share only falls.
 Every input but a flop's clock is tied low. The inputs are shared out in row order over the
 cluster's two low tie cells, 16 on the first and 15 on the second. The flow gives each tie
 load of the logic a tie cell of its own, but the spare ties are exempt through dont-touch,
-and the resizer's warning at each stage names exactly their 120 low ties. The kit's tie
+and the resizer's warning at every repair step counts exactly their 120 low ties. The kit's tie
 cells have no capacitance limit and the constraints set no fanout limit, and each tie net
 has 2.6 to 5.4 um of wire. The spare outputs are left open, and
 no spare is on a scan chain, since a chain through a spare would make the later change

@@ -33,6 +33,16 @@ release-1.1.rst             release, 800 MHz      +33.9, sign-off      0        
 release-1.1.rst             release, 900 MHz      +21.9, sign-off      0         +12.9, sign-off     0            0           9,304 um2, 58%
 release-1.1.1.rst           release, 800 MHz      +33.9, sign-off      0         +12.6, sign-off     0            0           9,174 um2, 58%
 release-1.1.1.rst           release, 900 MHz      +21.9, sign-off      0         +12.9, sign-off     0            0           9,304 um2, 58%
+release-1.2.rst             first release, 900    +13.8, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
+                            MHz, ECO aim 0
+release-1.2.rst             global route, 900     -20.6                -77.5     not read            not read     not routed  not kept
+                            MHz, flow of 1.1.1
+release-1.2.rst             global route, 900     +4.5                 0         +11.7               not read     not routed  not kept
+                            MHz, flow of 1.2
+release-1.2.rst             global route, 900     -10.2                -12.4     +10.3               not read     not routed  not kept
+                            MHz, density 0.57
+release-1.2.rst             release, 800 MHz      +52.1, sign-off      0         +13.0, sign-off     0            0           9,380 um2, 59%
+release-1.2.rst             release, 900 MHz      +35.7, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
