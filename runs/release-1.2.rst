@@ -32,12 +32,16 @@ Commands and verdicts
      - SIGNOFF PASS, 29 passed, the same five not applicable; PROJECT CHECKS PASSED, every
        planted case failed as it must; exit 0 after 97 minutes
    * - ``signoff run signoff/tpf.toml -D grade=N -D design=D --release --out
-       build/signoff/release-N -j 4`` on the same build
-     - still running when this record was written
-     - still running when this record was written
+       build/signoff/release-N -j 4`` on the same build (``release-800-run`` at 800 MHz)
+     - SIGNOFF PASS, 30 passed (the record compared, 24 of 24 figures), frozen, antenna,
+       levels and faults not applicable; exit 0 after 80 minutes
+     - SIGNOFF PASS, 30 passed (the record compared, 24 of 24 figures), frozen, antenna,
+       levels and faults not applicable; exit 0 after 87 minutes
 
 Both builds ran side by side on the 15 cores, and the layout stages ran at four threads
-with seven for the detailed router. The test command, ``.ci/run`` (``make ci``), ran in a
+with seven for the detailed router. At 800 MHz the release run started once the target's
+sign-off had ended, while the target still compared the RTL with the released one, and
+wrote to a folder of its own. The test command, ``.ci/run`` (``make ci``), ran in a
 third clean clone of 5372c20 with an empty ``HOME``: 8 passed, 0 failed, in 1,245 s while
 both builds ran. The recorded runs wrote their figures to ``runs/signoff.csv``, which this
 release commits.
