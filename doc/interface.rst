@@ -279,8 +279,8 @@ Reset values are those after ``rst_n``.
    * - 0x02
      - ``CTRL``
      - RW
-     - [0] enable
-     - 1
+     - [0] enable, [1] late_hold (from release 1.2.1)
+     - enable 1, late_hold 0
    * - 0x03
      - ``DEGREE``
      - RW
@@ -359,6 +359,13 @@ any other write, and its data bits above the register's width must still be 0.
 
 With ``CTRL.enable`` at 0 the engine still records every good trigger and keeps its index,
 but starts and confirms no stream and sends no request. Streams keep their state.
+
+``CTRL.late_hold`` exists from release 1.2.1, which adds it to the layouts of release 1.2
+by a metal-only change. It is read and written like ``CTRL.enable``, is cleared by
+``rst_n`` alone and reads back as written. A block of release 1.2 without the change
+answers a write of ``CTRL`` with bit 1 set with error 6'h05, as it answers every ``CTRL``
+write with a data bit set above bit 1 in both releases. Its effect on reports is given
+under Degree.
 
 Engine behaviour seen at the ports
 ----------------------------------
@@ -448,10 +455,18 @@ Degree
 ^^^^^^
 
 A good report for a valid stream counts useful (useful or late) or useless, each in a
-4-bit saturating counter. A late report also raises the degree by one at once. After
+4-bit saturating counter. A late report also raises the degree by one at once, unless
+``CTRL.late_hold`` is 1, in which case it counts exactly as a useful report does. After
 ``DEGREE.interval`` reports to the stream, its degree rises by one if the useful count has
 reached the useful threshold, else falls by one if the useless count has reached the
 useless threshold, and both counters clear. The degree stays between 1 and 8.
+
+A report is judged by the value of ``CTRL.late_hold`` that holds in the cycle after the
+edge at which ``rpt_valid`` is sampled. A write of ``CTRL`` whose data beat is taken at
+edge ``k`` changes the bit at edge ``k + 1``. So a report sampled at edge ``k``, in the same
+cycle as the data beat, sees the old value, and a report sampled at edge ``k + 1`` or later
+sees the new one. A report sampled while ``rst_n`` is low is ignored, and one sampled in
+the first cycle after a reset sees 0.
 
 The degree weights both the log-bank arbiters and the issue arbiter. Each arbiter has a
 3-bit round counter that advances when it grants. A stream is eligible while the counter
@@ -594,7 +609,8 @@ Scan
 ----
 
 There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of equal length within 10%.
-``scan_en`` high selects shift at up to 100 MHz. Every register is on a chain. The scan
+``scan_en`` high selects shift at up to 100 MHz. Every register is on a chain, but for
+``CTRL.late_hold`` of release 1.2.1, which stands in a spare flip-flop outside the chains. The scan
 flip-flop of the kit has only an inverted output, so each flip-flop inverts the data that
 it passes on: a chain of ``n`` flip-flops gives at ``scan_out`` the value shifted in ``n``
 cycles earlier, inverted when ``n`` is odd. The chain lengths and order are written with
