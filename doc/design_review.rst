@@ -8,7 +8,8 @@ Later faults found by the project are added at the end, and the G rows give the 
 the 900 MHz grade with the run that covers each. The P rows are the open items of release
 1.1 that release 1.1.1 closes. The S rows come from the review of the spare-cell plan of
 release 1.2 (specification, Floorplan, Spare cells), made on its first layouts by a reviewer
-who had no part in the plan.
+who had no part in the plan. The E rows come from the review of the metal-only change of
+release 1.2.1 (specification, Metal-only change) by a reviewer who had no part in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +288,68 @@ who had no part in the plan.
      - The specification states the exemption. The warning names exactly the 120 spare
        low ties.
      - Stage logs of the release runs.
+   * - E-1
+     - serious
+     - The change has no testbench patch (``eco/tb.patch`` is missing and
+       ``eco/bench_runs.txt`` names no run). The ``errors`` run of the release 1.2 bench
+       writes ``CTRL`` with 0x2 and expects error 6'h05. On the patched RTL the write is
+       done, ``CTRL`` reads 0x000002 and the bit stays set, so the run fails ("write CTRL:
+       response 40000000, expected error 5", "CTRL read 000002, expected 1") and its later
+       degree checks fail with it. The bench, gate-level, coverage and mutant checks of the
+       change therefore fail, and no run drives the bit through its cases.
+     - A bench patch gives ``CTRL`` a width of 2 in the model, models the bit as the
+       interface states it (judged in the cycle after the report's edge, cleared by
+       ``rst_n``) and moves the width error of the ``errors`` run to bit 2. A new run, named
+       in ``eco/bench_runs.txt``, sends reports of all four kinds, with good and bad parity
+       and to a free stream, at edges k - 1, k and k + 1 of a ``CTRL`` data beat for both
+       values of the bit, resets the engine in the write's cycle and before its data beat,
+       and reads the bit back.
+     - None yet.
+   * - E-2
+     - moderate
+     - ``CTRL.late_hold`` is held in ``spare_c00_ff0`` at 800 MHz and ``spare_c10_ff0`` at
+       900 MHz, a working register off the chains with ``SE`` and ``SI`` tied low, whose
+       output reaches the 48 report routing registers and ``response_data_q[1]``. The
+       interface (Scan) still says that every register is on a chain, the integration
+       notes that the chains hold every flip-flop of the logic, and the test notes that
+       the spare flip-flops serve no function. The scan check and the chain file pass it by
+       its spare name, so nothing in the hand-off tells the chip's scan test of the one
+       unscanned register.
+     - The interface (Scan), the integration notes and the test notes state that
+       ``CTRL.late_hold`` is off the chains and cannot be loaded or read by scan, and the
+       specification (Metal-only change, Test) names the flop of each grade and what it
+       takes in shift.
+     - The documents; no check reads them.
+   * - E-3
+     - minor
+     - ``check_floorplan.py --used`` takes a spare tie net as a driven net, so a used spare
+       with an input left on its tie passes. With ``spare_c00_aoi22/B2`` left on
+       ``spare_c00_lo1_net``, the multiplexer gives 1 whenever the write enable is low, so
+       ``CTRL.late_hold`` sets itself at the first edge after every reset, and the check
+       still reports every input driven.
+     - The check fails on any input of a used spare on a tie net, but for a flop's ``SE``
+       and ``SI``, which must stay on their tie.
+     - ``make eco-check-floorplan-cases``, case ``used_input_on_tie`` (a used gate's first
+       input moved back onto its cluster's tie), and the sign-off's equivalence check.
+   * - E-4
+     - minor
+     - The plan estimates about +100 ps at 900 MHz for the one long new path, the index
+       decode of ``CTRL`` through the mask gates into the error code. The final stage's
+       change paths give +46.6 ps at SS at 900 MHz (``expect_data_q`` to
+       ``initial_degree_m1_q[0]``) and +132.9 ps at 800 MHz. The estimate took the detour
+       off the data bit's slack at the mask, but the decode reaches the mask later than the
+       data bit does.
+     - The specification gives the measured figure beside the estimate and the reason
+       for the difference.
+     - ``change_paths.rpt`` of the final stage at both grades, and sign-off setup.
+   * - E-5
+     - minor
+     - The specification counts five INV among the 15 spares of each grade. The stage
+       uses six (two in the register group, one each in the mask and read groups and one
+       in each decode group), which with one flop, three NOR2, three NAND2, one AOI22 and
+       one OAI21 makes the 15.
+     - The count reads six INV.
+     - ``metal_eco.rpt`` of both grades.
 
 Stream band density
 -------------------

@@ -298,7 +298,9 @@ Scan
 ----
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, which together hold every
-flip-flop of the logic. The spare flip-flops are on no chain (see Spare cells). ``scan_en`` high selects shift at up to 100 MHz, and it also holds
+flip-flop of the logic but one in release 1.2.1. The spare flip-flops are on no chain (see
+Spare cells), and release 1.2.1 keeps ``CTRL.late_hold`` in one of them, so that register
+can be neither loaded nor read by scan. ``scan_en`` high selects shift at up to 100 MHz, and it also holds
 every clock gate open, so every flip-flop shifts in every cycle. The scan ports of one copy
 are 17 inputs and 16 outputs beside the request link, and the chip's scan wiring reaches
 them through repeaters from the test controller, which the 3 ns shift budgets at each end

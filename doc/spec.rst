@@ -771,6 +771,179 @@ place alone. Every spare is named ``spare_<cluster>_<slot>`` (for example
 holds the placed layout to the plan, the scan checks leave the spares out of the chains,
 and ``make handoff`` lists every spare with its cell, place and connections.
 
+Metal-only change
+-----------------
+
+Release 1.2.1 adds ``CTRL.late_hold`` (interface, Registers and Degree) to the routed
+layouts of release 1.2 of both grades by rewiring spare cells. Every cell of release 1.2
+stays the same cell in the same place, fill and clock tree included, and only wires and vias
+change. ``rtl/`` and ``tb/`` stay those of release 1.2, which still builds and signs off from
+the same checkout. The change is kept in ``eco/`` as patches to the RTL and the testbench,
+which ``make eco-sources`` applies to copies in ``build/eco``.
+
+In the RTL the configuration decoder gets one register, ``ctrl_late_hold_q``, cleared by
+``rst_local_n`` (the engine reset's second stage, which also sets ``CTRL.enable``) and
+loaded from ``request_data_q[1]`` on a write of ``CTRL``. The write mask of ``CTRL`` becomes
+``0x3``, and a read of ``CTRL`` returns the bit in bit 1. The report decode routes a good
+late report to the stream as a useful one while the bit is set.
+
+Netlist
+~~~~~~~
+
+Synthesis decodes each report kind once for all 24 streams: at both grades one AND gate
+forms the useful kind and one the late kind, each from the registered kind bits, the valid
+bit, the reset and the parity, and a buffer tree takes it to the 24 routing registers. So
+the change is made at those two gates, not at 24 places. The useful gate reads
+``rpt_data_q[6]`` (kind bit 1, from the flop's inverted output) directly. The late gate
+reads it through a NOR2 that also serves the reserved-kind check, so the cut for the late
+kind is one level further on, at the late gate's input. The useless decode also reads the
+bit and is left alone, so a reserved kind can never decode as useless.
+
+The ECO stage (``flow/metal_eco.tcl``, one script for both grades) finds every cut point
+from register and pin names, never from a synthesized net name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Function
+     - Found from
+     - New logic
+   * - Report decode
+     - The loads of ``rpt_data_q[6]``'s output that reach ``report_useful`` or
+       ``report_late`` and no other register (the parity tree, the reserved-kind check and
+       the useless decode are followed past or left), kept with the sense of the bit
+     - Where the bit is inverted, ``~bit | late_hold`` (INV, NAND2); where it is true,
+       ``bit & ~late_hold`` (NAND2, INV)
+   * - Register
+     - The write enable of ``ctrl_enable_q``: the other input of the AND-OR product that
+       reads ``request_data_q[0]`` at its D gate. It is high on a write of ``CTRL`` and in
+       the engine reset
+     - Spare flop with ``D = enable ? (request_data_q[1] & ~reset) : q``: NOR2 for the data
+       and reset term, two INV, AOI22 as the multiplexer on the flop's inverted output
+   * - Write mask
+     - The one load of ``request_data_q[1]``'s output that is not an inverter, buffer or
+       register, where the data bits meet the mask; the index decode of ``CTRL`` is the
+       input of the write enable's gate whose fan-in holds only the index registers
+     - The mask sees ``~request_data_q[1] | index_is_ctrl`` (NOR2, INV), so bit 1 is no
+       longer a stray bit for ``CTRL``
+   * - Read data
+     - The D pin of ``response_data_q[1]``; the next status bits are the D pins of
+       ``response_data_q[31]`` and ``[30]``, both low for a read answer
+     - ``D | index_is_ctrl & read & late_hold`` (NOR2, NAND2, INV, OAI21)
+
+The reset term sits inside the enable, since the enable is also high in the engine reset,
+so a reset in the cycle of a write clears the bit, as the RTL's reset branch does. The read
+term is an OR onto the old next value, which is 0 for every access of ``CTRL`` in release
+1.2 (bit 1 reads 0, and writes and errors carry no data). The stage refuses to run where a
+register or pin is missing, where a cut point is found twice or not at all, and where a
+spare that it needs is missing from the spare list or already drives logic.
+
+Each group of new gates takes the nearest cluster that still has the cells it needs,
+measured from the pins that the group connects. Both grades use 15 spares (a flop, three
+NOR2, three NAND2, six INV, one AOI22 and one OAI21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 800 MHz cluster (um)
+     - 900 MHz cluster (um)
+   * - Register
+     - c00 (11.9)
+     - c10 (2.0)
+   * - Write mask
+     - c04 (15.7)
+     - c01 (2.5)
+   * - Read data
+     - c07 (7.7)
+     - c02 (2.5)
+   * - Report decode, two groups
+     - c15 (7.6, 6.5)
+     - c19 (21.2, 21.0)
+
+The spare flop's clock pin was on the tree from the start, so no clock net changes. Its scan
+enable and scan input stay tied low.
+
+Timing
+~~~~~~
+
+Every changed path gains the new gates and the detour to their cluster. With the reach
+budget (33 ps a gate and 1.6 ps for each micrometre of the two legs at SS), the estimate
+for each group is the budget for its gates in series and its distance, taken from the
+release 1.2 slack of the path that the cut lengthens (flow timer, extracted wires,
+functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Grade
+     - Release 1.2 setup at SS (ps)
+     - Estimate (ps)
+     - Gates, distance (um)
+   * - Kind bit to the report registers
+     - 800 / 900
+     - +601.7 / +467.1
+     - +511 / +333
+     - 2, 7.6 / 21.2
+   * - ``request_data_q[1]`` to the mask
+     - 800 / 900
+     - +343.8 / +318.7
+     - +228 / +245
+     - 2, 15.7 / 2.5
+   * - Next status to read data bit 1
+     - 800 / 900
+     - +331.8 / +373.2
+     - +208 / +266
+     - 3, 7.7 / 2.5
+   * - Write enable to the new register
+     - 800 / 900
+     - +547.8 / +513.5
+     - +444 / +441
+     - 2, 11.9 / 2.0
+
+The one new path that is long is the index decode of ``CTRL`` into the mask, and from there
+through the error code into every configuration register and the response. In release 1.2
+the decode reached only the write enables with +288.5 ps (800) and +373.2 ps (900), so
+taking it two gates and a detour further into the error logic, which the data bits reach
+with +343.8 and +318.7 ps, was estimated to leave about +100 ps at 900 MHz. That estimate
+took the detour off the data bit's slack, but the decode reaches the mask later than the data
+bit, and the routed change reads +46.6 ps at SS in the flow's timer at 900 MHz (into
+``initial_degree_m1_q[0]``) and +132.9 ps at 800 MHz. Hold gains
+delay on every cut path and cannot fall. The new short paths are the register's own loop
+and the reset into it; a spare flop's clock arrives with its neighbours' on the same leaf,
+so the estimate for hold is a gate and a flop's clock-to-output, about +50 ps at FF, which
+needs no delay cell.
+
+Test
+~~~~
+
+``ctrl_late_hold`` sits in a spare flop that is on no scan chain (``spare_c00_ff0`` at
+800 MHz, ``spare_c10_ff0`` at 900 MHz), so scan can neither load it nor read it. In shift mode it takes its functional input on every edge, as any register
+does whose scan enable is low. Its value does not reach a scan output and no chain changes,
+so the chain lengths, the flush test and the hand-off chain files stay those of release 1.2.
+For stuck-at faults, the pins of the flop and of the gates that feed only it (the data,
+reset and multiplexer gates, 14 pins) can be tested only through a capture of the flop and a
+second functional capture, which a single-capture scan test does not do, so they are lost
+to it; the decode, mask and read gates feed scanned registers and stay testable with the
+flop's output held at its captured value. Against the faults of about 68,600 cells this is
+well under 0.1%. MBIST does not touch the configuration registers, so ``mbist`` mode sees
+the bit as it stood before the test. The scan check reads the flop as a spare and so as a
+register that is expected to be off the chains; the floorplan check holds it to its cell
+and place among the used spares.
+
+Flow and views
+~~~~~~~~~~~~~~
+
+The stage starts from the final database of release 1.2 of the grade, rebuilt from the
+committed files. The nets whose pins change lose their wires, and the router draws only
+those again, incrementally. No cell is added, removed, resized or moved, and taps and fill
+stay. Timing is repaired, where needed, only with metal and further spares. ``make
+eco-signoff GRADE=N`` builds the change, its views (``views/1.2.1``, with the LEF and the
+scan chain files of release 1.2) and signs it off with ``signoff/tpf_eco.toml``, whose
+frozen check compares the layout with release 1.2's.
+
 Power
 -----
 

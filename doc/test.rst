@@ -185,7 +185,9 @@ same name, so no flip-flop is left out. Off the chains are:
   plain logic.
 - the 120 spare flip-flops of the spare-cell clusters, which serve no function until a
   metal-only change uses them. Their ``SE`` and ``SI`` are tied low, and both scan checks
-  fail if a chain holds one.
+  fail if a chain holds one. Release 1.2.1 uses one of them at each grade for
+  ``CTRL.late_hold`` (``spare_c00_ff0`` at 800 MHz, ``spare_c10_ff0`` at 900 MHz), which
+  therefore cannot be loaded or read by scan (specification, Metal-only change, Test).
 
 The kit's scan flip-flop has only an inverted output, so each flip-flop inverts the bit that
 it passes on. A chain of ``n`` flip-flops gives at ``scan_out`` the bit shifted in ``n``

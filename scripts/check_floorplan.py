@@ -572,7 +572,20 @@ def check_spare_reach(design, cells, settings, planned, boxes, channels, report)
                      f"centre (at most {limits[in_channel]:g} um, {beyond[in_channel]} cells beyond)")
 
 
-def check_spare_ties(design, cells, settings, planned, report):
+# A used spare flop stays off the chains, so its scan pins keep their ties.
+SPARE_SCAN_PINS = ("SE", "SI")
+
+
+def read_used(path):
+    """Spares that a metal-only change uses, from the list its layout stage writes."""
+    with open(path) as handle:
+        match = re.fullmatch(r"\s*set spare_used \{([^{}]*)\}\s*", handle.read())
+    if not match:
+        raise CheckError(f"{path} is not a spare_used list")
+    return set(match.group(1).split())
+
+
+def check_spare_ties(design, cells, settings, planned, report, used=frozenset()):
     components = design["components"]
     tie_low = settings["tie_low_cell"][0]
     clock_pin = settings["spare_clock_pin"][0]
@@ -598,13 +611,29 @@ def check_spare_ties(design, cells, settings, planned, report):
         if master == tie_low:
             tie_nets[f"{name}_net"] = cluster
 
+    def driven(net):
+        return any(instance == "PIN" or cells[components[instance]["master"]]["pins"].get(pin) == "OUTPUT"
+                   for instance, pin in design["nets"].get(net, []))
+
+    unknown = sorted(used - set(planned))
+    if unknown:
+        raise CheckError(f"the used spare {unknown[0]} is not in the plan")
     inputs = clocks = 0
-    input_faults, clock_faults, output_faults = [], [], []
+    input_faults, clock_faults, output_faults, used_faults = [], [], [], []
     for name, (cluster, _, master) in sorted(planned.items()):
         if name not in components or components[name]["master"] != master:
             continue
         for pin, direction in cells[master]["pins"].items():
             net = connected.get((name, pin))
+            if name in used and pin != clock_pin:
+                if direction == "INPUT" and pin in SPARE_SCAN_PINS:
+                    if tie_nets.get(net) != cluster:
+                        used_faults.append(f"{name}/{pin} is on {plain(net) if net else 'no net'}, not its tie")
+                elif direction == "INPUT" and (net is None or net in tie_nets or not driven(net)):
+                    used_faults.append(f"{name}/{pin} is on {plain(net) if net else 'no net'}, which no logic drives")
+                elif direction == "OUTPUT" and (net is None or len(design["nets"][net]) < 2):
+                    used_faults.append(f"{name}/{pin} drives nothing")
+                continue
             if direction == "INPUT" and pin == clock_pin:
                 clocks += 1
                 if net not in clock_nets or net in tie_nets:
@@ -646,6 +675,9 @@ def check_spare_ties(design, cells, settings, planned, report):
                                    f"{': ' + clock_faults[0] if clock_faults else ''})")
     report.check(not output_faults, f"spare outputs drive nothing but the low ties' own nets ({len(output_faults)}"
                                     f"{': ' + output_faults[0] if output_faults else ''})")
+    if used:
+        report.check(not used_faults, f"used spares have every input driven by logic and every output loaded ({len(used)} used"
+                                      f"{': ' + used_faults[0] if used_faults else ''})")
 
 
 def main():
@@ -653,6 +685,7 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", required=True, help="DEF right after the scan flops were swapped in")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--used", help="the spares that a metal-only change uses, as its layout stage lists them")
     arguments = parser.parse_args()
 
     report = Report()
@@ -678,7 +711,8 @@ def main():
         areas = ([("keep-out", keepout)] if keepout else []) + channels + halos
         check_spare_areas(boxes, areas, report)
         check_spare_reach(design, cells, settings, planned, boxes, channels, report)
-        check_spare_ties(design, cells, settings, planned, report)
+        used = read_used(arguments.used) if arguments.used else frozenset()
+        check_spare_ties(design, cells, settings, planned, report, used)
     except (CheckError, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"FAIL  {error}")
         return 1

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of every spare instance")
     parser.add_argument("--grade", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark-used", action="store_true",
+                        help="add a column that marks each spare whose output drives logic")
     arguments = parser.parse_args()
 
     with open(arguments.layout) as handle:
@@ -42,25 +44,33 @@ def main():
         raise ListError(f"no instance named {arguments.prefix}* in {arguments.layout}")
 
     connections = {}
+    used = set()
     for statement in nets.group(1).split(";\n"):
         match = re.match(r"\s*- (\S+)(.*)", statement, re.S)
         if not match:
             continue
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0]):
+        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+        for instance, pin in pins:
             if instance.startswith(arguments.prefix):
                 connections.setdefault(instance, []).append(f"{pin}={match.group(1)}")
+        if not match.group(1).startswith(arguments.prefix):
+            used.update(instance for instance, pin in pins
+                        if instance.startswith(arguments.prefix) and pin in ("Y", "QN"))
 
     with open(arguments.out, "w") as handle:
         handle.write(f"# Spare cells of tpf at {arguments.grade} MHz, written by make handoff from the final layout.\n")
         handle.write("# x and y are the cell's lower-left corner in um; every spare is fixed in place.\n")
         handle.write("# Flop clock pins are on the clock tree; open pins are left out of the last column.\n")
-        handle.write("instance\tcell\tx_um\ty_um\torient\tconnections\n")
+        if arguments.mark_used:
+            handle.write("# A spare marked used drives logic of a metal-only change.\n")
+        handle.write("instance\tcell\tx_um\ty_um\torient\tconnections" + ("\tuse" if arguments.mark_used else "") + "\n")
         for name, cell, x, y, orient, status in sorted(spares, key=lambda spare: spare[0]):
             if status not in ("FIXED", "FIRM"):
                 raise ListError(f"spare {name} is {status}, not fixed")
             pins = " ".join(sorted(connections.get(name, []))) or "-"
-            handle.write(f"{name}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}\t{pins}\n")
-    print(f"{len(spares)} spare cells listed in {arguments.out}")
+            use = ("\tused" if name in used else "\tfree") if arguments.mark_used else ""
+            handle.write(f"{name}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}\t{pins}{use}\n")
+    print(f"{len(spares)} spare cells listed in {arguments.out}, {len(used)} used")
     return 0
 
 
