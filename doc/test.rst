@@ -606,3 +606,108 @@ when ``d[2]`` is set, for all eight values of ``d``, so the mutated logic gives 
 the RTL in every state and no test can tell them apart. The sign-off's own proof of the
 whole block ran out of its time limit, so the draw keeps it as a survivor, and the pending
 list keeps its row with this reason. The share check covers the arbiter that it sits in.
+
+CTRL.late_hold in release 1.2.1
+-------------------------------
+
+Release 1.2.1 adds bit 1 of ``CTRL``, ``late_hold``, to the layouts of release 1.2 by a
+metal-only change. ``rtl/`` and ``tb/`` stay those of release 1.2. The bench change is the
+patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in ``build/eco/tb``
+beside the patched RTL. The sign-off command takes at most twelve runs, so the two new tests
+follow runs of release 1.2 after all three resets: ``late_hold`` follows ``errors`` and
+``late_hold_resets`` follows ``reset_both`` (``+then=`` in ``eco/bench_runs.txt``, which the
+change's design descriptions append to those runs).
+
+The model takes ``CTRL`` as two bits wide, so a write with bit 1 set is a good write and a
+data bit above bit 1 still gives error 6'h05. It clears the bit with ``rst_n`` and keeps it
+through ``cfg_rst_n`` and ``pf_rst_n``. A late report to a valid stream adds to the useful
+count and the interval in either case, and raises the degree at once only while the bit is
+0. The bench hands the model the reports of a cycle before its configuration beats, so a
+report in the cycle of the ``CTRL`` data beat is judged by the old value and one in the
+next cycle by the new value, as the interface document gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - What it drives and checks
+   * - ``late_hold``
+     - ``CTRL`` after power-up, the read-back of all four values, error 6'h05 for each data
+       bit from 2 to 31 with bit 1 set and clear and no change of ``CTRL`` after it, and
+       errors 6'h01 and 6'h02 on writes with bit 1 set; one late report at each value.
+       Then every stream from degree 1 through 16 steps of late, useful and useless
+       reports, the bit set in some steps and clear in others and some intervals across a
+       change of it. After each step the model's degree must be the one worked out by hand,
+       and one confirmation of every stream must give exactly that many requests, each the
+       stream's next log word. Last, four rounds in mid-traffic in which ``CTRL`` is written
+       twice, with late reports to three waiting streams in the cycle before the data beat,
+       in its cycle and in the cycle after it, and each stream's degree probed.
+   * - ``late_hold_resets``
+     - From a random start state, each reset alone in mid-traffic with the bit at 1: twice
+       ``rst_n`` (once with a ``CTRL`` write whose data beat is held across it), three times
+       ``cfg_rst_n`` (plain, with a held data beat, and with a write of 1 taken whole just
+       before it) and twice ``pf_rst_n`` (once with all 8 credits out). A late report goes
+       to one waiting stream during the reset, and a ``CTRL`` read, a trigger, a credit and
+       a late report to another waiting stream come in the first cycle after it. ``CTRL``
+       and the degrees of both streams must show the bit cleared by ``rst_n`` and kept by
+       the link resets.
+
+Both tests pass on the patched RTL at both periods, run alone and after their runs of
+release 1.2, and so does every run of release 1.2 (``signoff run signoff/tpf_eco.toml --only
+lock,design,bench``, and with ``-D grade=900 -D design=build/eco/design_900.json``).
+``late_hold`` takes 24,216 cycles and ``late_hold_resets`` 10,905.
+
+Bench cases
+^^^^^^^^^^^
+
+``make check-eco-bench-cases`` runs the patched bench through the sign-off command on three
+designs, each in a folder of its own under ``build/eco/cases`` and with only the run that it
+needs. It passes only if each run fails with the reason below. A fault is planted by a sed
+script of ``tests/cases/eco`` in a copy of the patched RTL. Each case runs its test alone
+from a random start state. The target is a CI step on one thread; on two threads it took 18
+minutes, nearly all of it three builds of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Case
+     - Design
+     - First failure
+   * - ``release_1_2``
+     - the RTL of release 1.2, test ``late_hold``
+     - ``CTRL request 40000002 with data 00000002: response 85000000``, error 6'h05
+   * - ``rst_n_kept``
+     - the bit left out of the ``rst_n`` branch, test ``late_hold_resets``
+     - ``CTRL read 000003 in the first cycle after rst_n``
+   * - ``late_by_one``
+     - the report decode reads the bit through one more register, test ``late_hold``
+     - ``round 0: a late report in the cycle after the CTRL data beat that set late_hold to
+       1: stream 2 sent 5 requests``
+
+Two more faults were planted once and not kept, since every case costs a bench build of
+about seven minutes on two threads. With the bit left out of the report decode, ``late_hold``
+failed at its first probe (``a late report with CTRL.late_hold at 1: stream 0 sent 5
+requests``). With the new value bypassed to the decode in the cycle of the data beat, it
+failed in the first toggle round (``a late report in the cycle of the CTRL data beat that set
+late_hold to 1: stream 1 sent 4 requests``).
+
+Mutants of the change
+^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/tpf_eco.toml --only mutants`` on the patched RTL catches 29 of 30
+mutants over all modules and 20 of 20 in control logic (85% and 70% needed). The one
+survivor is number 10, stream 14's degree comparison in the issue arbiter, which is
+equivalent to the RTL as under Mutants above. The draw holds no mutant on the lines that the
+change adds, so the planted faults above stand for them.
+
+What is left out
+^^^^^^^^^^^^^^^^
+
+- The two tests run after ``errors`` and ``reset_both`` and not as runs of their own, since
+  the sign-off command takes at most twelve runs.
+- A late report in the first cycle after ``rst_n`` has no valid stream to go to, since
+  ``rst_n`` frees every stream, so that the value that it sees there cannot be observed at
+  the ports.
+- The runs use the build value of 24 streams.

@@ -1,3 +1,3 @@
-# Bench runs of the changed design, added to those of release 1.2
-+test=late_hold
-+test=late_hold_resets +verilator+rand+reset+2 +verilator+seed+15
+# Tests of the changed design, each added to a run of release 1.2 whose plusargs start as given
++test=errors +then=late_hold
++test=reset_both +then=late_hold_resets

@@ -29,13 +29,18 @@ bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 design["model"] = moved(design["model"])
 
-# NEW RUNS
+# ADDED TESTS
+# The bench holds at most twelve runs, so each added test follows an existing
+# run: a line names the run by its first plusarg and gives what is appended.
 with open(args.runs) as handle:
-    runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-missing = [run for run in runs if run in bench["plusargs"]]
-if missing:
-    raise SystemExit(f"{args.runs}: runs already in {args.design}: {missing}")
-bench["plusargs"] = bench["plusargs"] + runs
+    lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+runs = list(bench["plusargs"])
+for words in lines:
+    matches = [index for index, run in enumerate(runs) if run.split()[0] == words[0]]
+    if len(matches) != 1:
+        raise SystemExit(f"{args.runs}: {len(matches)} runs of {args.design} start with {words[0]}")
+    runs[matches[0]] = runs[matches[0]] + " " + " ".join(words[1:])
+bench["plusargs"] = runs
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)
