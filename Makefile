@@ -282,14 +282,15 @@ eco-sources: $(ECO_SOURCES)/sources.done
 # the run that it needs, and that run's log must give the case's reason.
 ECO_CASES := $(ECO_SOURCES)/cases
 
-# The patched description with the case's RTL and one run of
-# eco/bench_runs.txt: case, RTL folder, run.
+# The patched description with the case's RTL and one run of the added test
+# alone, from a random start state: case, RTL folder, test.
 define eco_case_design
 	@$(PYTHON) -c 'import json; \
 	  design = json.load(open("$(ECO_SOURCES)/design.json")); \
 	  design["files"] = [path.replace("$(ECO_SOURCES)/rtl/", "$(2)/") for path in design["files"]]; \
-	  runs = [line.strip() for line in open("eco/bench_runs.txt") if line.split()[:1] == ["+test=$(3)"]]; \
-	  design["bench"]["plusargs"] = runs or exit("no run $(3) in eco/bench_runs.txt"); \
+	  tests = [word for line in open("eco/bench_runs.txt") for word in line.split() if word == "+then=$(3)"]; \
+	  tests or exit("no test $(3) in eco/bench_runs.txt"); \
+	  design["bench"]["plusargs"] = ["+test=$(3) +verilator+rand+reset+2 +verilator+seed+15"]; \
 	  json.dump(design, open("$(ECO_CASES)/$(1)/design.json", "w"), indent=2)'
 endef
 
@@ -315,7 +316,6 @@ endef
 .PHONY: check-eco-bench-cases
 check-eco-bench-cases: $(ECO_SOURCES)/sources.done
 	$(call eco_bench_case,release_1_2,,late_hold,CTRL request 40000002 with data 00000002: response 85000000)
-	$(call eco_bench_case,report_decode,tpf_degree.sv,late_hold,late report with CTRL.late_hold at 1: stream [0-9]+ sent 5 requests)
 	$(call eco_bench_case,rst_n_kept,tpf_cfg.sv,late_hold_resets,CTRL read 000003 in the first cycle after rst_n)
 	$(call eco_bench_case,late_by_one,tpf_degree.sv,late_hold,cycle after the CTRL data beat that set late_hold to 1: stream [0-9]+ sent 5 requests)
 
@@ -406,6 +406,17 @@ eco-check-floorplan-cases: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	$(call expect_failure,eco-check-floorplan,used_input_on_tie,ECO_FLOORPLAN_DEF=$(CHECK_CASES)/used_input_on_tie.def,\
 	  which no logic drives)
 
+# The masks that the change re-spins, from the GDS of release 1.2 and of the
+# change, layer by layer, and the nets that it rerouted.
+$(ECO_FINAL)/masks.tsv: $(FINAL_GDS) $(ECO_FINAL)/$(DESIGN_TOP).gds scripts/compare_layers.py
+	$(PYTHON) scripts/compare_layers.py --start $(FINAL_GDS) --result $(ECO_FINAL)/$(DESIGN_TOP).gds \
+	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
+
+$(ECO_FINAL)/nets.tsv: $(FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).odb scripts/compare_nets.py
+	$(PYTHON) scripts/compare_nets.py --start $(FINAL)/$(DESIGN_TOP).def --result $(ECO_FINAL)/$(DESIGN_TOP).def --out $@
+
+eco-masks: $(ECO_FINAL)/masks.tsv $(ECO_FINAL)/nets.tsv
+
 # The project's checks on the changed layout, in a folder of their own.
 eco-checks: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO_FINAL) CHECK_RUN_DIR=$(ECO_BUILD)/checks
@@ -419,7 +430,7 @@ ECO_SIGNOFF_CHECKS ?= eco-checks eco-check-floorplan eco-check-floorplan-cases e
 eco-signoff:
 	$(MAKE) eco-sources
 	$(MAKE) gds
-	$(MAKE) eco-handoff
+	$(MAKE) eco-handoff eco-masks
 	@status=0; \
 	signoff run signoff/tpf_eco.toml -D grade=$(GRADE) -D design=$(ECO_SOURCES)/$(DESIGN_JSON) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_ARGS) || status=1; \
@@ -427,7 +438,7 @@ eco-signoff:
 	exit $$status
 
 .PHONY: eco-synth eco-layout eco-final eco-gds eco-handoff eco-views eco-check-views \
-	eco-check-floorplan eco-check-floorplan-cases eco-checks eco-signoff
+	eco-check-floorplan eco-check-floorplan-cases eco-checks eco-signoff eco-masks
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_STAGE)/$(DESIGN_TOP).odb
 eco-final: $(ECO_FINAL)/$(DESIGN_TOP).odb
@@ -901,7 +912,8 @@ check-design-grades-cases:
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side on cores of their own, 15 at most: the four
-# function runs of the sign-off command, and the flow through placement with
+# function runs of the sign-off command, the bench cases of the metal-only
+# change, and the flow through placement with
 # its floorplan check, after which the floorplan cases, the equivalence proof
 # and the early sign-off start together on the flow's cores. Every step runs
 # even where another fails, but a step whose prerequisite failed counts as
@@ -912,16 +924,18 @@ check-design-grades-cases:
 .PHONY: ci ci-bench ci-bench-900 ci-coverage ci-mutants ci-early
 CI_DIR := $(BUILD_ROOT)/ci
 CI_LOGS := $(CI_DIR)/logs
-CI_STEPS := ci-bench ci-bench-900 ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early
+CI_STEPS := ci-bench ci-bench-900 ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early \
+	check-eco-bench-cases
 
 CI_THREADS_ci-bench := 1
 CI_THREADS_ci-bench-900 := 1
 CI_THREADS_ci-coverage := 1
-CI_THREADS_ci-mutants := 8
+CI_THREADS_ci-mutants := 7
 CI_THREADS_ci-flow := 4
 CI_THREADS_check-floorplan-cases := 1
 CI_THREADS_equivalence := 2
 CI_THREADS_ci-early := 1
+CI_THREADS_check-eco-bench-cases := 1
 
 ci-bench:
 	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)

@@ -386,6 +386,27 @@ cell, lower-left corner, orientation and connections. The instance names follow
 A change made with the spares keeps every cell and its place, so the block's LEF, its GDS
 base layers and its pins stay those of the release, and the chip sees new metal only.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds ``CTRL.late_hold`` (interface, Registers and Degree) to the layouts of
+release 1.2 by a metal-only change of 15 spare cells at each grade. For the slice:
+
+- Nothing changes at the pins. The LEF abstract, the outline, the pin shapes and order and
+  the scan chain files are those of release 1.2, byte for byte.
+- Software may set ``CTRL`` bit 1. A block of release 1.2 answers that write with error
+  6'h05, so the bit also tells the two releases apart.
+- The Liberty views and the SDCs are renewed from the changed layout (``views/1.2.1``).
+  The new wires move port timing by a few picoseconds at most.
+- ``CTRL.late_hold`` is held in a spare flip-flop on no scan chain (``spare_c00_ff0`` at
+  800 MHz, ``spare_c10_ff0`` at 900 MHz). Scan cannot load or read it, and the faults of
+  the gates that feed only it are lost to a single-capture scan test (specification,
+  Metal-only change, Test).
+- The spare list of the changed layout marks the 15 spares in use. The clusters keep 945
+  free spares for a later change.
+- The masks that the change re-spins are M1 to M7 and V1 to V6; the base layers, M8, M9 and
+  their vias are those of release 1.2.
+
 Figures of the present layout
 -----------------------------
 
