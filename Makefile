@@ -343,8 +343,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sum
 $(ECO_STAGE)/inputs.sum: $(ECO_START) $(ECO_SPARE_LIST) flow/metal_eco.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
 	$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
 
+# The router repeats its result only at one thread count, so the change is
+# routed and extracted at a fixed count, that of the committed views,
+# whatever the build's.
+ECO_ROUTE_THREADS := 4
+
 $(ECO_STAGE)/$(DESIGN_TOP).odb: $(ECO_STAGE)/inputs.sum
-	STAGE_OUT=$(ECO_STAGE) STAGE_IN=$(ECO_START) FLOW_SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) \
+	STAGE_OUT=$(ECO_STAGE) STAGE_IN=$(ECO_START) FLOW_SDC=$(FLOW_SDC) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(PNR_RUN) flow/metal_eco.tcl > $(ECO_STAGE)/stage.log 2>&1 || { tail -20 $(ECO_STAGE)/stage.log; exit 1; }
 
 $(ECO_FINAL)/inputs.sum: $(ECO_STAGE)/$(DESIGN_TOP).odb flow/metal_final.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
@@ -352,7 +357,7 @@ $(ECO_FINAL)/inputs.sum: $(ECO_STAGE)/$(DESIGN_TOP).odb flow/metal_final.tcl $(F
 
 $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_FINAL)/inputs.sum
 	STAGE_OUT=$(ECO_FINAL) STAGE_IN=$(ECO_STAGE)/$(DESIGN_TOP).odb FLOW_SDC=$(FLOW_SDC) \
-	  $(PNR_RUN) flow/metal_final.tcl > $(ECO_FINAL)/stage.log 2>&1 || { tail -20 $(ECO_FINAL)/stage.log; exit 1; }
+	  $(subst -threads $(THREADS),-threads $(ECO_ROUTE_THREADS),$(PNR_RUN)) flow/metal_final.tcl > $(ECO_FINAL)/stage.log 2>&1 || { tail -20 $(ECO_FINAL)/stage.log; exit 1; }
 
 # The hand-off run below names the changed layout FINAL, whose GDS rule then
 # serves instead.
