@@ -427,15 +427,16 @@ eco-checks: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO_FINAL) CHECK_RUN_DIR=$(ECO_BUILD)/checks
 
 # SIGN-OFF OF THE CHANGE
-# Builds release 1.2's layout of the grade where it is missing, makes the
-# change and its views, and runs the sign-off command on the changed design,
-# then the project's checks on it. Both run even where the other fails.
+# Builds release 1.2's layout of the grade where it is missing, synthesizes
+# the patched RTL, makes the change and its views, and runs the sign-off
+# command on the changed design, then the project's checks on it. Both run
+# even where the other fails.
 ECO_SIGNOFF_CHECKS ?= eco-checks eco-check-floorplan eco-check-floorplan-cases eco-check-views
 
 eco-signoff:
 	$(MAKE) eco-sources
 	$(MAKE) gds
-	$(MAKE) eco-handoff eco-masks
+	$(MAKE) eco-synth eco-handoff eco-masks
 	@status=0; \
 	signoff run signoff/tpf_eco.toml -D grade=$(GRADE) -D design=$(ECO_SOURCES)/$(DESIGN_JSON) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_ARGS) || status=1; \
