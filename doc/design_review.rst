@@ -297,14 +297,16 @@ release 1.2.1 (specification, Metal-only change) by a reviewer who had no part i
        response 40000000, expected error 5", "CTRL read 000002, expected 1") and its later
        degree checks fail with it. The bench, gate-level, coverage and mutant checks of the
        change therefore fail, and no run drives the bit through its cases.
-     - A bench patch gives ``CTRL`` a width of 2 in the model, models the bit as the
+     - ``eco/tb.patch`` gives ``CTRL`` a width of 2 in the model and models the bit as the
        interface states it (judged in the cycle after the report's edge, cleared by
-       ``rst_n``) and moves the width error of the ``errors`` run to bit 2. A new run, named
-       in ``eco/bench_runs.txt``, sends reports of all four kinds, with good and bad parity
-       and to a free stream, at edges k - 1, k and k + 1 of a ``CTRL`` data beat for both
-       values of the bit, resets the engine in the write's cycle and before its data beat,
-       and reads the bit back.
-     - None yet.
+       ``rst_n`` alone). Two tests of the bit follow the runs ``errors`` and ``reset_both``:
+       register, write mask and read-back, degree and request order of every stream with
+       late reports at both values, late reports in the cycles around a ``CTRL`` data
+       beat, and each reset alone in mid-traffic (test notes, CTRL.late_hold in release
+       1.2.1).
+     - The bench of the change's sign-off at both periods, and ``make
+       check-eco-bench-cases`` (release 1.2's RTL, the bit kept through ``rst_n``, the
+       decode a cycle late) in CI.
    * - E-2
      - moderate
      - ``CTRL.late_hold`` is held in ``spare_c00_ff0`` at 800 MHz and ``spare_c10_ff0`` at
