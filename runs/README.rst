@@ -43,6 +43,12 @@ release-1.2.rst             global route, 900     -10.2                -12.4    
                             MHz, density 0.57
 release-1.2.rst             release, 800 MHz      +52.1, sign-off      0         +13.0, sign-off     0            0           9,380 um2, 59%
 release-1.2.rst             release, 900 MHz      +35.7, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
+release-1.2.1.rst           change, 800 MHz,      +52.1, sign-off      0         +13.0, sign-off     0            0           9,380 um2, 59%
+                            first sign-off
+release-1.2.1.rst           change, 900 MHz,      +35.7, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
+                            first sign-off
+release-1.2.1.rst           release, 800 MHz      +52.1, sign-off      0         +13.0, sign-off     0            0           9,380 um2, 59%
+release-1.2.1.rst           release, 900 MHz      +35.7, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free

@@ -64,3 +64,47 @@ tpf-900,setup_slack_ns,0.035696
 tpf-900,synth_cells,57260
 tpf-900,timed_endpoints,55872
 tpf-900,wire_length_um,734405
+tpf-eco-800,bench_credits_outstanding_peak,3
+tpf-eco-800,bench_first_prefetch_cycles,9
+tpf-eco-800,bench_mbist_cycles,5135
+tpf-eco-800,bench_prefetch_issue_per_kcycle,1000
+tpf-eco-800,bench_single_stream_issue_per_kcycle,500
+tpf-eco-800,bench_single_stream_trigger_per_kcycle,500
+tpf-eco-800,bench_trigger_accept_per_kcycle,500
+tpf-eco-800,bench_wrap_triggers,12400
+tpf-eco-800,cell_area_um2,9380.1
+tpf-eco-800,clock_period_of_grade,1
+tpf-eco-800,core_area_um2,33620.1
+tpf-eco-800,die_area_um2,35237.2
+tpf-eco-800,die_aspect_ratio,1.29902
+tpf-eco-800,excepted_endpoints,0
+tpf-eco-800,exceptions,4
+tpf-eco-800,hold_slack_ns,0.012968
+tpf-eco-800,period_ns,1.25
+tpf-eco-800,power_mw,81.9773
+tpf-eco-800,setup_slack_ns,0.052086
+tpf-eco-800,synth_cells,56755
+tpf-eco-800,timed_endpoints,55836
+tpf-eco-800,wire_length_um,692444
+tpf-eco-900,bench_credits_outstanding_peak,3
+tpf-eco-900,bench_first_prefetch_cycles,9
+tpf-eco-900,bench_mbist_cycles,5135
+tpf-eco-900,bench_prefetch_issue_per_kcycle,1000
+tpf-eco-900,bench_single_stream_issue_per_kcycle,500
+tpf-eco-900,bench_single_stream_trigger_per_kcycle,500
+tpf-eco-900,bench_trigger_accept_per_kcycle,500
+tpf-eco-900,bench_wrap_triggers,12400
+tpf-eco-900,cell_area_um2,9385.69
+tpf-eco-900,clock_period_of_grade,0.9999
+tpf-eco-900,core_area_um2,33620.1
+tpf-eco-900,die_area_um2,35237.2
+tpf-eco-900,die_aspect_ratio,1.29902
+tpf-eco-900,excepted_endpoints,0
+tpf-eco-900,exceptions,4
+tpf-eco-900,hold_slack_ns,0.012379
+tpf-eco-900,period_ns,1.111
+tpf-eco-900,power_mw,88.3159
+tpf-eco-900,setup_slack_ns,0.0357
+tpf-eco-900,synth_cells,57650
+tpf-eco-900,timed_endpoints,55875
+tpf-eco-900,wire_length_um,734598
