@@ -41,8 +41,10 @@ change documents and the tools note alone.
        minutes
    * - ``signoff run signoff/tpf_eco.toml -D grade=N -D design=build/eco/D --release --out
        build/signoff/release-eco-N -j 4`` on the same build
-     - RELEASE800
-     - RELEASE900
+     - SIGNOFF PASS, 31 passed (the record compared, 24 of 24), antenna, levels and faults
+       not applicable; exit 0 after 74 minutes
+     - SIGNOFF PASS, 31 passed (the record compared, 24 of 24), antenna, levels and faults
+       not applicable; exit 0 after 83 minutes
 
 Both grades ran side by side. The change itself is routed and extracted at four threads
 whatever ``THREADS`` is, and the clone's changed DEFs equal, byte for byte, those from which
@@ -61,6 +63,14 @@ The sign-off summaries of the recorded runs read, in part:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tpf-eco-800: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF PASS tpf-eco-900: 30 passed; not applicable: antenna, levels, faults, record
+
+and those of the release runs:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tpf-eco-800: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS tpf-eco-900: 31 passed; not applicable: antenna, levels, faults
 
 Release 1.2 rebuilt
 -------------------
@@ -195,7 +205,6 @@ catches 29 of 30, the survivor being the equivalent mutant 10 of release 1.2.
 Not run or left open
 --------------------
 
-- ``signoff run ... --release`` of the change: see Commands and verdicts.
 - The sign-off's DRC deck draws 75 of the die's 374 windows, and the windows that hold the
   changed wires need not be among them. The router reports no violation on the changed
   nets, and the sign-off's routing check reads 0 violations, 0 shorts and 0 opens over all
