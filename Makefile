@@ -245,210 +245,50 @@ check-rtl-history-cases:
 	$(call expect_failure,check-rtl-history,history_one_cycle,$(call history_case_args,one_cycle),$(HISTORY_CASE_REASON))
 	$(call expect_failure,check-rtl-history,history_late_credit,$(call history_case_args,late_credit) HISTORY_PROOF=0,$(HISTORY_CASE_REASON))
 
-# METAL-ONLY CHANGE
-# Release 1.2.1 adds CTRL.late_hold on the layouts of release 1.2 by rewiring
-# spare cells. rtl/ and tb/ stay those of release 1.2, which still builds from
-# them. The change is kept in eco/ as patches to the RTL and the testbench,
-# which are applied to copies in build/eco together with a design description
-# of each grade that names the copies. The copied file list names its files
-# from the folder above its own, as the original does.
-ECO_SOURCES := build/eco
-ECO_RTL_LIST := $(ECO_SOURCES)/rtl/files.f
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/design_900.json
+# BENCH CASES OF CTRL.late_hold
+# The bench must fail on the RTL without the bit, which answers a write of
+# CTRL bit 1 with error 5, and on each fault that a sed script of
+# tests/cases/bench plants in a copy of the RTL. A case runs the bench through
+# the sign-off command on a design description of its own, with only the run
+# that it needs, and that run's log must give the case's reason.
+BENCH_CASES := $(BUILD_ROOT)/bench_cases
 
-$(ECO_SOURCES)/inputs.sum: $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) eco/bench_runs.txt scripts/eco_design.py design.json design_900.json FORCE
-	$(call stamp,)
-
-$(ECO_SOURCES)/sources.done: $(ECO_SOURCES)/inputs.sum
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
-	cp -r rtl tb $(ECO_SOURCES)/
-	patch -s -p1 -d $(ECO_SOURCES)/rtl < eco/rtl.patch
-	if [ -f eco/tb.patch ]; then patch -s -p1 -d $(ECO_SOURCES)/tb < eco/tb.patch; fi
-	for design in design.json design_900.json; do \
-	  $(PYTHON) scripts/eco_design.py --design $$design --sources $(ECO_SOURCES) --runs eco/bench_runs.txt \
-	    --out $(ECO_SOURCES)/$$design || exit 1; \
-	done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/sources.done
-
-# METAL-ONLY CHANGE: BENCH CASES
-# The bench of the change must fail on the RTL of release 1.2, which answers a
-# write of CTRL bit 1 with error 5, and on each fault that a sed script of
-# tests/cases/eco plants in a copy of the patched RTL. A case runs the bench
-# through the sign-off command on a design description of its own, with only
-# the run that it needs, and that run's log must give the case's reason.
-ECO_CASES := $(ECO_SOURCES)/cases
-
-# The patched description with the case's RTL and one run of the added test
-# alone, from a random start state: case, RTL folder, test.
-define eco_case_design
+# The description with the case's RTL and one run of the test alone, from a
+# random start state: case, test.
+define bench_case_design
 	@$(PYTHON) -c 'import json; \
-	  design = json.load(open("$(ECO_SOURCES)/design.json")); \
-	  design["files"] = [path.replace("$(ECO_SOURCES)/rtl/", "$(2)/") for path in design["files"]]; \
-	  tests = [word for line in open("eco/bench_runs.txt") for word in line.split() if word == "+then=$(3)"]; \
-	  tests or exit("no test $(3) in eco/bench_runs.txt"); \
-	  design["bench"]["plusargs"] = ["+test=$(3) +verilator+rand+reset+2 +verilator+seed+15"]; \
-	  json.dump(design, open("$(ECO_CASES)/$(1)/design.json", "w"), indent=2)'
+	  design = json.load(open("$(DESIGN_JSON)")); \
+	  design["files"] = [path.replace("rtl/", "$(BENCH_CASES)/$(1)/rtl/", 1) for path in design["files"]]; \
+	  tests = [word for run in design["bench"]["plusargs"] for word in run.split() if word == "+then=$(2)"]; \
+	  tests or exit("no run of $(2) in $(DESIGN_JSON)"); \
+	  design["bench"]["plusargs"] = ["+test=$(2) +verilator+rand+reset+2 +verilator+seed+15"]; \
+	  json.dump(design, open("$(BENCH_CASES)/$(1)/design.json", "w"), indent=2)'
 endef
 
-# Case, file that its sed script edits (none for release 1.2), run, reason.
-define eco_bench_case
-	@rm -rf $(ECO_CASES)/$(1) $(ECO_CASES)/$(1).log
-	@mkdir -p $(ECO_CASES)/$(1)
-	$(if $(2),@cp -r $(ECO_SOURCES)/rtl $(ECO_CASES)/$(1)/rtl)
-	$(if $(2),@sed -i -f tests/cases/eco/$(1).sed $(ECO_CASES)/$(1)/rtl/$(2))
-	$(if $(2),@! cmp -s $(ECO_SOURCES)/rtl/$(2) $(ECO_CASES)/$(1)/rtl/$(2) \
-	  || { echo "the case $(1) leaves $(2) unchanged"; exit 1; })
-	$(call eco_case_design,$(1),$(if $(2),$(ECO_CASES)/$(1)/rtl,rtl),$(3))
-	@if signoff run signoff/tpf_eco.toml -D design=$(ECO_CASES)/$(1)/design.json --only bench \
-	    --out $(ECO_CASES)/$(1)/signoff -j $(THREADS) > $(ECO_CASES)/$(1).log 2>&1; then \
+# Case, file that its sed script edits, run, reason.
+define bench_case
+	@rm -rf $(BENCH_CASES)/$(1) $(BENCH_CASES)/$(1).log
+	@mkdir -p $(BENCH_CASES)/$(1)
+	@cp -r rtl $(BENCH_CASES)/$(1)/rtl
+	@sed -i -f tests/cases/bench/$(1).sed $(BENCH_CASES)/$(1)/rtl/$(2)
+	@! cmp -s rtl/$(2) $(BENCH_CASES)/$(1)/rtl/$(2) || { echo "the case $(1) leaves $(2) unchanged"; exit 1; }
+	$(call bench_case_design,$(1),$(3))
+	@if signoff run signoff/tpf.toml -D grade=$(GRADE) -D design=$(BENCH_CASES)/$(1)/design.json --only bench \
+	    --out $(BENCH_CASES)/$(1)/signoff -j $(THREADS) > $(BENCH_CASES)/$(1).log 2>&1; then \
 	  echo "the bench passed on the case $(1)"; exit 1; \
-	elif ! grep -Eqs '^ERROR .*$(4)' $(ECO_CASES)/$(1)/signoff/bench/run.*.log; then \
-	  echo "the bench failed on $(1) without the reason '$(4)', see $(ECO_CASES)/$(1).log"; exit 1; \
+	elif ! grep -Eqs '^ERROR .*$(4)' $(BENCH_CASES)/$(1)/signoff/bench/run.*.log; then \
+	  echo "the bench failed on $(1) without the reason '$(4)', see $(BENCH_CASES)/$(1).log"; exit 1; \
 	else \
-	  echo "the bench failed on $(1) as it must: $$(grep -Ehm1 '^ERROR .*$(4)' $(ECO_CASES)/$(1)/signoff/bench/run.*.log)"; \
+	  echo "the bench failed on $(1) as it must: $$(grep -Ehm1 '^ERROR .*$(4)' $(BENCH_CASES)/$(1)/signoff/bench/run.*.log)"; \
 	fi
 endef
 
-.PHONY: check-eco-bench-cases
-check-eco-bench-cases: $(ECO_SOURCES)/sources.done
-	$(call eco_bench_case,release_1_2,,late_hold,CTRL request 40000002 with data 00000002: response 85000000)
-	$(call eco_bench_case,rst_n_kept,tpf_cfg.sv,late_hold_resets,CTRL read 000003 in the first cycle after rst_n)
-	$(call eco_bench_case,late_by_one,tpf_degree.sv,late_hold,cycle after the CTRL data beat that set late_hold to 1: stream [0-9]+ sent 5 requests)
+.PHONY: check-bench-cases
+check-bench-cases:
+	$(call bench_case,no_late_hold,tpf_cfg.sv,late_hold,CTRL request 40000002 with data 00000002: response 85000000)
+	$(call bench_case,rst_n_kept,tpf_cfg.sv,late_hold_resets,CTRL read 000003 in the first cycle after rst_n)
+	$(call bench_case,late_by_one,tpf_degree.sv,late_hold,cycle after the CTRL data beat that set late_hold to 1: stream [0-9]+ sent 5 requests)
 
-# METAL-ONLY CHANGE: LAYOUT
-# The change starts from the final layout of release 1.2 of the grade. The
-# patched RTL is synthesized as the reference of the equivalence check.
-ECO_BUILD := $(BUILD_ROOT)/eco
-ECO_SYNTH_DIR := $(ECO_BUILD)/1_synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_STAGE := $(ECO_BUILD)/19_metal
-ECO_FINAL := $(ECO_BUILD)/final
-ECO_SPARE_LIST := views/$(DESIGN_TOP)_$(GRADE)_spares.txt
-# The hand-off of the change runs the view rules with FINAL pointed at the
-# changed layout, so the start is named from BUILD.
-ECO_START := $(BUILD)/final/$(DESIGN_TOP).odb
-
-$(ECO_SYNTH_DIR)/inputs.sum: $(ECO_SOURCES)/sources.done tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) FORCE
-	$(call stamp,$(SYNTH_VERSION) GRADE=$(GRADE) $(shell cat $(ECO_SOURCES)/inputs.sum 2>/dev/null))
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sum
-	FLOW_SETTINGS=$(FLOW_SETTINGS) RTL_FILES=$(ECO_RTL_LIST) SYNTH_SDC=$(FLOW_SDC) SDC_HELPER_DIR=$(SIGNOFF_HOME) \
-	  SYNTH_OUT=$(ECO_SYNTH_DIR) STREAM_COUNT= $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-$(ECO_STAGE)/inputs.sum: $(ECO_START) $(ECO_SPARE_LIST) flow/metal_eco.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
-	$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
-
-# The router repeats its result only at one thread count, so the change is
-# routed and extracted at a fixed count, that of the committed views,
-# whatever the build's.
-ECO_ROUTE_THREADS := 4
-
-$(ECO_STAGE)/$(DESIGN_TOP).odb: $(ECO_STAGE)/inputs.sum
-	STAGE_OUT=$(ECO_STAGE) STAGE_IN=$(ECO_START) FLOW_SDC=$(FLOW_SDC) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  $(PNR_RUN) flow/metal_eco.tcl > $(ECO_STAGE)/stage.log 2>&1 || { tail -20 $(ECO_STAGE)/stage.log; exit 1; }
-
-$(ECO_FINAL)/inputs.sum: $(ECO_STAGE)/$(DESIGN_TOP).odb flow/metal_final.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) FORCE
-	$(call stamp,$(PNR_VERSION) GRADE=$(GRADE))
-
-$(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_FINAL)/inputs.sum
-	STAGE_OUT=$(ECO_FINAL) STAGE_IN=$(ECO_STAGE)/$(DESIGN_TOP).odb FLOW_SDC=$(FLOW_SDC) \
-	  $(subst -threads $(THREADS),-threads $(ECO_ROUTE_THREADS),$(PNR_RUN)) flow/metal_final.tcl > $(ECO_FINAL)/stage.log 2>&1 || { tail -20 $(ECO_FINAL)/stage.log; exit 1; }
-
-# The hand-off run below names the changed layout FINAL, whose GDS rule then
-# serves instead.
-ifneq ($(FINAL),$(ECO_FINAL))
-$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/$(DESIGN_TOP).odb
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_FINAL)/klayout.lyt --reference-dir $(ECO_FINAL) \
-	  --lef-files $(call flow_setting,tech_lef cell_lefs macro_lefs)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_FINAL)/$(DESIGN_TOP).def \
-	  -rd in_files="$(call flow_setting,cell_gds)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(ECO_FINAL)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(ECO_FINAL)/gds.log 2>&1 || { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
-endif
-
-# The changed layout's hand-off views are built by the rules of release 1.2
-# from its own final layout, into build/GRADE/eco/handoff. The LEF and the
-# scan chains must equal release 1.2's committed ones, the rest is committed
-# in views/1.2.1.
-ECO_HANDOFF_VARS = FINAL=$(ECO_FINAL) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
-	SPARE_LIST_ARGS=--mark-used
-ECO_VIEWS := views/1.2.1
-
-eco-handoff: $(ECO_FINAL)/$(DESIGN_TOP).gds
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
-
-eco-views: eco-handoff
-	@mkdir -p $(ECO_VIEWS)
-	cp $(filter %.lib %.sdc %_spares.txt,$(subst $(HANDOFF)/,$(ECO_BUILD)/handoff/,$(COMMITTED_VIEWS))) $(ECO_VIEWS)/
-
-eco-check-views: eco-handoff
-	$(MAKE) --no-print-directory check-views $(ECO_HANDOFF_VARS) CHECK_RUN_DIR=$(ECO_BUILD)/checks
-
-# The floorplan check holds the changed layout to the spare plan, the used
-# spares to their cell and place with every input driven by logic and every
-# output loaded. It must fail on a list of used spares that leaves one out,
-# and on a used gate with an input back on its tie.
-ECO_USED ?= $(ECO_STAGE)/spares_used.tcl
-ECO_FLOORPLAN_DEF ?= $(ECO_FINAL)/$(DESIGN_TOP).def
-
-eco-check-floorplan: $(ECO_FINAL)/$(DESIGN_TOP).odb
-	$(CHECK_FLOORPLAN) --def $(ECO_FLOORPLAN_DEF) --scan-def $(SCAN_DEF) --used $(ECO_USED)
-
-eco-check-floorplan-cases: $(ECO_FINAL)/$(DESIGN_TOP).odb
-	@mkdir -p $(CHECK_CASES)
-	@sed 's/{[^ ]* /{/' $(ECO_STAGE)/spares_used.tcl > $(CHECK_CASES)/used_one_left_out.tcl
-	@! cmp -s $(ECO_STAGE)/spares_used.tcl $(CHECK_CASES)/used_one_left_out.tcl
-	$(call expect_failure,eco-check-floorplan,used_one_left_out,ECO_USED=$(CHECK_CASES)/used_one_left_out.tcl,\
-	  spare outputs drive nothing but)
-	@$(PYTHON) tests/cases/eco/used_input_on_tie.py $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_STAGE)/spares_used.tcl \
-	  $(CHECK_CASES)/used_input_on_tie.def
-	$(call expect_failure,eco-check-floorplan,used_input_on_tie,ECO_FLOORPLAN_DEF=$(CHECK_CASES)/used_input_on_tie.def,\
-	  which no logic drives)
-
-# The masks that the change re-spins, from the GDS of release 1.2 and of the
-# change, layer by layer, and the nets that it rerouted.
-$(ECO_FINAL)/masks.tsv: $(FINAL_GDS) $(ECO_FINAL)/$(DESIGN_TOP).gds scripts/compare_layers.py
-	$(PYTHON) scripts/compare_layers.py --start $(FINAL_GDS) --result $(ECO_FINAL)/$(DESIGN_TOP).gds \
-	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
-
-$(ECO_FINAL)/nets.tsv: $(FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).odb scripts/compare_nets.py
-	$(PYTHON) scripts/compare_nets.py --start $(FINAL)/$(DESIGN_TOP).def --result $(ECO_FINAL)/$(DESIGN_TOP).def --out $@
-
-eco-masks: $(ECO_FINAL)/masks.tsv $(ECO_FINAL)/nets.tsv
-
-# The project's checks on the changed layout, in a folder of their own.
-eco-checks: $(ECO_FINAL)/$(DESIGN_TOP).odb
-	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO_FINAL) CHECK_RUN_DIR=$(ECO_BUILD)/checks
-
-# SIGN-OFF OF THE CHANGE
-# Builds release 1.2's layout of the grade where it is missing, synthesizes
-# the patched RTL, makes the change and its views, and runs the sign-off
-# command on the changed design, then the project's checks on it. Both run
-# even where the other fails.
-ECO_SIGNOFF_CHECKS ?= eco-checks eco-check-floorplan eco-check-floorplan-cases eco-check-views
-
-eco-signoff:
-	$(MAKE) eco-sources
-	$(MAKE) gds
-	$(MAKE) eco-synth eco-handoff eco-masks
-	@status=0; \
-	signoff run signoff/tpf_eco.toml -D grade=$(GRADE) -D design=$(ECO_SOURCES)/$(DESIGN_JSON) -j $(SIGNOFF_JOBS) \
-	  $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
-
-.PHONY: eco-synth eco-layout eco-final eco-gds eco-handoff eco-views eco-check-views \
-	eco-check-floorplan eco-check-floorplan-cases eco-checks eco-signoff eco-masks
-eco-synth: $(ECO_SYNTH_NETLIST)
-eco-layout: $(ECO_STAGE)/$(DESIGN_TOP).odb
-eco-final: $(ECO_FINAL)/$(DESIGN_TOP).odb
-eco-gds: $(ECO_FINAL)/$(DESIGN_TOP).gds
 
 # PICTURE
 # Drawn at a quarter micron a pixel, where single cells still show, then
@@ -918,8 +758,8 @@ check-design-grades-cases:
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side on cores of their own, 15 at most: the four
-# function runs of the sign-off command, the bench cases of the metal-only
-# change, and the flow through placement with
+# function runs of the sign-off command, the bench cases of CTRL.late_hold,
+# and the flow through placement with
 # its floorplan check, after which the floorplan cases, the equivalence proof
 # and the early sign-off start together on the flow's cores. Every step runs
 # even where another fails, but a step whose prerequisite failed counts as
@@ -931,7 +771,7 @@ check-design-grades-cases:
 CI_DIR := $(BUILD_ROOT)/ci
 CI_LOGS := $(CI_DIR)/logs
 CI_STEPS := ci-bench ci-bench-900 ci-coverage ci-mutants ci-flow check-floorplan-cases equivalence ci-early \
-	check-eco-bench-cases
+	check-bench-cases
 
 CI_THREADS_ci-bench := 1
 CI_THREADS_ci-bench-900 := 1
@@ -941,7 +781,7 @@ CI_THREADS_ci-flow := 4
 CI_THREADS_check-floorplan-cases := 1
 CI_THREADS_equivalence := 2
 CI_THREADS_ci-early := 1
-CI_THREADS_check-eco-bench-cases := 1
+CI_THREADS_check-bench-cases := 1
 
 ci-bench:
 	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) --only lock,design,bench --out $(CI_DIR)/bench -j $(THREADS)

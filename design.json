@@ -62,12 +62,12 @@
       "+test=idle",
       "+test=mbist",
       "+test=wrap",
-      "+test=errors",
+      "+test=errors +then=late_hold",
       "+test=streams",
       "+test=reset_engine +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_link +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14 +then=late_hold_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,6 +48,7 @@ module tpf
 
   // CONFIGURATION
   logic        ctrl_enable;
+  logic        ctrl_late_hold;
   logic [3:0]  report_interval;
   logic [3:0]  useful_threshold;
   logic [3:0]  useless_threshold;
@@ -230,6 +231,7 @@ module tpf
   ) u_degree (
     .clk              (clk),
     .rst_sample_n     (rst_sample_n),
+    .late_hold        (ctrl_late_hold),
     .rpt_valid        (rpt_valid),
     .rpt_data         (rpt_data),
     .stream_valid     (stream_valid),
@@ -323,6 +325,7 @@ module tpf
     .cfg_rsp_valid     (cfg_rsp_valid),
     .cfg_rsp_data      (cfg_rsp_data),
     .ctrl_enable       (ctrl_enable),
+    .ctrl_late_hold    (ctrl_late_hold),
     .report_interval   (report_interval),
     .useful_threshold  (useful_threshold),
     .useless_threshold (useless_threshold),

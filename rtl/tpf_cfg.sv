@@ -11,6 +11,7 @@ module tpf_cfg #(
   output logic                    cfg_rsp_valid,
   output logic [31:0]             cfg_rsp_data,
   output logic                    ctrl_enable,
+  output logic                    ctrl_late_hold,
   output logic [3:0]              report_interval,
   output logic [3:0]              useful_threshold,
   output logic [3:0]              useless_threshold,
@@ -161,7 +162,7 @@ module tpf_cfg #(
     case (index)
       CTRL: begin
         read_only = 1'b0;
-        write_mask = 24'h000001;
+        write_mask = 24'h000003;
       end
       DEGREE: begin
         read_only = 1'b0;
@@ -212,6 +213,7 @@ module tpf_cfg #(
 
   // CONFIGURATION REGISTERS
   logic        ctrl_enable_q;
+  logic        ctrl_late_hold_q;
   logic [3:0]  report_interval_q;
   logic [3:0]  useful_threshold_q;
   logic [3:0]  useless_threshold_q;
@@ -222,6 +224,7 @@ module tpf_cfg #(
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       ctrl_enable_q <= 1'b1;
+      ctrl_late_hold_q <= 1'b0;
       report_interval_q <= 4'd8;
       useful_threshold_q <= 4'd6;
       useless_threshold_q <= 4'd4;
@@ -232,6 +235,7 @@ module tpf_cfg #(
       bist_start_q <= register_write && (index == BIST_CTRL) && request_data_q[0];
       if (register_write && (index == CTRL)) begin
         ctrl_enable_q <= request_data_q[0];
+        ctrl_late_hold_q <= request_data_q[1];
       end
       if (register_write && (index == DEGREE)) begin
         report_interval_q <= request_data_q[3:0];
@@ -246,6 +250,7 @@ module tpf_cfg #(
   end
 
   assign ctrl_enable = ctrl_enable_q;
+  assign ctrl_late_hold = ctrl_late_hold_q;
   assign report_interval = report_interval_q;
   assign useful_threshold = useful_threshold_q;
   assign useless_threshold = useless_threshold_q;
@@ -354,7 +359,7 @@ module tpf_cfg #(
     case (index)
       ID: read_value = ID_VALUE;
       PARAM: read_value = PARAM_VALUE;
-      CTRL: read_value = {23'd0, ctrl_enable_q};
+      CTRL: read_value = {22'd0, ctrl_late_hold_q, ctrl_enable_q};
       DEGREE: read_value = {9'd0, initial_degree_m1_q, useless_threshold_q, useful_threshold_q, report_interval_q};
       STREAM_IDLE: read_value = {12'd0, stream_idle_limit_q};
       BIST_STATUS: read_value = {2'd0, bist_fail, bist_running, bist_done};

@@ -6,6 +6,7 @@ module tpf_degree
 ) (
   input  logic                     clk,
   input  logic                     rst_sample_n,
+  input  logic                     late_hold,
 
   // REPORT PORT
   input  logic                     rpt_valid,
@@ -57,9 +58,9 @@ module tpf_degree
       rpt_parity_error <= 1'b0;
       rpt_kind_error <= 1'b0;
     end else begin
-      report_useful <= (accepted & parity_ok & (kind == REPORT_USEFUL)) ? target : '0;
+      report_useful <= (accepted & parity_ok & (kind == REPORT_USEFUL | kind == REPORT_LATE & late_hold)) ? target : '0;
       report_useless <= (accepted & parity_ok & (kind == REPORT_USELESS)) ? target : '0;
-      report_late <= (accepted & parity_ok & (kind == REPORT_LATE)) ? target : '0;
+      report_late <= (accepted & parity_ok & (kind == REPORT_LATE) & ~late_hold) ? target : '0;
       rpt_parity_error <= accepted & ~parity_ok;
       rpt_kind_error <= accepted & parity_ok & ~kind_ok;
     end

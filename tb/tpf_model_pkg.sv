@@ -106,7 +106,7 @@ package tpf_model_pkg;
 
   function automatic int register_width(int index);
     case (index)
-      REG_CTRL: return 1;
+      REG_CTRL: return 2;
       REG_DEGREE: return 15;
       REG_STREAM_IDLE: return 12;
       REG_BIST_CTRL: return 1;
@@ -308,6 +308,7 @@ package tpf_model_pkg;
   // configuration registers
   bit          enable;
   int          enable_changed;
+  bit          late_hold;
   logic [14:0] degree_register;
   int          degree_register_changed;
   logic [14:0] degree_register_before;
@@ -413,6 +414,7 @@ package tpf_model_pkg;
   function automatic void registers_to_defaults(int cycle);
     enable = 1'b1;
     enable_changed = cycle;
+    late_hold = 1'b0;
     degree_register = {3'd3, 4'd4, 4'd6, 4'd8};
     degree_register_before = degree_register;
     degree_register_changed = cycle;
@@ -1055,7 +1057,7 @@ package tpf_model_pkg;
       REPORT_USEFUL: s.useful = s.useful < 15 ? s.useful + 1 : 15;
       REPORT_LATE: begin
         s.useful = s.useful < 15 ? s.useful + 1 : 15;
-        if (s.degree < MAX_DEGREE) begin
+        if (!late_hold && s.degree < MAX_DEGREE) begin
           s.degree++;
         end
       end
@@ -1457,6 +1459,7 @@ package tpf_model_pkg;
           enable = r.data[0];
           enable_changed = cycle;
         end
+        late_hold = r.data[1];
       end
       REG_DEGREE: begin
         degree_register_before = degree_register;
@@ -1606,7 +1609,7 @@ package tpf_model_pkg;
         end
         stream_count = int'(value[4:0]);
       end
-      REG_CTRL: if (value != 24'(enable)) return {why, $sformatf("CTRL read %h, expected %h", value, enable)};
+      REG_CTRL: if (value != 24'({late_hold, enable})) return {why, $sformatf("CTRL read %h, expected %h", value, {late_hold, enable})};
       REG_DEGREE: if (value != 24'(degree_register)) return {why, $sformatf("DEGREE read %h, expected %h", value, degree_register)};
       REG_STREAM_IDLE: if (value != 24'(idle_limit)) return {why, $sformatf("STREAM_IDLE read %h, expected %h", value, idle_limit)};
       REG_BIST_CTRL: if (value != 0) return {why, $sformatf("BIST_CTRL read %h", value)};

@@ -50,6 +50,7 @@ module tpf_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string then_name;
   real   period_ns = 1.25;
   int    seed = 1;
   int    cycle_limit = 200000;
@@ -1037,6 +1038,7 @@ module tpf_tb;
   `include "tpf_tb_tests.svh"
   `include "tpf_tb_stream_state.svh"
   `include "tpf_tb_arbitration.svh"
+  `include "tpf_tb_late_hold.svh"
 
   // MAIN
   initial begin

@@ -2052,6 +2052,8 @@
       "reset_link": test_reset_link();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
+      "late_hold": test_late_hold();
+      "late_hold_resets": test_late_hold_resets();
       "streams": begin
         test_streams();
         report_spacing();
@@ -2066,4 +2068,16 @@
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The runs of CTRL.late_hold follow a run of release 1.2 after all three resets,
+    // since the bench holds at most twelve runs.
+    if ($value$plusargs("then=%s", then_name)) begin
+      apply_resets(1'b1, 1'b1, 1'b1, 3);
+      wait_for_ready();
+      case (then_name)
+        "late_hold": test_late_hold();
+        "late_hold_resets": test_late_hold_resets();
+        default: fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
   endtask
