@@ -290,6 +290,42 @@ check-bench-cases:
 	$(call bench_case,late_by_one,tpf_degree.sv,late_hold,cycle after the CTRL data beat that set late_hold to 1: stream [0-9]+ sent 5 requests)
 
 
+# POWER BREAKDOWN
+# The power of a sign-off run by cell kind, unit and macro, reconciled with the
+# run's own figures. POWER_COMPARE names a second run to print beside it.
+.PHONY: power-breakdown check-power-breakdown-cases
+
+POWER_RUN ?= build/signoff/tpf-$(GRADE)
+POWER_COMPARE ?=
+POWER_CASES = $(CHECK_CASES)/power
+
+power-breakdown:
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --limits signoff/tpf.limits.toml \
+	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
+
+# A case is the run's report and instance table through one sed script, with a
+# link to its activity. The unchanged run must pass first.
+define power_case
+	@rm -rf $(POWER_CASES)/$(1) && mkdir -p $(POWER_CASES)/$(1)/power $(POWER_CASES)/$(1)/activity
+	@ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $(POWER_CASES)/$(1)/activity/activity.tcl
+	@sed -f tests/cases/power/$(1).sed $(POWER_RUN)/report.json > $(POWER_CASES)/$(1)/report.json
+	@sed -f tests/cases/power/$(1).sed $(POWER_RUN)/power/instances.tsv > $(POWER_CASES)/$(1)/power/instances.tsv
+endef
+
+check-power-breakdown-cases:
+	@mkdir -p $(POWER_CASES)
+	@$(MAKE) --no-print-directory power-breakdown > $(POWER_CASES)/unchanged.log 2>&1 \
+	  || { echo "power-breakdown fails on $(POWER_RUN), see $(POWER_CASES)/unchanged.log"; exit 1; }
+	$(call power_case,dropped_macro)
+	$(call power_case,dropped_flop)
+	$(call power_case,no_clock_figure)
+	$(call power_case,unknown_macro)
+	$(call expect_failure,power-breakdown,power_dropped_macro,POWER_RUN=$(POWER_CASES)/dropped_macro,macro_power_mw is)
+	$(call expect_failure,power-breakdown,power_dropped_flop,POWER_RUN=$(POWER_CASES)/dropped_flop,placed_cells is)
+	$(call expect_failure,power-breakdown,power_no_clock_figure,POWER_RUN=$(POWER_CASES)/no_clock_figure,no figure clock_power_mw)
+	$(call expect_failure,power-breakdown,power_unknown_macro,POWER_RUN=$(POWER_CASES)/unknown_macro,not classified)
+	$(call expect_failure,power-breakdown,power_missing,POWER_RUN=$(POWER_CASES)/missing,is missing)
+
 # PICTURE
 # Drawn at a quarter micron a pixel, where single cells still show, then
 # shrunk to a few colours. The pictures in runs/ are the 800 MHz grade's, and
@@ -328,6 +364,7 @@ spares-picture: $(PICTURE_DIR)/spares.png
 # The RTL is the same at every grade, so its comparison with the released RTL
 # runs with the 800 MHz grade alone.
 SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases \
+	power-breakdown check-power-breakdown-cases \
 	$(if $(filter 800,$(GRADE)),check-rtl-history check-rtl-history-cases)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=

@@ -956,6 +956,118 @@ log bank and 2.0 mW for each index bank, 27.2 mW in all, or about 43 mA at 0.63 
 logic is added. In a chip the block's drop adds to the drop above it, so the block keeps its
 own share well under the limit.
 
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 on its workload (the bench's ``workload`` run, 6,697 cycles, the whole run as
+the window), from the sign-off's per-instance power at SS (``make power-breakdown``). The
+macros' fixed figure is the specification's 1.2 or 2.0 mW per macro, which sign-off adds to
+the Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - 800 MHz
+     - 900 MHz
+   * - Clock tree buffers and inverters
+     - 2.89
+     - 3.01
+   * - Clock gates
+     - 0.06
+     - 0.08
+   * - Flip-flops
+     - 3.59
+     - 4.03
+   * - Combinational logic
+     - 2.39
+     - 2.78
+   * - Log banks, Liberty (16)
+     - 36.60
+     - 40.89
+   * - Index banks, Liberty (4)
+     - 9.25
+     - 10.34
+   * - Macros, fixed figure (20)
+     - 27.20
+     - 27.20
+   * - Total
+     - 81.98
+     - 88.32
+
+The logic draws 8.9 mW at 800 MHz and 9.9 mW at 900 MHz. The 20 macros draw 73.1 and
+78.4 mW, of which 45.9 and 51.2 mW come from Liberty, and 43.1 and 48.4 mW of that is
+internal energy on the clock pin, 1.35 pJ per
+edge whether or not ``ce_in`` is set. Over the workload every macro clock toggles in every
+cycle, while ``ce_in`` is set in 4.4% of the cycles of each log bank and 44 to 45% of each
+index bank (the age sweep keeps the index busy in its idle cycles). The clock-pin energy of
+idle edges is therefore about 33 mW of log-bank power and 4.7 mW of index-bank power at
+800 MHz, and nothing else in the table comes near it.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The macros' timing models put their internal energy on the clock pin, with no condition
+on ``ce_in``, so a macro whose clock runs costs nearly as much idle as accessed. Each macro
+therefore gets its clock through a clock gate of its own in its SRAM wrapper, the wrapper
+that the stream and filter gates use (an ``ICGx1`` in the RTL). The gate's enable is the
+chip enable that the collar gives the macro for the same edge, and its test enable is tied
+low. The macro then sees a clock edge exactly when ``ce_in`` is set, functionally or by BIST,
+and every edge it sees does what it did in release 1.2.1. An edge without ``ce_in`` did
+nothing there but make the read data unknown. The design uses read data only in the cycle
+after its read, which the testbench's macro model enforces by making any other read data
+unknown, so the ports stay cycle for cycle those of release 1.2.1.
+
+- Enable timing. The gate's enable path is the ``ce_in`` path, with the gate's setup in
+  place of the macro's and a capture edge earlier by the gate's delay, about 30 ps at SS.
+  A log bank's functional enable is its bank port register (``port_ce_q``), one collar gate
+  from the pin. An index bank's is the trigger decode, the compare register and the age
+  sweep's start, a few gates from their registers. The BIST enable is the pair register
+  beside each pin channel, and the collar select is the BIST-active bit's buffer tree. In
+  release 1.2.1 the worst ``ce_in`` paths had +264 ps (log banks, the select tree) and +165 ps
+  (index banks) of setup at SS at 800 MHz, and +189 and +115 ps at 900 MHz (flow timer,
+  extracted wires, ``func``). The gate leaves about +85 ps on the index banks at 900 MHz,
+  so no enable needs to be taken from registered state a cycle earlier.
+- The log read path. The log bank's read data leaves the macro at its clock pin, and the
+  macro branch of the tree keeps every macro clock pin 50 to 80 ps ahead of the registers'
+  mean at FF, as before. The gate is part of that branch. Each pair buffer and the two gates
+  of its pair take the sizes that bring the pair's lead nearest the middle of the window
+  (the gates from ``ICGx1`` to ``ICGx5``, since each drives a 25 fF clock pin), so the read
+  path starts as early as in release 1.2.1.
+- ``mbist``. The BIST pair registers set the chip enable of every macro in every cycle of
+  a march element, so all 20 gates stay open through the march, and the test takes its
+  5,135 cycles as before. In the drain and leave cycles the gates follow the functional
+  enables, which are low.
+- ``shift`` and capture. With the test enable low, the gate follows the chip enable in
+  scan too. During shift the port and pair registers hold shifted data, so a macro is
+  clocked in the shift cycles in which its enable register happens to hold a one, as the
+  macro was accessed in those cycles in release 1.2.1. The macros are not part of the scan
+  test (MBIST tests them), and tying the gates open in shift would only add shift power.
+  The gate's enable path is timed in ``shift`` at 10 ns.
+- Resets. ``rst_n`` clears the bank port registers and the BIST-active bit through the
+  engine's local reset, so the gates are shut from the second edge of the reset on and stay
+  shut in the first cycle after it, until the first access. ``pf_rst_n`` and ``cfg_rst_n``
+  alone reach no macro enable. An access under way when a reset arrives completes or is
+  cut exactly as before, since the gate passes the edge whenever the macro's enable is set.
+- The collar rule. Each macro clock pin has exactly one clock-gate cell, and address, data
+  and control pins still carry at most one collar gate, read data none. The collar
+  check follows every macro's clock pin back through clock buffers and inverters to one
+  clock gate, whose clock input must come from the clock port through buffers and inverters
+  alone, so that a macro clocked straight from the tree, through logic or through two gates
+  in series fails. The gate's enable and the macro's ``ce_in`` must trace through repeaters
+  to the same collar gate of that macro with the same polarity, and the test enable must be
+  held low by a constant or a tie cell. Five planted cases (an ungated clock pin, a gate on
+  another bank's enable, an inverted enable, two gates in series, a test enable on
+  ``scan_en``) must fail it, beside the two of the data pins.
+- Mutants. A mutant that holds a gate open changes power and nothing at the ports, so
+  no test can catch it. Such a survivor is listed on the pending list with its reason.
+
+Budget: the macros' clock-pin power falls to the share of cycles with an access, which
+takes about 37.6 mW off the 800 MHz grade and 42 mW off the 900 MHz one, for about 44 and
+46 mW. The gates' own power and a changed tree are small beside that. The target is a quarter below release 1.2.1: at most 61 mW at 800 MHz and
+66 mW at 900 MHz on the same workload and window, held by a goal of the sign-off
+configuration.
+
 MBIST
 -----
 

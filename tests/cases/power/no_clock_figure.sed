@@ -1,0 +1,1 @@
+/^  "clock_power_mw": /d
