@@ -2,7 +2,8 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # CASE ANALYSIS
-# Every scan flip-flop takes its scan input and every clock gate is held open, so the chains shift.
+# Every scan flip-flop takes its scan input and every register clock gate is held open, so the chains
+# shift. The SRAM clock gates follow their enables.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES, PORT DRIVERS AND PORT BUDGETS

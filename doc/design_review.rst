@@ -10,6 +10,8 @@ the 900 MHz grade with the run that covers each. The P rows are the open items o
 release 1.2 (specification, Floorplan, Spare cells), made on its first layouts by a reviewer
 who had no part in the plan. The E rows come from the review of the metal-only change of
 release 1.2.1 (specification, Metal-only change) by a reviewer who had no part in the plan.
+The C rows come from the review of the SRAM clock gates of release 1.3 (specification, Power,
+SRAM clock gates) by a reviewer who had no part in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +354,119 @@ release 1.2.1 (specification, Metal-only change) by a reviewer who had no part i
        one OAI21 makes the 15.
      - The count reads six INV.
      - ``metal_eco.rpt`` of both grades.
+   * - C-1
+     - serious
+     - An index bank's gate takes its enable from the trigger decode, 17 cells from
+       ``trig_data_q`` with the parity tree of the 42 trigger bits among them. The gate's
+       clock pin is 68 to 110 ps ahead of the macro's at SS, where the specification
+       allows 30 ps, and its setup is 67 to 80 ps against the macro's 55 ps. On the routed
+       800 MHz layout of the change the worst index ``ENA`` has +86.7 ps at SS, where
+       release 1.2.1 had +165.2 ps on ``ce_in``, and the same layout timed at 1.111 ns
+       gives -52.3, -43.4, -19.8 and +1.9 ps on the four index gates. The gate costs the
+       index enables 86 to 93 ps, so release 1.2.1's +115 ps at 900 MHz leaves about +20 to
+       +30 ps, not the +85 ps on which the specification rules out an earlier enable. Every
+       other start point of the index enables has +181.9 ps or more, and the log gates have
+       +262.4 ps at 800 MHz and +123.4 ps at 1.111 ns.
+     - Leave the four index banks on the ungated macro branch, or open their gates on a
+       cover of ``ce_in`` that leaves out the parity and kind check (the accepted trigger's
+       bank, the compare and sweep writes, the sweep start, the clear). The index banks
+       are accessed in 44 to 45% of cycles, and their idle edges cost 4.7 of the 37.6 mW.
+       With the log gates alone the workload draws about 49 mW at 800 MHz and 51 mW at
+       900 MHz, under the goals of 61 and 66 mW. The specification gives the measured
+       gate delay and setup, and the collar check holds the index gates to the rule chosen.
+     - Sign-off setup at SS in ``func`` at 900 MHz (not yet run, since the 900 MHz layout
+       of the change is not built). The figures come from timing the routed 800 MHz
+       layout of the change and both layouts of release 1.2.1 with their extracted wires.
+   * - C-2
+     - moderate
+     - The specification says that the testbench's macro model enforces the use of read
+       data in the cycle after its read alone, by making other read data unknown. The
+       model does so only on an edge without ``ce_in``, and the gate lets no such edge
+       through, so the last word read stays on ``rd_out`` while the macro is idle. A
+       design that took log read data a cycle late, through a grant delayed one more
+       stage, would now get the right word whenever the bank is idle in the next cycle
+       (95.6% of the workload's cycles), where release 1.2.1's model gave unknown data.
+       The RTL is correct today: the lookahead entries, the lookup register, the merged
+       index row, the sweep's merged row and the 20 BIST comparators all take read data at
+       the edge after the read.
+     - Add assertions beside the consumers, as the RTL has elsewhere: a log bank's delayed
+       grant, the compare stage's valid bit and select, the sweep's pending bit and select
+       and the BIST check bit each imply a read of that macro at the previous edge. The
+       specification names these assertions as what holds the rule now.
+     - ``make check-rtl-history`` against release 1.2.1, whose macros still see idle
+       edges, finds no difference in 4.8 million cycles over 16 seeds on the gated RTL.
+       The assertions are not yet written.
+   * - C-3
+     - minor
+     - A mutant that ties a wrapper's gate enable or test enable to 1 keeps that macro's
+       clock running. The bench passes it, the collar check reads only netlists, and the
+       power goal cannot see one such gate: a log bank clocked in every cycle adds about
+       2.1 mW at 800 MHz, which takes the workload from about 44 to 46 mW against the goal
+       of 61 mW. The specification puts such survivors on the pending list.
+     - An assertion in each SRAM wrapper that every rising edge of the macro clock comes
+       with ``macro_ce`` set kills these mutants in the bench, so they need no pending row.
+     - The sign-off's mutants on the gated RTL (not yet run).
+   * - C-4
+     - minor
+     - The interface (Ports) gives ``scan_en`` as the test enable of every clock gate, and
+       the shift constraints say that every clock gate is held open so the chains shift.
+       The 20 macro gates have their test enable tied low. In shift their enables come from
+       the bank port and BIST pair registers as they shift, so a macro is read or written
+       at random addresses in every shift cycle in which its enable register holds a one,
+       and the chip's scan rules will find 20 clock gates that ``scan_en`` does not control.
+     - The interface and the shift constraints name the stream and filter gates as the
+       ones that ``scan_en`` opens. The integration notes tell the chip's scan test that
+       each macro's clock follows its chip enable in shift and capture, and that the macro
+       contents are lost in shift as before.
+     - The documents; no check reads them.
+   * - C-5
+     - note
+     - The specification says that ``rst_n`` shuts the gates from the second edge of the
+       reset on, and that ``pf_rst_n`` and ``cfg_rst_n`` alone reach no macro enable. With
+       ``rst_n`` first sampled low at edge 1, the local resets fall after edge 2, and a log
+       read granted before edge 2 and the index write of a trigger accepted at edge 2 still
+       pass at edge 3. The gates are shut from edge 4. ``pf_rst_n`` resets the credits,
+       which changes the log reads that follow through issue. In the drain before MBIST
+       reads in flight still open their gates, and in the first four leave cycles the
+       collars are still on the BIST side. Each gate follows its own ``ce_in`` throughout,
+       so no macro does anything that it did not do in release 1.2.1.
+     - The specification gives the edges as traced here and says that a reset reaches the
+       gates only through the chip enables.
+     - Bench runs ``reset_engine``, ``reset_link``, ``reset_cfg``, ``reset_both`` and
+       ``mbist``, which pass on the gated RTL at 800 MHz (15 of 15, ``mbist_cycles``
+       5,135), and ``make check-rtl-history`` with each reset 4 to 9 times per seed.
+   * - C-6
+     - note
+     - The gated branch meets the lead window at FF on the routed 800 MHz layout (51.2 to
+       65.9 ps), but the north-west index pair ends at 51.2 and 51.6 ps with the largest
+       gate (``ICGx5``), 1.2 ps inside the window and down from 57.7 ps in release 1.2.1.
+       Hold at the macro inputs at FF fell with it, on log ``wd_in`` from +43.9 to +36.1 ps,
+       on index ``wd_in`` from +74.2 to +54.3 ps and on index ``ce_in`` from +61.2 to
+       +51.6 ps. At SS the gate delays spread from 68 ps (``ICGx5``) to 110 ps (``ICGx2``),
+       and the lead ranges from 81.4 to 117.2 ps (88.7 to 131.0 ps before). The read paths
+       keep their slack (log read +385.4 ps, index read to the write data +130.5 ps), and
+       the ``ENA`` pins have +159.3 ps of hold or more at FF in ``func``, ``mbist`` and
+       ``shift``.
+     - The specification gives these figures in place of "as before". The flow judges the
+       window on the routed database too, since the clock tree stage judges it on
+       placement estimates alone.
+     - Sign-off hold at FF in ``func`` and ``mbist`` at both grades, and the final clock
+       report.
+   * - C-7
+     - note
+     - The workload and the register activity stay the same, but more than the macro clock
+       pins changes. The 20 gates and the resized pair buffers are new on the tree, the
+       collar gate of each chip enable now also drives a clock gate, with repair repeaters
+       on some banks, and ``rd_out`` no longer goes unknown on idle edges. In release 1.2.1 that unknown
+       value, which the two-state simulator of the power run turns into a fixed one, made
+       ``rd_out`` and its fanout (the crossbar inputs, the index compare and sweep merge,
+       the 20 comparators) switch on the edge after each read. The macros' output
+       switching was 0.185 mW of release 1.2.1's 81.98 mW at 800 MHz, so the effect is
+       small, but it is not clock-pin power.
+     - The power breakdown shows the macro clock pins apart from the rest, and the
+       specification names the other changes.
+     - ``make power-breakdown`` with ``POWER_COMPARE`` on the run of release 1.2.1 (not yet
+       run on the gated netlist).
 
 Stream band density
 -------------------

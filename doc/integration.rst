@@ -298,16 +298,15 @@ Scan
 ----
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, which together hold every
-flip-flop of the logic but one in release 1.2.1. The spare flip-flops are on no chain (see
-Spare cells), and release 1.2.1 keeps ``CTRL.late_hold`` in one of them, so that register
-can be neither loaded nor read by scan. ``scan_en`` high selects shift at up to 100 MHz, and it also holds
-every clock gate open, so every flip-flop shifts in every cycle. The scan ports of one copy
-are 17 inputs and 16 outputs beside the request link, and the chip's scan wiring reaches
-them through repeaters from the test controller, which the 3 ns shift budgets at each end
-allow for. How the test controller joins the 16 chains of each of the 32 copies
-(concatenated, in parallel or behind a compressor) is the chip's choice. The block only
-requires that each chain is shifted for exactly its length and that its inversion, which the
-chain file gives, is allowed for.
+flip-flop of the logic, ``CTRL.late_hold`` included from release 1.3. The spare flip-flops
+are on no chain (see `Spare cells`_). ``scan_en`` high selects shift at up to 100 MHz, and it
+also holds the clock gates of the registers open, so every flip-flop shifts in every
+cycle. The scan ports of one copy are 17 inputs and 16 outputs beside the request link, and
+the chip's scan wiring reaches them through repeaters from the test controller, which the
+3 ns shift budgets at each end allow for. How the test controller joins the 16 chains of
+each of the 32 copies (concatenated, in parallel or behind a compressor) is the chip's
+choice. The block only requires that each chain is shifted for exactly its length and that
+its inversion, which the chain file gives, is allowed for.
 
 The chain lengths, their order and the chain file are described in the test document
 (*Uturuncu-TPF memory BIST and scan*).
@@ -396,16 +395,36 @@ release 1.2 by a metal-only change of 15 spare cells at each grade. For the slic
   the scan chain files are those of release 1.2, byte for byte.
 - Software may set ``CTRL`` bit 1. A block of release 1.2 answers that write with error
   6'h05, so the bit also tells the two releases apart.
-- The Liberty views and the SDCs are renewed from the changed layout (``views/1.2.1``).
-  The new wires move port timing by a few picoseconds at most.
+- The Liberty views and the SDCs are renewed from the changed layout, and are kept with the
+  release at commit e587906. The new wires move port timing by a few picoseconds at most.
 - ``CTRL.late_hold`` is held in a spare flip-flop on no scan chain (``spare_c00_ff0`` at
   800 MHz, ``spare_c10_ff0`` at 900 MHz). Scan cannot load or read it, and the faults of
-  the gates that feed only it are lost to a single-capture scan test (specification,
-  Metal-only change, Test).
+  the gates that feed only it are lost to a single-capture scan test. From release 1.3 the
+  bit is an ordinary scanned register (`Release 1.3`_).
 - The spare list of the changed layout marks the 15 spares in use. The clusters keep 945
   free spares for a later change.
 - The masks that the change re-spins are M1 to M7 and V1 to V6; the base layers, M8, M9 and
   their vias are those of release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 builds both grades from the base layers again. For the slice:
+
+- ``CTRL.late_hold`` is a register of the base layers, synthesized and placed with the rest
+  and on a scan chain like every other flip-flop. It behaves at the ports as in release
+  1.2.1, and all 960 spares are free again.
+- Each SRAM macro takes its clock through a clock gate of its own in its wrapper. The gate
+  is open only in the cycles in which the macro is read or written. In ``mbist`` every
+  macro is accessed in every cycle of the march, so all 20 gates stay open through it. The
+  gate's test enable is tied low, so in shift and capture it follows the macro's chip
+  enable as well, and ``scan_en`` does not open it.
+- The ports behave cycle for cycle as in release 1.2.1 (*Uturuncu-TPF memory BIST and
+  scan*, RTL against the release).
+
+Power on the workload at SS, for one copy and for the 32 copies of the chip:
+
+POWER_FIGURES
 
 Figures of the present layout
 -----------------------------

@@ -106,7 +106,8 @@ Ports
      - in
      - 1
      - south
-     - Scan shift enable, also the test enable of every clock gate.
+     - Scan shift enable, also the test enable of the stream and filter clock gates. The
+       SRAM clock gates follow their chip enables.
    * - ``scan_in``
      - in
      - 16
@@ -360,12 +361,12 @@ any other write, and its data bits above the register's width must still be 0.
 With ``CTRL.enable`` at 0 the engine still records every good trigger and keeps its index,
 but starts and confirms no stream and sends no request. Streams keep their state.
 
-``CTRL.late_hold`` exists from release 1.2.1, which adds it to the layouts of release 1.2
-by a metal-only change. It is read and written like ``CTRL.enable``, is cleared by
-``rst_n`` alone and reads back as written. A block of release 1.2 without the change
-answers a write of ``CTRL`` with bit 1 set with error 6'h05, as it answers every ``CTRL``
-write with a data bit set above bit 1 in both releases. Its effect on reports is given
-under Degree.
+``CTRL.late_hold`` exists from release 1.2.1 on. Release 1.2.1 added it to the layouts of
+release 1.2 by a metal-only change, and from release 1.3 it is a register of the base layers
+like every other, on a scan chain. It is read and written like ``CTRL.enable``, is cleared
+by ``rst_n`` alone and reads back as written. A block of release 1.2 answers a write of
+``CTRL`` with bit 1 set with error 6'h05, as every release answers a ``CTRL`` write with a
+data bit set above bit 1. Its effect on reports is given under Degree.
 
 Engine behaviour seen at the ports
 ----------------------------------
@@ -609,12 +610,15 @@ Scan
 ----
 
 There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of equal length within 10%.
-``scan_en`` high selects shift at up to 100 MHz. Every register is on a chain, but for
-``CTRL.late_hold`` of release 1.2.1, which stands in a spare flip-flop outside the chains. The scan
-flip-flop of the kit has only an inverted output, so each flip-flop inverts the data that
-it passes on: a chain of ``n`` flip-flops gives at ``scan_out`` the value shifted in ``n``
-cycles earlier, inverted when ``n`` is odd. The chain lengths and order are written with
-the layout as a scan definition file.
+``scan_en`` high selects shift at up to 100 MHz. Every register is on a chain,
+``CTRL.late_hold`` included from release 1.3. In release 1.2.1 that bit stood in a spare
+flip-flop outside the chains. The scan flip-flop of the kit has only an inverted output, so
+each flip-flop inverts the data that it passes on: a chain of ``n`` flip-flops gives at
+``scan_out`` the value shifted in ``n`` cycles earlier, inverted when ``n`` is odd. The
+chain lengths and order are written with the layout as a scan definition file.
+Each SRAM macro's clock passes a clock gate whose test enable is tied low, so in shift and
+capture a macro is clocked only in the cycles in which its enable registers hold a one, and
+its contents are lost in shift as before.
 
 Electrical view for the integrator
 ----------------------------------

@@ -774,175 +774,56 @@ and ``make handoff`` lists every spare with its cell, place and connections.
 Metal-only change
 -----------------
 
-Release 1.2.1 adds ``CTRL.late_hold`` (interface, Registers and Degree) to the routed
-layouts of release 1.2 of both grades by rewiring spare cells. Every cell of release 1.2
-stays the same cell in the same place, fill and clock tree included, and only wires and vias
-change. ``rtl/`` and ``tb/`` stay those of release 1.2, which still builds and signs off from
-the same checkout. The change is kept in ``eco/`` as patches to the RTL and the testbench,
-which ``make eco-sources`` applies to copies in ``build/eco``.
+A fix after tape-out is made in metal alone, on the spare clusters of the base layers
+(Floorplan, Spare cells). Every cell of the released layout stays the same cell in the same
+place, fill and clock tree included, and only wires and vias change. The released RTL and
+scripts stay as they are, so that make still rebuilds the released database, and the
+change is a layout stage that starts from that database. An RTL or testbench change goes
+with it as a patch that make applies to copies of ``rtl/`` and ``tb/``.
 
-In the RTL the configuration decoder gets one register, ``ctrl_late_hold_q``, cleared by
-``rst_local_n`` (the engine reset's second stage, which also sets ``CTRL.enable``) and
-loaded from ``request_data_q[1]`` on a write of ``CTRL``. The write mask of ``CTRL`` becomes
-``0x3``, and a read of ``CTRL`` returns the bit in bit 1. The report decode routes a good
-late report to the stream as a useful one while the bit is set.
+What a later change can rely on:
 
-Netlist
-~~~~~~~
+- The spares. In every layout from release 1.3 on, all 960 spares of the 60 clusters are
+  free, with the mix, reach and places derived under Spare cells. A spare flop's clock pin
+  is already on the tree, so using it changes no clock net. Its ``SE`` and ``SI`` stay on
+  their ties, so a register kept in it is off the chains and cannot be loaded or read by
+  scan.
+- The used-spare rule. The change names the spares that it uses in ``spare_used`` and
+  clears dont-touch on them and on their tie nets. Given that list, the floorplan check
+  holds every used spare to its planned cell and place and requires each of its inputs but
+  a flop's clock and scan pins to be driven by logic and each of its outputs to be loaded.
+  Every other spare is held to its ties with its outputs open. A used spare missing from
+  the list, or one with an input still on its tie, fails the check.
+- The comparison with the release. The changed GDS is compared with the released one mask
+  by mask (``scripts/compare_layers.py``), which lists the masks that changed, and so the
+  masks to re-spin, and must find no cell other than a via added, removed or moved. The
+  changed DEF is compared net by net (``scripts/compare_nets.py``), which lists the new
+  nets, the nets whose pins changed and the nets that kept their pins but got new wires,
+  and says whether the special nets are unchanged.
 
-Synthesis decodes each report kind once for all 24 streams: at both grades one AND gate
-forms the useful kind and one the late kind, each from the registered kind bits, the valid
-bit, the reset and the parity, and a buffer tree takes it to the 24 routing registers. So
-the change is made at those two gates, not at 24 places. The useful gate reads
-``rpt_data_q[6]`` (kind bit 1, from the flop's inverted output) directly. The late gate
-reads it through a NOR2 that also serves the reserved-kind check, so the cut for the late
-kind is one level further on, at the late gate's input. The useless decode also reads the
-bit and is left alone, so a reserved kind can never decode as useless.
+The change finds its cut points from register and pin names, never from a synthesized net
+name, and each group of new gates takes the nearest cluster that has the cells it needs.
+Each changed path is estimated from its released slack less the reach budget, 33 ps for
+each gate and 1.6 ps for each micrometre of the two legs at SS.
 
-The ECO stage (``flow/metal_eco.tcl``, one script for both grades) finds every cut point
-from register and pin names, never from a synthesized net name:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Function
-     - Found from
-     - New logic
-   * - Report decode
-     - The loads of ``rpt_data_q[6]``'s output that reach ``report_useful`` or
-       ``report_late`` and no other register (the parity tree, the reserved-kind check and
-       the useless decode are followed past or left), kept with the sense of the bit
-     - Where the bit is inverted, ``~bit | late_hold`` (INV, NAND2); where it is true,
-       ``bit & ~late_hold`` (NAND2, INV)
-   * - Register
-     - The write enable of ``ctrl_enable_q``: the other input of the AND-OR product that
-       reads ``request_data_q[0]`` at its D gate. It is high on a write of ``CTRL`` and in
-       the engine reset
-     - Spare flop with ``D = enable ? (request_data_q[1] & ~reset) : q``: NOR2 for the data
-       and reset term, two INV, AOI22 as the multiplexer on the flop's inverted output
-   * - Write mask
-     - The one load of ``request_data_q[1]``'s output that is not an inverter, buffer or
-       register, where the data bits meet the mask; the index decode of ``CTRL`` is the
-       input of the write enable's gate whose fan-in holds only the index registers
-     - The mask sees ``~request_data_q[1] | index_is_ctrl`` (NOR2, INV), so bit 1 is no
-       longer a stray bit for ``CTRL``
-   * - Read data
-     - The D pin of ``response_data_q[1]``; the next status bits are the D pins of
-       ``response_data_q[31]`` and ``[30]``, both low for a read answer
-     - ``D | index_is_ctrl & read & late_hold`` (NOR2, NAND2, INV, OAI21)
-
-The reset term sits inside the enable, since the enable is also high in the engine reset,
-so a reset in the cycle of a write clears the bit, as the RTL's reset branch does. The read
-term is an OR onto the old next value, which is 0 for every access of ``CTRL`` in release
-1.2 (bit 1 reads 0, and writes and errors carry no data). The stage refuses to run where a
-register or pin is missing, where a cut point is found twice or not at all, and where a
-spare that it needs is missing from the spare list or already drives logic.
-
-Each group of new gates takes the nearest cluster that still has the cells it needs,
-measured from the pins that the group connects. Both grades use 15 spares (a flop, three
-NOR2, three NAND2, six INV, one AOI22 and one OAI21):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - 800 MHz cluster (um)
-     - 900 MHz cluster (um)
-   * - Register
-     - c00 (11.9)
-     - c10 (2.0)
-   * - Write mask
-     - c04 (15.7)
-     - c01 (2.5)
-   * - Read data
-     - c07 (7.7)
-     - c02 (2.5)
-   * - Report decode, two groups
-     - c15 (7.6, 6.5)
-     - c19 (21.2, 21.0)
-
-The spare flop's clock pin was on the tree from the start, so no clock net changes. Its scan
-enable and scan input stay tied low.
-
-Timing
-~~~~~~
-
-Every changed path gains the new gates and the detour to their cluster. With the reach
-budget (33 ps a gate and 1.6 ps for each micrometre of the two legs at SS), the estimate
-for each group is the budget for its gates in series and its distance, taken from the
-release 1.2 slack of the path that the cut lengthens (flow timer, extracted wires,
-functional mode):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Grade
-     - Release 1.2 setup at SS (ps)
-     - Estimate (ps)
-     - Gates, distance (um)
-   * - Kind bit to the report registers
-     - 800 / 900
-     - +601.7 / +467.1
-     - +511 / +333
-     - 2, 7.6 / 21.2
-   * - ``request_data_q[1]`` to the mask
-     - 800 / 900
-     - +343.8 / +318.7
-     - +228 / +245
-     - 2, 15.7 / 2.5
-   * - Next status to read data bit 1
-     - 800 / 900
-     - +331.8 / +373.2
-     - +208 / +266
-     - 3, 7.7 / 2.5
-   * - Write enable to the new register
-     - 800 / 900
-     - +547.8 / +513.5
-     - +444 / +441
-     - 2, 11.9 / 2.0
-
-The one new path that is long is the index decode of ``CTRL`` into the mask, and from there
-through the error code into every configuration register and the response. In release 1.2
-the decode reached only the write enables with +288.5 ps (800) and +373.2 ps (900), so
-taking it two gates and a detour further into the error logic, which the data bits reach
-with +343.8 and +318.7 ps, was estimated to leave about +100 ps at 900 MHz. That estimate
-took the detour off the data bit's slack, but the decode reaches the mask later than the data
-bit, and the routed change reads +46.6 ps at SS in the flow's timer at 900 MHz (into
-``initial_degree_m1_q[0]``) and +132.9 ps at 800 MHz. Hold gains
-delay on every cut path and cannot fall. The new short paths are the register's own loop
-and the reset into it; a spare flop's clock arrives with its neighbours' on the same leaf,
-so the estimate for hold is a gate and a flop's clock-to-output, about +50 ps at FF, which
-needs no delay cell.
-
-Test
-~~~~
-
-``ctrl_late_hold`` sits in a spare flop that is on no scan chain (``spare_c00_ff0`` at
-800 MHz, ``spare_c10_ff0`` at 900 MHz), so scan can neither load it nor read it. In shift mode it takes its functional input on every edge, as any register
-does whose scan enable is low. Its value does not reach a scan output and no chain changes,
-so the chain lengths, the flush test and the hand-off chain files stay those of release 1.2.
-For stuck-at faults, the pins of the flop and of the gates that feed only it (the data,
-reset and multiplexer gates, 14 pins) can be tested only through a capture of the flop and a
-second functional capture, which a single-capture scan test does not do, so they are lost
-to it; the decode, mask and read gates feed scanned registers and stay testable with the
-flop's output held at its captured value. Against the faults of about 68,600 cells this is
-well under 0.1%. MBIST does not touch the configuration registers, so ``mbist`` mode sees
-the bit as it stood before the test. The scan check reads the flop as a spare and so as a
-register that is expected to be off the chains; the floorplan check holds it to its cell
-and place among the used spares.
+Release 1.2.1 added ``CTRL.late_hold`` to both grades of release 1.2 in this way, with 15
+spares at each grade. Its stage, its plan (the cut points, the clusters, the timing
+estimates and what it cost the scan test) and its figures are kept at commit e587906, in
+the specification of that commit and in run record *Release 1.2.1*. From release 1.3 the
+bit is an ordinary register of the configuration decoder, ``ctrl_late_hold_q``, which is
+synthesized, placed and scanned like every other.
 
 Flow and views
 ~~~~~~~~~~~~~~
 
-The stage starts from the final database of release 1.2 of the grade, rebuilt from the
+The stage starts from the final database of the release of the grade, rebuilt from the
 committed files. The nets whose pins change lose their wires, and the router draws only
-those again, incrementally. No cell is added, removed, resized or moved, and taps and fill
-stay. Timing is repaired, where needed, only with metal and further spares. ``make
-eco-signoff GRADE=N`` builds the change, its views (``views/1.2.1``, with the LEF and the
-scan chain files of release 1.2) and signs it off with ``signoff/tpf_eco.toml``, whose
-frozen check compares the layout with release 1.2's.
+those again, incrementally. It may also move a neighbouring net to make room, which the net
+comparison counts. No cell is added, removed, resized or moved, and taps and fill stay.
+Timing is repaired, where needed, only with metal and further spares. The change builds
+views of its own, with the release's LEF and scan chain files, and is signed off with a
+configuration of its own that has the same limits and a frozen check comparing the layout
+with the release's.
 
 Power
 -----
@@ -1010,63 +891,81 @@ SRAM clock gates
 The macros' timing models put their internal energy on the clock pin, with no condition
 on ``ce_in``, so a macro whose clock runs costs nearly as much idle as accessed. Each macro
 therefore gets its clock through a clock gate of its own in its SRAM wrapper, the wrapper
-that the stream and filter gates use (an ``ICGx1`` in the RTL). The gate's enable is the
-chip enable that the collar gives the macro for the same edge, and its test enable is tied
-low. The macro then sees a clock edge exactly when ``ce_in`` is set, functionally or by BIST,
-and every edge it sees does what it did in release 1.2.1. An edge without ``ce_in`` did
-nothing there but make the read data unknown. The design uses read data only in the cycle
-after its read, which the testbench's macro model enforces by making any other read data
-unknown, so the ports stay cycle for cycle those of release 1.2.1.
+that the stream and filter gates use (an ``ICGx1`` in the RTL), with its test enable tied
+low. A log bank's gate opens on the chip enable that the collar gives the macro for the
+same edge, so the macro sees a clock edge exactly when ``ce_in`` is set, functionally or by
+BIST. An index bank's gate opens on an enable that covers its chip enable (see Enable
+timing), so it also passes a few edges without ``ce_in``. Every edge that a macro sees does
+what it did in release 1.2.1, where an edge without ``ce_in`` did nothing but make the read
+data unknown, and the design takes read data only at the edge after its read. The ports
+therefore stay cycle for cycle those of release 1.2.1. With the gate shut, the last word
+read stays on ``rd_out``, so the testbench's macro model no longer makes late-used read
+data unknown; assertions beside every consumer of read data (a log bank's delayed grant,
+the index compare and sweep stages) now hold the rule instead.
 
-- Enable timing. The gate's enable path is the ``ce_in`` path, with the gate's setup in
-  place of the macro's and a capture edge earlier by the gate's delay, about 30 ps at SS.
-  A log bank's functional enable is its bank port register (``port_ce_q``), one collar gate
-  from the pin. An index bank's is the trigger decode, the compare register and the age
-  sweep's start, a few gates from their registers. The BIST enable is the pair register
-  beside each pin channel, and the collar select is the BIST-active bit's buffer tree. In
-  release 1.2.1 the worst ``ce_in`` paths had +264 ps (log banks, the select tree) and +165 ps
-  (index banks) of setup at SS at 800 MHz, and +189 and +115 ps at 900 MHz (flow timer,
-  extracted wires, ``func``). The gate leaves about +85 ps on the index banks at 900 MHz,
-  so no enable needs to be taken from registered state a cycle earlier.
+- Enable timing. The gate samples its enable at its own clock pin, which at SS is 68 to
+  110 ps ahead of the macro's (the gate's delay into the 25 fF clock pin), and its setup is
+  67 to 80 ps against the macro's 55 ps. A log bank's functional chip enable is its bank
+  port register (``port_ce_q``), one collar gate from the pin, the BIST enable is the pair
+  register beside each pin channel, and the collar select is the BIST-active bit's buffer
+  tree. These log enables had +264 ps at 800 MHz and +189 ps at 900 MHz on ``ce_in`` in
+  release 1.2.1 and keep more than +120 ps at the gate. An index bank's functional chip
+  enable passes the trigger decode, 17 cells from ``trig_data_q`` with the parity tree of
+  the 42 trigger bits among them. It had +115 ps on ``ce_in`` at 900 MHz, which the gate
+  would take to about -50 ps. The index gate therefore opens on an enable of its own, taken
+  from registers before the parity and kind check: the accepted trigger's bank, the compare
+  write, the sweep's start before a trigger or an update to the cursor's bank can hold it
+  back, the sweep write and the clear. It covers the chip enable, which an assertion checks
+  in every cycle, and an AO22 (``u_gate_select``) takes the BIST chip enable in its place
+  in BIST. An edge that passes without ``ce_in`` (a trigger with bad parity or kind, a sweep
+  held back) is one that release 1.2.1 clocked too.
 - The log read path. The log bank's read data leaves the macro at its clock pin, and the
   macro branch of the tree keeps every macro clock pin 50 to 80 ps ahead of the registers'
-  mean at FF, as before. The gate is part of that branch. Each pair buffer and the two gates
-  of its pair take the sizes that bring the pair's lead nearest the middle of the window
-  (the gates from ``ICGx1`` to ``ICGx5``, since each drives a 25 fF clock pin), so the read
-  path starts as early as in release 1.2.1.
+  mean at FF. The gate is part of that branch. Each pair buffer and the two gates of its
+  pair take the sizes that bring the pair's lead nearest the middle of the window (the gates
+  from ``ICGx1`` to ``ICGx5``), so the read path starts as early as in release 1.2.1. The
+  final stage checks the window again on the routed layout.
 - ``mbist``. The BIST pair registers set the chip enable of every macro in every cycle of
   a march element, so all 20 gates stay open through the march, and the test takes its
-  5,135 cycles as before. In the drain and leave cycles the gates follow the functional
-  enables, which are low.
-- ``shift`` and capture. With the test enable low, the gate follows the chip enable in
-  scan too. During shift the port and pair registers hold shifted data, so a macro is
-  clocked in the shift cycles in which its enable register happens to hold a one, as the
-  macro was accessed in those cycles in release 1.2.1. The macros are not part of the scan
-  test (MBIST tests them), and tying the gates open in shift would only add shift power.
-  The gate's enable path is timed in ``shift`` at 10 ns.
-- Resets. ``rst_n`` clears the bank port registers and the BIST-active bit through the
-  engine's local reset, so the gates are shut from the second edge of the reset on and stay
-  shut in the first cycle after it, until the first access. ``pf_rst_n`` and ``cfg_rst_n``
-  alone reach no macro enable. An access under way when a reset arrives completes or is
-  cut exactly as before, since the gate passes the edge whenever the macro's enable is set.
+  5,135 cycles as before. In the drain reads still in flight open their gates, and in the
+  first four leave cycles the collars are still on the BIST side. Each gate follows its
+  own enable throughout.
+- ``shift`` and capture. With the test enable low, the gate follows its enable in scan too,
+  so ``scan_en`` opens only the stream and filter gates. During shift the port and pair
+  registers hold shifted data, so a macro is clocked in the shift cycles in which its
+  enable registers happen to hold a one, as the macro was accessed in those cycles in
+  release 1.2.1. The macros are not part of the scan test (MBIST tests them), and tying the
+  gates open in shift would only add shift power. The gate's enable path is timed in
+  ``shift`` at 10 ns.
+- Resets. A reset reaches the gates only through the chip enables. With ``rst_n`` first
+  sampled low at edge 1, the local resets fall after edge 2, so a log read granted before
+  edge 2 and the index write of a trigger accepted at edge 2 still pass at edge 3, and the
+  gates are shut from edge 4 until the first access after the reset. ``pf_rst_n`` reaches
+  the log enables only through the credits and the issue that follows. An access under way
+  when a reset arrives completes or is cut exactly as before.
 - The collar rule. Each macro clock pin has exactly one clock-gate cell, and address, data
   and control pins still carry at most one collar gate, read data none. The collar
   check follows every macro's clock pin back through clock buffers and inverters to one
   clock gate, whose clock input must come from the clock port through buffers and inverters
   alone, so that a macro clocked straight from the tree, through logic or through two gates
-  in series fails. The gate's enable and the macro's ``ce_in`` must trace through repeaters
-  to the same collar gate of that macro with the same polarity, and the test enable must be
-  held low by a constant or a tie cell. Five planted cases (an ungated clock pin, a gate on
-  another bank's enable, an inverted enable, two gates in series, a test enable on
-  ``scan_en``) must fail it, beside the two of the data pins.
-- Mutants. A mutant that holds a gate open changes power and nothing at the ports, so
-  no test can catch it. Such a survivor is listed on the pending list with its reason.
+  in series fails. A log gate's enable and the macro's ``ce_in`` must trace through
+  repeaters to the same collar gate with the same polarity. An index gate's enable must
+  trace to the wrapper's gate select, selected by the BIST-active bit as a collar is, whose
+  BIST side is that of the ``ce_in`` collar. The test enable must be held low by a constant
+  or a tie cell. Planted cases (an ungated clock pin, a gate on another bank's enable, an
+  inverted enable, two gates in series, a test enable on ``scan_en``, an index gate without
+  its select) must fail it, beside the two of the data pins.
+- Mutants. Each wrapper asserts in every cycle that an open gate comes with the chip enable
+  (log banks) or that the chip enable comes with an open gate (index banks), so a mutant
+  that ties a log gate open or narrows an index gate's enable fails the bench. A mutant that
+  widens an index gate's enable changes power and nothing at the ports, and is listed on
+  the pending list with its reason if it survives.
 
 Budget: the macros' clock-pin power falls to the share of cycles with an access, which
 takes about 37.6 mW off the 800 MHz grade and 42 mW off the 900 MHz one, for about 44 and
-46 mW. The gates' own power and a changed tree are small beside that. The target is a quarter below release 1.2.1: at most 61 mW at 800 MHz and
-66 mW at 900 MHz on the same workload and window, held by a goal of the sign-off
-configuration.
+46 mW. The gates' own power and a changed tree are small beside that. The target is a
+quarter below release 1.2.1: at most 61 mW at 800 MHz and 66 mW at 900 MHz on the same
+workload and window, held by a goal of the sign-off configuration.
 
 MBIST
 -----

@@ -32,6 +32,12 @@ Pair              Macros               Place                        Status bits
 Pair ``p`` of the log holds banks ``2p`` and ``2p + 1``, which face each other across the
 pair's pin channel.
 
+From release 1.3 each macro takes its clock through a clock gate in its SRAM wrapper, which
+opens on the chip enable that the collar gives the macro (specification, Power, SRAM clock
+gates). The pair registers set the chip enable of every macro in every cycle of a march
+element, so in ``mbist`` all 20 gates are open through the whole march, and the test still
+takes 5,135 cycles.
+
 March C-
 ^^^^^^^^
 
@@ -182,12 +188,15 @@ same name, so no flip-flop is left out. Off the chains are:
   gate's enable, and the test enable of all 168 is ``scan_en``, which holds every gate open
   in shift.
 - the 20 SRAMs, which the memory BIST tests. The collar multiplexers in front of them are
-  plain logic.
+  plain logic. From release 1.3 each macro's clock passes a gate of its own whose test
+  enable is tied low, so in shift and capture a macro is clocked only in the cycles in which
+  its chip enable happens to be set.
 - the 120 spare flip-flops of the spare-cell clusters, which serve no function until a
   metal-only change uses them. Their ``SE`` and ``SI`` are tied low, and both scan checks
-  fail if a chain holds one. Release 1.2.1 uses one of them at each grade for
-  ``CTRL.late_hold`` (``spare_c00_ff0`` at 800 MHz, ``spare_c10_ff0`` at 900 MHz), which
-  therefore cannot be loaded or read by scan (specification, Metal-only change, Test).
+  fail if a chain holds one. Release 1.2.1 kept ``CTRL.late_hold`` in one of them at each
+  grade, off the chains. From release 1.3 the bit is an ordinary register of the
+  configuration decoder (``ctrl_late_hold_q``) on a chain like every other, and no spare
+  flop is in use.
 
 The kit's scan flip-flop has only an inverted output, so each flip-flop inverts the bit that
 it passes on. A chain of ``n`` flip-flops gives at ``scan_out`` the bit shifted in ``n``
@@ -299,23 +308,32 @@ What was checked and what was not
 RTL against the release
 -----------------------
 
-A change of the RTL that is meant to keep its behaviour, such as a restructure for timing,
-must leave the ports exactly as they were in release 1.0.1. ``make check-rtl-history``
-checks this. It takes the released RTL from the repository's history (commit 215ebeb,
-``HISTORY_COMMIT``) and compares it with the RTL in the working tree, cycle for cycle at
-every output. Two methods are tried in turn, and the verdict line names the one that
-decided.
+A change of the RTL that is meant to keep its behaviour, such as a restructure for timing
+or a clock gate that saves power, must leave the ports exactly as they were in the last
+release. ``make check-rtl-history`` checks this against release 1.2.1. It takes the released
+RTL from the repository's history and compares it with the RTL in the working tree, cycle
+for cycle at every output. The reference is commit b8308db (``HISTORY_COMMIT``), whose
+``rtl/`` is the RTL of release 1.2.1 byte for byte, because the release itself kept its
+change as a patch beside the RTL of release 1.2. Two methods can decide, and the verdict
+line names the one that did.
 
 - The equivalence checker compares the released RTL with a synthesis of the current RTL.
   Both start from all three resets held low together for three cycles, ``scan_en`` is held
   at 0 and ``scan_out`` is left out, as in the proof of the placed netlist. Registers need
   not match one to one, and the 20 macros are compared at their pins. The budget is 20
   minutes. A proof passes the check and a difference fails it.
-- Where the checker gives no answer or refuses the job, both RTLs run side by side in one
-  simulation on the same random inputs, the released modules renamed with a prefix. Every
-  output is compared at every cycle, and the first difference stops the run with its cycle,
-  port and both values. A bit that the release leaves unknown is not judged, because
-  datapath registers have no reset.
+- Where the checker is turned off, gives no answer or refuses the job, both RTLs run side
+  by side in one simulation on the same random inputs, the released modules renamed with a
+  prefix. Every output is compared at every cycle, and the first difference stops the run
+  with its cycle, port and both values. A bit that the release leaves unknown is not
+  judged, because datapath registers have no reset.
+
+Against release 1.2.1 the check runs the simulation alone (``HISTORY_PROOF=0``, the
+default). Release 1.3 gates the clock of every SRAM macro in its wrapper (specification,
+Power, SRAM clock gates), which the released RTL does not, and the checker compares the
+macros at their pins, so it can only find their clock pins different. Run once with the
+proof on, it found exactly the 20 macro clock pins different and failed the check (exit 1
+after 127 s). ``HISTORY_PROOF=1`` turns the checker back on.
 
 The bench, ``tests/history/tpf_history_tb.sv``, drives the ports as the slice would:
 
@@ -330,18 +348,20 @@ The bench, ``tests/history/tpf_history_tb.sv``, drives the ports as the slice wo
   stands at 0 for a while;
 - after every ``rst_n``, random legal values of ``DEGREE``, ``STREAM_IDLE`` and ``CTRL``,
   then random reads, writes, periods with ``CTRL.enable`` at 0, counter clears and requests
-  that draw each error code, and in seeds 3, 6, 9, 12 and 15 MBIST, started and polled
+  that draw each error code, with ``CTRL.late_hold`` set at random in half of the ``CTRL``
+  writes, and in seeds 3, 6, 9, 12 and 15 MBIST, started and polled
   until done.
 
 Each of 16 seeds runs 300,000 cycles, four at a time. Each must reach at least 10,000
 triggers, 2,000 prefetches from 16 streams, 500 allocations, 100 confirmations, 20 filter
 drops, 100 configuration responses with 5 errors among them, 3 resets of each kind and,
-where it runs MBIST, one finished test, or the check fails. ``HISTORY_PROOF=0`` runs the
-simulation alone.
+where it runs MBIST, one finished test, or the check fails.
 
+Until release 1.2 the reference was release 1.0.1 (commit 215ebeb), with the checker on.
 Before the restructure for the 900 MHz grade the RTL equalled the released RTL, and the
-checker proved it. On the restructured RTL of release 1.1 it gives no answer, and the check
-passes by random stimulus:
+checker proved it. On the restructured RTL of release 1.1 it gave no answer, and the check
+passed by random stimulus. The RTL of release 1.3 passes against release 1.2.1 by
+simulation alone:
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +383,15 @@ passes by random stimulus:
        registers); no difference in 4,800,000 cycles over 16 seeds, so the check passes by
        random stimulus
      - 17 min
+   * - ``make check-rtl-history``, RTL of release 1.3 against release 1.2.1
+     - no difference in 4,800,000 cycles over 16 seeds, with 1,169,605 triggers, 894,326
+       prefetches, 291,664 allocations, 303,846 confirmations, 14,457 configuration
+       responses and 13 finished MBIST runs
+     - 2 min
 
-The counts are those of the ports, so they come out the same on both RTLs.
+The counts are those of the ports, so they come out the same on both RTLs of a row. Against
+release 1.2.1 the stimulus also writes ``CTRL.late_hold``, so the last row's counts differ
+from those of the rows against release 1.0.1.
 
 We also tried the check once on a restructure that keeps the behaviour, an edit of the
 working tree that was then taken back: the issue arbiter read the zero test of the credit
@@ -376,7 +403,9 @@ therefore be expected to fall to the simulation.
 
 ``make check-rtl-history-cases`` runs the check on two edits of a copy of the RTL, kept in
 ``tests/cases/history``. It passes only if the check fails on each, either because the
-simulation names ``pf_valid`` or because the checker finds a difference:
+simulation names ``pf_valid`` or because the checker finds a difference. With the proof off
+by default, both cases now fall to the simulation. The results below were taken against
+release 1.0.1:
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +416,24 @@ simulation names ``pf_valid`` or because the checker finds a difference:
      - Result
    * - ``one_cycle``
      - ``pf_valid`` registered one cycle more
-     - The checker finds a difference in ``pf_valid`` in about 15 minutes. The simulation alone
-       finds it at cycle 2 of seed 1, where the release drives 0 and the edit still X.
+     - The simulation found it at cycle 2 of seed 1, where the release drives 0 and the edit
+       still X. With the proof on, the checker found the difference in ``pf_valid`` in about
+       15 minutes.
    * - ``late_credit``
      - a dropped candidate's credit given back one cycle late
-     - Run by simulation alone, since it shows only under traffic. ``pf_valid`` differs at
-       cycle 387 of seed 1, and each of the 16 seeds finds it, the last at cycle 20,589.
+     - Run by simulation alone, since it shows only under traffic. ``pf_valid`` differed at
+       cycle 387 of seed 1, and each of the 16 seeds found it, the last at cycle 20,589.
 
-The whole case run takes about 16 minutes, most of it the checker's.
+With the checker on in the first case, the whole case run took about 16 minutes, most of it
+the checker's.
 
 What the check leaves out:
 
-- The proof starts from all three resets asserted together. The simulation covers each
-  reset alone and in pairs, but only on its random stimulus, which is evidence and not a
-  proof.
+- Against release 1.2.1 the check rests on random stimulus alone, which is evidence and
+  not a proof. The simulation covers each reset alone and in pairs. A proof, where one is
+  run, starts from all three resets asserted together.
+- The macros are compared only through the ports. That each macro's clock gate opens on
+  that macro's own chip enable is held by the collar check.
 - A bit that the release leaves unknown is not compared, so a restructure may drive a value
   there, for example ``pf_data`` before the first request.
 - ``scan_en`` is held at 0 in both methods, so shift is not compared.
@@ -607,16 +640,15 @@ the RTL in every state and no test can tell them apart. The sign-off's own proof
 whole block ran out of its time limit, so the draw keeps it as a survivor, and the pending
 list keeps its row with this reason. The share check covers the arbiter that it sits in.
 
-CTRL.late_hold in release 1.2.1
--------------------------------
+CTRL.late_hold
+--------------
 
-Release 1.2.1 adds bit 1 of ``CTRL``, ``late_hold``, to the layouts of release 1.2 by a
-metal-only change. ``rtl/`` and ``tb/`` stay those of release 1.2. The bench change is the
-patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in ``build/eco/tb``
-beside the patched RTL. The sign-off command takes at most twelve runs, so the two new tests
-follow runs of release 1.2 after all three resets: ``late_hold`` follows ``errors`` and
-``late_hold_resets`` follows ``reset_both`` (``+then=`` in ``eco/bench_runs.txt``, which the
-change's design descriptions append to those runs).
+Bit 1 of ``CTRL``, ``late_hold``, came with release 1.2.1 as a metal-only change of release
+1.2. From release 1.3 it is part of ``rtl/``, and its two tests are part of the functional
+bench in ``tb/`` (``tb/tpf_tb_late_hold.svh``). The sign-off command takes at most twelve
+runs, so the two tests follow existing runs after all three resets: ``late_hold`` follows
+``errors`` and ``late_hold_resets`` follows ``reset_both`` (``+then=`` in the bench list of
+both design descriptions).
 
 The model takes ``CTRL`` as two bits wide, so a write with bit 1 set is a good write and a
 data bit above bit 1 still gives error 6'h05. It clears the bit with ``rst_n`` and keeps it
@@ -653,20 +685,20 @@ next cycle by the new value, as the interface document gives it.
        and the degrees of both streams must show the bit cleared by ``rst_n`` and kept by
        the link resets.
 
-Both tests pass on the patched RTL at both periods, run alone and after their runs of
-release 1.2, and so does every run of release 1.2 (``signoff run signoff/tpf_eco.toml --only
-lock,design,bench``, and with ``-D grade=900 -D design=build/eco/design_900.json``).
-``late_hold`` takes 24,216 cycles and ``late_hold_resets`` 10,905.
+Both tests pass on ``rtl/`` at 1.25 ns and 1.111 ns after their runs, and so does every
+other run of the bench. ``late_hold`` takes 24,216 cycles and ``late_hold_resets`` 10,905.
 
 Bench cases
 ^^^^^^^^^^^
 
-``make check-eco-bench-cases`` runs the patched bench through the sign-off command on three
-designs, each in a folder of its own under ``build/eco/cases`` and with only the run that it
+``make check-bench-cases`` runs the bench through the sign-off command on three designs,
+each in a folder of its own under ``build/<grade>/bench_cases`` and with only the run that it
 needs. It passes only if each run fails with the reason below. A fault is planted by a sed
-script of ``tests/cases/eco`` in a copy of the patched RTL. Each case runs its test alone
-from a random start state. The target is a CI step on one thread; on two threads it took 18
-minutes, nearly all of it three builds of the bench.
+script of ``tests/cases/bench`` in a copy of ``rtl/``. Each case runs its test alone from a
+random start state. The target is a CI step on one thread. In release 1.2.1, where the
+cases ran on a patched copy of its RTL and the first case was the RTL of release 1.2, they
+took 18 minutes on two threads, nearly all of it three builds of the bench, and failed as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +707,8 @@ minutes, nearly all of it three builds of the bench.
    * - Case
      - Design
      - First failure
-   * - ``release_1_2``
-     - the RTL of release 1.2, test ``late_hold``
+   * - ``no_late_hold``
+     - the write mask of ``CTRL`` without bit 1, as in release 1.2, test ``late_hold``
      - ``CTRL request 40000002 with data 00000002: response 85000000``, error 6'h05
    * - ``rst_n_kept``
      - the bit left out of the ``rst_n`` branch, test ``late_hold_resets``
@@ -696,10 +728,10 @@ late_hold to 1: stream 1 sent 4 requests``).
 Mutants of the change
 ^^^^^^^^^^^^^^^^^^^^^
 
-``signoff run signoff/tpf_eco.toml --only mutants`` on the patched RTL catches 29 of 30
-mutants over all modules and 20 of 20 in control logic (85% and 70% needed). The one
-survivor is number 10, stream 14's degree comparison in the issue arbiter, which is
-equivalent to the RTL as under Mutants above. The draw holds no mutant on the lines that the
+The sign-off's mutant run on the RTL of release 1.2.1 caught 29 of 30 mutants over all
+modules and 20 of 20 in control logic (85% and 70% needed). The one survivor is number 10,
+stream 14's degree comparison in the issue arbiter, which is equivalent to the RTL as under
+Mutants above. The draw holds no mutant on the lines that the
 change adds, so the planted faults above stand for them.
 
 What is left out
