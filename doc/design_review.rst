@@ -395,7 +395,10 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        specification names these assertions as what holds the rule now.
      - ``make check-rtl-history`` against release 1.2.1, whose macros still see idle
        edges, finds no difference in 4.8 million cycles over 16 seeds on the gated RTL.
-       The assertions are not yet written.
+       Assertions of this form (the consumer's stage implies ``$past`` of the read) were
+       written and failed in every bench run at the first age sweep, about 330 ns in,
+       although the RTL takes the data at the edge after its read, so they were taken out
+       again and the rule rests on the comparison alone. This stays open.
    * - C-3
      - minor
      - A mutant that ties a wrapper's gate enable or test enable to 1 keeps that macro's

@@ -900,8 +900,8 @@ what it did in release 1.2.1, where an edge without ``ce_in`` did nothing but ma
 data unknown, and the design takes read data only at the edge after its read. The ports
 therefore stay cycle for cycle those of release 1.2.1. With the gate shut, the last word
 read stays on ``rd_out``, so the testbench's macro model no longer makes late-used read
-data unknown; assertions beside every consumer of read data (a log bank's delayed grant,
-the index compare and sweep stages) now hold the rule instead.
+data unknown. The comparison with release 1.2.1 at the ports (``make check-rtl-history``),
+whose macros still see every edge, holds the rule instead.
 
 - Enable timing. The gate samples its enable at its own clock pin, which at SS is 68 to
   110 ps ahead of the macro's (the gate's delay into the 25 fF clock pin), and its setup is
@@ -954,7 +954,7 @@ the index compare and sweep stages) now hold the rule instead.
   BIST side is that of the ``ce_in`` collar. The test enable must be held low by a constant
   or a tie cell. Planted cases (an ungated clock pin, a gate on another bank's enable, an
   inverted enable, two gates in series, a test enable on ``scan_en``, an index gate without
-  its select) must fail it, beside the two of the data pins.
+  its select, an index gate select on another pair's BIST enable) must fail it, beside the two of the data pins.
 - Mutants. Each wrapper asserts in every cycle that an open gate comes with the chip enable
   (log banks) or that the chip enable comes with an open gate (index banks), so a mutant
   that ties a log gate open or narrows an index gate's enable fails the bench. A mutant that

@@ -5,20 +5,57 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
-# The macros come off the clock net before the tree is built, since the
-# builder would put them on a tree of their own far ahead of the registers.
-# They get their own branch below.
+# MACRO CLOCK GATES
+# Each macro's clock pin hangs on a clock gate of its own, which opens only in
+# the cycles in which the macro is read or written. The gates come off the
+# clock net before the tree is built, since the builder would put the macros
+# on a tree of their own far ahead of the registers, and each is placed at its
+# macro's clock pin. They get their own branch below.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-    $iterm disconnect
+    error "macro [[$iterm getInst] getName] is clocked straight from $clock_net, not through its clock gate"
   }
 }
+set macro_pins {}
+set gate_macros [dict create]
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set macros {}
+  set others 0
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend macros $sink
+    } else {
+      incr others
+    }
+  }
+  if {[llength $macros] == 0} continue
+  if {[llength $macros] != 1 || $others} {
+    error "clock gate [$gate getName] drives [llength $macros] macro clock pins and $others other pins, one macro pin expected"
+  }
+  set macro_clock [lindex $macros 0]
+  lappend macro_pins $iterm
+  dict set gate_macros [$gate getName] [$macro_clock getInst]
+  $iterm disconnect
+  set pin_box [$macro_clock getBBox]
+  lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px0 py0 px1 py1
+  set macro_box [[$macro_clock getInst] getBBox]
+  set gate_width [[$gate getMaster] getWidth]
+  set gate_x [expr {$px0 <= [$macro_box xMin] ? $px0 - $gate_width - [dbu 0.5] : $px1 + [dbu 0.5]}]
+  $gate setLocation $gate_x [expr {($py0 + $py1) / 2}]
+  $gate setPlacementStatus PLACED
+}
 if {[llength $macro_pins] != 20} {
-  error "expected 20 macro clock pins on $clock_net, found [llength $macro_pins]"
+  error "expected 20 macro clock gates on $clock_net, found [llength $macro_pins]"
+}
+
+# The macro behind a macro clock gate's clock pin.
+proc gate_macro {iterm} {
+  return [dict get $::gate_macros [[$iterm getInst] getName]]
 }
 
 proc add_clock_net {name} {
@@ -183,7 +220,7 @@ proc register_mean {corner} {
 proc pair_lead {pair} {
   global pairs register_mean
   set latest [tcl::mathfunc::max {*}[lmap iterm [dict get $pairs $pair iterms] {
-    clock_arrival fast [get_pins [[$iterm getInst] getName]/clk]
+    clock_arrival fast [get_pins [[gate_macro $iterm] getName]/clk]
   }]]
   return [expr {$register_mean - $latest}]
 }
@@ -193,7 +230,7 @@ set core [$block getCoreArea]
 set core_middle_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
 set pair_pins [dict create]
 foreach iterm $macro_pins {
-  dict lappend pair_pins [macro_pair_key [$iterm getInst]] $iterm
+  dict lappend pair_pins [macro_pair_key [gate_macro $iterm]] $iterm
 }
 set pairs [dict create]
 dict for {pair iterms} $pair_pins {
@@ -202,7 +239,7 @@ dict for {pair iterms} $pair_pins {
 set rows [dict create north {} south {}]
 dict for {pair fields} $pairs {
   set boxes [lsort -real -index 0 [lmap iterm [dict get $fields iterms] {
-    set box [[$iterm getInst] getBBox]
+    set box [[gate_macro $iterm] getBBox]
     list [um [$box xMin]] [um [$box xMax]] [um [$box yMax]]
   }]]
   lassign $boxes west east
@@ -242,20 +279,29 @@ dict for {row members} $rows {
 # goes in front of the register tree's root, and where one is over it, in
 # front of the macro branch's root; either moves one side as a whole.
 proc size_pair_buffers {} {
-  global pairs macro_clock_buffers macro_clock_lead
+  global pairs macro_clock_buffers macro_clock_gates macro_clock_lead
   set target [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2.0}]
   dict for {pair fields} $pairs {
     set buffer [dict get $fields buffer]
+    set gates [lmap iterm [dict get $fields iterms] {$iterm getInst}]
     set best ""
-    foreach size $macro_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set miss [expr {abs([pair_lead $pair] - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} {
-        set best [list $size $miss]
+    foreach gate_size $macro_clock_gates {
+      foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster $gate_size]
+      }
+      foreach size $macro_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set miss [expr {abs([pair_lead $pair] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 2]} {
+          set best [list $gate_size $size $miss]
+        }
       }
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    foreach gate $gates {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
   }
   estimate_parasitics -placement
 }
@@ -282,8 +328,9 @@ for {set round 0} {$round < 6} {incr round} {
   set leads {}
   dict for {pair fields} $pairs {
     lappend leads [pair_lead $pair]
-    puts $branch_report [format "round %d %-8s %-20s lead %6.1f" $round $pair \
-      [[[dict get $fields buffer] getMaster] getName] [lindex $leads end]]
+    puts $branch_report [format "round %d %-8s %-20s %-18s lead %6.1f" $round $pair \
+      [[[dict get $fields buffer] getMaster] getName] [[[[lindex [dict get $fields iterms] 0] getInst] getMaster] getName] \
+      [lindex $leads end]]
   }
   set least [tcl::mathfunc::min {*}$leads]
   set most [tcl::mathfunc::max {*}$leads]

@@ -27,7 +27,15 @@ foreach corner {slow fast} {
 
 # REPORTS
 write_timing_report $out_dir/timing
-write_clock_report $out_dir/clock.rpt {slow fast}
+set summary [write_clock_report $out_dir/clock.rpt {slow fast}]
+
+# The macro branch was set on placement estimates. The routed macro clocks
+# must still lead the registers by the 40 ps that hold at the macro inputs
+# needs.
+set least_lead [dict get $summary fast least_lead]
+if {$least_lead < [lindex $macro_clock_lead 0] - 10.0} {
+  error [format "macro clock lead at the fast corner is %.1f ps on the routed layout" $least_lead]
+}
 check_threshold_share $out_dir/vt_share.rpt
 report_design_area > $out_dir/area.rpt
 report_wire_length -summary > $out_dir/wire_length.rpt

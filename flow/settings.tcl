@@ -174,6 +174,10 @@ set clock_gate_min_sinks 12
 # mean at the fast corner, in ps: at least 40 for hold at the macro inputs,
 # plus 10 for routing, and not so much that the address paths lose setup.
 set macro_clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# Each macro's clock gate drives the 25 fF of the macro's clock pin, so the
+# gates of a pair take the size that, with the pair buffer, brings the lead
+# nearest the middle of the window.
+set macro_clock_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set macro_clock_lead {50 80}
 
 # TIMING REPAIR

@@ -265,15 +265,18 @@ module tpf_record
   logic [INDEX_BANKS-1:0] sweep_select_q;      // one-hot index bank
   logic [ROW_WIDTH-1:0] sweep_row_q;
   logic                 sweep_start;
+  logic                 sweep_free;
   logic [63:0]          sweep_row_data;
   logic [63:0]          sweep_merged_row;
 
-  assign sweep_start = rst_local_n
-                     & ~clear_busy_q
-                     & ~quiesce
-                     & ~bist_active
-                     & ~trig_ready_q
-                     & ~sweep_pending_q
+  assign sweep_free = rst_local_n
+                    & ~clear_busy_q
+                    & ~quiesce
+                    & ~bist_active
+                    & ~trig_ready_q
+                    & ~sweep_pending_q;
+
+  assign sweep_start = sweep_free
                      & ~(good & (trigger_bank == sweep_cursor_q[1:0]))
                      & ~(compare_valid_q & compare_select_q[sweep_cursor_q[1:0]]);
 
@@ -320,6 +323,7 @@ module tpf_record
     logic                 sweep_read;
     logic                 sweep_write;
     logic                 func_ce;
+    logic                 gate_en;
     logic                 func_we;
     logic [ROW_WIDTH-1:0] func_addr;
     logic [63:0]          func_wd;
@@ -330,6 +334,14 @@ module tpf_record
     assign sweep_write = sweep_pending_q & sweep_select_q[i];
 
     assign func_ce = clear_write | trigger_read | trigger_write | sweep_read | sweep_write;
+
+    // Clock gate enable: a trigger without its parity and kind checks, and a sweep read
+    // that a trigger or an update to the cursor's bank may still hold back.
+    assign gate_en = clear_write
+                   | (accepted & (trigger_bank == 2'(i)))
+                   | trigger_write
+                   | (sweep_free & (sweep_cursor_q[1:0] == 2'(i)))
+                   | sweep_write;
     assign func_we = clear_write | trigger_write | sweep_write;
 
     always_comb begin
@@ -353,6 +365,7 @@ module tpf_record
       .clk         (clk),
       .bist_active (bist_active),
       .func_ce     (func_ce),
+      .func_gate_en (gate_en),
       .func_we     (func_we),
       .func_addr   (func_addr),
       .func_wd     (func_wd),

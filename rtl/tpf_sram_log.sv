@@ -1,4 +1,4 @@
-// Log bank macro behind its BIST collar.
+// Log bank macro behind its BIST collar and clock gate.
 module tpf_sram_log (
   input  logic        clk,
   input  logic        bist_active,
@@ -61,13 +61,35 @@ module tpf_sram_log (
     );
   end
 
+  // CLOCK GATE
+  // The macro's clock runs only in the cycles in which the macro is read or written, by
+  // the function or by BIST: the gate opens on the chip enable that the collar gives the
+  // macro for the same edge. A cycle without an access leaves the macro as it was, its
+  // read data included, where a free clock would only make the read data unknown. The
+  // test enable is held low, so in scan shift and capture too the macro is clocked in
+  // exactly the cycles in which its chip enable is set.
+  logic gate_enable;
+  logic macro_clk;
+
+  assign gate_enable = macro_ce;
+
+  tpf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .test_en   (1'b0),
+    .gated_clk (macro_clk)
+  );
+
+  // every macro clock edge is an access
+  assert property (@(posedge clk) disable iff (bist_active !== 1'b0 && bist_active !== 1'b1) gate_enable |-> macro_ce);
+
   // MACRO
   fakeram7_256x34 u_macro (
     .rd_out  (rd_data),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wd),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -67,6 +67,46 @@ def find_register(design, name):
     return found[0]
 
 
+def macro_clock_gate(design, macro):
+    if macro not in design.instances or design.kind(macro) != "macro":
+        raise CaseError(f"{macro} is no macro")
+    driver, _, _ = design.source(design.net(macro, "clk"))
+    if driver is None or driver[0] in ("PORT", "CONST") or design.kind(driver[0]) != "clock_gate":
+        raise CaseError(f"{macro}/clk has no clock gate")
+    return driver[0]
+
+
+def net_of(text, design, source):
+    """The net of INSTANCE/PIN, or a port's or net's own name."""
+    if "/" not in source:
+        if source not in design.ports and source not in design.drivers:
+            raise CaseError(f"no port or net {source}")
+        return source
+    instance, pin = source.rsplit("/", 1)
+    if instance not in design.instances:
+        raise CaseError(f"no instance {instance}")
+    items = pin_text(text, instance, pin)
+    if len(items) != 1:
+        raise CaseError(f"{source} is {len(items)} bits wide")
+    return items[0]
+
+
+def add_inverter(text, design, cell, name, source):
+    """Inserts an inverter of the source net ahead of the module's end; returns the text and its output net."""
+    pins = design.cells.get(cell, {}).get("pins", {})
+    inputs = [pin for pin, direction in pins.items() if direction == "input"]
+    outputs = [pin for pin, direction in pins.items() if direction == "output"]
+    if len(inputs) != 1 or len(outputs) != 1 or \
+            re.sub(r"[\s()]", "", design.cells[cell]["functions"].get(outputs[0], "")) != "!" + inputs[0]:
+        raise CaseError(f"{cell} is no inverter")
+    input_pin, output_pin = inputs[0], outputs[0]
+    output = name.replace(".", "_").replace("[", "_").replace("]", "_") + "_out"
+    statement = (f"  wire {output};\n  {cell} {token(name)} (\n    .{input_pin}({join([source])}),\n"
+                 f"    .{output_pin}({output})\n  );\n")
+    end = text.rindex("endmodule")
+    return text[:end] + statement + text[end:], output
+
+
 def move_pin(text, pin, x_um):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     die = re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", text, re.M)
@@ -188,6 +228,21 @@ def main():
     read.add_argument("--macro", required=True)
     read.add_argument("--bit", type=int, required=True)
     read.add_argument("--data-pin", default="B1", help="the collar's BIST data input")
+    macro_clock = commands.add_parser("ungate-macro", help="a macro's clock pin takes the clock port instead of its gate")
+    macro_clock.add_argument("--macro", required=True)
+    macro_clock.add_argument("--clock", default="clk")
+    rewire = commands.add_parser("rewire-clock-gate",
+                                 help="a pin of a macro's clock gate takes another net, or its complement")
+    rewire.add_argument("--macro", required=True)
+    rewire.add_argument("--role", required=True, choices=("clock", "enable", "test"), help="the gate pin's role")
+    rewire.add_argument("--net-of", required=True, help="INSTANCE/PIN whose net the pin takes, or a port")
+    rewire.add_argument("--invert", action="store_true", help="through a new inverter")
+    rewire.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    selector = commands.add_parser("rewire-gate-select",
+                                   help="a data pin of the gate select ahead of a macro's clock gate takes another net")
+    selector.add_argument("--macro", required=True)
+    selector.add_argument("--pin", required=True)
+    selector.add_argument("--net-of", required=True, help="INSTANCE/PIN whose net the pin takes, or a port")
     short = commands.add_parser("cut-short", help="the file ends after its first bytes")
     short.add_argument("--bytes", type=int, required=True)
     move = commands.add_parser("move-pin", help="a DEF pin moves to the north edge")
@@ -279,6 +334,32 @@ def main():
             items[len(items) - 1 - arguments.bit] = pin_text(text, driver[0], arguments.data_pin)[0]
             text = set_pin(text, arguments.macro, arguments.pin, items)
             note = f"{arguments.macro}/{arguments.pin}[{arguments.bit}] takes {driver[0]}/{arguments.data_pin}'s net"
+
+        elif arguments.case == "ungate-macro":
+            gate = macro_clock_gate(design, arguments.macro)
+            if arguments.clock not in design.ports:
+                raise CaseError(f"no port {arguments.clock}")
+            text = set_pin(text, arguments.macro, "clk", [arguments.clock])
+            note = f"{arguments.macro}/clk takes {arguments.clock} instead of {gate}"
+
+        elif arguments.case == "rewire-clock-gate":
+            gate = macro_clock_gate(design, arguments.macro)
+            pin = design.cells[design.cell_of(gate)]["roles"][f"clock_gate_{arguments.role}_pin"]
+            source = net_of(text, design, arguments.net_of)
+            if arguments.invert:
+                text, source = add_inverter(text, design, arguments.inverter, gate + "_case_inverter", source)
+            text = set_pin(text, gate, pin, [source])
+            note = (f"{gate}/{pin} takes {'the complement of ' if arguments.invert else ''}"
+                    f"the net of {arguments.net_of}")
+
+        elif arguments.case == "rewire-gate-select":
+            gate = macro_clock_gate(design, arguments.macro)
+            enable_pin = design.cells[design.cell_of(gate)]["roles"]["clock_gate_enable_pin"]
+            driver, _, _ = design.source(design.net(gate, enable_pin))
+            if driver is None or "u_gate_select" not in driver[0]:
+                raise CaseError(f"{gate}/{enable_pin} comes from no gate select")
+            text = set_pin(text, driver[0], arguments.pin, [net_of(text, design, arguments.net_of)])
+            note = f"{driver[0]}/{arguments.pin} takes the net of {arguments.net_of}"
 
         else:
             driver, _, _ = design.source(design.net(arguments.macro, "addr_in", 0))

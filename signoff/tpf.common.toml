@@ -114,3 +114,11 @@ figure = "clock_period_of_grade"
 value = "period_ns * $grade / 1000"
 max = 1.0
 
+# POWER OF THE GRADE
+# power_mw at most 61 mW for the 800 MHz grade and 66 mW for the 900 MHz one,
+# a quarter below release 1.2.1
+[[goal]]
+figure = "power_of_grade"
+value = "power_mw / (61 + ($grade - 800) / 20)"
+max = 1.0
+
