@@ -186,12 +186,15 @@ equivalence: detail-place
 # current RTL. Where it decides nothing, both RTLs run side by side in one
 # simulation on random stimulus, the released modules renamed by a prefix,
 # and every output is compared on every cycle.
-# Release 1.0.1
-HISTORY_COMMIT ?= 215ebeb
-HISTORY_RELEASE ?= 1.0.1
+# Release 1.2.1, whose RTL with CTRL.late_hold was first committed in rtl/ at b8308db
+HISTORY_COMMIT ?= b8308db
+HISTORY_RELEASE ?= 1.2.1
 HISTORY_RTL ?= $(RTL_LIST)
 HISTORY_OUT ?= build/history
-HISTORY_PROOF ?= 1
+# The macros' clock pins pass clock gates that the released RTL does not
+# have, and the proof compares macros at their pins, so it can only find those
+# 20 pins different. The comparison is by simulation alone.
+HISTORY_PROOF ?= 0
 HISTORY_SEEDS ?= 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16
 HISTORY_BIST_SEEDS ?= 3,6,9,12,15
 HISTORY_CYCLES ?= 300000
@@ -364,7 +367,7 @@ spares-picture: $(PICTURE_DIR)/spares.png
 # The RTL is the same at every grade, so its comparison with the released RTL
 # runs with the 800 MHz grade alone.
 SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-cases \
-	power-breakdown check-power-breakdown-cases \
+	power-breakdown check-power-breakdown-cases check-metal-cases \
 	$(if $(filter 800,$(GRADE)),check-rtl-history check-rtl-history-cases)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
@@ -865,3 +868,5 @@ ci:
 	echo "wall time $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include metal.mk

@@ -532,7 +532,7 @@ module tpf_history_tb;
   task automatic configure_after_reset();
     cfg_queue.push_back(write_request(REG_DEGREE, random_degree()));
     cfg_queue.push_back(write_request(REG_STREAM_IDLE, random_idle_limit()));
-    cfg_queue.push_back(write_request(REG_CTRL, 32'd1));
+    cfg_queue.push_back(write_request(REG_CTRL, {30'd0, chance(50), 1'b1}));
     bist_polling = 1'b0;
     enable_off_left = 0;
   endtask
@@ -543,7 +543,7 @@ module tpf_history_tb;
       0, 1: cfg_queue.push_back(write_request(REG_DEGREE, random_degree()));
       2: cfg_queue.push_back(write_request(REG_STREAM_IDLE, random_idle_limit()));
       3: begin
-        cfg_queue.push_back(write_request(REG_CTRL, 32'd0));
+        cfg_queue.push_back(write_request(REG_CTRL, {30'd0, chance(50), 1'b0}));
         enable_off_left = random_range(200, 4000);
       end
       4, 5: begin
@@ -613,7 +613,7 @@ module tpf_history_tb;
     // new work
     if (enable_off_left > 0) begin
       enable_off_left--;
-      if (enable_off_left == 0) cfg_queue.push_back(write_request(REG_CTRL, 32'd1));
+      if (enable_off_left == 0) cfg_queue.push_back(write_request(REG_CTRL, {30'd0, chance(50), 1'b1}));
     end
     cfg_traffic_gap--;
     if (cfg_traffic_gap < 0) begin
