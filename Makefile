@@ -370,11 +370,14 @@ SIGNOFF_CHECKS ?= checks checks-cases check-band-cases check-views check-views-c
 	power-breakdown check-power-breakdown-cases check-metal-cases \
 	$(if $(filter 800,$(GRADE)),check-rtl-history check-rtl-history-cases)
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_CLEAN=0 keeps the stages that a build of the same flow inputs left,
+# which the content stamps redo where an input changed.
+SIGNOFF_CLEAN ?= 1
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADE := -D grade=$(GRADE) -D design=$(DESIGN_JSON)
 
 signoff:
-	$(MAKE) clean-flow
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),$(MAKE) clean-flow)
 	$(MAKE) gds routed-picture handoff
 	@status=0; \
 	signoff run signoff/tpf.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

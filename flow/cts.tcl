@@ -64,6 +64,15 @@ proc add_clock_net {name} {
   return $net
 }
 
+proc add_clock_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # CLOCK GATE COPIES
 # A stream's registers spread over most of the core width, some west of the
 # keep-out and some east of it, and the branch behind its one gate then runs
@@ -83,6 +92,19 @@ proc sink_box {sinks} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# The side of the keep-out that a register lies on. A group never spans two
+# sides, whose branches would run round the keep-out.
+proc keepout_side {x y} {
+  lassign $::keepout kx0 ky0 kx1 ky1
+  if {$x < $kx0} {
+    return west
+  }
+  if {$x > $kx1} {
+    return east
+  }
+  return [expr {$y < $ky0 ? "south" : "north"}]
 }
 
 proc split_sinks {sinks} {
@@ -130,7 +152,14 @@ foreach iterm [$clock_net getITerms] {
     lassign [[$sink getInst] getLocation] x y
     list $sink [um $x] [um $y]
   }]
-  set groups [split_sinks $sinks]
+  set sides [dict create]
+  foreach sink $sinks {
+    dict lappend sides [keepout_side [lindex $sink 1] [lindex $sink 2]] $sink
+  }
+  set groups {}
+  dict for {side part} $sides {
+    lappend groups {*}[split_sinks $part]
+  }
   set number 0
   foreach group $groups {
     lassign [sink_box $group] x0 y0 x1 y1
@@ -158,24 +187,63 @@ foreach iterm [$clock_net getITerms] {
 close $gate_report
 detailed_placement
 
+# TREE ROOTS BY SIDE
+# The keep-out stands in the middle of the core, so one tree from the port
+# reaches the registers beyond it on routes that the builder's estimates do
+# not see. The registers west and east of the keep-out's middle get a root
+# buffer each, and the builder draws a tree below each.
+set side_sinks [dict create]
+lassign $keepout kx0 ky0 kx1 ky1
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  set side [expr {[um $x] < ($kx0 + $kx1) / 2.0 ? "west" : "east"}]
+  dict lappend side_sinks $side [list $iterm [um $x] [um $y]]
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [um [$port_box xMin]]
+set root_y [expr {[um [[$block getCoreArea] yMin]] + 1.0}]
+set port_side [expr {$root_x < ($kx0 + $kx1) / 2.0 ? "west" : "east"}]
+set side_root_net [add_clock_net clknet_side_root]
+set side_buffers [list [add_clock_buffer clkbuf_side_root $clock_root_buffer $root_x $root_y $clock_net $side_root_net]]
+dict for {side sinks} $side_sinks {
+  set net [add_clock_net clknet_side_$side]
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  # Each side's root stands at the middle of its registers, the far side's
+  # south of the keep-out, so that its trunk does not cross it.
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {$side ne $port_side} {
+    set y [expr {min($y, $ky0 - 10.0)}]
+  }
+  lappend side_buffers [add_clock_buffer clkbuf_side_$side $clock_root_buffer $x $y $side_root_net $net]
+}
+
 # REGISTER TREE
 # The builder balances the branches behind the clock gates against the free
 # ones. The gates stay where they were put above, next to their registers:
 # left free, the builder draws them towards the root, away from their
 # registers.
 set clock_gates {}
-foreach iterm [$clock_net getITerms] {
+foreach iterm [concat {*}[lmap side {west east} {[$block findNet clknet_side_$side] getITerms}]] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend clock_gates [$iterm getInst]
     [$iterm getInst] setPlacementStatus FIRM
   }
 }
+foreach buffer $side_buffers {
+  $buffer setPlacementStatus FIRM
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-foreach gate $clock_gates {
+foreach gate [concat $clock_gates $side_buffers] {
   $gate setPlacementStatus PLACED
 }
 report_cts -out_file $out_dir/cts.rpt
-set register_root [[[lindex [$clock_net getITerms] 0] getInst] getName]
+set register_root clkbuf_side_root
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -187,14 +255,6 @@ estimate_parasitics -placement
 # buffer for each macro pair at the top of its pin channel, next to the
 # clock pins. The pair buffers and the two roots are then set so that the
 # macros lead the registers' mean at the fast corner by macro_clock_lead.
-proc add_clock_buffer {name master x y input output} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 proc macro_pair_key {inst} {
   set kind [expr {[[$inst getMaster] getName] eq $::log_master_name ? "log" : "index"}]
