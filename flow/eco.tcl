@@ -97,7 +97,7 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 2
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0
 
