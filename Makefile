@@ -528,7 +528,7 @@ check-views: handoff
 # and reads the functional SDC at SS beside it to keep the runs short. The
 # late input passes the margin of cfg_req_data[24] at its grade by about 10 ps.
 VIEW_LATE_INPUT_800 := 250
-VIEW_LATE_INPUT_900 := 125
+VIEW_LATE_INPUT_900 := 160
 
 check-views-cases: handoff
 	@mkdir -p $(CHECK_CASES)
