@@ -374,9 +374,11 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        With the log gates alone the workload draws about 49 mW at 800 MHz and 51 mW at
        900 MHz, under the goals of 61 and 66 mW. The specification gives the measured
        gate delay and setup, and the collar check holds the index gates to the rule chosen.
-     - Sign-off setup at SS in ``func`` at 900 MHz (not yet run, since the 900 MHz layout
-       of the change is not built). The figures come from timing the routed 800 MHz
-       layout of the change and both layouts of release 1.2.1 with their extracted wires.
+     - Sign-off setup at SS in ``func`` and ``mbist`` of release 1.3's recorded runs:
+       +32.1 ps at 900 MHz and +39.6 ps at 800 MHz over every path, the index gates'
+       enables among them (run record *Release 1.3*). The figures in the failing case come
+       from timing the first routed 800 MHz layout of the change and both layouts of
+       release 1.2.1 with their extracted wires.
    * - C-2
      - moderate
      - The specification says that the testbench's macro model enforces the use of read
@@ -408,7 +410,11 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        of 61 mW. The specification puts such survivors on the pending list.
      - An assertion in each SRAM wrapper that every rising edge of the macro clock comes
        with ``macro_ce`` set kills these mutants in the bench, so they need no pending row.
-     - The sign-off's mutants on the gated RTL (not yet run).
+     - The sign-off's mutants on the RTL of release 1.3: 29 of 30 and 18 of 20 caught. One
+       survivor, 103, lies in the enable of a log gate: the BIST side of log bank 7's
+       chip-enable collar held on, which opens that gate and the macro in the few BIST
+       cycles around the collar switch, with nothing read. It and the other two survivors
+       (10 and 98) are equivalent at the ports and on the pending list with their reasons.
    * - C-4
      - minor
      - The interface (Ports) gives ``scan_en`` as the test enable of every clock gate, and
@@ -468,8 +474,9 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        small, but it is not clock-pin power.
      - The power breakdown shows the macro clock pins apart from the rest, and the
        specification names the other changes.
-     - ``make power-breakdown`` with ``POWER_COMPARE`` on the run of release 1.2.1 (not yet
-       run on the gated netlist).
+     - ``make power-breakdown`` with ``POWER_COMPARE`` on the recorded runs of release 1.3
+       and 1.2.1: at 800 MHz the macros' Liberty power falls by 37.8 mW, 37.7 mW of it
+       internal, the clock gates add 0.04 mW and the rest moves by less than 0.3 mW.
 
 Stream band density
 -------------------

@@ -112,12 +112,13 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
 1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
-meets exactly one buffer, so an input presents one buffer input and an output is driven by
-one buffer. The buffer is a ``BUFx2`` at 192 of the 197 ports at 800 MHz (one of them the
-SLVT ``BUFx2_ASAP7_75t_SL``) and at 167 at 900 MHz (37 of them SLVT), and a larger one at
-the rest, as the sign-off timing tables of the release 1.2 runs give them. The ``clk`` pin
-meets two ``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register
-tree and of the macro branch.
+meets exactly one cell, so an input presents one cell input and an output is driven by one
+cell. The cell is a ``BUFx2`` at 188 of the 197 ports at 800 MHz (3 of them the SLVT
+``BUFx2_ASAP7_75t_SL``) and at 177 at 900 MHz (11 of them SLVT), and a larger buffer at the
+rest, as the sign-off timing tables of the release 1.3 runs give them. The one exception is
+``scan_en`` at 900 MHz, which meets an ``INVx8_ASAP7_75t_SL``. The ``clk`` pin meets two
+``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register tree and of
+the macro branch.
 
 The slice connects each interface to the unit that it faces:
 
@@ -200,7 +201,7 @@ branch.
   its own insertion delay (`Clock figures`_ gives both at SS, TT and FF), and the slice
   balances the one of the grade that it places. The slice's tree therefore reaches the
   ``clk`` pin earlier than its own registers on the links by that amount, at both corners.
-  The delay at SS is close to twice that at FF, and a slice tree that scales differently
+  The delay at SS is about 1.8 times that at FF, and a slice tree that scales differently
   between the corners turns the difference into skew at one of them.
 - Every port budget counts from that mean arrival. The constraints take as reference the
   register clock pin whose arrival is nearest the mean at the corner timed (over all
@@ -350,11 +351,12 @@ The SPEF is extracted from the final DEF as sign-off extracts it. Each SDC, read
 netlist and the SPEF of its corner, times the layout as the committed constraints do, at
 every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
 port reads better on them than in flat timing of the layout, so the slice must time the
-block's instance without derates of its own. The most pessimistic port, a ``scan_in`` hold,
-reads 3.0 ps worse at both grades (project checks of the release 1.2 runs). Each grade has
-its own views, and the two LEF abstracts are identical. The settings that a timer needs, and
-how the values in the SDCs and the models were found, are in the views' own notes
-(*Hand-off views*).
+block's instance without derates of its own. In the project checks of the release 1.3 runs
+the most pessimistic port reads 0.3 ps worse at 800 MHz (the hold of ``scan_in[2]`` at SS and
+of ``trig_data[6]`` at FF) and 2.3 ps worse at 900 MHz (the setup of ``rpt_data[7]`` at SS,
+1.9 ps at FF). Each grade has its own views, and the two LEF abstracts are identical. The
+settings that a timer needs, and how the values in the SDCs and the models were found, are in
+the views' own notes (*Hand-off views*).
 
 The figures in these notes come from the sign-off and flow reports named below, not from the
 hand-off views.
@@ -421,21 +423,43 @@ Release 1.3 builds both grades from the base layers again. For the slice:
   enable as well, and ``scan_en`` does not open it.
 - The ports behave cycle for cycle as in release 1.2.1 (*Uturuncu-TPF memory BIST and
   scan*, RTL against the release).
+- The LEF abstract, the outline and the pins of both grades are those of release 1.2.1,
+  byte for byte. The Liberty views, the SDCs, the scan chain files and the spare lists are
+  renewed from the new layouts (*Hand-off views*).
 
 Power on the workload at SS, for one copy and for the 32 copies of the chip:
 
-POWER_FIGURES
+=======  ===========  ===========  ===========  ===========
+Release  800 MHz      800 MHz x32  900 MHz      900 MHz x32
+=======  ===========  ===========  ===========  ===========
+1.3      43.96 mW     1,406.6 mW   45.77 mW     1,464.6 mW
+1.2.1    81.98 mW     2,623.3 mW   88.32 mW     2,826.1 mW
+=======  ===========  ===========  ===========  ===========
+
+The saving is in the macros, whose typical Liberty views charge energy at the clock pin on
+every edge, whether the macro is accessed or not. With the gates their Liberty power falls
+from 45.9 to 8.1 mW at 800 MHz and from 51.2 to 8.7 mW at 900 MHz. The specification's
+macro figure (1.2 mW for each 256x34 and 2.0 mW for each 256x64 macro, 27.2 mW in all) is
+unchanged by the gates, since sign-off adds it per macro as given, so it is now the larger
+part of the macros' power (`Power and drop`_).
 
 Figures of the present layout
 -----------------------------
 
-These are the figures of the two layouts of release 1.2, both built from commit 5372c20 by
-``make signoff GRADE=800`` and ``make signoff GRADE=900`` in clean clones (run record
-*Release 1.2*). Each run built its grade's layout, wrote the routed layout to
-``build/800/flow/final`` or ``build/900/flow/final``, and then ran the whole sign-off
-(``tpf-800`` and ``tpf-900``), which ended in SIGNOFF PASS at both grades. A figure comes
-from that run's sign-off report unless its row names a flow report, which is then the one in
-the ``final`` folder of its grade. Power and drop come from the same runs.
+These are the figures of the two layouts of release 1.3, both built from commit 6f4b1f3,
+whose flow and sources are those of 2081f90, in one clean clone by ``make signoff
+GRADE=800`` and ``make signoff GRADE=900`` (run record *Release 1.3*). Each run built its
+grade's layout, wrote the routed layout to ``build/800/flow/final`` or
+``build/900/flow/final``, and then ran the whole sign-off (``tpf-800`` and ``tpf-900``).
+
+- The 900 MHz run ended in SIGNOFF PASS.
+- The 800 MHz run ended in SIGNOFF FAIL, so the 800 MHz layout that these figures describe
+  is not signed off. Its ``electrical`` check failed on one pin, the input of ``rebuffer1930``, whose slew is
+  321.2 ps at SS in every mode against the limit of 320 ps. Every other check of that run
+  passed, and its figures below come from the same run.
+
+A figure comes from that run's sign-off report unless its row names a flow report, which is
+then the one in the ``final`` folder of its grade. Power and drop come from the same runs.
 
 Clock figures
 ^^^^^^^^^^^^^
@@ -443,27 +467,28 @@ Clock figures
 =========================================  ==============  ==============  ==========================
 Figure                                     800 MHz         900 MHz         Source
 =========================================  ==============  ==============  ==========================
-mean clock arrival at the registers, SS    332.6           346.4           sign-off, clock arrival
-mean clock arrival at the registers, TT    235.9           245.6           sign-off, clock arrival
-mean clock arrival at the registers, FF    181.7           189.1           sign-off, clock arrival
-register arrival range, SS                 319.8 to 379.1  334.4 to 365.8  flow, ``clock.rpt``
-register arrival range, FF                 170.0 to 213.8  178.4 to 200.0  flow, ``clock.rpt``
-port registers from the mean, SS           13.9            12.7            sign-off, port skew
-port registers from the mean, TT           10.1            8.4             sign-off, port skew
-port registers from the mean, FF           8.0             9.5             sign-off, port skew
-clock skew, worst corner                   59.3 (SS)       29.7 (SS)       sign-off
-clock slew at TT, worst clock pin          28.5            31.0            sign-off, limit 60
-macro clock pin arrival, SS                203.0 to 245.4  206.0 to 250.3  flow, ``clock.rpt``
-macro clock pin arrival, FF                112.6 to 124.1  115.2 to 124.8  flow, ``clock.rpt``
-macro lead on the register mean, SS        88.7 to 131.0   95.5 to 139.8   flow, ``clock.rpt``
-macro lead on the register mean, FF        57.7 to 69.2    63.5 to 73.0    flow, ``clock.rpt``
+mean clock arrival at the registers, SS    362.3           363.2           sign-off, clock arrival
+mean clock arrival at the registers, TT    261.7           261.8           sign-off, clock arrival
+mean clock arrival at the registers, FF    204.8           204.4           sign-off, clock arrival
+register arrival range, SS                 353.5 to 381.0  347.1 to 387.1  flow, ``clock.rpt``
+register arrival range, FF                 191.7 to 217.7  190.1 to 225.7  flow, ``clock.rpt``
+port registers from the mean, SS           7.2             20.2            sign-off, port skew
+port registers from the mean, TT           4.6             19.9            sign-off, port skew
+port registers from the mean, FF           5.8             19.3            sign-off, port skew
+clock skew, worst corner                   28.2 (FF)       40.5 (SS)       sign-off
+clock slew at TT, worst clock pin          25.9            25.3            sign-off, limit 60
+macro clock pin arrival, SS                244.6 to 270.9  234.2 to 266.1  flow, ``clock.rpt``
+macro clock pin arrival, FF                139.8 to 145.3  134.9 to 142.3  flow, ``clock.rpt``
+macro lead on the register mean, SS        91.9 to 118.1   98.0 to 129.9   flow, ``clock.rpt``
+macro lead on the register mean, FF        59.0 to 64.5    62.1 to 69.5    flow, ``clock.rpt``
 =========================================  ==============  ==============  ==========================
 
-Arrivals are in ps, midway between early and late. Both grades have 8,670 registers, and
-the tree also clocks the 120 spare flip-flops, so the register figures cover 8,790 clock
+Arrivals are in ps, midway between early and late. Both grades have 8,671 registers, and
+the tree also clocks the 120 spare flip-flops, so the register figures cover 8,791 clock
 pins. The sign-off counts 196 port registers at both grades, and holds them to 62.5 ps and
 55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
-arrivals over the three corners. Every macro clock pin leads the register mean by more than
+arrivals over the three corners. The macro arrivals are those at the macros' clock pins,
+behind their clock gates, and every macro clock pin leads the register mean by more than
 the 40 ps at FF that `Clock`_ asks for.
 
 Timing
@@ -482,20 +507,21 @@ figures as ``func`` at both grades.
      - 900 MHz
    * - setup, SS
      - ``func``, ``mbist``
-     - +52.1 ps, stream 1's ``request_bank_q`` to stream 20's ``request_bank_q``
-     - +35.7 ps, log bank 1's ``upper_q`` to the same bank's ``eligible_q``
+     - +39.6 ps, stream 9's ``degree_q`` to the same stream's ``request_bank_q``
+     - +32.1 ps, the degree unit's ``report_useless`` to the stream controller's
+       ``lowest_set_q``
    * - hold, FF
      - ``func``, ``mbist``
-     - +13.0 ps, scan path from filter entry 21's ``address_q`` to filter entry 29's
-     - +12.4 ps, scan path within stream 7's ``useful_q``
+     - +13.7 ps, scan path from ``scan_in[11]`` to log bank 13's ``port_wd_q``
+     - +10.0 ps, ``trig_data[17]`` to the record unit's ``trig_data_q``
    * - setup, SS
      - ``shift``
-     - +6,574 ps, log bank 8's ``upper_q`` to ``scan_out[4]``
-     - +6,646 ps, log bank 1's ``upper_q`` to ``scan_out[3]``
+     - +6,564 ps, log bank 1's ``port_wd_q`` to ``scan_out[4]``
+     - +6,590 ps, log bank 6's ``upper_q`` to ``scan_out[0]``
    * - hold, FF
      - ``shift``
-     - +13.0 ps, as in ``func``
-     - +12.4 ps, as in ``func``
+     - +13.7 ps, as in ``func``
+     - +10.0 ps, as in ``func``
 
 Port slack
 ^^^^^^^^^^
@@ -514,67 +540,67 @@ budgets and are not the slice's to spend.
      - Hold, FF, 800 MHz
      - Hold, FF, 900 MHz
    * - ``trig_valid``, ``trig_data`` (in)
-     - +482.2 ps
-     - +356.3 ps
-     - +30.1 ps
-     - +18.8 ps
+     - +455.5 ps
+     - +358.7 ps
+     - +34.1 ps
+     - +10.0 ps
    * - ``trig_ready`` (out)
-     - +539.5 ps
-     - +375.8 ps
-     - +88.2 ps
-     - +101.3 ps
+     - +543.0 ps
+     - +357.1 ps
+     - +85.9 ps
+     - +107.4 ps
    * - ``rpt_valid``, ``rpt_data`` (in)
-     - +424.9 ps
-     - +208.8 ps
-     - +36.5 ps
-     - +20.3 ps
+     - +400.3 ps
+     - +197.4 ps
+     - +34.8 ps
+     - +15.9 ps
    * - ``pf_credit`` (in)
-     - +301.3 ps
-     - +175.8 ps
-     - +43.4 ps
-     - +37.1 ps
+     - +323.4 ps
+     - +201.0 ps
+     - +26.7 ps
+     - +25.2 ps
    * - ``pf_rst_n``, ``rst_n`` (in)
-     - +306.6 ps
-     - +187.8 ps
-     - +37.5 ps
-     - +27.3 ps
+     - +286.8 ps
+     - +220.1 ps
+     - +39.1 ps
+     - +12.4 ps
    * - ``pf_valid``, ``pf_data`` (out)
-     - +340.6 ps
-     - +189.1 ps
-     - +54.4 ps
-     - +67.0 ps
+     - +310.8 ps
+     - +166.1 ps
+     - +66.8 ps
+     - +85.7 ps
    * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)
-     - +224.6 ps
-     - +96.9 ps
-     - +36.8 ps
-     - +18.5 ps
+     - +216.6 ps
+     - +124.2 ps
+     - +17.8 ps
+     - +10.3 ps
    * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
-     - +339.8 ps
-     - +148.8 ps
-     - +59.7 ps
-     - +72.9 ps
+     - +321.0 ps
+     - +112.6 ps
+     - +67.1 ps
+     - +72.1 ps
    * - ``scan_in`` (in), in ``func``
-     - +254.3 ps
-     - +148.2 ps
-     - +24.2 ps
-     - +21.2 ps
+     - +221.0 ps
+     - +160.1 ps
+     - +13.7 ps
+     - +10.7 ps
    * - ``scan_out`` (out), in ``func``
-     - +198.8 ps
-     - +132.0 ps
-     - +72.2 ps
-     - +76.2 ps
+     - +189.2 ps
+     - +75.7 ps
+     - +73.2 ps
+     - +88.7 ps
    * - ``scan_in`` (in), in ``shift``
-     - +6,629 ps
-     - +6,662 ps
-     - +24.2 ps
-     - +21.2 ps
+     - +6,596 ps
+     - +6,674 ps
+     - +13.7 ps
+     - +10.7 ps
    * - ``scan_out`` (out), in ``shift``
-     - +6,574 ps
-     - +6,646 ps
-     - +72.2 ps
-     - +76.2 ps
+     - +6,564 ps
+     - +6,590 ps
+     - +73.2 ps
+     - +88.7 ps
 
-We read these from the sign-off's timing tables of the release 1.2 runs, which give the
+We read these from the sign-off's timing tables of the release 1.3 runs, which give the
 worst path to every endpoint with its start, for each mode at each corner (SS for setup, FF
 for hold). A short script assigned each row to the input port that starts its path or the
 output port that ends it, grouped the ports by interface and kept the worst slack of each
@@ -588,42 +614,45 @@ Power and drop
 =====================================  ============================  ============================
 Figure                                 800 MHz                       900 MHz
 =====================================  ============================  ============================
-power on the workload, SS              82.0 mW (about 130 mA at      88.3 mW (about 140 mA at
+power on the workload, SS              44.0 mW (about 70 mA at       45.8 mW (about 73 mA at
                                        0.63 V)                       0.63 V)
-in the 20 macros                       73.1 mW                       78.4 mW
+in the 20 macros                       35.3 mW                       35.9 mW
 in the macros, specification's figure  27.2 mW                       27.2 mW
-in the macros, typical Liberty views   45.9 mW                       51.2 mW
-in the standard cells                  8.9 mW (clock 3.0,            9.9 mW (clock 3.1,
+in the macros, typical Liberty views   8.1 mW                        8.7 mW
+in the standard cells                  8.7 mW (clock 3.0,            9.8 mW (clock 3.2,
                                        sequential 3.6,               sequential 4.0,
-                                       combinational 2.4 mW)         combinational 2.8 mW)
-leakage, SS, cells and macros          3.6 mW (standard cells 1.1)   3.8 mW (standard cells 1.2)
-static drop, VDD                       1.31% (8.27 mV) at            1.70% (10.73 mV) at
-                                       (107.082, 114.21) um          (105.597, 114.21) um
-static drop, VSS                       1.60% (10.09 mV) at           1.68% (10.60 mV) at
-                                       (194.13, 17.28) um            (74.817, 159.84) um
+                                       combinational 2.1 mW)         combinational 2.6 mW)
+leakage, SS, cells and macros          3.4 mW (standard cells 0.8)   3.7 mW (standard cells 1.1)
+static drop, VDD                       1.20% (7.55 mV) at            1.17% (7.39 mV) at
+                                       (50.274, 125.01) um           (121.338, 125.55) um
+static drop, VSS                       1.30% (8.18 mV) at            1.24% (7.81 mV) at
+                                       (50.274, 124.74) um           (74.358, 129.6) um
 workload run                           8,371 ns at 1.25 ns           7,447 ns at 1.112 ns
 =====================================  ============================  ============================
 
 The power comes from the bench's workload run at the clock of the grade, and the drop from
-the same activity fed at the 81 points of each net at the bump sites of `Power`_. At
-800 MHz both worst points lie at clock buffers, the VDD point in the north half of the block
-and the VSS point near its south edge. At 900 MHz they lie at an inverter and at a log bank
-register, both in the north half. The Liberty row of the macros and the standard cells'
-share of leakage are sums over the sign-off's power table of each instance.
+the same activity fed at the 81 points of each net at the bump sites of `Power`_. Every
+worst point lies at a clock buffer 7 to 12 um north of the keep-out's north edge. At
+800 MHz both rails have their worst point at the same buffer, west of the keep-out, and at
+900 MHz the VDD point lies east of the keep-out and the VSS point within its width. The
+Liberty row of the macros and the standard cells' share of leakage are sums over the
+sign-off's power table of each instance.
 
 The macros' power in the sign-off is what their typical Liberty views give plus the
 specification's figure, 1.2 mW for each fakeram7_256x34 and 2.0 mW for each fakeram_256x64,
-27.2 mW in all. The sign-off adds that figure as given at both grades and does not scale it
-with the clock. If the macros' own power scales with the clock from 800 MHz, it is 9/8 of
-that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the 900 MHz run took. We scaled each
-rail's drop of that run by (P + 3.4) / P, with P = 88.31 mW the run's total power:
+27.2 mW in all. The macro clock gates lower only the Liberty part. The sign-off adds the
+specification's figure per macro as given, at both grades and whether the macro's clock
+runs or not, and does not scale it with the clock. If the macros' own power scales with the
+clock from 800 MHz, it is 9/8 of that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the
+900 MHz run took. We scaled each rail's drop of that run by (P + 3.4) / P, with
+P = 45.77 mW the run's total power:
 
 =====================  ====================  ========================================
 Figure, 900 MHz        Sign-off              With the macros' 27.2 mW scaled by 9/8
 =====================  ====================  ========================================
-total power            88.3 mW               91.7 mW (about 146 mA at 0.63 V)
-static drop, VDD       1.70% (10.73 mV)      1.77% (11.15 mV)
-static drop, VSS       1.68% (10.60 mV)      1.75% (11.01 mV)
+total power            45.8 mW               49.2 mW (about 78 mA at 0.63 V)
+static drop, VDD       1.17% (7.39 mV)       1.26% (7.94 mV)
+static drop, VSS       1.24% (7.81 mV)       1.33% (8.39 mV)
 =====================  ====================  ========================================
 
 These scaled figures assume that the drop scales with the block's total current, and no
@@ -634,39 +663,56 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- Both recorded sign-off runs of release 1.2 (run record *Release 1.2*) ended in SIGNOFF
-  PASS, each with 29 checks passed and the frozen, antenna, levels, faults and record checks
-  not applicable.
-- The project's own checks that the same runs made afterwards passed at both grades, and
-  every planted-fault case of them failed as it must, so ``make signoff`` ended without
-  error at both. The view check judges each port's functional budget on the SS model timed
-  under the hand-off SDC; the least margin is +155.4 ps at 800 MHz (``scan_out[4]``) and
-  +90.4 ps at 900 MHz (``scan_out[3]``), and no margin reads better than flat timing.
-  ``scan_en`` is constant in every mode, so its budget is not judged.
-- The comparison with the RTL of release 1.0.1, which only the 800 MHz target runs, passed
-  by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds) after
-  the equivalence checker gave no answer. The ports' behaviour is therefore shown by
-  simulation and not proven.
-- The mutant score is 29 of 30 caught (85% needed) and 20 of 20 in the control logic (70%
-  needed), the same at both grades. The survivor, bit 1 of stream 14's degree inverted in
-  the issue arbiter's comparison with round count 4, is equivalent to the RTL, since that
-  comparison reads only bit 2; the sign-off's proof runs out of time on it, and it stands
-  on the pending list.
+- The recorded sign-off run of release 1.3 at 900 MHz (run record *Release 1.3*) ended in
+  SIGNOFF PASS with 29 checks passed. The one at 800 MHz ended in SIGNOFF FAIL with 28
+  checks passed, because ``electrical`` found one pin over the slew limit, the input of
+  ``rebuffer1930`` at 321.2 ps against 320 ps at SS, in ``func``, ``mbist`` and ``shift``
+  alike. The pin is an inverter input at the end of a repair chain, whose driver, an
+  ``INVx1``, drives about 95 um of wire round the keep-out's north edge on M6 and M7. The
+  frozen, antenna, levels, faults and record checks were not applicable at either grade.
+- The project's own checks that the same runs made afterwards passed at both grades. At
+  800 MHz every planted-fault case of them failed as it must. At 900 MHz the view check's
+  case ``late_input`` passed where it must fail, so ``make signoff GRADE=900`` ended with an
+  error, and the view check's cases after it did not run. That case raised the late outside
+  delay of ``cfg_req_data[24]`` by 125 ps, which no longer breaks the port's budget, since
+  the port now has +150.1 ps of margin at that grade. With the raise at 160 ps, the view
+  check's 11 cases, run again on the same build, all failed as they must.
+- The view check judges each port's functional budget on the SS model timed under the
+  hand-off SDC. The least margin is +139.5 ps at 800 MHz (``scan_out[4]``) and +29.5 ps at
+  900 MHz (``scan_out[0]``), and no margin reads better than flat timing. ``scan_en`` is
+  constant in every mode, so its budget is not judged.
+- The comparison with the RTL of release 1.2.1, which only the 800 MHz target runs, passed
+  by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds). The
+  equivalence checker was not run on it, since it compares the macros at their pins and the
+  20 gated clock pins differ. The ports' behaviour is therefore shown by simulation and not
+  proven.
+- The mutant score is 29 of 30 caught (85% needed) and 18 of 20 in the control logic (70%
+  needed), the same at both grades, and one more mutant of each draw was proved equivalent.
+  Three mutants survive, and they stand on the pending list with their reasons.
+
+  - Bit 1 of stream 14's degree inverted in the issue arbiter's comparison with round count
+    4 is equivalent to the RTL, but the sign-off's proof runs out of time on it.
+  - The BIST side of log bank 7's chip-enable collar held at 0 only adds unread BIST reads
+    of one macro, which changes power alone.
+  - Bit 3 of stream 12's useless count inverted on its hold path only toggles a bit that
+    nothing reads while the stream is not valid, and the allocation that makes the stream
+    valid again clears the count first.
 - The SRAMs have typical views only. Every path through a macro is timed with a 10% derate
   on its delays and on its setup and hold times (55 ps instead of 50), and its figures are
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (119.3 pF of wire at 800 MHz and 128.5 pF at 900 MHz). The corners differ only in the
+  (119.1 pF of wire at 800 MHz and 125.2 pF at 900 MHz). The corners differ only in the
   cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 14 rules that
-  stock blocks break too (71,344 at 800 MHz and 70,901 at 900 MHz) were not judged.
+- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 15 rules that
+  stock blocks break too (69,861 at 800 MHz and 71,193 at 900 MHz) were not judged.
 - Power and drop are estimates. Whether the specification's macro figure and the Liberty
   views describe the same access energy, which would make the macros' power high, was not
-  established, and neither was the clock at which the specification's figure holds. The
+  established, and neither was the clock at which the specification's figure holds. With
+  the macro clock gates that figure is 27.2 of the macros' 35.3 mW at 800 MHz. The
   activity comes from a run without cell delays, so glitch power is left out, and each
   macro's current enters the drop at one point. Current density was not judged, since the
   kit has no current limits.
@@ -674,6 +720,7 @@ Caveats
 - Equivalence compared the netlist with ``scan_en`` held at 0, and the scan outputs were
   left out. The scan shift simulation and the missing ATPG are covered in the test
   document.
-- ``scan_en`` is constant in every signed-off mode, so its change between shift and capture
-  is not timed. The layout's own constraints leave it live with its 625 ps budget at the
-  grade's period, so its buffer tree gets setup and hold repair with the functional paths.
+- ``scan_en`` is constant in every mode that sign-off times, so its change between shift and
+  capture is not timed. The layout's own constraints leave it live with its 625 ps budget at
+  the grade's period, so its buffer tree gets setup and hold repair with the functional
+  paths.

@@ -158,12 +158,20 @@ Clocking and modes
 There is one clock. Each stream's state is behind its own clock gate, and the filter
 entries are written through clock gates. The gates' test enable is ``scan_en``.
 
-A stream's registers spread over most of the core width, on both sides of the keep-out.
+A stream's registers spread over most of the core width, on all sides of the keep-out.
 Before the tree is built, the layout flow therefore copies each gate once for every group
-of its registers that lies on one side of the keep-out within a 60 um half perimeter (12
-registers at least), and places the copy beside its group. The copies share the gate's
-enable and test enable, so a stream still has one enable, and each branch behind a gate
-stays short and clear of the keep-out.
+of its registers that lies on one side of the keep-out (west, east, south or north of it)
+within a 60 um half perimeter (12 registers at least, unless a side holds fewer), and
+places the copy beside its group. The copies share the gate's enable and test enable, so
+a stream still has one enable, and each branch behind a gate stays short and clear of the
+keep-out. A copy could hold registers north and south of the keep-out before, and in a
+first layout of release 1.3 at 900 MHz the two far registers of one such copy of stream 5
+arrived 113 ps after the registers' mean at global route. The register tree also has two roots, one for the registers on each side of
+the keep-out's middle, each standing at the middle of its registers, so that neither
+tree's trunk runs round the keep-out.
+
+Each SRAM macro's clock passes a clock gate of its own in its wrapper (Power, SRAM clock
+gates). The gates stand at the macros' clock pins and hang on the macro branch below.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +193,9 @@ The BIST-active bit is the output of one register in the BIST controller that dr
 about 1,000 collar selects. It has no case analysis in ``func``, so the select tree and the
 BIST paths are timed at the functional period there too.
 
-The macro clock pins are taken off the register tree and given a branch of their own, at
-least 40 ps ahead of the registers' mean arrival at the fast corner. With the port
+The macro clock gates are taken off the register tree and given a branch of their own, so
+that the macro clock pins arrive at least 40 ps ahead of the registers' mean arrival at the
+fast corner. With the port
 register's clock-to-output and the collar gate, that covers the 63 ps of hold at a macro
 input (50 ps plus 10% derate plus 8 ps of uncertainty). The cost falls on the short
 port-register paths. The pin channels keep room for two hold buffers on every macro input

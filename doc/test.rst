@@ -176,7 +176,7 @@ rests on March C- alone.
 Scan chains
 -----------
 
-Every functional flip-flop of the block, 8,210 in the present netlist, is a scan
+Every functional flip-flop of the block, 8,671 in the present netlist, is a scan
 flip-flop on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps every
 register to a flip-flop that has a scan twin, and the flow swaps each for its twin under the
 same name, so no flip-flop is left out. Off the chains are:
@@ -231,8 +231,8 @@ synchronizer's first stage. Where the walk puts one there, the last other regist
 chain is moved to its end instead. Detailed placement and repair then move the flip-flops
 a little, and the chains keep their order.
 
-``scan_en`` reaches the enable of all 8,210 flip-flops and the test enable of the 168 clock
-gates through a buffer tree that the electrical repair builds from the port's input buffer.
+``scan_en`` reaches the enable of all 8,671 flip-flops and the test enable of the register
+clock gates through a buffer tree that the electrical repair builds from the port's input buffer.
 Shift runs at up to 100 MHz. The ``shift`` constraints give the scan ports 3 ns at each end
 of the 10 ns cycle, and the functional constraints time the same paths at the grade's
 functional period as well (1.25 ns or 1.111 ns).
@@ -608,15 +608,22 @@ to 11,047.
 Mutants
 ^^^^^^^
 
-The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic. The
-bench catches 29 of the 30 and all 20 of the control logic (85% and 70% needed). Release
+The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic. On
+the RTL of release 1.3 the bench catches 29 of the 30 and 18 of the 20 of the control logic
+(85% and 70% needed). The survivors are number 10 (below), number 98, bit 3 of stream 12's
+useless count inverted while the stream is not valid, which nothing reads and the next
+allocation clears, and number 103, the BIST side of log bank 7's chip-enable collar held
+on, which only adds unread BIST reads in the cycles around the collar switch. All three
+are equivalent at the ports and listed on the pending list with their reasons. On the RTL
+of release 1.2.1 the bench caught 29 of 30 and all 20 of the control logic. Release
 1.0.1 caught 30 of 30, and release 1.1, on the bench held from before its RTL changes, 27 of
 30 and 18 of 20. The figures come from ``signoff run signoff/tpf.toml --only mutants`` on
 the merged bench (run record *Release 1.1.1*), and the first run to fail each mutant is
 named below.
 
 Five mutants of the release 1.1 draw survived the bench of that release, which was held
-fixed then. The draw is the same in this release, since the RTL is unchanged.
+fixed then. The draw of releases 1.1.1 to 1.2.1 was the same, since their RTL did not
+change; the table gives the outcome on the merged bench.
 
 ====  ==============================================  ======================================
 No.   Change                                          Outcome
