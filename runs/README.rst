@@ -49,6 +49,14 @@ release-1.2.1.rst           change, 900 MHz,      +35.7, sign-off      0        
                             first sign-off
 release-1.2.1.rst           release, 800 MHz      +52.1, sign-off      0         +13.0, sign-off     0            0           9,380 um2, 59%
 release-1.2.1.rst           release, 900 MHz      +35.7, sign-off      0         +12.4, sign-off     0            0           9,386 um2, 59%
+release-1.3.rst             global route, 800     +48.5                0         +13.1               0            not routed  not kept
+                            MHz, gated macros
+release-1.3.rst             global route, 900     -67.1                -709.8    +13.5               0            not routed  not kept
+                            MHz, gated macros
+release-1.3.rst             release, 800 MHz,     +39.6, sign-off      0         +13.7, sign-off     0            0           9,399 um2, 59%
+                            6f4b1f3 (one slew
+                            pin over)
+release-1.3.rst             release, 900 MHz      +32.1, sign-off      0         +10.0, sign-off     0            0           9,425 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free
