@@ -107,19 +107,15 @@ proc keepout_side {x y} {
   return [expr {$y < $ky0 ? "south" : "north"}]
 }
 
+# Split one side's registers at the median of the longer edge of their box
+# until each group spans no more than clock_gate_span.
 proc split_sinks {sinks} {
-  global keepout clock_gate_span clock_gate_min_sinks
+  global clock_gate_span clock_gate_min_sinks
   lassign [sink_box $sinks] x0 y0 x1 y1
-  lassign $keepout kx0 ky0 kx1 ky1
-  set keepout_middle [expr {($kx0 + $kx1) / 2.0}]
-  set beside [expr {$y0 < $ky1 && $y1 > $ky0 && $x0 < $keepout_middle && $x1 > $keepout_middle}]
   if {[llength $sinks] < 2 * $clock_gate_min_sinks} {
     return [list $sinks]
   }
-  if {$beside} {
-    set axis 1
-    set cut $keepout_middle
-  } elseif {$x1 - $x0 + $y1 - $y0 > $clock_gate_span} {
+  if {$x1 - $x0 + $y1 - $y0 > $clock_gate_span} {
     set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set cut [lindex $sorted [expr {[llength $sorted] / 2}] $axis]
