@@ -198,7 +198,7 @@ HISTORY_PROOF ?= 0
 HISTORY_SEEDS ?= 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16
 HISTORY_BIST_SEEDS ?= 3,6,9,12,15
 HISTORY_CYCLES ?= 300000
-HISTORY_BENCH := tests/history/tpf_history_tb.sv
+HISTORY_BENCH := tests/history/tpf_read_timing.sv tests/history/tpf_history_tb.sv
 CHECK_HISTORY = $(PYTHON) scripts/check_rtl_history.py
 
 .PHONY: check-rtl-history check-rtl-history-cases
@@ -209,7 +209,7 @@ check-rtl-history:
 	@rm -rf $(HISTORY_OUT)
 	@mkdir -p $(HISTORY_OUT)/synth
 	@$(CHECK_HISTORY) prepare --release $(HISTORY_RELEASE) --commit $(HISTORY_COMMIT) --rtl $(HISTORY_RTL) \
-	  --prefix released_ $(addprefix --model ,$(CHECK_MACRO_MODELS) $(CELL_MODELS)) --bench $(HISTORY_BENCH) \
+	  --prefix released_ $(addprefix --model ,$(CHECK_MACRO_MODELS) $(CELL_MODELS)) $(addprefix --bench ,$(HISTORY_BENCH)) \
 	  --out $(HISTORY_OUT)
 	@if [ "$(HISTORY_PROOF)" != 1 ]; then \
 	  echo off > $(HISTORY_OUT)/proof.status; \
@@ -228,9 +228,12 @@ check-rtl-history:
 # The check must fail on each case of tests/cases/history, an edit of one
 # file in a copy of the current RTL, and name the port that differs. The
 # first case runs the whole check. The second, a credit given back a cycle
-# late, shows only under traffic, so it runs the simulation alone.
+# late, shows only under traffic, so it runs the simulation alone. The last
+# two take a log bank's and an index bank's read data an edge late, which the
+# read-timing checker must stop before any port differs.
 HISTORY_CASES := build/history_cases
 HISTORY_CASE_REASON := differs from release $(HISTORY_RELEASE) at the ports: (pf_valid at cycle|the equivalence checker)
+HISTORY_LATE_REASON := SRAM read data taken late: seed [0-9]+: macro [0-9]+
 history_case_args = HISTORY_RTL=$(HISTORY_CASES)/$(1)/rtl/files.f HISTORY_OUT=$(HISTORY_CASES)/$(1)/check
 
 define history_case
@@ -245,8 +248,12 @@ check-rtl-history-cases:
 	@mkdir -p $(CHECK_CASES)
 	$(call history_case,one_cycle,tpf_filter.sv)
 	$(call history_case,late_credit,tpf_issue.sv)
+	$(call history_case,late_grant,tpf_log.sv)
+	$(call history_case,late_sweep,tpf_record.sv)
 	$(call expect_failure,check-rtl-history,history_one_cycle,$(call history_case_args,one_cycle),$(HISTORY_CASE_REASON))
 	$(call expect_failure,check-rtl-history,history_late_credit,$(call history_case_args,late_credit) HISTORY_PROOF=0,$(HISTORY_CASE_REASON))
+	$(call expect_failure,check-rtl-history,history_late_grant,$(call history_case_args,late_grant) HISTORY_PROOF=0,$(HISTORY_LATE_REASON) \(log bank\))
+	$(call expect_failure,check-rtl-history,history_late_sweep,$(call history_case_args,late_sweep) HISTORY_PROOF=0,$(HISTORY_LATE_REASON) \(index bank\))
 
 # BENCH CASES OF CTRL.late_hold
 # The bench must fail on the RTL without the bit, which answers a write of

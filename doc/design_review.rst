@@ -398,9 +398,16 @@ SRAM clock gates) by a reviewer who had no part in the plan.
      - ``make check-rtl-history`` against release 1.2.1, whose macros still see idle
        edges, finds no difference in 4.8 million cycles over 16 seeds on the gated RTL.
        Assertions of this form (the consumer's stage implies ``$past`` of the read) were
-       written and failed in every bench run at the first age sweep, about 330 ns in,
-       although the RTL takes the data at the edge after its read, so they were taken out
-       again and the rule rests on the comparison alone. This stays open.
+       written in the RTL and failed in every bench run at the first age sweep, about
+       330 ns in, on the same RTL that passes the checker below, so they were taken out
+       again; the cause of those failures was not found. The rule is now held by a
+       read-timing checker that the comparison's simulation binds to the current RTL
+       (test notes, RTL against the release): it keeps a registered read bit for each
+       macro (gate open, chip enable set, write enable low at the edge) and stops the run
+       when a delayed grant, the compare stage's or the sweep's bit with its select, or a
+       BIST check bit finds no read at the edge before. It passes over the 4.8 million
+       cycles and 16 seeds (13 MBIST runs) and stops both planted cases, a log bank's and an
+       index bank's read data taken an edge late. The locked bench is unchanged.
    * - C-3
      - minor
      - A mutant that ties a wrapper's gate enable or test enable to 1 keeps that macro's

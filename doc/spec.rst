@@ -910,7 +910,10 @@ data unknown, and the design takes read data only at the edge after its read. Th
 therefore stay cycle for cycle those of release 1.2.1. With the gate shut, the last word
 read stays on ``rd_out``, so the testbench's macro model no longer makes late-used read
 data unknown. The comparison with release 1.2.1 at the ports (``make check-rtl-history``),
-whose macros still see every edge, holds the rule instead.
+whose macros still see every edge, holds the rule instead, and a read-timing checker in
+that comparison's simulation holds every consumer of read data (the log banks' delayed
+grants, the compare stage, the age sweep and the BIST comparators) to a read of its macro
+at the edge before (test notes, RTL against the release).
 
 - Enable timing. The gate samples its enable at its own clock pin, which at SS is 68 to
   110 ps ahead of the macro's (the gate's delay into the 25 fF clock pin), and its setup is

@@ -328,6 +328,17 @@ line names the one that did.
   with its cycle, port and both values. A bit that the release leaves unknown is not
   judged, because datapath registers have no reset.
 
+The simulation also binds a read-timing checker (``tests/history/tpf_read_timing.sv``) to
+the current RTL's top module. With the macro clocks gated, a macro keeps its last read word
+while it is idle, so a consumer that took read data an edge late would still see the right
+word in most cycles, and the testbench's macro model no longer makes such data unknown.
+The checker keeps one registered bit for each of the 20 macros, set when the macro's gate
+was open at an edge with its chip enable set and its write enable low. Each consumer of
+read data, a log bank's delayed grant to a stream that is not cancelled, the compare
+stage's valid bit and the sweep's pending bit with their bank selects, and the BIST
+comparators' check bits, must find that bit set for its macro; otherwise the run stops
+with the macro and the time, and the check fails with ``SRAM read data taken late``.
+
 Against release 1.2.1 the check runs the simulation alone (``HISTORY_PROOF=0``, the
 default). Release 1.3 gates the clock of every SRAM macro in its wrapper (specification,
 Power, SRAM clock gates), which the released RTL does not, and the checker compares the
@@ -386,14 +397,15 @@ simulation alone:
    * - ``make check-rtl-history``, RTL of release 1.3 against release 1.2.1
      - no difference in 4,800,000 cycles over 16 seeds, with 1,169,605 triggers, 894,326
        prefetches, 291,664 allocations, 303,846 confirmations, 14,457 configuration
-       responses and 13 finished MBIST runs
+       responses and 13 finished MBIST runs; with the read-timing checker bound, the same
+       counts and no late read
      - 2 min
 
 The counts are those of the ports, so they come out the same on both RTLs of a row. Against
 release 1.2.1 the stimulus also writes ``CTRL.late_hold``, so the last row's counts differ
 from those of the rows against release 1.0.1.
 
-We also tried the check once on a restructure that keeps the behaviour, an edit of the
+The check was also run once on a restructure that keeps the behaviour, an edit of the
 working tree that was then taken back: the issue arbiter read the zero test of the credit
 counter from a register of its own, computed from the counter's next value. The checker
 gave no answer (exit 2 after 938 s, no relation found between the registers), and the
@@ -401,11 +413,12 @@ simulation found no difference in its 4,800,000 cycles, so the check passed by r
 stimulus in 16 minutes. A restructure of the kind planned for the faster speed grade should
 therefore be expected to fall to the simulation.
 
-``make check-rtl-history-cases`` runs the check on two edits of a copy of the RTL, kept in
-``tests/cases/history``. It passes only if the check fails on each, either because the
-simulation names ``pf_valid`` or because the checker finds a difference. With the proof off
-by default, both cases now fall to the simulation. The results below were taken against
-release 1.0.1:
+``make check-rtl-history-cases`` runs the check on four edits of a copy of the RTL, kept in
+``tests/cases/history``. It passes only if the check fails on each, the first two because
+the simulation names ``pf_valid`` or the checker finds a difference, the last two because
+the read-timing checker stops the run. With the proof off by default, every case falls to
+the simulation. The results of the first two below were taken against release 1.0.1, those
+of the last two against release 1.2.1:
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +436,15 @@ release 1.0.1:
      - a dropped candidate's credit given back one cycle late
      - Run by simulation alone, since it shows only under traffic. ``pf_valid`` differed at
        cycle 387 of seed 1, and each of the 16 seeds found it, the last at cycle 20,589.
+   * - ``late_grant``
+     - a log bank's delayed grant waits one more stage, so each stream takes the bank's
+       read word an edge late
+     - The read-timing checker stopped seed 1 at 379 ns (log bank 1), before any port
+       differed.
+   * - ``late_sweep``
+     - the age sweep's pending bit waits one more stage, so the sweep merges an index
+       bank's read word an edge late
+     - The read-timing checker stopped seed 1 at 339 ns (index bank 0, macro 16).
 
 With the checker on in the first case, the whole case run took about 16 minutes, most of it
 the checker's.
@@ -433,7 +455,8 @@ What the check leaves out:
   not a proof. The simulation covers each reset alone and in pairs. A proof, where one is
   run, starts from all three resets asserted together.
 - The macros are compared only through the ports. That each macro's clock gate opens on
-  that macro's own chip enable is held by the collar check.
+  that macro's own chip enable is held by the collar check. The read-timing checker holds
+  the consumers of read data, under the same random stimulus, not by proof.
 - A bit that the release leaves unknown is not compared, so a restructure may drive a value
   there, for example ``pf_data`` before the first request.
 - ``scan_en`` is held at 0 in both methods, so shift is not compared.

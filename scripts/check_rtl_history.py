@@ -16,6 +16,7 @@ DEFINITION = re.compile(r"^\s*(module|package|interface)\s+(?:automatic\s+|stati
 DIFFERENCE = re.compile(r"^DIFFERENCE cycle (\d+) port (\S+) release (\S+) current (\S+)", re.M)
 COUNT = re.compile(r"^COUNT (\w+) (\d+)$", re.M)
 DONE = re.compile(r"^HISTORY DONE seed (\d+) cycles (\d+)$", re.M)
+READ_TIMING = re.compile(r"^READ TIMING: (.*)$", re.M)
 
 # Least that each seed's workload must reach, or the comparison says too little.
 FLOORS = {
@@ -49,6 +50,10 @@ class CheckError(Exception):
 
 
 class Difference(CheckError):
+    pass
+
+
+class ReadTiming(CheckError):
     pass
 
 
@@ -114,7 +119,7 @@ def prepare(arguments):
     with open(os.path.join(out, "released_sources.txt"), "w") as handle:
         handle.write("\n".join(os.path.abspath(name) for name in released_files) + "\n")
     simulation.write_file_list(os.path.join(out, "bench.f"),
-                               arguments.model + prefixed + current_files + [arguments.bench])
+                               arguments.model + prefixed + current_files + arguments.bench)
     print(f"release {full[:12]}: {len(released_files)} files, {len(names)} modules and packages renamed "
           f"with the prefix {arguments.prefix}")
 
@@ -136,6 +141,9 @@ def judge_seed(result, cycles):
     if "error" in result:
         raise CheckError(f"seed {seed}: {result['error']}")
     text = result["text"]
+    late = READ_TIMING.search(text)
+    if late:
+        raise ReadTiming(f"seed {seed}: {late.group(1)}, see {result['log']}")
     difference = DIFFERENCE.search(text)
     if difference:
         cycle, port, released, current = difference.groups()
@@ -223,7 +231,7 @@ def main():
     step.add_argument("--rtl", required=True, help="file list of the current RTL")
     step.add_argument("--prefix", required=True, help="prefix of the released modules")
     step.add_argument("--model", action="append", default=[], help="macro or cell model (repeat)")
-    step.add_argument("--bench", required=True)
+    step.add_argument("--bench", action="append", required=True, help="bench file (repeat)")
     step.add_argument("--out", required=True)
     step = commands.add_parser("judge", help="read the proof's exit code and simulate where it decided nothing")
     step.add_argument("--release", required=True, help="release name for the verdict")
@@ -244,6 +252,9 @@ def main():
             print(judge(arguments))
     except Difference as error:
         print(f"FAIL  RTL differs from release {arguments.release} at the ports: {error}")
+        sys.exit(1)
+    except ReadTiming as error:
+        print(f"FAIL  SRAM read data taken late: {error}")
         sys.exit(1)
     except (CheckError, simulation.SimulationError, OSError) as error:
         print(f"FAIL  RTL against release {arguments.release}: {error}")
