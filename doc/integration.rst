@@ -446,17 +446,13 @@ part of the macros' power (`Power and drop`_).
 Figures of the present layout
 -----------------------------
 
-These are the figures of the two layouts of release 1.3, both built from commit 6f4b1f3,
-whose flow and sources are those of 2081f90, in one clean clone by ``make signoff
-GRADE=800`` and ``make signoff GRADE=900`` (run record *Release 1.3*). Each run built its
-grade's layout, wrote the routed layout to ``build/800/flow/final`` or
-``build/900/flow/final``, and then ran the whole sign-off (``tpf-800`` and ``tpf-900``).
-
-- The 900 MHz run ended in SIGNOFF PASS.
-- The 800 MHz run ended in SIGNOFF FAIL, so the 800 MHz layout that these figures describe
-  is not signed off. Its ``electrical`` check failed on one pin, the input of ``rebuffer1930``, whose slew is
-  321.2 ps at SS in every mode against the limit of 320 ps. Every other check of that run
-  passed, and its figures below come from the same run.
+These are the figures of the two layouts of release 1.3, built from commit 8a88f35 in clean
+clones by ``make signoff GRADE=800`` and ``make signoff GRADE=900`` (run record *Release
+1.3*). Each run built its grade's layout, wrote the routed layout to
+``build/800/flow/final`` or ``build/900/flow/final``, and then ran the whole sign-off
+(``tpf-800`` and ``tpf-900``). Both ended in SIGNOFF PASS. The figures were first read from
+the runs of 6f4b1f3, whose 900 MHz layout is the same and whose 800 MHz layout differs by
+one inverter sized up. Every figure below reads the same in the runs of 8a88f35.
 
 A figure comes from that run's sign-off report unless its row names a flow report, which is
 then the one in the ``final`` folder of its grade. Power and drop come from the same runs.
@@ -663,32 +659,32 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- The recorded sign-off run of release 1.3 at 900 MHz (run record *Release 1.3*) ended in
-  SIGNOFF PASS with 29 checks passed. The one at 800 MHz ended in SIGNOFF FAIL with 28
-  checks passed, because ``electrical`` found one pin over the slew limit, the input of
-  ``rebuffer1930`` at 321.2 ps against 320 ps at SS, in ``func``, ``mbist`` and ``shift``
-  alike. The pin is an inverter input at the end of a repair chain, whose driver, an
-  ``INVx1``, drives about 95 um of wire round the keep-out's north edge on M6 and M7. The
-  frozen, antenna, levels, faults and record checks were not applicable at either grade.
-- The project's own checks that the same runs made afterwards passed at both grades. At
-  800 MHz every planted-fault case of them failed as it must. At 900 MHz the view check's
-  case ``late_input`` passed where it must fail, so ``make signoff GRADE=900`` ended with an
-  error, and the view check's cases after it did not run. That case raised the late outside
-  delay of ``cfg_req_data[24]`` by 125 ps, which no longer breaks the port's budget, since
-  the port now has +150.1 ps of margin at that grade. With the raise at 160 ps, the view
-  check's 11 cases, run again on the same build, all failed as they must.
+- The recorded sign-off runs of release 1.3 (run record *Release 1.3*) ended in SIGNOFF
+  PASS with 29 checks passed at both grades. The frozen, antenna, levels, faults and record
+  checks were not applicable. The earlier 800 MHz run of 6f4b1f3 failed ``electrical`` on
+  one pin, the input of ``rebuffer1930`` at 321.2 ps against 320 ps at SS, at the end of an
+  ``INVx1`` driving about 95 um of wire round the keep-out's north edge; the ECO now sizes
+  that driver to ``INVx2``.
+- The project's own checks that the same runs made afterwards passed at both grades, and
+  every planted-fault case of them failed as it must. The view check's case ``late_input``
+  raises the late outside delay of ``cfg_req_data[24]`` by 250 ps at 800 MHz and 160 ps at
+  900 MHz, where the port has +239.9 and +150.1 ps of margin.
 - The view check judges each port's functional budget on the SS model timed under the
   hand-off SDC. The least margin is +139.5 ps at 800 MHz (``scan_out[4]``) and +29.5 ps at
   900 MHz (``scan_out[0]``), and no margin reads better than flat timing. ``scan_en`` is
   constant in every mode, so its budget is not judged.
 - The comparison with the RTL of release 1.2.1, which only the 800 MHz target runs, passed
   by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds). The
+  read-timing checker, which joined the comparison after those runs (3bb38bd), found no
+  SRAM read data taken late under the same stimulus. The
   equivalence checker was not run on it, since it compares the macros at their pins and the
   20 gated clock pins differ. The ports' behaviour is therefore shown by simulation and not
   proven.
-- The mutant score is 29 of 30 caught (85% needed) and 18 of 20 in the control logic (70%
-  needed), the same at both grades, and one more mutant of each draw was proved equivalent.
-  Three mutants survive, and they stand on the pending list with their reasons.
+- The mutant score is 29 of 30 caught (85% needed) and 19 of 20 in the control logic (70%
+  needed), the same at both grades, with the mutants that sign-off's proof showed
+  equivalent left out (one of the whole draw, two of the control draw). Three mutants are
+  equivalent at the ports by reasoning, and they stand on the pending list with their
+  reasons; sign-off's proof settled one of them (98) within its time limit in these runs.
 
   - Bit 1 of stream 14's degree inverted in the issue arbiter's comparison with round count
     4 is equivalent to the RTL, but the sign-off's proof runs out of time on it.

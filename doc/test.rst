@@ -631,9 +631,12 @@ to 11,047.
 Mutants
 ^^^^^^^
 
-The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic. On
-the RTL of release 1.3 the bench catches 29 of the 30 and 18 of the 20 of the control logic
-(85% and 70% needed). The survivors are number 10 (below), number 98, bit 3 of stream 12's
+The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic, and
+leaves out of the count a mutant that its own proof shows equivalent. On the RTL of release
+1.3 the bench catches 29 of the 30 and 19 of the 20 of the control logic in the recorded
+runs of 8a88f35 at both grades (85% and 70% needed), where the proof settled number 98 as
+equivalent. In the runs of 6f4b1f3 the proof ran out of time on 98, and the control logic
+read 18 of 20. The survivors are number 10 (below), number 98, bit 3 of stream 12's
 useless count inverted while the stream is not valid, which nothing reads and the next
 allocation clears, and number 103, the BIST side of log bank 7's chip-enable collar held
 on, which only adds unread BIST reads in the cycles around the collar switch. All three

@@ -56,6 +56,8 @@ release-1.3.rst             global route, 900     -67.1                -709.8   
 release-1.3.rst             release, 800 MHz,     +39.6, sign-off      0         +13.7, sign-off     0            0           9,399 um2, 59%
                             6f4b1f3 (one slew
                             pin over)
+release-1.3.rst             release, 800 MHz,     +39.6, sign-off      0         +13.7, sign-off     0            0           9,399 um2, 59%
+                            8a88f35
 release-1.3.rst             release, 900 MHz      +32.1, sign-off      0         +10.0, sign-off     0            0           9,425 um2, 59%
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 

@@ -11,51 +11,82 @@ release 1.2.1, byte for byte.
 Commands and verdicts
 ---------------------
 
-Both grades were built and signed off from commit 6f4b1f3 in one clean clone, with
-``build/`` a link to an empty folder under ``/var/cache``. Its flow and sources are those of
-2081f90. The clone first built both layouts and their views from 2081f90 (``make gds
-handoff GRADE=N THREADS=4 ROUTE_THREADS=7``), the views were committed as 6f4b1f3, and
-the clone was brought forward to it; ``make signoff`` then cleaned the flow and built both
-grades again, and the views that it built equal the committed ones (``rebuilt``, 11 of 11).
+Both grades were signed off from commit 8a88f35, each in a clean clone of its own with
+``build/`` a link to an empty folder under ``/var/cache``, and the two builds ran side by
+side on the 15 cores. ``make signoff`` cleaned the flow, built the grade from the sources
+to GDS with its views, and ran the whole sign-off and the project's checks. The views that
+it built equal the committed ones (``rebuilt``, 11 of 11).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Command, on 6f4b1f3
+   * - Command, on 8a88f35
      - 800 MHz grade
      - 900 MHz grade
    * - ``make signoff GRADE=N SIGNOFF_ARGS=--record THREADS=4 ROUTE_THREADS=7
-       SIGNOFF_JOBS=4``
-     - SIGNOFF FAIL, 28 passed: ``electrical`` failed on one pin, ``rebuffer1930/A``, whose
-       slew is 321.2 ps against the limit of 320 ps at SS in every mode. Frozen, antenna,
-       levels, faults and record not applicable. Every project check passed, every planted case failed as it must, and the comparison with the RTL of release 1.2.1 passed; exit 2 after 126 minutes
-     - SIGNOFF PASS, 29 passed, the same five not applicable. Every project check passed, but the planted view case ``late_input`` passed the view check (below), so the target ended with exit 2 after 125 minutes
+       SIGNOFF_JOBS=J``, J = 6 at 800 MHz and 4 at 900 MHz
+     - SIGNOFF PASS, 29 passed. Frozen, antenna, levels, faults and record not
+       applicable. Every project check passed, every planted case failed as it must, and
+       the comparison with the RTL of release 1.2.1 passed; exit 0 after 118 minutes
+     - SIGNOFF PASS, 29 passed, the same five not applicable. Every project check passed
+       and every planted case failed as it must; exit 0 after 151 minutes
    * - ``signoff run signoff/tpf.toml -D grade=N -D design=D --release --out
        build/signoff/release-N -j 6`` on the same build
-     - not run, since the grade fails ``electrical``
-     - SIGNOFF PASS, 30 passed (the record compared, 25 of 25 figures), frozen, antenna, levels and faults not applicable; exit 0 after 94 minutes
+     - SIGNOFF PASS, 30 passed (the record compared, 25 of 25 figures), frozen, antenna,
+       levels and faults not applicable; exit 0 after 88 minutes
+     - SIGNOFF PASS, 30 passed (the record compared, 25 of 25 figures), the same four not
+       applicable; exit 0 after 89 minutes
 
-Both builds ran side by side on the 15 cores. The recorded runs wrote their figures to
-``runs/signoff.csv``, which this release commits. The test command, ``.ci/run`` (``make
-ci``), ran in a clean clone of a92d587, whose RTL, bench and CI steps are those of
-6f4b1f3, with an empty ``HOME``: 9 passed, 0 failed, in 23 minutes.
+The recorded runs wrote their figures to ``runs/signoff.csv``, which this release commits.
+At 900 MHz they equal those of the earlier run of 6f4b1f3 (below), whose layout is the same
+but for the GDS's time stamps, so those rows did not change. At 800 MHz setup moved by
+0.01 ps, power by 0.2 uW and the wire length by 88 um, from the one resized inverter. The
+test command, ``.ci/run`` (``make ci``), ran in a clean clone of 8a88f35 with an empty
+``HOME``, beside the two builds: 9 passed, 0 failed, in 33 minutes. It ran again in a
+clean clone of 3bb38bd, the last commit that changes a script or a check, with an empty
+``HOME``, beside the two release runs: 9 passed, 0 failed, in 30 minutes.
 
-The pin that fails at 800 MHz is the input of an inverter at the end of a repair chain
+Two commits follow 8a88f35 with effect on a build. 6d5bcae drops a branch of the clock tree
+stage that could no longer be taken (a cut at the keep-out's middle for gate groups that
+straddle it, since the groups are now formed per side of the keep-out), and ``make cts
+GRADE=800`` and ``GRADE=900`` at four threads then wrote the same database as the builds
+above, byte for byte. 3bb38bd adds the read-timing checker to ``make check-rtl-history``
+(test notes, RTL against the release), a project check that reads the RTL alone. ``make check-rtl-history THREADS=4`` on
+its tree found no late read and no difference at the ports in 4,800,000 cycles over 16
+seeds, and ``make check-rtl-history-cases`` failed on each of its four cases as it must.
+
+In both recorded runs of 8a88f35, sign-off's own proof found mutant 98 equivalent within its
+time limit, so the control logic reads 19 of 20 caught (95%). In the runs of 6f4b1f3 the
+proof ran out of time on it and it counted as a survivor (18 of 20). It stays on the pending
+list with its reason.
+
+Earlier runs of this release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit 6f4b1f3 was built and run in one clean clone first. Its flow and sources are those of
+2081f90. The clone built both layouts and their views from 2081f90 (``make gds handoff
+GRADE=N THREADS=4 ROUTE_THREADS=7``), the views were committed as 6f4b1f3, and ``make
+signoff`` then built both grades again.
+
+- 800 MHz: SIGNOFF FAIL, 28 passed, ``electrical`` failed on one pin, ``rebuffer1930/A``,
+  whose slew is 321.2 ps against the limit of 320 ps at SS in every mode. Every project
+  check passed; exit 2 after 126 minutes.
+- 900 MHz: SIGNOFF PASS, 29 passed. Every project check passed, but the planted view case
+  ``late_input`` passed the view check (below), so the target ended with exit 2 after 125
+  minutes. ``signoff run --release`` on the same build ended in SIGNOFF PASS, 30 passed
+  with the record compared (25 of 25 figures), exit 0 after 94 minutes.
+
+The pin that failed at 800 MHz is the input of an inverter at the end of a repair chain
 whose other inverter, an ``INVx1`` with SLVT, drives about 95 um of wire from west of the
 keep-out over its north edge (M6 and M7) to its east side. The ECO rounds repair slew on the
 router's extracted wires and left this net, which sign-off's own extraction reads 1.2 ps
 over the limit. Commit 71afdcc gives the ECO's slew repair a 2% margin. On the 800 MHz
 layout it then sizes that driver to ``INVx2`` and changes nothing else, and on the 900 MHz
-layout both ECO rounds write the same DEF as before, byte for byte, so the 900 MHz runs above
-stand for 71afdcc too. The 800 MHz views took the one resized cell (71afdcc), and a second
-clean clone of 71afdcc ran ``make signoff GRADE=800 SIGNOFF_ARGS=--record THREADS=4
-ROUTE_THREADS=7 SIGNOFF_JOBS=6``: it passed 22 checks before it was stopped after about 75 minutes at the landing of this
-release: lock, rebuilt (the committed views equal the built ones), placement, size, design,
-structure, grid, crossings, lvs, equiv, rtl, ``electrical`` (19 of 19, the pin mended),
-parasitics, slack (54 of 54), corners, macros, coverage, routing, bench, power, ir, gatesim,
-drc and mutants. Clocks, sdc, constrained, exceptions, goals and record had not reported,
-and the project's checks had not started, so the grade is not signed off on 71afdcc.
+layout both ECO rounds write the same DEF as before, byte for byte. The 800 MHz views took
+the one resized cell (71afdcc). A clean-clone run of 71afdcc at 800 MHz passed the 22
+checks that had reported when it was stopped after about 75 minutes to land the earlier
+record of this release; 8a88f35's run above is the complete one.
 
 The planted view case ``late_input`` raises the outside delay of ``cfg_req_data[24]`` by a
 fixed amount, set to fail that port's budget by about 10 ps. Release 1.3's 900 MHz layout
@@ -63,7 +94,8 @@ gives the port +150.1 ps of margin, where release 1.2's gave +113.5 ps, so the 1
 the case passed the view check, rightly, and the case list failed. Commit bece09e raises
 the amount to 160 ps, and ``make check-views-cases GRADE=900 VIEW_LATE_INPUT_900=160`` on
 the same build then failed on every case as it must (``late_input`` by 9.9 ps). At 800 MHz
-the margin is +239.9 ps and the case's 250 ps fails it by 10.1 ps.
+the margin is +239.9 ps and the case's 250 ps fails it by 10.1 ps. In the 900 MHz run of
+8a88f35 every view case failed as it must.
 
 What changed and why
 --------------------
@@ -145,9 +177,9 @@ Before and after
 ----------------
 
 Release 1.2.1's figures are from its recorded runs (commit 3a8cf05), release 1.3's from the
-recorded runs above. Setup is at SS and hold at FF; ``mbist`` reads as ``func`` in both
-releases. The 800 MHz run of release 1.3 failed ``electrical`` (above), and every figure of
-the table comes from that same run.
+recorded runs of 8a88f35 above. Setup is at SS and hold at FF; ``mbist`` reads as ``func`` in
+both releases. The project's clock report and checks (the register, macro lead, SLVT and
+band lines) are those of the same builds.
 
 =====================================  ===============  ===============  ===============  ===============
 Figure                                 800 MHz, 1.2.1   800 MHz, 1.3     900 MHz, 1.2.1   900 MHz, 1.3
@@ -173,7 +205,7 @@ Clock gates (ICG cells)                181              243              194    
 SLVT share (own check)                 16.4%            13.1%            18.5%            17.4%
 Static drop, VDD and VSS               1.31%, 1.60%     1.20%, 1.30%     1.70%, 1.68%     1.17%, 1.24%
 Densest band bin (own check)           63.0%            62.4%            60.8%            63.6%
-Wire length (mm)                       692.4            704.4            734.6            732.1
+Wire length (mm)                       692.4            704.3            734.6            732.1
 Routing violations, DRC markers        0, 0             0, 0             0, 0             0, 0
 =====================================  ===============  ===============  ===============  ===============
 
@@ -197,22 +229,19 @@ in every mode, and no fix spent setup for it.
 What was not run or is open
 ---------------------------
 
-- The 800 MHz grade is not signed off: the recorded run of 6f4b1f3 failed ``electrical`` on
-  one pin, and the run of 71afdcc, which repairs it, passed every check that reported (22, ``electrical`` among them) but was stopped before clocks, sdc, constrained, exceptions, goals, record and the project checks had run. Its ``signoff run
-  --release`` was not run.
-- ``make signoff GRADE=900`` was not run again after bece09e, which changes only the amount
-  of the one planted view case; the view cases were run again alone on the same build.
-- The test command ran on a92d587. The later commits change the clock tree stage, the ECO
-  stage, the views, the view case amount, the pending list and the notes, none of which
-  the CI steps read but through the flow up to detailed placement, which they leave as it
-  was; it was not run again on the final commit.
+- ``make signoff`` was not run on the commits after 8a88f35. Of them, 6d5bcae was shown to
+  leave the clock tree stage's database unchanged byte for byte at both grades, and the
+  read-timing checker of 3bb38bd was run alone, with its cases; the rest change notes and
+  records.
 - The register skew at 900 MHz rose from 29.7 to 40.5 ps, and the least output budget
   margin there fell from +90.4 ps (``scan_out[3]``) to +29.5 ps (``scan_out[0]``), both met.
-- Read data used later than the edge after its read is no longer made unknown by the
-  testbench's macro model; the assertions written for it failed on a correct RTL and were
-  taken out (design review, C-2).
-- Three mutants survive, all equivalent at the ports (pending list).
-- The routed picture in the README is the 800 MHz layout of 6f4b1f3, which differs from
-  71afdcc's by the one resized inverter.
+- With the macro clocks gated, the testbench's macro model no longer makes read data
+  unknown when it is used later than the edge after its read. Assertions of the rule in the
+  RTL failed on a correct RTL and were taken out; the cause of those failures was not found.
+  The rule is now held by the read-timing checker of ``make check-rtl-history``, under
+  random stimulus and not by proof (design review, C-2). The locked bench is unchanged.
+- Three mutants are listed on the pending list (10, 98 and 103), all equivalent at the
+  ports; in the runs of 8a88f35 sign-off's proof settled 98 as equivalent and 10 and 103
+  counted as survivors.
 - The saving rests on the workload's access rates (4.4% of the cycles for a log bank, 45%
   for an index bank). A workload that reads the log in every cycle saves less.

@@ -40,7 +40,7 @@ out its commit and running the commands of its record.
        at that commit rebuilds release 1.2 of the grade and makes the change).
      - ``runs/release-1.2.1.rst``
    * - 1.3
-     - 6f4b1f3 (900 MHz), 71afdcc (800 MHz)
+     - 8a88f35
      - ``CTRL.late_hold`` in the base layers, SRAM clock gates, register tree with two
-       roots; 900 MHz signed off, 800 MHz open (run record).
+       roots; power 43.96 and 45.77 mW against 81.98 and 88.32 mW.
      - ``runs/release-1.3.rst``

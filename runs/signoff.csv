@@ -28,7 +28,7 @@ tpf-800,bench_single_stream_issue_per_kcycle,500
 tpf-800,bench_single_stream_trigger_per_kcycle,500
 tpf-800,bench_trigger_accept_per_kcycle,500
 tpf-800,bench_wrap_triggers,12400
-tpf-800,cell_area_um2,9399.33
+tpf-800,cell_area_um2,9399.35
 tpf-800,clock_period_of_grade,1
 tpf-800,core_area_um2,33620.1
 tpf-800,die_area_um2,35237.2
@@ -37,12 +37,12 @@ tpf-800,excepted_endpoints,0
 tpf-800,exceptions,4
 tpf-800,hold_slack_ns,0.013718
 tpf-800,period_ns,1.25
-tpf-800,power_mw,43.9575
-tpf-800,power_of_grade,0.720614
-tpf-800,setup_slack_ns,0.039629
+tpf-800,power_mw,43.9573
+tpf-800,power_of_grade,0.720612
+tpf-800,setup_slack_ns,0.039639
 tpf-800,synth_cells,56831
 tpf-800,timed_endpoints,56025
-tpf-800,wire_length_um,704408
+tpf-800,wire_length_um,704320
 tpf-900,bench_credits_outstanding_peak,3
 tpf-900,bench_first_prefetch_cycles,9
 tpf-900,bench_mbist_cycles,5135
