@@ -13,14 +13,14 @@ module tpf_read_timing (
 );
   import tpf_pkg::*;
 
-  localparam int STREAMS = $bits(u_log.cancel);
+  localparam int MACROS = LOG_BANKS + INDEX_BANKS;
 
-  // a read at the last edge, one bit per macro: 16 log banks, then 4 index banks
-  logic [19:0] read_q = '0;
-  logic [19:0] read_now;
-  logic [19:0] used;
+  // a read at the last edge, one bit per macro: log banks, then index banks
+  logic [MACROS-1:0] read_q = '0;
+  logic [MACROS-1:0] read_now;
+  logic [MACROS-1:0] used;
 
-  for (genvar b = 0; b < 16; b++) begin : g_log
+  for (genvar b = 0; b < LOG_BANKS; b++) begin : g_log
     assign read_now[b] = (u_log.g_bank[b].u_sram.gate_enable === 1'b1)
                          && (u_log.g_bank[b].u_sram.macro_ce === 1'b1)
                          && (u_log.g_bank[b].u_sram.macro_we === 1'b0);
@@ -29,20 +29,20 @@ module tpf_read_timing (
                      || (u_mbist.check_q[b / 2] === 1'b1);
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_index
-    assign read_now[16 + i] = (u_record.g_bank[i].u_sram.gate_enable === 1'b1)
+  for (genvar i = 0; i < INDEX_BANKS; i++) begin : g_index
+    assign read_now[LOG_BANKS + i] = (u_record.g_bank[i].u_sram.gate_enable === 1'b1)
                               && (u_record.g_bank[i].u_sram.macro_ce === 1'b1)
                               && (u_record.g_bank[i].u_sram.macro_we === 1'b0);
-    assign used[16 + i] = ((u_record.compare_valid_q === 1'b1) && (u_record.compare_select_q[i] === 1'b1))
+    assign used[LOG_BANKS + i] = ((u_record.compare_valid_q === 1'b1) && (u_record.compare_select_q[i] === 1'b1))
                           || ((u_record.sweep_pending_q === 1'b1) && (u_record.sweep_select_q[i] === 1'b1))
                           || (u_mbist.check_q[LOG_PAIRS + i / 2] === 1'b1);
   end
 
   always @(posedge clk) begin
-    for (int m = 0; m < 20; m++) begin
+    for (int m = 0; m < MACROS; m++) begin
       if (used[m] && !read_q[m]) begin
         $display("READ TIMING: macro %0d (%s) read data taken at %0t without a read at the edge before",
-                 m, m < 16 ? "log bank" : "index bank", $time);
+                 m, m < LOG_BANKS ? "log bank" : "index bank", $time);
         $fatal(1, "read timing");
       end
     end
