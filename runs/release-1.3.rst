@@ -61,6 +61,19 @@ time limit, so the control logic reads 19 of 20 caught (95%). In the runs of 6f4
 proof ran out of time on it and it counted as a survivor (18 of 20). It stays on the pending
 list with its reason.
 
+Lines of the release runs' output (``signoff run ... --release``, 800 MHz; the 900 MHz
+run printed the same lines but for their times)::
+
+   PASS  electrical   19 of 19 items passed, 2860 s
+   PASS  slack        54 of 54 items passed, 2865 s
+   PASS  power        3 of 3 items passed, 2882 s
+   PASS  ir           2 of 2 items passed, 3137 s
+   PASS  mutants      2 of 2 items passed, 4459 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS tpf-800: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tpf-900: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Earlier runs of this release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
