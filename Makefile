@@ -189,6 +189,11 @@ equivalence: detail-place
 # Release 1.2.1, whose RTL with CTRL.late_hold was first committed in rtl/ at b8308db
 HISTORY_COMMIT ?= b8308db
 HISTORY_RELEASE ?= 1.2.1
+# Release 1.4 repairs the age sweep, the budget give-back and the victim after an
+# idle free, which changes the ports in those cases. The released RTL takes the
+# same repairs (the RTL part of that change), so that every other difference
+# still shows.
+HISTORY_PATCH ?= tests/history/repairs.diff
 HISTORY_RTL ?= $(RTL_LIST)
 HISTORY_OUT ?= build/history
 # The macros' clock pins pass clock gates that the released RTL does not
@@ -209,6 +214,7 @@ check-rtl-history:
 	@rm -rf $(HISTORY_OUT)
 	@mkdir -p $(HISTORY_OUT)/synth
 	@$(CHECK_HISTORY) prepare --release $(HISTORY_RELEASE) --commit $(HISTORY_COMMIT) --rtl $(HISTORY_RTL) \
+	  $(addprefix --patch ,$(HISTORY_PATCH)) \
 	  --prefix released_ $(addprefix --model ,$(CHECK_MACRO_MODELS) $(CELL_MODELS)) $(addprefix --bench ,$(HISTORY_BENCH)) \
 	  --out $(HISTORY_OUT)
 	@if [ "$(HISTORY_PROOF)" != 1 ]; then \

@@ -178,12 +178,13 @@ module tpf_issue
 
   // BUDGET RETURN
   // A candidate that is not sent gives its budget unit back to its stream, unless the
-  // stream was allocated anew meanwhile.
+  // stream was allocated anew at the edge that loaded the candidate or at the next one.
+  // An allocation at the edge of the return itself takes precedence in the stream.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       budget_return <= '0;
     end else if (issue_valid_q && engine_run && (filter_match || !link_run)) begin
-      budget_return <= (STREAM_COUNT'(1) << issue_stream_q) & ~cancel;
+      budget_return <= (STREAM_COUNT'(1) << issue_stream_q) & ~cancel & ~allocate;
     end else begin
       budget_return <= '0;
     end

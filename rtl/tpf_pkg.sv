@@ -15,6 +15,7 @@ package tpf_pkg;
   localparam int MAX_STREAMS = 32;
   localparam int FILTER_ENTRIES = 32;
   localparam int CREDITS = 8;
+  localparam int SWEEP_DEBT_LIMIT = 64;
 
   // FIELD CODES
   localparam logic [1:0] KIND_PREFETCH_HIT = 2'b01;

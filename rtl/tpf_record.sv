@@ -119,6 +119,8 @@ module tpf_record
 
   assign clear_write = clear_busy_q & rst_local_n & ~bist_active;
 
+  logic sweep_claim;
+
   // READY
   // A trigger is only seen one cycle after its handshake, so ready is never high in two
   // cycles in a row. The index bank of a trigger is busy for its read and its write.
@@ -126,7 +128,7 @@ module tpf_record
     if (!rst_local_n) begin
       trig_ready_q <= 1'b0;
     end else begin
-      trig_ready_q <= ~trig_ready_q & rst_sample_n & ~clear_busy_q & ~restart & ~quiesce & ~bist_active;
+      trig_ready_q <= ~trig_ready_q & rst_sample_n & ~clear_busy_q & ~restart & ~quiesce & ~bist_active & ~sweep_claim;
     end
   end
 
@@ -261,6 +263,8 @@ module tpf_record
   // A sweep read is issued only in a cycle with trig_ready low, so no trigger can read in
   // the next cycle, when the sweep writes the row back.
   logic [9:0]           sweep_cursor_q;
+  logic [6:0]           sweep_debt_q;
+  logic [7:0]           sweep_debt_added;
   logic                 sweep_pending_q;
   logic [INDEX_BANKS-1:0] sweep_select_q;      // one-hot index bank
   logic [ROW_WIDTH-1:0] sweep_row_q;
@@ -289,6 +293,24 @@ module tpf_record
       if (sweep_start) begin
         sweep_cursor_q <= sweep_cursor_q + 1'b1;
       end
+    end
+  end
+
+  // SWEEP DEBT
+  // A bank that takes every trigger is never idle, so the sweep owes one unit per good
+  // trigger and pays three per row. At the debt limit trig_ready stays low until a row
+  // starts, which keeps a full sweep within 3,072 + 65 good triggers, short of the 4,096
+  // between a way going stale and its pointer looking fresh again.
+  assign sweep_debt_added = {1'b0, sweep_debt_q} + {7'd0, good};
+  assign sweep_claim = (sweep_debt_q >= 7'(SWEEP_DEBT_LIMIT)) & ~sweep_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || restart) begin
+      sweep_debt_q <= '0;
+    end else if (sweep_start) begin
+      sweep_debt_q <= (sweep_debt_added > 8'd3) ? 7'(sweep_debt_added - 8'd3) : 7'd0;
+    end else begin
+      sweep_debt_q <= 7'(sweep_debt_added);
     end
   end
 
@@ -382,6 +404,9 @@ module tpf_record
 
   // BUSY
   assign busy = accepted | compare_valid_q | lookup_valid | (|append_bank_q) | sweep_pending_q | clear_busy_q;
+
+  // the sweep debt stays within a trigger of its limit
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) sweep_debt_q <= 7'(SWEEP_DEBT_LIMIT + 1));
 
   // a trigger never follows another in the next cycle
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) trig_ready_q |=> !trig_ready_q);

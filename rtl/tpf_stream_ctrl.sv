@@ -171,10 +171,12 @@ module tpf_stream_ctrl
 
   // VICTIM
   // The lowest free stream, else the oldest of the streams with the lowest degree. It is
-  // registered every cycle, and triggers come two cycles apart, so it is never stale. The
-  // streams with the lowest degree are registered beside it, from the degrees that the
-  // streams hold after the edge. Both outcomes of the late allocate are formed, the
-  // victim taking the initial degree in one.
+  // registered every cycle, and triggers come at least two cycles apart. An idle stream is
+  // freed in the cycle after its last count, so it counts as free in that cycle already,
+  // and the next decision finds it free both here and in the windows. The streams with
+  // the lowest degree are registered beside it, from the degrees that the streams hold
+  // after the edge. Both outcomes of the late allocate are formed, the victim taking the
+  // initial degree in one.
   logic [STREAM_COUNT-1:0]      free_streams;
   logic [STREAM_COUNT-1:0]      free_pick;
   logic [1:0][STREAM_COUNT-1:0][2:0] degree_case;      // [allocated]
@@ -185,7 +187,7 @@ module tpf_stream_ctrl
   logic [STREAM_COUNT-1:0]      oldest;
   logic [STREAM_COUNT-1:0]      victim_next;
 
-  assign free_streams = ~stream_valid;
+  assign free_streams = ~stream_valid | idle_expired;
   assign free_pick = STREAM_COUNT'(first_one(MAX_STREAMS'(free_streams)));
 
   always_comb begin

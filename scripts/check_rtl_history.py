@@ -113,6 +113,13 @@ def prepare(arguments):
     out = arguments.out
     released = os.path.join(out, "released")
     full = extract_release(arguments.commit, released)
+    for patch in arguments.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", released, "-i",
+                                 os.path.abspath(patch)], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise CheckError(f"{patch} does not apply to release {arguments.release}: "
+                             f"{(result.stdout + result.stderr).strip()}")
+        print(f"release {arguments.release} takes {patch}")
     released_files = read_file_list(os.path.join(released, "rtl", "files.f"))
     current_files = read_file_list(arguments.rtl)
     prefixed, names = prefix_sources(released_files, arguments.prefix, os.path.join(released, "prefixed"))
@@ -229,6 +236,7 @@ def main():
     step.add_argument("--release", required=True, help="release name for the verdict")
     step.add_argument("--commit", required=True)
     step.add_argument("--rtl", required=True, help="file list of the current RTL")
+    step.add_argument("--patch", action="append", default=[], help="change to apply to the released RTL (repeat)")
     step.add_argument("--prefix", required=True, help="prefix of the released modules")
     step.add_argument("--model", action="append", default=[], help="macro or cell model (repeat)")
     step.add_argument("--bench", action="append", required=True, help="bench file (repeat)")
