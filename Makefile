@@ -156,9 +156,10 @@ SCAN_DEF := $(BUILD)/7_scan_swap/$(DESIGN_TOP).def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_OPEN_ITEMS ?= signoff/pending
 
 check-floorplan: detail-place
-	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --scan-def $(SCAN_DEF)
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --scan-def $(SCAN_DEF) --open-items $(FLOORPLAN_OPEN_ITEMS)
 
 # The check must fail on each case of tests/cases/floorplan, which are built
 # from the placed DEF.
@@ -166,7 +167,8 @@ CASES := $(BUILD)/check_cases
 RUN_CASES = $(PYTHON) scripts/run_cases.py --make '$(MAKE)'
 
 check-floorplan-cases: detail-place
-	@+$(RUN_CASES) --cases tests/cases/floorplan --out $(CASES) --source placed_def=$(PLACED_DEF)
+	@+$(RUN_CASES) --cases tests/cases/floorplan --out $(CASES) --source placed_def=$(PLACED_DEF) \
+	  --source open_items=signoff/pending
 
 ci-flow: detail-place check-floorplan
 

@@ -40,7 +40,7 @@ compare-layout: compare-masks compare-nets
 # set spare_used {NAME ...}.
 check-metal-floorplan:
 	@test -n "$(SPARES_USED)" || { echo "FAIL  no list of used spares, give SPARES_USED=FILE"; exit 1; }
-	$(CHECK_FLOORPLAN) --def $(METAL_DEF) --scan-def $(SCAN_DEF) --used $(SPARES_USED)
+	$(CHECK_FLOORPLAN) --def $(METAL_DEF) --scan-def $(SCAN_DEF) --open-items $(FLOORPLAN_OPEN_ITEMS) --used $(SPARES_USED)
 
 # METAL CASES
 # Each case is written from the final layout of the grade. A spare NAND2 is

@@ -43,12 +43,13 @@ set slvt_share_limit 0.28
 # FLOORPLAN
 set site_name asap7sc7p5t
 # The outline of release 1.0.1, derived there at 53% utilization of the free
-# area and an aspect ratio of 1.3. It is held for every speed grade, and a
-# netlist that would fill more than the limit of the free area stops the stage.
-# The floorplan check counts the free area after the rows are cut, about 2%
-# less, and reads about 58% for both grades, 59% with the spare cells.
+# area and an aspect ratio of 1.3, is held for every speed grade at the locked
+# die area. The netlist has grown since, and the floorplan check reads about
+# 59% with the spare cells against the required 53%, an open item. The stage
+# stops a netlist that would fill more than the limit, to catch a runaway.
 set core_margin 2.16
 set die_size {213.948 164.700}
+set utilization_target 0.53
 set utilization_limit 0.60
 set keepout_area_share 0.04
 set keepout_centre {0.40 0.60}

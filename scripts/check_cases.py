@@ -243,6 +243,8 @@ def main():
     selector.add_argument("--macro", required=True)
     selector.add_argument("--pin", required=True)
     selector.add_argument("--net-of", required=True, help="INSTANCE/PIN whose net the pin takes, or a port")
+    drop = commands.add_parser("drop-rows", help="the rows of a list that start with a key go")
+    drop.add_argument("--key", required=True)
     short = commands.add_parser("cut-short", help="the file ends after its first bytes")
     short.add_argument("--bytes", type=int, required=True)
     move = commands.add_parser("move-pin", help="a DEF pin moves to the north edge")
@@ -263,7 +265,7 @@ def main():
         with open(arguments.input) as handle:
             text = handle.read()
         design = None
-        if arguments.case not in ("cut-short", "move-pin", "remove-cells", "move-cells", "stitch-flop"):
+        if arguments.case not in ("cut-short", "drop-rows", "move-pin", "remove-cells", "move-cells", "stitch-flop"):
             if not arguments.cells:
                 raise CaseError("the netlist faults need the cell table")
             design = netlist.Netlist(arguments.input, arguments.cells)
@@ -271,6 +273,14 @@ def main():
         if arguments.case == "cut-short":
             text = text[:arguments.bytes]
             note = f"{arguments.input} cut after {len(text)} characters"
+
+        elif arguments.case == "drop-rows":
+            rows = text.splitlines(keepends=True)
+            kept = [row for row in rows if row.split()[:1] != [arguments.key]]
+            if len(kept) == len(rows):
+                raise CaseError(f"{arguments.input} has no row {arguments.key}")
+            text = "".join(kept)
+            note = f"{len(rows) - len(kept)} rows {arguments.key} removed"
 
         elif arguments.case == "move-pin":
             text = move_pin(text, arguments.pin, arguments.x)

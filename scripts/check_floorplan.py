@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 SETTINGS = [
-    "die_size", "utilization_limit", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
+    "die_size", "utilization_target", "utilization_limit", "keepout_area_share", "keepout_centre", "keepout_layers", "pair_channel",
     "pair_halo", "log_master_name", "index_master_name", "scan_chain_count", "signal_layers",
     "clock_layers", "west_pin_layer", "south_pin_layer", "tech_lef", "cell_lefs", "macro_lefs",
     "scan_swap", "tap_cell", "tie_low_cell", "spare_prefix", "spare_rows", "spare_places", "spare_clock_pin",
@@ -312,7 +312,17 @@ def pair_halos(footprints, core, halo):
     return halos
 
 
-def check_utilization(design, scan_design, cells, settings, footprints, keepout, report):
+def read_open_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for row in handle:
+            words = row.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def check_utilization(design, scan_design, cells, settings, footprints, keepout, open_keys, report):
     core = core_box(design, cells)
     blocked = [box for _, box in pair_halos(footprints, core, float(settings["pair_halo"][0]))]
     if keepout:
@@ -334,9 +344,14 @@ def check_utilization(design, scan_design, cells, settings, footprints, keepout,
     report.check(abs(die[2] - die[0] - width) < 1e-6 and abs(die[3] - die[1] - height) < 1e-6,
                  f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the held outline {width:.3f} x {height:.3f}")
     start = cell_area(scan_design) / free
+    target = float(settings["utilization_target"][0])
     limit = float(settings["utilization_limit"][0])
-    report.check(start <= limit,
-                 f"starting utilization {100 * start:.1f}% of {free:.0f} um2 free area (at most {100 * limit:.0f}%)")
+    text = f"starting utilization {100 * start:.1f}% of {free:.0f} um2 free area"
+    if start > target and "starting_utilization" in open_keys:
+        print(f"OPEN  {text}, over the required {100 * target:.0f}%, listed as starting_utilization on the open items")
+    else:
+        report.check(start <= target, f"{text} (required at most {100 * target:.0f}%)")
+    report.check(start <= limit, f"{text} (the floorplan stage stops over {100 * limit:.0f}%)")
     print(f"INFO  placed utilization {100 * cell_area(design) / free:.1f}% of the free area")
 
 
@@ -685,12 +700,13 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", required=True, help="DEF right after the scan flops were swapped in")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--open-items", required=True, help="the list of open items, a row per key")
     parser.add_argument("--used", help="the spares that a metal-only change uses, as its layout stage lists them")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        for path in (arguments.placed, arguments.scan_def, arguments.settings):
+        for path in (arguments.placed, arguments.scan_def, arguments.settings, arguments.open_items):
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         settings = read_settings(arguments.settings)
@@ -700,7 +716,8 @@ def main():
         prefix, planned = spare_plan(settings)
         footprints, channels = check_macros(design, cells, settings, report)
         keepout = check_keepout(design, cells, settings, report)
-        check_utilization(design, scan_design, cells, settings, footprints, keepout, report)
+        check_utilization(design, scan_design, cells, settings, footprints, keepout, read_open_keys(arguments.open_items),
+                          report)
         check_pins(design, settings, report)
         check_chains(design, settings, prefix, report)
         check_layers(design, settings, report)
