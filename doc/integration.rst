@@ -255,8 +255,9 @@ The slice must keep to these rules:
 - ``pf_rst_n`` is asserted exactly when the memory request queue is reset. Asserted alone it
   sets the counter to 8 while the queue still holds requests, and a queue reset without it
   loses the credits of the requests that the queue drops.
-- ``cfg_rst_n`` is asserted exactly when the mesh stop is reset. A request accepted before it
-  gets no response, which only a mesh stop reset at the same time can accept.
+- ``cfg_rst_n`` is asserted exactly when the mesh stop is reset. A request not answered by the
+  cycle after the edge that first samples it low gets no response, which only a mesh stop
+  reset at the same time can accept.
 - ``rst_n`` may be asserted alone at any time, in mid-traffic or during MBIST, which it stops.
   A configuration request in progress is answered once after it, with error 6'h06.
 

@@ -145,9 +145,9 @@ pipeline holds ``trig_valid`` and ``trig_data`` until the transfer.
 index bank for two cycles, so the engine takes at most one trigger every two cycles.
 It is also low during any reset and the index clear that follows, while MBIST runs, and
 while the engine drains before MBIST. A trigger with bad parity or a reserved kind is taken
-like any other (the handshake completes), then dropped and counted in ``TRIG_ERRORS``. A
-good trigger is appended to the log and looked up in the index even when ``CTRL.enable``
-is 0.
+like any other (the handshake completes), then dropped and counted in ``TRIG_ERRORS``. One
+with bad parity is counted as bad parity only, whatever its kind. A good trigger is
+appended to the log and looked up in the index even when ``CTRL.enable`` is 0.
 
 Report link
 -----------
@@ -170,7 +170,8 @@ The L3 returns a report when a prefetched line is first hit (useful), evicted un
    * - 2'b11
      - Reserved. The report is dropped and counted.
 
-A report with bad parity or a reserved kind is counted in ``RPT_ERRORS``. A good report for
+A report with bad parity or a reserved kind is dropped and counted in ``RPT_ERRORS``. One
+with bad parity is counted as bad parity only, whatever its kind. A good report for
 a stream number of ``STREAM_COUNT`` or more, or for a stream that is not valid, is ignored.
 A report is taken in every cycle in which ``rst_n`` is high, the first cycle after a reset
 included, and ignored in a cycle in which ``rst_n`` is low.
@@ -356,10 +357,15 @@ Reset values are those after ``rst_n``.
      - 0
 
 Any other index returns error 6'h03. For the counter registers, a write carries data like
-any other write, and its data bits above the register's width must still be 0.
+any other write, and its data bits above the register's width must still be 0. A write of
+``TRIG_ERRORS`` or ``RPT_ERRORS`` whose data beat is taken at edge ``k`` clears the errors
+of the triggers and reports transferred up to edge ``k - 3``. Errors from edge ``k - 2`` on
+are counted after it.
 
 With ``CTRL.enable`` at 0 the engine still records every good trigger and keeps its index,
-but starts and confirms no stream and sends no request. Streams keep their state.
+but starts and confirms no stream and sends no request. Valid streams still read the log
+into their lookahead and take reports, and idle streams are still freed after
+``STREAM_IDLE`` good triggers.
 
 ``CTRL.late_hold`` exists from release 1.2.1 on. Release 1.2.1 added it to the layouts of
 release 1.2 by a metal-only change, and from release 1.3 it is a register of the base layers
@@ -401,9 +407,11 @@ Streams
 A hit at position ``q`` means that the line was last missed at ``q``. Unless the trigger
 confirms a stream, it allocates one that replays the log from ``q + 1``: the stream's
 requests are the log words at ``q + 1``, ``q + 2`` and so on, in that order, each sent at
-most once, never at or beyond the head. Its budget and degree start at the initial degree.
-Each sent request uses one unit of budget. A candidate that the filter drops, or that a
-reset discards from the issue register, gives its unit back to its stream.
+most once, never at or beyond the head. Its budget and degree start at the initial degree,
+and its useful, useless and report counts at 0. Each sent request uses one unit of budget.
+A candidate that the filter drops, or that a reset discards from the issue register, gives
+its unit back to its stream. The unit is back in the budget at the second edge after the
+candidate entered the issue register.
 
 A trigger confirms a stream instead of allocating one in two cases:
 
@@ -418,7 +426,10 @@ the next word that the stream will read from the log, so the last position of th
 is the last word read, whether that word has been sent, waits in the lookahead or is still
 on its way from the log. The window is taken as it stands in the third cycle after the
 trigger's transfer edge, and a word whose read is granted in that cycle or later is not
-yet in it.
+yet in it. With no contention and a credit available, a new stream's reads are granted in
+the fourth and fifth cycles after the allocating trigger's transfer edge, and each later
+read four cycles after the read two before it, while the stream has budget and words
+before the head.
 
 A stream reads in order, and keeps a word in its lookahead until the word enters the issue
 register. It holds at most two words, and never more than its budget has units. Once its
@@ -435,13 +446,17 @@ from its start position to the end of the log and on from position 0. The window
 is the number of words read modulo 4,096, so the window empties each time the read pointer
 comes round to the start position again. A stream that has read 4,120 words, for example,
 is confirmed by a hit on one of the 24 positions below its pointer, and a hit on a word that
-it read before its last pass over the start position allocates a new stream.
+it read before its last pass over the start position allocates a new stream. A stream that
+the log head has lapped reads the newer words that now stand at its next positions, and
+waits where its pointer meets the head's position.
 
-A confirmation adds the stream's degree to its budget, up to 8. The budget counts the units
-not yet used, and a unit is used when its word enters the issue register, so the words that
-a stream has read and not sent count against the cap. For example, a stream with 6 units,
-two of them for words in its lookahead, that is confirmed at degree 4 has a budget of 8 and
-sends 8 more requests.
+A confirmation adds the stream's degree to its budget, up to 8, at the fourth edge after the
+trigger's transfer edge. The budget counts the units not yet used, and a unit is used when
+its word enters the issue register, so the words that a stream has read and not sent count
+against the cap. A word that enters the issue register at the edge of the addition has
+already used its unit when the cap applies. For example, a stream with 6 units, two of them
+for words in its lookahead, that is confirmed at degree 4 has a budget of 8 and sends 8 more
+requests.
 
 The victim of an allocation is the lowest-numbered free stream, else the stream with the
 lowest degree and, among those, the oldest allocation or confirmation. Allocation cancels
@@ -450,17 +465,21 @@ the victim's log reads in flight, so the new stream's first request is the word 
 old stream number.
 
 A stream that has been neither allocated nor confirmed for ``STREAM_IDLE`` good triggers
-is freed.
+is freed. The idle count stops at 4,095. A write of ``STREAM_IDLE`` frees every valid stream
+whose count has already reached the new value, at the second edge after its data beat.
 
 Degree
 ^^^^^^
 
 A good report for a valid stream counts useful (useful or late) or useless, each in a
 4-bit saturating counter. A late report also raises the degree by one at once, unless
-``CTRL.late_hold`` is 1, in which case it counts exactly as a useful report does. After
-``DEGREE.interval`` reports to the stream, its degree rises by one if the useful count has
-reached the useful threshold, else falls by one if the useless count has reached the
-useless threshold, and both counters clear. The degree stays between 1 and 8.
+``CTRL.late_hold`` is 1, in which case it counts exactly as a useful report does. A 4-bit
+count of the stream's reports ends the interval at the report that finds it equal to
+``DEGREE.interval`` less one (15 for 0). At that report the degree rises by one if the
+useful count has reached the useful threshold, else falls by one if the useless count has
+reached the useless threshold, and all three counts clear. After a write that lowers
+``DEGREE.interval`` to a stream's count or below, that count runs on through 15 and 0
+first. The degree stays between 1 and 8.
 
 A report is judged by the value of ``CTRL.late_hold`` that holds in the cycle after the
 edge at which ``rpt_valid`` is sampled. A write of ``CTRL`` whose data beat is taken at
@@ -489,7 +508,7 @@ Throughput and latency
 
 - The engine takes one trigger every two cycles.
 - It sends one request a cycle when at least three streams have budget and log words.
-- One stream sends at most one request every two cycles.
+- One stream sends at most two requests in any four cycles.
 - With no contention and a credit available, the first request of a new stream leaves on
   ``pf_valid`` in the ninth cycle after the trigger's transfer edge (limit 10).
 - A stream that waits at the log head with budget left asks for the word of each new good
@@ -526,7 +545,12 @@ Where requests meet
    * - Credit counter at 0
      - No candidate enters the issue register. Streams keep their words.
    * - Report for a stream number that was reallocated
-     - Updates the new owner. Known inaccuracy: a report cannot tell the owners apart.
+     - A report is routed by the valid bits of the cycle after the edge that samples it,
+       and it changes the stream's counts at the second edge after that one. For an
+       allocating trigger taken at edge ``T``, a report sampled at edge ``T + 2`` or later
+       updates the new owner, and an earlier one the old owner, whose counts the allocation
+       clears. If the stream was free before the allocation, a report sampled at edge
+       ``T + 2`` is ignored. Known inaccuracy: a report cannot tell the owners apart.
    * - Prefetch-hit trigger for a reallocated stream
      - Confirms the new owner. Known inaccuracy, as above.
    * - Trigger during the index clear, MBIST or a reset
@@ -573,17 +597,23 @@ During and after each reset the ports behave as follows.
   the engine clears the index for 256 cycles with ``trig_ready`` low, then raises
   ``trig_ready``. ``cfg_req_ready`` rises at the edge after ``rst_n`` is first sampled high,
   and ``pf_credit`` keeps counting throughout.
-- ``pf_rst_n``: while either reset stage of ``pf_rst_n`` is low, ``pf_valid`` is low,
-  ``pf_credit`` is ignored and the issue arbiter grants nothing. The first request can
-  leave in the fourth cycle after ``pf_rst_n`` is first high, once the counter holds 8.
-- ``cfg_rst_n``: ``cfg_req_ready`` is low while the sampled ``cfg_rst_n`` is low, and framing
-  restarts at a header. A request accepted before it gets no response, since the mesh stop
-  was reset with it.
+- ``pf_rst_n``: when ``pf_rst_n`` is sampled low at edge ``k``, ``pf_valid`` is low from
+  edge ``k + 1`` on. While either reset stage of ``pf_rst_n`` is low, ``pf_credit`` is
+  ignored and the issue arbiter grants nothing. The first request can leave in the fourth
+  cycle after ``pf_rst_n`` is first high, once the counter holds 8.
+- ``cfg_rst_n``: when ``cfg_rst_n`` is sampled low at edge ``k``, ``cfg_req_ready`` and
+  ``cfg_rsp_valid`` are low from edge ``k + 1`` on, and framing restarts at a header.
+  ``cfg_req_ready`` rises at the edge after ``cfg_rst_n`` is first sampled high. A write
+  whose data beat was taken before edge ``k`` is applied, and one whose data beat is taken
+  at edge ``k`` or ``k + 1`` is not. A request not answered by cycle ``k`` gets no response,
+  since the mesh stop was reset with it.
 - ``rst_n`` alone with a configuration request in progress: framing and the pending
-  response survive. After the reset a write whose header was taken has its data beat taken
-  as data, and each request taken but not yet answered gets one response with error
-  6'h06. A write answered this way has not been applied. So the mesh stop's outstanding
-  request is always answered.
+  response survive, so a write whose header was taken before the reset has its data beat
+  taken as data after it. When ``rst_n`` is sampled low at edge ``k``, a request whose last
+  beat was taken before edge ``k`` is answered normally, a read with the values from before
+  the reset. A request whose last beat is taken at edge ``k`` or later, such a data beat
+  included, gets one response with error 6'h06 after the reset and is not applied. So the
+  mesh stop's outstanding request is always answered.
 - ``rst_n`` and ``cfg_rst_n`` together: the link restarts and nothing is answered.
 - ``rst_n`` and ``pf_rst_n`` together: both happen, and the credit counter is 8 afterwards.
 
@@ -591,7 +621,9 @@ MBIST as seen through configuration
 -----------------------------------
 
 1. Write ``BIST_CTRL`` with bit 0 set. ``trig_ready`` falls, no new request is started,
-   requests in the issue and output registers leave, and every stream is invalidated.
+   requests in the issue and output registers leave, and every stream is invalidated. A
+   trigger taken at the edge of the data beat, or at one of the three edges after it, is
+   counted in ``TRIGGERS`` but starts and confirms no stream.
 2. The collars switch to the BIST controller, which waits two cycles and runs March C-
    ({up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}) over the 256 rows of
    all 20 macros in parallel, first with a solid background and then with a checkerboard
@@ -599,8 +631,8 @@ MBIST as seen through configuration
 3. Each macro has a sticky fail flag, set by any read that differs from the expected word.
 4. Two cycles after the last access the collars switch back and ``BIST_STATUS`` shows done
    with the fail flags. The engine then restarts as after ``rst_n`` (index clear, log head
-   at 0, streams invalid, filter empty) but keeps the configuration registers, the BIST
-   status and the credit count.
+   at 0, streams invalid, filter empty) but keeps the configuration registers, the
+   statistics, the BIST status and the credit count.
 
 Poll ``BIST_STATUS`` until done. The test takes about 5,200 cycles from the transfer of the
 data beat of the starting write to done (limit 12,000). Reading during the test returns

@@ -108,10 +108,10 @@ the ``n``-th edge after it.
      - Index macro write, hit register
    * - 3
      - Stream allocation or confirmation
-     - Stream state
+     - State of an allocated stream, confirmation register
    * - 4
      - Request decode, bank arbitration, row address multiplexer
-     - Bank port register
+     - Bank port register, budget of a confirmed stream
    * - 5
      - Bank port register through the collar
      - Log macro read
@@ -135,9 +135,9 @@ latency becomes 10. The log append goes through the bank arbiters with priority 
 stream reads one cycle after the trigger register and is not on this path.
 
 A lookahead entry goes round a loop of four cycles from request to issue, so one stream
-with two entries sends at most one request every two cycles. One request a cycle needs at
-least three streams with budget, and the workload that measures it replays at least four
-interleaved sequences.
+with two entries sends at most two requests in any four cycles, and the two can leave in
+consecutive cycles. One request a cycle needs at least three streams with budget, and the
+workload that measures it replays at least four interleaved sequences.
 
 Arbitration
 -----------
@@ -992,7 +992,7 @@ multiplexer, pin.
 
 Before the test the engine stops taking triggers, lets the requests in flight leave and
 invalidates every stream. After the test it starts as after a reset, keeping the
-configuration registers, the BIST status and the credit count.
+configuration registers, the statistics, the BIST status and the credit count.
 
 Scan
 ----
@@ -1014,7 +1014,8 @@ Known inaccuracies
   new owner.
 - A request of a replaced stream that is already in the issue register still leaves.
 - Addresses that differ only in bits [33:28] share index entries.
-- A configuration request accepted before ``cfg_rst_n`` gets no response.
+- A configuration request not answered when ``cfg_rst_n`` is first sampled low gets no
+  response.
 
 RTL freeze
 ----------
