@@ -58,10 +58,10 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=filter",
-      "+test=idle",
+      "+test=filter +then=budget",
+      "+test=idle +then=idle_free",
       "+test=mbist",
-      "+test=wrap",
+      "+test=wrap +then=sweep",
       "+test=errors +then=late_hold",
       "+test=streams",
       "+test=reset_engine +verilator+rand+reset+2 +verilator+seed+11",

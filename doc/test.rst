@@ -487,14 +487,14 @@ checks in ``tb/tpf_tb_stream_state.svh``.
        head for every stream, and the lookahead loop of every stream
    * - ``filter``
      - Filter drops, replacement of a live stream, the degree-weighted log-bank arbiters at
-       the head, and the first request of a new stream in every log bank
+       the head, and the first request of a new stream in every log bank, then ``budget``
    * - ``idle``
-     - Streams freed after ``STREAM_IDLE`` triggers
+     - Streams freed after ``STREAM_IDLE`` triggers, then ``idle_free``
    * - ``mbist``
      - The memory test, clean, in mid-traffic and with planted stuck bits
    * - ``wrap``
      - The log across its end, the age sweep, every stream across the end of the log,
-       window ends
+       window ends, then ``sweep``
    * - ``errors``
      - Bad triggers and reports, configuration errors and error counters
    * - ``streams``
@@ -511,7 +511,9 @@ checks in ``tb/tpf_tb_stream_state.svh``.
    * - ``reset_both``
      - ``rst_n`` with ``pf_rst_n``
 
-The four reset runs start from a random state of every register.
+The four reset runs start from a random state of every register. A test named after
+``then`` follows its run after all three resets (``+then=`` in the bench list of both design
+descriptions).
 
 Arbitration timing and share
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -628,6 +630,80 @@ reset at 3. The new runs catch both at all 24:
 The two parts take ``streams`` from 57,848 to 62,590 cycles and ``reset_engine`` from 9,330
 to 11,047.
 
+Age sweep, budget return and idle free
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three tests in ``tb/tpf_tb_repairs.svh`` hold rules of the interface document (Recording
+and Streams) that no run reached before: the age sweep under triggers that keep one index
+bank busy, the budget unit of a candidate that is not sent while its stream is replaced,
+and the victim of an allocation just after an idle free. Each case of ``sweep`` and
+``idle_free`` starts from all three resets, since it needs the reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Test
+     - What it drives and checks
+   * - ``sweep``
+     - A miss ``x`` in index bank 2, then 8,191 misses in other sets, each with a tag of its
+       own and each taken at the first ``trig_ready``, then ``x`` again, so that ``x``'s
+       pointer lies exactly 8,192 positions behind the head. The misses all go to bank 2,
+       all to bank 1, or over the four banks. ``x`` must miss, so ``ALLOCATIONS`` and
+       ``STREAMS`` read 0 and no request is sent. The test prints the trigger rate and the
+       longest wait between two triggers, and fails if no trigger is taken for 64 cycles.
+   * - ``budget``
+     - Streams 0 to 22 at degree 8 on regions of their own with their budget used up, so
+       that stream 23 is the victim of every allocation at the initial degree 5. In each
+       round ``m1`` allocates stream 23 (owner V), which sends ``b1`` to ``b5``, ``m2``
+       replaces V (owner X) and ``c0``, taken 6 or 10 cycles after ``m2``, replaces X (owner
+       Z). X replays ``b1`` to ``b8``, which the filter drops, or fresh words with
+       ``pf_rst_n`` low from 1, 2 or 3 cycles after ``c0``. Z must send exactly 5 requests.
+   * - ``idle_free``
+     - Streams 0 to 23 allocated in order at the initial degree 4, stream 0 raised to 5 by a
+       late report and ``STREAM_IDLE`` set to 25. Two misses complete stream 0's count, the
+       second at edge ``T``, and a trigger at ``T + 2`` or ``T + 4`` hits outside every
+       window or inside stream 0's window. In all four cases the new stream must be stream
+       0, ``ALLOCATIONS`` must rise by one with ``CONFIRMATIONS`` unchanged, and ``STREAMS``
+       must show stream 1 freed, since the same trigger completes its count.
+
+The tests read the stream count from ``PARAM`` and size themselves by it (with 12 streams
+``budget`` would fill streams 0 to 10, and ``idle_free`` would record 13 regions and set
+``STREAM_IDLE`` to 13), but only the design's 24 streams were run. In ``budget`` four fresh
+words lie between X's words and ``c0``, so that ``c0`` stays above every read pointer that
+the model allows X and the model's decision stays certain. In ``idle_free`` the model cannot
+tell at the ports when the idle count acts, so it leaves the decision open and the test
+judges it by the stream number of the requests and by the registers.
+
+On the RTL of release 1.3 each test fails in its run, with the first failure below, and on
+the RTL with the sweep debt, the return mask and the early free it passes. With one index
+bank busy the engine then takes 461 triggers per 1,000 cycles, with at most 4 cycles between
+two triggers, and 500 with the misses spread over the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Test
+     - Cycles
+     - First failure on the RTL of release 1.3
+   * - ``sweep``
+     - 53,251
+     - ``a stale index entry hit, x (set 150, index bank 2) taken again 8192 positions
+       after it was recorded: ALLOCATIONS reads 1, STREAMS 000001``, with every miss in bank
+       2 and again in bank 1
+   * - ``budget``
+     - 3,474
+     - ``Z sent 6 requests at initial degree 5 on stream 23``, with the filter drop at both
+       delays and with ``pf_rst_n`` from 2 cycles after ``c0`` at both
+   * - ``idle_free``
+     - 5,195
+     - ``the new stream took stream 1, expected the freed stream 0``, outside and inside the
+       window at ``T + 2``
+
+The follow-on tests take ``wrap`` from 104,901 to 157,884 cycles, ``filter`` from 108,157
+to 111,624 and ``idle`` from 3,546 to 8,473.
+
 Mutants
 ^^^^^^^
 
@@ -724,14 +800,15 @@ other run of the bench. ``late_hold`` takes 24,216 cycles and ``late_hold_resets
 Bench cases
 ^^^^^^^^^^^
 
-``make check-bench-cases`` runs the bench through the sign-off command on three designs,
+``make check-bench-cases`` runs the bench through the sign-off command on six designs,
 each in a folder of its own under ``build/<grade>/bench_cases`` and with only the run that it
 needs. It passes only if each run fails with the reason below. A fault is planted by a sed
 script of ``tests/cases/bench`` in a copy of ``rtl/``. Each case runs its test alone from a
 random start state. The target is a CI step on one thread. In release 1.2.1, where the
 cases ran on a patched copy of its RTL and the first case was the RTL of release 1.2, they
 took 18 minutes on two threads, nearly all of it three builds of the bench, and failed as
-below.
+below. The last three cases each take back one of the changes to the age sweep, the budget
+return and the idle free, and each fails as below in about four minutes on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -750,6 +827,20 @@ below.
      - the report decode reads the bit through one more register, test ``late_hold``
      - ``round 0: a late report in the cycle after the CTRL data beat that set late_hold to
        1: stream 2 sent 5 requests``
+   * - ``sweep_stalled``
+     - the sweep debt taken out of ``tpf_record.sv``, so that ``trig_ready`` never waits for
+       the sweep, test ``sweep``
+     - ``age sweep, every miss in index bank 2, x in bank 2: a stale index entry hit``
+   * - ``return_to_owner``
+     - the budget return masked by the allocation of the cycle before alone, test
+       ``budget``
+     - ``budget return, filter drop, c0 6 cycles after m2: Z sent 6 requests at initial
+       degree 5 on stream 23``
+   * - ``victim_before_free``
+     - a stream that completes its idle count not yet free for the victim, test
+       ``idle_free``
+     - ``idle free, trigger outside every window taken 2 cycles after the trigger that
+       completes stream 0's idle count: the new stream took stream 1``
 
 Two more faults were planted once and not kept, since every case costs a bench build of
 about seven minutes on two threads. With the bit left out of the report decode, ``late_hold``

@@ -1039,6 +1039,7 @@ module tpf_tb;
   `include "tpf_tb_stream_state.svh"
   `include "tpf_tb_arbitration.svh"
   `include "tpf_tb_late_hold.svh"
+  `include "tpf_tb_repairs.svh"
 
   // MAIN
   initial begin

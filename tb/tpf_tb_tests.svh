@@ -2054,6 +2054,9 @@
       "reset_both": test_reset_both();
       "late_hold": test_late_hold();
       "late_hold_resets": test_late_hold_resets();
+      "sweep": test_sweep();
+      "budget": test_budget();
+      "idle_free": test_idle_free();
       "streams": begin
         test_streams();
         report_spacing();
@@ -2069,14 +2072,17 @@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // The runs of CTRL.late_hold follow a run of release 1.2 after all three resets,
-    // since the bench holds at most twelve runs.
+    // The bench holds at most twelve runs, so some tests follow an existing run after all
+    // three resets.
     if ($value$plusargs("then=%s", then_name)) begin
       apply_resets(1'b1, 1'b1, 1'b1, 3);
       wait_for_ready();
       case (then_name)
         "late_hold": test_late_hold();
         "late_hold_resets": test_late_hold_resets();
+        "sweep": test_sweep();
+        "budget": test_budget();
+        "idle_free": test_idle_free();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

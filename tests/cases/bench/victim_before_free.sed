@@ -1,0 +1,1 @@
+s/^  assign free_streams = ~stream_valid | idle_expired;$/  assign free_streams = ~stream_valid;/
