@@ -60,6 +60,9 @@ SRAM clock gates) by a reviewer who had no part in the plan.
      - One lap bit cannot mark an entry two laps old as stale, so an old set could replay
        the current lap's misses.
      - Age sweep in idle index-bank cycles clears ways more than one lap behind the head.
+       A debt of one per good trigger, less three per set read, holds ``trig_ready`` low
+       for one slot at 64, so the sweep also passes a bank that takes every trigger
+       (specification, Memories).
      - Bench run ``wrap``: the log wraps more than twice and a stale trigger starts no
        stream.
    * - DR-6
@@ -407,7 +410,7 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        when a delayed grant, the compare stage's or the sweep's bit with its select, or a
        BIST check bit finds no read at the edge before. It passes over the 4.8 million
        cycles and 16 seeds (13 MBIST runs) and stops both planted cases, a log bank's and an
-       index bank's read data taken an edge late. The locked bench is unchanged.
+       index bank's read data taken an edge late. The bench was not changed for it.
    * - C-3
      - minor
      - A mutant that ties a wrapper's gate enable or test enable to 1 keeps that macro's

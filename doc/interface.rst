@@ -143,8 +143,9 @@ pipeline holds ``trig_valid`` and ``trig_data`` until the transfer.
 
 ``trig_ready`` is never high in two cycles in a row, because each trigger occupies its
 index bank for two cycles, so the engine takes at most one trigger every two cycles.
-It is also low during any reset and the index clear that follows, while MBIST runs, and
-while the engine drains before MBIST. A trigger with bad parity or a reserved kind is taken
+It is also low during any reset and the index clear that follows, while MBIST runs, while
+the engine drains before MBIST, and for one trigger slot when the age sweep has fallen
+behind (Recording). A trigger with bad parity or a reserved kind is taken
 like any other (the handshake completes), then dropped and counted in ``TRIG_ERRORS``. One
 with bad parity is counted as bad parity only, whatever its kind. A good trigger is
 appended to the log and looked up in the index even when ``CTRL.enable`` is 0.
@@ -397,9 +398,18 @@ A way holds a valid bit, the 13-bit position of the trigger that wrote it, and t
 way is fresh when it is valid and ``(head - pointer) mod 8192`` is below 4,096, where head
 is the position that the new trigger takes. A lookup hits on a fresh way with an equal tag,
 way 0 first. On a hit the way takes the new trigger's position. On a miss the victim is an
-invalid way (way 0 first), else the way with the older pointer. An age sweep clears ways
-that are not fresh in cycles when their index bank is idle, so an entry more than one lap
-old never hits.
+invalid way (way 0 first), else the way with the older pointer.
+
+An age sweep clears ways that are not fresh, so an entry more than one lap old never hits.
+It reads the 1,024 sets in turn, one in a cycle when ``trig_ready`` is low and the set's
+index bank takes no trigger, and writes the row back in the next cycle. It keeps a debt
+that rises by one with each good trigger and falls by three with each set read, never
+below 0. When the debt reaches 64, ``trig_ready`` stays low until the sweep has read its
+set, which costs one trigger slot. Every set is therefore read within 3,137 good triggers
+of its last read, before a way that went stale can look fresh again. Triggers spread over
+the four index banks leave the sweep idle banks to use and keep the debt below the limit.
+When every trigger goes to one bank, the sweep takes one slot for each of that bank's
+sets, and the engine takes 461 triggers per 1,000 cycles.
 
 Streams
 ^^^^^^^
@@ -411,7 +421,9 @@ most once, never at or beyond the head. Its budget and degree start at the initi
 and its useful, useless and report counts at 0. Each sent request uses one unit of budget.
 A candidate that the filter drops, or that a reset discards from the issue register, gives
 its unit back to its stream. The unit is back in the budget at the second edge after the
-candidate entered the issue register.
+candidate entered the issue register. If the stream number is allocated at that edge or at
+one of the two before it, the unit is lost and the new stream's budget is the initial
+degree.
 
 A trigger confirms a stream instead of allocating one in two cases:
 
@@ -465,7 +477,9 @@ the victim's log reads in flight, so the new stream's first request is the word 
 old stream number.
 
 A stream that has been neither allocated nor confirmed for ``STREAM_IDLE`` good triggers
-is freed. The idle count stops at 4,095. A write of ``STREAM_IDLE`` frees every valid stream
+is freed at the fourth edge after the transfer edge of the trigger that completes the
+count. Every later trigger finds it free, both as the victim and for confirmation. The
+idle count stops at 4,095. A write of ``STREAM_IDLE`` frees every valid stream
 whose count has already reached the new value, at the second edge after its data beat.
 
 Degree
@@ -506,7 +520,8 @@ cleared by ``rst_n`` and at the end of MBIST.
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
 
-- The engine takes one trigger every two cycles.
+- The engine takes one trigger every two cycles, fewer when one index bank takes every
+  trigger (Recording).
 - It sends one request a cycle when at least three streams have budget and log words.
 - One stream sends at most two requests in any four cycles.
 - With no contention and a credit available, the first request of a new stream leaves on
@@ -529,7 +544,8 @@ Where requests meet
      - Handled in order. The second trigger reads the set after the first has written it.
    * - A trigger and the age sweep in one index bank
      - The trigger has the bank. The sweep waits, and never writes back a row that a
-       trigger updated.
+       trigger updated. When the sweep's debt reaches 64, ``trig_ready`` stays low until
+       the sweep has the bank.
    * - The log append and stream reads in one log bank
      - The append has the bank. Stream reads wait.
    * - Several streams in one log bank

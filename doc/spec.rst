@@ -72,11 +72,27 @@ and writes the merged row at the next, straight from the read data through the t
 compare and the collar. The index bank is busy for two cycles per trigger, which sets the
 trigger rate at one every two cycles.
 
-The lap bit tells one lap of the log from the next only. The age sweep walks the index in
-cycles when a bank is idle and clears every way more than one lap behind the head. At the
-full trigger rate three of the four banks are idle in every cycle, so a sweep of 256 rows
-per bank takes about 512 cycles, well under one lap of 8,192 cycles. A stale entry that
-escapes costs only a useless replay.
+The lap bit tells one lap of the log from the next only. A way goes stale 4,096 good
+triggers after it was written and looks fresh again after 8,192, so the age sweep must read
+every set within 4,096 good triggers of its last read. The sweep walks the 1,024 sets in
+turn (the cursor's low two bits are the bank). It reads a set in a cycle when
+``trig_ready`` is low and the set's bank takes no trigger read or write, and writes it back
+in the next cycle, when no trigger can read.
+
+A trigger holds its bank for two cycles, so a bank that takes every trigger is never idle,
+and the sweep cannot wait for idle cycles alone. It keeps a debt instead, one for each good
+trigger less three for each set read, never below 0. At a debt of 64, ``trig_ready`` stays
+low until the sweep has read its set. With no new trigger taken, the bank is free within
+three cycles, so the debt never passes 65 and one trigger slot is lost each time. Over any
+1,024 sets read, the good triggers number at most 3 x 1,024 + 65 = 3,137, under 4,096.
+
+On hashed traffic three of the four banks are idle in a cycle with ``trig_ready`` low, the
+sweep reads a set in most such cycles, well ahead of one set per three triggers, and the
+debt stays near 0. The workload run takes 500 triggers per 1,000 cycles, as without the
+debt. When every trigger goes to one bank, the sweep reads the other banks' sets without
+delay and waits at each of that bank's 256 sets until the debt reaches the limit, so it
+takes one slot in every twelve triggers, and the engine takes 461 triggers per
+1,000 cycles.
 
 Each macro input (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``) has one 2-input multiplexer
 as its collar, selected by the BIST-active bit. Read data goes straight to the functional
