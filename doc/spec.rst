@@ -557,8 +557,11 @@ Floorplan
 The outline was derived from the cell area of release 1.0.1, where the standard cells after
 scan filled 53% of the free area, the core less the macros, their halos and the keep-out.
 It is now held at 213.948 x 164.700 um for both speed grades, so that either grade drops
-into the same place on the chip. The changed RTL of the speed grades fills about 57% of the
-free area at both grades, and the floorplan stage stops above 60%.
+into the same place on the chip. The RTL of release 1.4 starts at 59.5% of the free area
+with the spare cells at both grades, against the required 53%. Within the locked die area,
+53% would take about a tenth fewer cells, so the figure is an open item. The floorplan check
+holds the starting utilization to 53% and reports it as open while the item is listed, and
+the floorplan stage stops a netlist above 60% to catch a runaway.
 
 - Macros: 16 x 8.93 x 42 + 4 x 16.72 x 42 = 8,810 um2.
 - Halos: a 10 um pin channel between the two macros of a pair and 4 um round each pair,
@@ -724,8 +727,7 @@ that touches the keep-out, a halo or a channel.
 The plan has 60 clusters, 960 cells and 117.2 um2. Against the logic of release 1.1.1
 (9,174 um2 of cells at 800 MHz, 9,304 um2 at 900 MHz) that is 1.28% and 1.26%. The
 clusters add 0.8 points to the floorplan's starting utilization of the 14,226 um2 free
-area, which was 58.2% at 800 MHz and 58.3% at 900 MHz, so both stay under the limit of
-60%.
+area.
 
 Registers of the release 1.1.1 placement at 800 MHz show which units each cluster serves
 (clusters that are nearest to at least ten registers of the unit):
