@@ -177,8 +177,9 @@ set clock_gate_min_sinks 12
 set macro_clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 # Each macro's clock gate drives the 25 fF of the macro's clock pin, so the
 # gates of a pair take the size that, with the pair buffer, brings the lead
-# nearest the middle of the window.
-set macro_clock_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# nearest the middle of the window. An ICGx1 drives that pin at about 380 ps
+# of slew at SS with any wire, over the 320 ps limit, so the list starts at x2.
+set macro_clock_gates {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set macro_clock_lead {50 80}
 
 # TIMING REPAIR
