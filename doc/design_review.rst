@@ -422,7 +422,7 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        with ``macro_ce`` set kills these mutants in the bench, so they need no pending row.
      - The sign-off's mutants on the RTL of release 1.3: 29 of 30 and 19 of 20 caught in the
        recorded runs of 8a88f35 (18 of 20 in those of 6f4b1f3, where the proof ran out of
-       time on 98). One
+       time on 98), and again in the runs of release 1.4 on a10eff3. One
        survivor, 103, lies in the enable of a log gate: the BIST side of log bank 7's
        chip-enable collar held on, which opens that gate and the macro in the few BIST
        cycles around the collar switch, with nothing read. It and the other two survivors

@@ -113,10 +113,10 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
 1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
 meets exactly one cell, so an input presents one cell input and an output is driven by one
-cell. The cell is a ``BUFx2`` at 188 of the 197 ports at 800 MHz (3 of them the SLVT
-``BUFx2_ASAP7_75t_SL``) and at 177 at 900 MHz (11 of them SLVT), and a larger buffer at the
-rest, as the sign-off timing tables of the release 1.3 runs give them. The one exception is
-``scan_en`` at 900 MHz, which meets an ``INVx8_ASAP7_75t_SL``. The ``clk`` pin meets two
+cell. The cell is a ``BUFx2`` at 189 of the 197 ports at 800 MHz (3 of them the SLVT
+``BUFx2_ASAP7_75t_SL``) and at 191 at 900 MHz (12 of them SLVT), and a larger buffer at the
+rest, up to a ``BUFx6f`` (800 MHz) or ``BUFx12f`` (900 MHz) at ``scan_en``, as the final DEF
+of the release 1.4 runs gives them. The ``clk`` pin meets two
 ``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register tree and of
 the macro branch.
 
@@ -352,10 +352,10 @@ The SPEF is extracted from the final DEF as sign-off extracts it. Each SDC, read
 netlist and the SPEF of its corner, times the layout as the committed constraints do, at
 every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
 port reads better on them than in flat timing of the layout, so the slice must time the
-block's instance without derates of its own. In the project checks of the release 1.3 runs
-the most pessimistic port reads 0.3 ps worse at 800 MHz (the hold of ``scan_in[2]`` at SS and
-of ``trig_data[6]`` at FF) and 2.3 ps worse at 900 MHz (the setup of ``rpt_data[7]`` at SS,
-1.9 ps at FF). Each grade has its own views, and the two LEF abstracts are identical. The
+block's instance without derates of its own. In the project checks of the release 1.4 runs
+the most pessimistic port reads 0.3 ps worse at 800 MHz (the hold of ``scan_in[6]`` at SS and
+of ``trig_data[33]`` at FF) and 0.3 ps worse at 900 MHz (the hold of ``scan_in[1]`` at SS,
+0.4 ps at FF). Each grade has its own views, and the two LEF abstracts are identical. The
 settings that a timer needs, and how the values in the SDCs and the models were found, are in
 the views' own notes (*Hand-off views*).
 
@@ -433,6 +433,7 @@ Power on the workload at SS, for one copy and for the 32 copies of the chip:
 =======  ===========  ===========  ===========  ===========
 Release  800 MHz      800 MHz x32  900 MHz      900 MHz x32
 =======  ===========  ===========  ===========  ===========
+1.4      43.94 mW     1,406.1 mW   46.48 mW     1,487.4 mW
 1.3      43.96 mW     1,406.6 mW   45.77 mW     1,464.6 mW
 1.2.1    81.98 mW     2,623.3 mW   88.32 mW     2,826.1 mW
 =======  ===========  ===========  ===========  ===========
@@ -444,16 +445,32 @@ macro figure (1.2 mW for each 256x34 and 2.0 mW for each 256x64 macro, 27.2 mW i
 unchanged by the gates, since sign-off adds it per macro as given, so it is now the larger
 part of the macros' power (`Power and drop`_).
 
+Release 1.4
+-----------
+
+Release 1.4 builds both grades from the base layers again, with three repairs of the RTL
+(interface, Recording and Streams). For the slice:
+
+- When one index bank takes every trigger, ``trig_ready`` now stays low for one trigger slot
+  in about twelve, so that the age sweep can read that bank, and the engine takes 461
+  triggers per 1,000 cycles. Triggers spread over the banks by the index hash are taken at
+  500 per 1,000 cycles as before. The handshake rules are unchanged.
+- A trigger whose index entry is 8,192 or more positions old no longer starts a stream, a
+  stream that replaces another no longer gets a unit of the old stream's budget, and the
+  trigger after an idle free takes the freed stream. Otherwise the ports behave as in
+  release 1.3.
+- The LEF abstract, the outline and the pins of both grades are those of release 1.3, byte
+  for byte. The Liberty views, the SDCs, the scan chain files and the spare lists are
+  renewed from the new layouts.
+
 Figures of the present layout
 -----------------------------
 
-These are the figures of the two layouts of release 1.3, built from commit 8a88f35 in clean
+These are the figures of the two layouts of release 1.4, built from commit a10eff3 in clean
 clones by ``make signoff GRADE=800`` and ``make signoff GRADE=900`` (run record *Release
-1.3*). Each run built its grade's layout, wrote the routed layout to
+1.4*). Each run built its grade's layout, wrote the routed layout to
 ``build/800/flow/final`` or ``build/900/flow/final``, and then ran the whole sign-off
-(``tpf-800`` and ``tpf-900``). Both ended in SIGNOFF PASS. The figures were first read from
-the runs of 6f4b1f3, whose 900 MHz layout is the same and whose 800 MHz layout differs by
-one inverter sized up. Every figure below reads the same in the runs of 8a88f35.
+(``tpf-800`` and ``tpf-900``). Both ended in SIGNOFF PASS.
 
 A figure comes from that run's sign-off report unless its row names a flow report, which is
 then the one in the ``final`` folder of its grade. Power and drop come from the same runs.
@@ -464,26 +481,26 @@ Clock figures
 =========================================  ==============  ==============  ==========================
 Figure                                     800 MHz         900 MHz         Source
 =========================================  ==============  ==============  ==========================
-mean clock arrival at the registers, SS    362.3           363.2           sign-off, clock arrival
-mean clock arrival at the registers, TT    261.7           261.8           sign-off, clock arrival
-mean clock arrival at the registers, FF    204.8           204.4           sign-off, clock arrival
-register arrival range, SS                 353.5 to 381.0  347.1 to 387.1  flow, ``clock.rpt``
-register arrival range, FF                 191.7 to 217.7  190.1 to 225.7  flow, ``clock.rpt``
-port registers from the mean, SS           7.2             20.2            sign-off, port skew
-port registers from the mean, TT           4.6             19.9            sign-off, port skew
-port registers from the mean, FF           5.8             19.3            sign-off, port skew
-clock skew, worst corner                   28.2 (FF)       40.5 (SS)       sign-off
-clock slew at TT, worst clock pin          25.9            25.3            sign-off, limit 60
-macro clock pin arrival, SS                244.6 to 270.9  234.2 to 266.1  flow, ``clock.rpt``
-macro clock pin arrival, FF                139.8 to 145.3  134.9 to 142.3  flow, ``clock.rpt``
-macro lead on the register mean, SS        91.9 to 118.1   98.0 to 129.9   flow, ``clock.rpt``
-macro lead on the register mean, FF        59.0 to 64.5    62.1 to 69.5    flow, ``clock.rpt``
+mean clock arrival at the registers, SS    370.4           392.5           sign-off, clock arrival
+mean clock arrival at the registers, TT    267.6           283.2           sign-off, clock arrival
+mean clock arrival at the registers, FF    209.4           221.2           sign-off, clock arrival
+register arrival range, SS                 360.2 to 387.5  378.4 to 411.7  flow, ``clock.rpt``
+register arrival range, FF                 198.4 to 225.1  207.0 to 236.2  flow, ``clock.rpt``
+port registers from the mean, SS           16.0            11.3            sign-off, port skew
+port registers from the mean, TT           13.7            10.7            sign-off, port skew
+port registers from the mean, FF           11.6            11.3            sign-off, port skew
+clock skew, worst corner                   28.6            33.0            sign-off
+clock slew at TT, worst clock pin          24.4            23.1            sign-off, limit 60
+macro clock pin arrival, SS                251.5 to 275.8  271.5 to 300.9  flow, ``clock.rpt``
+macro clock pin arrival, FF                138.3 to 149.3  152.9 to 161.4  flow, ``clock.rpt``
+macro lead on the register mean, SS        94.8 to 119.1   91.9 to 121.3   flow, ``clock.rpt``
+macro lead on the register mean, FF        59.8 to 70.8    59.2 to 67.7    flow, ``clock.rpt``
 =========================================  ==============  ==============  ==========================
 
-Arrivals are in ps, midway between early and late. Both grades have 8,671 registers, and
-the tree also clocks the 120 spare flip-flops, so the register figures cover 8,791 clock
-pins. The sign-off counts 196 port registers at both grades, and holds them to 62.5 ps and
-55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
+Arrivals are in ps, midway between early and late. Both grades have 8,678 registers, and
+the tree also clocks the 120 spare flip-flops, so the register figures cover 8,798 clock
+pins. The sign-off counts 196 port registers at 800 MHz and 195 at 900 MHz, and holds them
+to 62.5 ps and 55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
 arrivals over the three corners. The macro arrivals are those at the macros' clock pins,
 behind their clock gates, and every macro clock pin leads the register mean by more than
 the 40 ps at FF that `Clock`_ asks for.
@@ -504,21 +521,20 @@ figures as ``func`` at both grades.
      - 900 MHz
    * - setup, SS
      - ``func``, ``mbist``
-     - +39.6 ps, stream 9's ``degree_q`` to the same stream's ``request_bank_q``
-     - +32.1 ps, the degree unit's ``report_useless`` to the stream controller's
-       ``lowest_set_q``
+     - +53.6 ps, stream 19's ``request_bank_q`` to log bank 9's ``port_addr_q``
+     - +30.5 ps, stream 21's ``useless_q`` to the stream controller's ``lowest_set_q``
    * - hold, FF
      - ``func``, ``mbist``
-     - +13.7 ps, scan path from ``scan_in[11]`` to log bank 13's ``port_wd_q``
-     - +10.0 ps, ``trig_data[17]`` to the record unit's ``trig_data_q``
+     - +12.1 ps, scan path from stream 13's ``entry_data_q`` to stream 12's
+     - +13.2 ps, scan path from stream 7's ``entry_data_q`` to stream 6's
    * - setup, SS
      - ``shift``
-     - +6,564 ps, log bank 1's ``port_wd_q`` to ``scan_out[4]``
-     - +6,590 ps, log bank 6's ``upper_q`` to ``scan_out[0]``
+     - +6,536 ps, ``scan_in[5]`` to stream 15's ``request_row_q``
+     - +6,640 ps, ``scan_in[0]`` to the stream controller's ``idle_q``
    * - hold, FF
      - ``shift``
-     - +13.7 ps, as in ``func``
-     - +10.0 ps, as in ``func``
+     - +12.1 ps, as in ``func``
+     - +13.2 ps, as in ``func``
 
 Port slack
 ^^^^^^^^^^
@@ -537,67 +553,67 @@ budgets and are not the slice's to spend.
      - Hold, FF, 800 MHz
      - Hold, FF, 900 MHz
    * - ``trig_valid``, ``trig_data`` (in)
-     - +455.5 ps
-     - +358.7 ps
-     - +34.1 ps
-     - +10.0 ps
+     - +380.2 ps
+     - +336.3 ps
+     - +65.9 ps
+     - +16.5 ps
    * - ``trig_ready`` (out)
-     - +543.0 ps
-     - +357.1 ps
-     - +85.9 ps
-     - +107.4 ps
+     - +508.1 ps
+     - +387.9 ps
+     - +104.0 ps
+     - +97.6 ps
    * - ``rpt_valid``, ``rpt_data`` (in)
-     - +400.3 ps
-     - +197.4 ps
-     - +34.8 ps
-     - +15.9 ps
+     - +332.0 ps
+     - +284.1 ps
+     - +66.1 ps
+     - +21.4 ps
    * - ``pf_credit`` (in)
-     - +323.4 ps
-     - +201.0 ps
+     - +291.8 ps
+     - +199.5 ps
+     - +41.2 ps
      - +26.7 ps
-     - +25.2 ps
    * - ``pf_rst_n``, ``rst_n`` (in)
-     - +286.8 ps
-     - +220.1 ps
-     - +39.1 ps
-     - +12.4 ps
+     - +197.7 ps
+     - +169.7 ps
+     - +72.6 ps
+     - +25.8 ps
    * - ``pf_valid``, ``pf_data`` (out)
-     - +310.8 ps
-     - +166.1 ps
-     - +66.8 ps
-     - +85.7 ps
+     - +337.5 ps
+     - +173.7 ps
+     - +57.8 ps
+     - +80.4 ps
    * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)
-     - +216.6 ps
-     - +124.2 ps
-     - +17.8 ps
-     - +10.3 ps
+     - +128.6 ps
+     - +100.1 ps
+     - +42.1 ps
+     - +19.9 ps
    * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
-     - +321.0 ps
-     - +112.6 ps
-     - +67.1 ps
-     - +72.1 ps
+     - +323.0 ps
+     - +128.9 ps
+     - +58.5 ps
+     - +72.6 ps
    * - ``scan_in`` (in), in ``func``
-     - +221.0 ps
-     - +160.1 ps
-     - +13.7 ps
-     - +10.7 ps
+     - +160.7 ps
+     - +126.1 ps
+     - +28.7 ps
+     - +19.3 ps
    * - ``scan_out`` (out), in ``func``
-     - +189.2 ps
-     - +75.7 ps
-     - +73.2 ps
-     - +88.7 ps
+     - +172.9 ps
+     - +136.2 ps
+     - +66.0 ps
+     - +89.2 ps
    * - ``scan_in`` (in), in ``shift``
-     - +6,596 ps
-     - +6,674 ps
-     - +13.7 ps
-     - +10.7 ps
+     - +6,536 ps
+     - +6,640 ps
+     - +28.7 ps
+     - +19.3 ps
    * - ``scan_out`` (out), in ``shift``
-     - +6,564 ps
-     - +6,590 ps
-     - +73.2 ps
-     - +88.7 ps
+     - +6,548 ps
+     - +6,650 ps
+     - +66.0 ps
+     - +89.2 ps
 
-We read these from the sign-off's timing tables of the release 1.3 runs, which give the
+We read these from the sign-off's timing tables of the release 1.4 runs, which give the
 worst path to every endpoint with its start, for each mode at each corner (SS for setup, FF
 for hold). A short script assigned each row to the input port that starts its path or the
 output port that ends it, grouped the ports by interface and kept the worst slack of each
@@ -611,29 +627,29 @@ Power and drop
 =====================================  ============================  ============================
 Figure                                 800 MHz                       900 MHz
 =====================================  ============================  ============================
-power on the workload, SS              44.0 mW (about 70 mA at       45.8 mW (about 73 mA at
+power on the workload, SS              43.9 mW (about 70 mA at       46.5 mW (about 74 mA at
                                        0.63 V)                       0.63 V)
 in the 20 macros                       35.3 mW                       35.9 mW
 in the macros, specification's figure  27.2 mW                       27.2 mW
-in the macros, typical Liberty views   8.1 mW                        8.7 mW
-in the standard cells                  8.7 mW (clock 3.0,            9.8 mW (clock 3.2,
+in the macros, typical Liberty views   8.1 mW                        8.8 mW
+in the standard cells                  8.7 mW (clock 2.9,            10.5 mW (clock 3.8,
                                        sequential 3.6,               sequential 4.0,
-                                       combinational 2.1 mW)         combinational 2.6 mW)
-leakage, SS, cells and macros          3.4 mW (standard cells 0.8)   3.7 mW (standard cells 1.1)
-static drop, VDD                       1.20% (7.55 mV) at            1.17% (7.39 mV) at
-                                       (50.274, 125.01) um           (121.338, 125.55) um
-static drop, VSS                       1.30% (8.18 mV) at            1.24% (7.81 mV) at
-                                       (50.274, 124.74) um           (74.358, 129.6) um
+                                       combinational 2.1 mW)         combinational 2.7 mW)
+leakage, SS, cells and macros          3.4 mW (standard cells 0.9)   3.8 mW (standard cells 1.2)
+static drop, VDD                       1.01% (6.39 mV) at            1.03% (6.49 mV) at
+                                       (53.73, 27.27) um             (20.682, 143.37) um
+static drop, VSS                       1.09% (6.88 mV) at            1.19% (7.51 mV) at
+                                       (20.223, 23.22) um            (21.978, 21.06) um
 workload run                           8,371 ns at 1.25 ns           7,447 ns at 1.112 ns
 =====================================  ============================  ============================
 
 The power comes from the bench's workload run at the clock of the grade, and the drop from
-the same activity fed at the 81 points of each net at the bump sites of `Power`_. Every
-worst point lies at a clock buffer 7 to 12 um north of the keep-out's north edge. At
-800 MHz both rails have their worst point at the same buffer, west of the keep-out, and at
-900 MHz the VDD point lies east of the keep-out and the VSS point within its width. The
-Liberty row of the macros and the standard cells' share of leakage are sums over the
-sign-off's power table of each instance.
+the same activity fed at the 81 points of each net at the bump sites of `Power`_. The worst
+points lie in the west of the block: at 800 MHz a clock buffer (VDD) and a register of the
+stream controller (VSS) near the south-west corner, and at 900 MHz a logic cell in the
+north-west (VDD) and a clock buffer near the south-west corner (VSS). The Liberty row of the
+macros and the standard cells' share of leakage are sums over the sign-off's power table of
+each instance.
 
 The macros' power in the sign-off is what their typical Liberty views give plus the
 specification's figure, 1.2 mW for each fakeram7_256x34 and 2.0 mW for each fakeram_256x64,
@@ -642,14 +658,14 @@ specification's figure per macro as given, at both grades and whether the macro'
 runs or not, and does not scale it with the clock. If the macros' own power scales with the
 clock from 800 MHz, it is 9/8 of that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the
 900 MHz run took. We scaled each rail's drop of that run by (P + 3.4) / P, with
-P = 45.77 mW the run's total power:
+P = 46.48 mW the run's total power:
 
 =====================  ====================  ========================================
 Figure, 900 MHz        Sign-off              With the macros' 27.2 mW scaled by 9/8
 =====================  ====================  ========================================
-total power            45.8 mW               49.2 mW (about 78 mA at 0.63 V)
-static drop, VDD       1.17% (7.39 mV)       1.26% (7.94 mV)
-static drop, VSS       1.24% (7.81 mV)       1.33% (8.39 mV)
+total power            46.5 mW               49.9 mW (about 79 mA at 0.63 V)
+static drop, VDD       1.03% (6.49 mV)       1.11% (6.96 mV)
+static drop, VSS       1.19% (7.51 mV)       1.28% (8.06 mV)
 =====================  ====================  ========================================
 
 These scaled figures assume that the drop scales with the block's total current, and no
@@ -660,32 +676,31 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- The recorded sign-off runs of release 1.3 (run record *Release 1.3*) ended in SIGNOFF
+- The recorded sign-off runs of release 1.4 (run record *Release 1.4*) ended in SIGNOFF
   PASS with 29 checks passed at both grades. The frozen, antenna, levels, faults and record
-  checks were not applicable. The earlier 800 MHz run of 6f4b1f3 failed ``electrical`` on
-  one pin, the input of ``rebuffer1930`` at 321.2 ps against 320 ps at SS, at the end of an
-  ``INVx1`` driving about 95 um of wire round the keep-out's north edge; the ECO now sizes
-  that driver to ``INVx2``.
+  checks were not applicable. An earlier 900 MHz run of 3257971 failed ``electrical`` on the
+  clock outputs of log banks 10 and 11's macro clock gates (385.4 and 379.9 ps against
+  320 ps at SS), two ``ICGx1`` cells; the clock tree stage now sizes those gates from
+  ``ICGx2`` up.
 - The project's own checks that the same runs made afterwards passed at both grades, and
   every planted-fault case of them failed as it must. The view check's case ``late_input``
   raises the late outside delay of ``cfg_req_data[24]`` by 250 ps at 800 MHz and 160 ps at
-  900 MHz, where the port has +239.9 and +150.1 ps of margin.
+  900 MHz, where the port has +140.3 and +101.2 ps of margin.
 - The view check judges each port's functional budget on the SS model timed under the
-  hand-off SDC. The least margin is +139.5 ps at 800 MHz (``scan_out[4]``) and +29.5 ps at
-  900 MHz (``scan_out[0]``), and no margin reads better than flat timing. ``scan_en`` is
+  hand-off SDC. The least margin is +121.0 ps at 800 MHz (``scan_out[4]``) and +82.9 ps at
+  900 MHz (``scan_out[1]``), and no margin reads better than flat timing. ``scan_en`` is
   constant in every mode, so its budget is not judged.
-- The comparison with the RTL of release 1.2.1, which only the 800 MHz target runs, passed
-  by random stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds). The
-  read-timing checker, which joined the comparison after those runs (3bb38bd), found no
-  SRAM read data taken late under the same stimulus. The
-  equivalence checker was not run on it, since it compares the macros at their pins and the
-  20 gated clock pins differ. The ports' behaviour is therefore shown by simulation and not
-  proven.
+- The comparison with the RTL of release 1.2.1, which only the 800 MHz target runs, applies
+  the repairs of release 1.4 to the released RTL first and passed by random stimulus (no
+  difference at the ports in 4,800,000 cycles over 16 seeds), and its read-timing checker
+  found no SRAM read data taken late. The equivalence checker was not run on it, since it
+  compares the macros at their pins and the 20 gated clock pins differ. The ports' behaviour
+  is therefore shown by simulation and not proven.
 - The mutant score is 29 of 30 caught (85% needed) and 19 of 20 in the control logic (70%
   needed), the same at both grades, with the mutants that sign-off's proof showed
-  equivalent left out (one of the whole draw, two of the control draw). Three mutants are
+  equivalent left out (one of the whole draw, one of the control draw). Three mutants are
   equivalent at the ports by reasoning, and they stand on the pending list with their
-  reasons; sign-off's proof settled one of them (98) within its time limit in these runs.
+  reasons; in these runs sign-off set one of them (98) aside by its own rule and redrew it.
 
   - Bit 1 of stream 14's degree inverted in the issue arbiter's comparison with round count
     4 is equivalent to the RTL, but the sign-off's proof runs out of time on it.
@@ -699,13 +714,13 @@ Caveats
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (119.1 pF of wire at 800 MHz and 125.2 pF at 900 MHz). The corners differ only in the
+  (123.0 pF of wire at 800 MHz and 125.8 pF at 900 MHz). The corners differ only in the
   cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 15 rules that
-  stock blocks break too (69,861 at 800 MHz and 71,193 at 900 MHz) were not judged.
+- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 14 rules that
+  stock blocks break too (69,211 at 800 MHz and 73,148 at 900 MHz) were not judged.
 - Power and drop are estimates. Whether the specification's macro figure and the Liberty
   views describe the same access energy, which would make the macros' power high, was not
   established, and neither was the clock at which the specification's figure holds. With

@@ -176,7 +176,7 @@ rests on March C- alone.
 Scan chains
 -----------
 
-Every functional flip-flop of the block, 8,671 in the present netlist, is a scan
+Every functional flip-flop of the block, 8,678 in the present netlist, is a scan
 flip-flop on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps every
 register to a flip-flop that has a scan twin, and the flow swaps each for its twin under the
 same name, so no flip-flop is left out. Off the chains are:
@@ -231,7 +231,7 @@ synchronizer's first stage. Where the walk puts one there, the last other regist
 chain is moved to its end instead. Detailed placement and repair then move the flip-flops
 a little, and the chains keep their order.
 
-``scan_en`` reaches the enable of all 8,671 flip-flops and the test enable of the register
+``scan_en`` reaches the enable of all 8,678 flip-flops and the test enable of the register
 clock gates through a buffer tree that the electrical repair builds from the port's input buffer.
 Shift runs at up to 100 MHz. The ``shift`` constraints give the scan ports 3 ns at each end
 of the 10 ns cycle, and the functional constraints time the same paths at the grade's
@@ -240,44 +240,42 @@ functional period as well (1.25 ns or 1.111 ns).
 Chains of the present layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lengths come from the clock tree stage's report, ``build/flow/12_cts/chains.rpt``, which
-also names the first and last flip-flop of each chain, and the inversion from the chain
-file. The extents are the placement origins of each chain's flip-flops in the routed layout
-that the closing whole sign-off run judged, which we read from ``build/flow/final/tpf.def``
-with a short script that follows each chain from its ``scan_in`` through buffers and
-inverters to its ``scan_out``.
+The lengths and the inversion come from the 800 MHz chain file of release 1.4
+(``views/tpf_800_scan_chains.txt``). The extents are the placement origins of each chain's
+flip-flops in the routed layout that the closing whole sign-off run of a10eff3 judged, which
+we read from ``build/800/flow/final/tpf.def`` with a short script.
 
-=====  =========  ========  ============
+=====  =========  ========  =============
 Chain  Flops      Inverts   x (um)
-=====  =========  ========  ============
-0      513        no        3.7 to 23.8
-1      513        no        4.9 to 45.0
-2      513        yes       17.5 to 63.1
-3      513        yes       31.1 to 71.9
-4      513        yes       34.0 to 64.5
-5      513        yes       38.7 to 85.3
-6      513        no        59.6 to 120.8
-7      514        no        97.5 to 154.5
-8      513        yes       108.5 to 143.0
-9      513        yes       105.5 to 154.9
-10     513        yes       136.1 to 167.1
-11     513        yes       136.1 to 184.0
-12     513        yes       154.3 to 201.2
-13     513        yes       182.2 to 202.9
-14     513        yes       176.3 to 203.8
-15     514        no        177.1 to 210.2
-=====  =========  ========  ============
+=====  =========  ========  =============
+0      542        no        2.3 to 27.3
+1      542        yes       2.8 to 46.7
+2      543        yes       14.2 to 61.7
+3      542        no        26.1 to 65.7
+4      542        no        29.6 to 81.0
+5      543        yes       57.7 to 101.8
+6      542        no        67.2 to 132.0
+7      543        yes       96.1 to 153.7
+8      542        no        109.8 to 146.1
+9      542        no        120.4 to 161.2
+10     543        yes       127.2 to 164.5
+11     542        no        133.9 to 183.9
+12     542        no        157.4 to 186.8
+13     543        yes       155.7 to 203.0
+14     542        no        168.5 to 206.8
+15     543        yes       196.1 to 210.3
+=====  =========  ========  =============
 
-The chains differ by one flip-flop (0.2%, limit 10%). Chains 0, 1 and 6 have 513
-flip-flops but do not invert, because the repeaters between their last flip-flop and
-``scan_out`` hold an odd number of inverters (3, 3 and 1). Neighbouring strips overlap,
-because the walk takes whole leaves and 40 of the 785 leaves in the final layout are wider
-than their 20 um column. Chain 6, which spans the keep-out's columns, covers the widest
-strip (61 um).
+The chains differ by one flip-flop (0.2%, limit 10%). Each flip-flop inverts, so whether a chain
+inverts depends on its length and on the inverters among its repeaters, and chains of the
+same length can differ (chain 1 inverts with 542 flip-flops, chain 0 does not).
+Neighbouring strips overlap, because the walk takes whole leaves of the clock tree. Chain 6,
+which spans the keep-out's columns, covers the widest strip (65 um). The 900 MHz chains have
+the same lengths, and their strips differ by a few microns.
 
-In the closing whole sign-off run the worst setup slack in ``shift`` was +6,554 ps at SS
-(into ``scan_out[4]``), and the worst hold slack was +11.7 ps at FF, on a scan path from one
-stream's lookahead entry to another's, the same in every mode.
+In the closing whole sign-off run at 800 MHz the worst setup slack in ``shift`` was
++6,536 ps at SS (from ``scan_in[5]``), and the worst hold slack was +12.1 ps at FF, on a scan
+path from one stream's lookahead entry to another's, the same in every mode.
 
 The chain file
 ^^^^^^^^^^^^^^
@@ -400,10 +398,23 @@ simulation alone:
        responses and 13 finished MBIST runs; with the read-timing checker bound, the same
        counts and no late read
      - 2 min
+   * - ``make check-rtl-history``, RTL of release 1.4 against release 1.2.1 without its
+       repairs
+     - ``pf_valid`` differs at cycle 20,917 of seed 1, as the repairs must make it
+     - 10 s
+   * - ``make check-rtl-history``, RTL of release 1.4 against release 1.2.1 with the
+       repairs applied (``tests/history/repairs.diff``)
+     - no difference in 4,800,000 cycles over 16 seeds, with 1,098,830 triggers, 789,907
+       prefetches, 267,652 allocations, 280,998 confirmations, 13,827 configuration
+       responses and 11 finished MBIST runs, and no late read
+     - 1 min
 
 The counts are those of the ports, so they come out the same on both RTLs of a row. Against
-release 1.2.1 the stimulus also writes ``CTRL.late_hold``, so the last row's counts differ
-from those of the rows against release 1.0.1.
+release 1.2.1 the stimulus also writes ``CTRL.late_hold``, so those rows' counts differ from
+those of the rows against release 1.0.1. From release 1.4 the check applies the RTL part of
+the repairs of the age sweep, the budget return and the idle free to the released RTL
+before it compares, since the repairs change the ports in those cases and the comparison is
+to show every other difference.
 
 The check was also run once on a restructure that keeps the behaviour, an edit of the
 working tree that was then taken back: the issue arbiter read the zero test of the credit
@@ -709,10 +720,11 @@ Mutants
 
 The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic, and
 leaves out of the count a mutant that its own proof shows equivalent. On the RTL of release
-1.3 the bench catches 29 of the 30 and 19 of the 20 of the control logic in the recorded
-runs of 8a88f35 at both grades (85% and 70% needed), where the proof settled number 98 as
-equivalent. In the runs of 6f4b1f3 the proof ran out of time on 98, and the control logic
-read 18 of 20. The survivors are number 10 (below), number 98, bit 3 of stream 12's
+1.4 the bench catches 29 of the 30 and 19 of the 20 of the control logic in the recorded
+runs of a10eff3 at both grades (85% and 70% needed), where the sign-off set number 98 aside
+by its own rule and drew another. On the RTL of release 1.3 it caught the same counts in
+the runs of 8a88f35, where the proof settled 98 as equivalent, and 18 of 20 in those of
+6f4b1f3, where the proof ran out of time on it. The survivors are number 10 (below), number 98, bit 3 of stream 12's
 useless count inverted while the stream is not valid, which nothing reads and the next
 allocation clears, and number 103, the BIST side of log bank 7's chip-enable collar held
 on, which only adds unread BIST reads in the cycles around the collar switch. All three

@@ -59,6 +59,13 @@ release-1.3.rst             release, 800 MHz,     +39.6, sign-off      0        
 release-1.3.rst             release, 800 MHz,     +39.6, sign-off      0         +13.7, sign-off     0            0           9,399 um2, 59%
                             8a88f35
 release-1.3.rst             release, 900 MHz      +32.1, sign-off      0         +10.0, sign-off     0            0           9,425 um2, 59%
+release-1.4.rst             whole sign-off, 900   +31.9, sign-off      0         +13.3, sign-off     0            not read    not kept
+                            MHz, 3257971 (two
+                            slew pins over)
+release-1.4.rst             release, 800 MHz,     +53.6, sign-off      0         +12.1, sign-off     0            0           9,477 um2
+                            a10eff3
+release-1.4.rst             release, 900 MHz,     +30.5, sign-off      0         +13.2, sign-off     0            0           9,664 um2
+                            a10eff3
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free

@@ -44,3 +44,9 @@ out its commit and running the commands of its record.
      - ``CTRL.late_hold`` in the base layers, SRAM clock gates, register tree with two
        roots; power 43.96 and 45.77 mW against 81.98 and 88.32 mW.
      - ``runs/release-1.3.rst``
+   * - 1.4
+     - a10eff3
+     - Repairs of the age sweep, the budget return and the victim after an idle free, with
+       their bench tests; macro clock gates from ``ICGx2``; starting utilization held to
+       53% and listed as open.
+     - ``runs/release-1.4.rst``
