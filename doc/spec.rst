@@ -953,7 +953,9 @@ at the edge before (test notes, RTL against the release).
   macro branch of the tree keeps every macro clock pin 50 to 80 ps ahead of the registers'
   mean at FF. The gate is part of that branch. Each pair buffer and the two gates of its
   pair take the sizes that bring the pair's lead nearest the middle of the window (the gates
-  from ``ICGx1`` to ``ICGx5``), so the read path starts as early as in release 1.2.1. The
+  from ``ICGx2`` to ``ICGx5``, since an ``ICGx1`` drives the 25 fF clock pin at about 380 ps
+  of slew at SS, over the 320 ps limit), so the read path starts as early as in release
+  1.2.1. The
   final stage checks the window again on the routed layout.
 - ``mbist``. The BIST pair registers set the chip enable of every macro in every cycle of
   a march element, so all 20 gates stay open through the march, and the test takes its
