@@ -406,8 +406,10 @@ index bank takes no trigger, and writes the row back in the next cycle. It keeps
 that rises by one with each good trigger and falls by three with each set read, never
 below 0. When the debt reaches 64, ``trig_ready`` stays low until the sweep has read its
 set, which costs one trigger slot. Every set is therefore read within 3,137 good triggers
-of its last read, before a way that went stale can look fresh again. Triggers spread over
-the four index banks leave the sweep idle banks to use and keep the debt below the limit.
+of its last read, before a way that went stale can look fresh again. Triggers that the hash
+spreads over the four index banks leave the sweep idle banks in most cycles, and the
+bench's saturated workload takes 500 triggers per 1,000 cycles. Triggers that keep the
+cursor's bank busy can cost up to one slot in every three triggers.
 When every trigger goes to one bank, the sweep takes one slot for each of that bank's
 sets, and the engine takes 461 triggers per 1,000 cycles.
 

@@ -86,10 +86,11 @@ low until the sweep has read its set. With no new trigger taken, the bank is fre
 three cycles, so the debt never passes 65 and one trigger slot is lost each time. Over any
 1,024 sets read, the good triggers number at most 3 x 1,024 + 65 = 3,137, under 4,096.
 
-On hashed traffic three of the four banks are idle in a cycle with ``trig_ready`` low, the
-sweep reads a set in most such cycles, well ahead of one set per three triggers, and the
-debt stays near 0. The workload run takes 500 triggers per 1,000 cycles, as without the
-debt. When every trigger goes to one bank, the sweep reads the other banks' sets without
+On hashed traffic three of the four banks are idle in a cycle with ``trig_ready`` low, so
+the cursor's bank is free in most such cycles and the sweep runs ahead of one set per three
+triggers. The workload run takes 500 triggers per 1,000 cycles, as without the debt. The
+worst case is a pattern whose every trigger goes to the cursor's bank: then every set
+needs a held slot, one in every three triggers. When every trigger goes to one bank, the sweep reads the other banks' sets without
 delay and waits at each of that bank's 256 sets until the debt reaches the limit, so it
 takes one slot in every twelve triggers, and the engine takes 461 triggers per
 1,000 cycles.
