@@ -191,10 +191,11 @@ equivalence: detail-place
 # Release 1.2.1, whose RTL with CTRL.late_hold was first committed in rtl/ at b8308db
 HISTORY_COMMIT ?= b8308db
 HISTORY_RELEASE ?= 1.2.1
-# Release 1.4 repairs the age sweep, the budget give-back and the victim after an
-# idle free, which changes the ports in those cases. The released RTL takes the
-# same repairs (the RTL part of that change), so that every other difference
-# still shows.
+# Releases 1.4 and 1.5 repair the age of index entries, the budget give-back and
+# the victim after an idle free, which changes the ports in those cases. The
+# released RTL takes the same repairs (the RTL part of those changes, with the
+# set-age table of release 1.5 in place of the age sweep), so that every other
+# difference still shows.
 HISTORY_PATCH ?= tests/history/repairs.diff
 HISTORY_RTL ?= $(RTL_LIST)
 HISTORY_OUT ?= build/history
@@ -257,11 +258,11 @@ check-rtl-history-cases:
 	$(call history_case,one_cycle,tpf_filter.sv)
 	$(call history_case,late_credit,tpf_issue.sv)
 	$(call history_case,late_grant,tpf_log.sv)
-	$(call history_case,late_sweep,tpf_record.sv)
+	$(call history_case,late_compare,tpf_record.sv)
 	$(call expect_failure,check-rtl-history,history_one_cycle,$(call history_case_args,one_cycle),$(HISTORY_CASE_REASON))
 	$(call expect_failure,check-rtl-history,history_late_credit,$(call history_case_args,late_credit) HISTORY_PROOF=0,$(HISTORY_CASE_REASON))
 	$(call expect_failure,check-rtl-history,history_late_grant,$(call history_case_args,late_grant) HISTORY_PROOF=0,$(HISTORY_LATE_REASON) \(log bank\))
-	$(call expect_failure,check-rtl-history,history_late_sweep,$(call history_case_args,late_sweep) HISTORY_PROOF=0,$(HISTORY_LATE_REASON) \(index bank\))
+	$(call expect_failure,check-rtl-history,history_late_compare,$(call history_case_args,late_compare) HISTORY_PROOF=0,$(HISTORY_LATE_REASON) \(index bank\))
 
 # BENCH CASES
 # The bench must fail on the RTL without CTRL.late_hold, which answers a write

@@ -6,6 +6,7 @@ package tpf_pkg;
   localparam int LOG_PAIRS = 8;
   localparam int INDEX_BANKS = 4;
   localparam int INDEX_PAIRS = 2;
+  localparam int INDEX_SETS = 1024;
   localparam int ROW_WIDTH = 8;
   localparam int ADDRESS_WIDTH = 34;
   localparam int POSITION_WIDTH = 12;
@@ -15,7 +16,6 @@ package tpf_pkg;
   localparam int MAX_STREAMS = 32;
   localparam int FILTER_ENTRIES = 32;
   localparam int CREDITS = 8;
-  localparam int SWEEP_DEBT_LIMIT = 64;
 
   // FIELD CODES
   localparam logic [1:0] KIND_PREFETCH_HIT = 2'b01;

@@ -1,4 +1,4 @@
-// Trigger port, index lookup and update, age sweep and log append.
+// Trigger port, index lookup and update, set ages and log append.
 module tpf_record
   import tpf_pkg::*;
 (
@@ -119,8 +119,6 @@ module tpf_record
 
   assign clear_write = clear_busy_q & rst_local_n & ~bist_active;
 
-  logic sweep_claim;
-
   // READY
   // A trigger is only seen one cycle after its handshake, so ready is never high in two
   // cycles in a row. The index bank of a trigger is busy for its read and its write.
@@ -128,7 +126,7 @@ module tpf_record
     if (!rst_local_n) begin
       trig_ready_q <= 1'b0;
     end else begin
-      trig_ready_q <= ~trig_ready_q & rst_sample_n & ~clear_busy_q & ~restart & ~quiesce & ~bist_active & ~sweep_claim;
+      trig_ready_q <= ~trig_ready_q & rst_sample_n & ~clear_busy_q & ~restart & ~quiesce & ~bist_active;
     end
   end
 
@@ -197,12 +195,48 @@ module tpf_record
     end
   end
 
+  // SET AGES
+  // A bank that takes every trigger has no idle cycle in which a sweep could read its
+  // rows, so each set's age is kept in flops. A set turns stale when a whole lap of the
+  // log passes without a write to it, and a lookup then finds both ways empty.
+  logic [INDEX_SETS-1:0] set_written_q;   // written in the current lap
+  logic [INDEX_SETS-1:0] set_stale_q;     // not written in the last whole lap or since the clear
+  logic [INDEX_SETS-1:0] set_write;
+  logic                  lap_end;
+  logic                  compare_stale_q;
+
+  assign lap_end = compare_valid_q & (&compare_pointer_q[POSITION_WIDTH-1:0]);
+
+  always_comb begin
+    for (int s = 0; s < INDEX_SETS; s++) begin
+      set_write[s] = compare_valid_q & compare_select_q[s % INDEX_BANKS] & (compare_row_q == ROW_WIDTH'(s / INDEX_BANKS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_busy_q) begin
+      set_written_q <= '0;
+      set_stale_q <= '1;
+    end else begin
+      set_written_q <= (set_written_q | set_write) & ~{INDEX_SETS{lap_end}};
+      set_stale_q <= (set_stale_q | ({INDEX_SETS{lap_end}} & ~set_written_q)) & ~set_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (good) begin
+      compare_stale_q <= set_stale_q[trigger_set];
+    end
+  end
+
   // TAG COMPARE
   logic [63:0]               compare_row_data;
   logic [1:0][31:0]          way;
   logic [1:0]                way_valid;
   logic [1:0][POINTER_WIDTH-1:0] way_pointer;
   logic [1:0][POINTER_WIDTH-1:0] way_age;
+  logic [1:0]                way_wrapped;
+  logic [1:0]                way_fresh;
   logic [1:0]                way_match;
   logic                      hit;
   logic                      victim_is_one;
@@ -222,20 +256,33 @@ module tpf_record
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       way[w] = compare_row_data[32 * w +: 32];
-      way_valid[w] = way[w][31];
+      way_valid[w] = way[w][31] & ~compare_stale_q;
       way_pointer[w] = way[w][30:18];
       way_age[w] = compare_pointer_q - way_pointer[w];
-      way_match[w] = way_valid[w] & ~way_age[w][12] & (way[w][17:0] == compare_tag_q);
+    end
+  end
+
+  // A set that is not stale was written less than two laps ago, so the pointer of its
+  // newer way is exact, and the older way was fresh when that write kept it. An older way
+  // that looks fresh next to a newer way that is already stale has wrapped, and is in
+  // truth 8,192 positions older than it looks.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_wrapped[w] = way_valid[1 - w] & way_age[1 - w][12] & (way_age[1 - w][11:0] > way_age[w][11:0]);
+      way_fresh[w] = way_valid[w] & ~way_age[w][12] & ~way_wrapped[w];
+      way_match[w] = way_fresh[w] & (way[w][17:0] == compare_tag_q);
     end
   end
 
   assign hit = |way_match;
 
-  // victim: an invalid way, way 0 first, else the older pointer
-  assign victim_is_one = way_valid[0] & (~way_valid[1] | (way_age[1] > way_age[0]));
+  // victim: a way that is not fresh, way 0 first, else the older pointer
+  // The way that stays keeps its valid bit only while fresh, so an older way is never
+  // more than a lap behind the newer one.
+  assign victim_is_one = way_fresh[0] & (~way_fresh[1] | (way_age[1] > way_age[0]));
   assign write_way_one = way_match[0] ? 1'b0 : (way_match[1] | victim_is_one);
   assign new_way = {1'b1, compare_pointer_q, compare_tag_q};
-  assign merged_row = write_way_one ? {new_way, way[0]} : {way[1], new_way};
+  assign merged_row = write_way_one ? {new_way, way_fresh[0], way[0][30:0]} : {way_fresh[1], way[1][30:0], new_way};
 
   assign hit_position = way_match[0] ? way_pointer[0][11:0] : way_pointer[1][11:0];
   assign hit_start = way_match[0] ? (way_pointer[0][11:0] + 1'b1) : (way_pointer[1][11:0] + 1'b1);
@@ -259,91 +306,10 @@ module tpf_record
     end
   end
 
-  // AGE SWEEP
-  // A sweep read is issued only in a cycle with trig_ready low, so no trigger can read in
-  // the next cycle, when the sweep writes the row back.
-  logic [9:0]           sweep_cursor_q;
-  logic [6:0]           sweep_debt_q;
-  logic [7:0]           sweep_debt_added;
-  logic                 sweep_pending_q;
-  logic [INDEX_BANKS-1:0] sweep_select_q;      // one-hot index bank
-  logic [ROW_WIDTH-1:0] sweep_row_q;
-  logic                 sweep_start;
-  logic                 sweep_free;
-  logic [63:0]          sweep_row_data;
-  logic [63:0]          sweep_merged_row;
-
-  assign sweep_free = rst_local_n
-                    & ~clear_busy_q
-                    & ~quiesce
-                    & ~bist_active
-                    & ~trig_ready_q
-                    & ~sweep_pending_q;
-
-  assign sweep_start = sweep_free
-                     & ~(good & (trigger_bank == sweep_cursor_q[1:0]))
-                     & ~(compare_valid_q & compare_select_q[sweep_cursor_q[1:0]]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n || restart) begin
-      sweep_cursor_q <= '0;
-      sweep_pending_q <= 1'b0;
-    end else begin
-      sweep_pending_q <= sweep_start;
-      if (sweep_start) begin
-        sweep_cursor_q <= sweep_cursor_q + 1'b1;
-      end
-    end
-  end
-
-  // SWEEP DEBT
-  // A bank that takes every trigger is never idle, so the sweep owes one unit per good
-  // trigger and pays three per row. At the debt limit trig_ready stays low until a row
-  // starts, which keeps a full sweep within 3,072 + 65 good triggers, short of the 4,096
-  // between a way going stale and its pointer looking fresh again.
-  assign sweep_debt_added = {1'b0, sweep_debt_q} + {7'd0, good};
-  assign sweep_claim = (sweep_debt_q >= 7'(SWEEP_DEBT_LIMIT)) & ~sweep_start;
-
-  always_ff @(posedge clk) begin
-    if (!rst_local_n || restart) begin
-      sweep_debt_q <= '0;
-    end else if (sweep_start) begin
-      sweep_debt_q <= (sweep_debt_added > 8'd3) ? 7'(sweep_debt_added - 8'd3) : 7'd0;
-    end else begin
-      sweep_debt_q <= 7'(sweep_debt_added);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sweep_start) begin
-      sweep_select_q <= INDEX_BANKS'(1) << sweep_cursor_q[1:0];
-      sweep_row_q <= sweep_cursor_q[9:2];
-    end
-  end
-
-  // clear every way that is a lap or more behind the head
-  always_comb begin
-    sweep_row_data = '0;
-    for (int i = 0; i < INDEX_BANKS; i++) begin
-      sweep_row_data = sweep_row_data | ({64{sweep_select_q[i]}} & index_read_data[i]);
-    end
-  end
-
-  always_comb begin
-    sweep_merged_row = sweep_row_data;
-    for (int w = 0; w < 2; w++) begin
-      if (1'((head_q - sweep_row_data[32 * w + 18 +: POINTER_WIDTH]) >> 12)) begin
-        sweep_merged_row[32 * w + 31] = 1'b0;
-      end
-    end
-  end
-
   // INDEX BANKS
   for (genvar i = 0; i < INDEX_BANKS; i++) begin : g_bank
     logic                 trigger_read;
     logic                 trigger_write;
-    logic                 sweep_read;
-    logic                 sweep_write;
     logic                 func_ce;
     logic                 gate_en;
     logic                 func_we;
@@ -352,36 +318,25 @@ module tpf_record
 
     assign trigger_read = good & (trigger_bank == 2'(i));
     assign trigger_write = compare_valid_q & compare_select_q[i];
-    assign sweep_read = sweep_start & (sweep_cursor_q[1:0] == 2'(i));
-    assign sweep_write = sweep_pending_q & sweep_select_q[i];
 
-    assign func_ce = clear_write | trigger_read | trigger_write | sweep_read | sweep_write;
+    assign func_ce = clear_write | trigger_read | trigger_write;
 
-    // Clock gate enable: a trigger without its parity and kind checks, and a sweep read
-    // that a trigger or an update to the cursor's bank may still hold back.
-    assign gate_en = clear_write
-                   | (accepted & (trigger_bank == 2'(i)))
-                   | trigger_write
-                   | (sweep_free & (sweep_cursor_q[1:0] == 2'(i)))
-                   | sweep_write;
-    assign func_we = clear_write | trigger_write | sweep_write;
+    // clock gate enable: a trigger before its parity and kind checks
+    assign gate_en = clear_write | (accepted & (trigger_bank == 2'(i))) | trigger_write;
+    assign func_we = clear_write | trigger_write;
 
     always_comb begin
       if (clear_write) begin
         func_addr = clear_row_q;
       end else if (trigger_write) begin
         func_addr = compare_row_q;
-      end else if (sweep_write) begin
-        func_addr = sweep_row_q;
-      end else if (trigger_read) begin
-        func_addr = trigger_row;
       end else begin
-        func_addr = sweep_cursor_q[9:2];
+        func_addr = trigger_row;
       end
     end
 
-    // the merged row is the late input, so it only passes one AND-OR
-    assign func_wd = ({64{trigger_write}} & merged_row) | ({64{sweep_write & ~trigger_write & ~clear_write}} & sweep_merged_row);
+    // the merged row is the late input, so it only passes one AND
+    assign func_wd = {64{trigger_write}} & merged_row;
 
     tpf_sram_index u_sram (
       .clk         (clk),
@@ -399,14 +354,14 @@ module tpf_record
     );
 
     // one access of one kind per bank and cycle
-    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0({trigger_read, trigger_write, sweep_read, sweep_write}));
+    assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) $onehot0({trigger_read, trigger_write}));
   end
 
   // BUSY
-  assign busy = accepted | compare_valid_q | lookup_valid | (|append_bank_q) | sweep_pending_q | clear_busy_q;
+  assign busy = accepted | compare_valid_q | lookup_valid | (|append_bank_q) | clear_busy_q;
 
-  // the sweep debt stays within a trigger of its limit
-  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) sweep_debt_q <= 7'(SWEEP_DEBT_LIMIT + 1));
+  // a lookup reads the set ages in a cycle without a write or a lap end
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) good |-> !compare_valid_q);
 
   // a trigger never follows another in the next cycle
   assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) trig_ready_q |=> !trig_ready_q);

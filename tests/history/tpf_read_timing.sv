@@ -1,9 +1,9 @@
 // Read-timing checker of the RTL comparison (project check, not part of the locked bench).
 //
 // Every consumer of SRAM read data takes it at the edge after the macro's read: the
-// streams' lookahead entries through a log bank's delayed grant, the compare stage and
-// the age sweep through their valid or pending bit and bank select, and the BIST
-// comparators through their check bit. With the macro clocks gated, a macro keeps its
+// streams' lookahead entries through a log bank's delayed grant, the compare stage
+// through its valid bit and bank select, and the BIST comparators through their check
+// bit. With the macro clocks gated, a macro keeps its
 // last read word while it is idle, so a consumer one cycle late would still see the
 // right word in most cycles and no port would show it. This checker holds the rule
 // directly: each consumer's bit must find its macro read (gate open, chip enable set,
@@ -34,7 +34,6 @@ module tpf_read_timing (
                               && (u_record.g_bank[i].u_sram.macro_ce === 1'b1)
                               && (u_record.g_bank[i].u_sram.macro_we === 1'b0);
     assign used[LOG_BANKS + i] = ((u_record.compare_valid_q === 1'b1) && (u_record.compare_select_q[i] === 1'b1))
-                          || ((u_record.sweep_pending_q === 1'b1) && (u_record.sweep_select_q[i] === 1'b1))
                           || (u_mbist.check_q[LOG_PAIRS + i / 2] === 1'b1);
   end
 
