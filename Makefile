@@ -267,9 +267,11 @@ check-rtl-history-cases:
 # BENCH CASES
 # The bench must fail on the RTL without CTRL.late_hold, which answers a write
 # of CTRL bit 1 with error 5, and on each fault that a sed script of
-# tests/cases/bench plants in a copy of the RTL. The last three scripts take
-# back the age sweep's debt, the budget return's mask of a new allocation and
-# the early victim of an idle free. A case runs the bench through the sign-off
+# tests/cases/bench plants in a copy of the RTL. The last five scripts take
+# back the set ages in the index lookup and the check for an older way that
+# has wrapped, hold trig_ready low for one slot in every 32 triggers, and take
+# back the budget return's mask of a new allocation and the early victim of an
+# idle free. A case runs the bench through the sign-off
 # command on a design description of its own, with only the run that it needs,
 # and that run's log must give the case's reason.
 BENCH_CASES := $(BUILD_ROOT)/bench_cases
@@ -309,7 +311,9 @@ check-bench-cases:
 	$(call bench_case,no_late_hold,tpf_cfg.sv,late_hold,CTRL request 40000002 with data 00000002: response 85000000)
 	$(call bench_case,rst_n_kept,tpf_cfg.sv,late_hold_resets,CTRL read 000003 in the first cycle after rst_n)
 	$(call bench_case,late_by_one,tpf_degree.sv,late_hold,cycle after the CTRL data beat that set late_hold to 1: stream [0-9]+ sent 5 requests)
-	$(call bench_case,sweep_stalled,tpf_record.sv,sweep,a stale index entry hit)
+	$(call bench_case,set_age_ignored,tpf_record.sv,sweep,a stale index entry hit)
+	$(call bench_case,wrap_ignored,tpf_record.sv,wrapped,a wrapped index entry hit)
+	$(call bench_case,slot_taken,tpf_record.sv,trigger_rate,slots with trig_ready held low)
 	$(call bench_case,return_to_owner,tpf_issue.sv,budget,Z sent 6 requests at initial degree 5)
 	$(call bench_case,victim_before_free,tpf_stream_ctrl.sv,idle_free,the new stream took stream 1)
 

@@ -57,10 +57,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=trigger_rate",
       "+test=filter +then=budget",
       "+test=idle +then=idle_free",
-      "+test=mbist",
+      "+test=mbist +then=wrapped",
       "+test=wrap +then=sweep",
       "+test=errors +then=late_hold",
       "+test=streams",

@@ -167,6 +167,11 @@ module tpf_tb;
   // used addresses, by the bits that set and tag fix
   bit          address_used[logic [27:0]];
 
+  // trigger rate traffic
+  bit          rate_on = 1'b0;
+  int          rate_bank = 0;
+  int          rate_number = 0;
+
   // MESSAGES
   function void fail(string text);
     error_count++;
@@ -440,6 +445,9 @@ module tpf_tb;
         trig_presenting = 1'b1;
       end else if (gen_on && s_trig_ready) begin
         trig_presenting = generate_trigger(trig_word);
+      end else if (rate_on && s_trig_ready) begin
+        trig_word = trigger_word(rate_address(), KIND_MISS, 5'd0);
+        trig_presenting = 1'b1;
       end
     end
     trig_valid = trig_presenting;
@@ -1040,6 +1048,7 @@ module tpf_tb;
   `include "tpf_tb_arbitration.svh"
   `include "tpf_tb_late_hold.svh"
   `include "tpf_tb_repairs.svh"
+  `include "tpf_tb_set_age.svh"
 
   // MAIN
   initial begin

@@ -2055,6 +2055,8 @@
       "late_hold": test_late_hold();
       "late_hold_resets": test_late_hold_resets();
       "sweep": test_sweep();
+      "trigger_rate": test_trigger_rate();
+      "wrapped": test_wrapped();
       "budget": test_budget();
       "idle_free": test_idle_free();
       "streams": begin
@@ -2081,6 +2083,8 @@
         "late_hold": test_late_hold();
         "late_hold_resets": test_late_hold_resets();
         "sweep": test_sweep();
+        "trigger_rate": test_trigger_rate();
+        "wrapped": test_wrapped();
         "budget": test_budget();
         "idle_free": test_idle_free();
         default: fail($sformatf("unknown test %s", then_name));
