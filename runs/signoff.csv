@@ -28,21 +28,21 @@ tpf-800,bench_single_stream_issue_per_kcycle,500
 tpf-800,bench_single_stream_trigger_per_kcycle,500
 tpf-800,bench_trigger_accept_per_kcycle,500
 tpf-800,bench_wrap_triggers,12400
-tpf-800,cell_area_um2,9476.74
+tpf-800,cell_area_um2,10625.9
 tpf-800,clock_period_of_grade,1
 tpf-800,core_area_um2,33620.1
 tpf-800,die_area_um2,35237.2
 tpf-800,die_aspect_ratio,1.29902
 tpf-800,excepted_endpoints,0
 tpf-800,exceptions,4
-tpf-800,hold_slack_ns,0.012061
+tpf-800,hold_slack_ns,0.012113
 tpf-800,period_ns,1.25
-tpf-800,power_mw,43.9402
-tpf-800,power_of_grade,0.720331
-tpf-800,setup_slack_ns,0.053563
-tpf-800,synth_cells,57750
-tpf-800,timed_endpoints,56073
-tpf-800,wire_length_um,720611
+tpf-800,power_mw,43.9355
+tpf-800,power_of_grade,0.720254
+tpf-800,setup_slack_ns,0.051341
+tpf-800,synth_cells,64560
+tpf-800,timed_endpoints,68071
+tpf-800,wire_length_um,727726
 tpf-900,bench_credits_outstanding_peak,3
 tpf-900,bench_first_prefetch_cycles,9
 tpf-900,bench_mbist_cycles,5135
@@ -51,21 +51,21 @@ tpf-900,bench_single_stream_issue_per_kcycle,500
 tpf-900,bench_single_stream_trigger_per_kcycle,500
 tpf-900,bench_trigger_accept_per_kcycle,500
 tpf-900,bench_wrap_triggers,12400
-tpf-900,cell_area_um2,9663.89
+tpf-900,cell_area_um2,10842.4
 tpf-900,clock_period_of_grade,0.9999
 tpf-900,core_area_um2,33620.1
 tpf-900,die_area_um2,35237.2
 tpf-900,die_aspect_ratio,1.29902
 tpf-900,excepted_endpoints,0
 tpf-900,exceptions,4
-tpf-900,hold_slack_ns,0.013237
+tpf-900,hold_slack_ns,0.011255
 tpf-900,period_ns,1.111
-tpf-900,power_mw,46.482
-tpf-900,power_of_grade,0.704272
-tpf-900,setup_slack_ns,0.030532
-tpf-900,synth_cells,57816
-tpf-900,timed_endpoints,56049
-tpf-900,wire_length_um,722055
+tpf-900,power_mw,46.5847
+tpf-900,power_of_grade,0.705829
+tpf-900,setup_slack_ns,0.040415
+tpf-900,synth_cells,65004
+tpf-900,timed_endpoints,68083
+tpf-900,wire_length_um,713585
 tpf-eco-800,bench_credits_outstanding_peak,3
 tpf-eco-800,bench_first_prefetch_cycles,9
 tpf-eco-800,bench_mbist_cycles,5135
