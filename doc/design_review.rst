@@ -59,12 +59,15 @@ SRAM clock gates) by a reviewer who had no part in the plan.
      - serious
      - One lap bit cannot mark an entry two laps old as stale, so an old set could replay
        the current lap's misses.
-     - Age sweep in idle index-bank cycles clears ways more than one lap behind the head.
-       A debt of one per good trigger, less three per set read, holds ``trig_ready`` low
-       for one slot at 64, so the sweep also passes a bank that takes every trigger
-       (specification, Memories).
-     - Bench run ``wrap``: the log wraps more than twice and a stale trigger starts no
-       stream.
+     - Two bits of age for each set in flip-flops: a set that goes a whole lap without a
+       write is stale, and in any other set the pointers give the true ages. This takes
+       no index cycle, so it holds on every trigger pattern at one trigger every two
+       cycles (specification, Memories).
+     - Bench runs ``wrap`` (the log wraps more than twice and a stale trigger starts no
+       stream), ``sweep`` (an entry exactly 8,192 positions old, with the misses in one
+       bank or spread), ``wrapped`` (an older way whose pointer wrapped beside a stale
+       newer way) and ``trigger_rate`` (2,000 triggers in 4,000 cycles with every trigger
+       in one bank).
    * - DR-6
      - serious
      - Confirmation compared a trigger with the front of a stream's lookahead, so a
@@ -172,8 +175,8 @@ SRAM clock gates) by a reviewer who had no part in the plan.
      - moderate
      - The added registers and the tighter synthesis fill the held outline more: the
        starting utilization rises from 53% to about 57%, and the band could pass 65%.
-     - The floorplan stage and the floorplan check stop above 60%, and the placer keeps
-       its 57% density aim.
+     - The floorplan stage and the floorplan check stop above 70%, and the placer keeps
+       a density aim of 55%.
      - ``make check-band`` and ``make check-floorplan`` on both grades, and routing with no
        violation at both.
    * - G-4
@@ -407,8 +410,8 @@ SRAM clock gates) by a reviewer who had no part in the plan.
        read-timing checker that the comparison's simulation binds to the current RTL
        (test notes, RTL against the release): it keeps a registered read bit for each
        macro (gate open, chip enable set, write enable low at the edge) and stops the run
-       when a delayed grant, the compare stage's or the sweep's bit with its select, or a
-       BIST check bit finds no read at the edge before. It passes over the 4.8 million
+       when a delayed grant, the compare stage's bit with its select, or a BIST check bit
+       finds no read at the edge before. It passes over the 4.8 million
        cycles and 16 seeds (13 MBIST runs) and stops both planted cases, a log bank's and an
        index bank's read data taken an edge late. The bench was not changed for it.
    * - C-3

@@ -113,10 +113,10 @@ south  M5     145   x = 51.612 to 209.772  west to east: ``rst_n``, ``cfg_rst_n`
 The pin pitch is 1.200 or 1.248 um on the west edge (about 1.24 um on average) and 1.056 or
 1.104 um on the south edge (about 1.10 um). Inside the block every port other than ``clk``
 meets exactly one cell, so an input presents one cell input and an output is driven by one
-cell. The cell is a ``BUFx2`` at 189 of the 197 ports at 800 MHz (3 of them the SLVT
-``BUFx2_ASAP7_75t_SL``) and at 191 at 900 MHz (12 of them SLVT), and a larger buffer at the
-rest, up to a ``BUFx6f`` (800 MHz) or ``BUFx12f`` (900 MHz) at ``scan_en``, as the final DEF
-of the release 1.4 runs gives them. The ``clk`` pin meets two
+cell. The cell is a ``BUFx2`` at 176 of the 197 ports at 800 MHz (6 of them the SLVT
+``BUFx2_ASAP7_75t_SL``) and at 183 at 900 MHz (13 of them SLVT), and a larger buffer at the
+rest, up to a ``BUFx4`` (800 MHz) or an SLVT ``BUFx6f`` (900 MHz) at ``scan_en``, as the
+final DEF of the release 1.5 runs gives them. The ``clk`` pin meets two
 ``BUFx16f_ASAP7_75t_R`` side by side at both grades, the roots of the register tree and of
 the macro branch.
 
@@ -352,10 +352,9 @@ The SPEF is extracted from the final DEF as sign-off extracts it. Each SDC, read
 netlist and the SPEF of its corner, times the layout as the committed constraints do, at
 every port and within 1 ps. The timing models hold the sign-off derates in their arcs, and no
 port reads better on them than in flat timing of the layout, so the slice must time the
-block's instance without derates of its own. In the project checks of the release 1.4 runs
-the most pessimistic port reads 0.3 ps worse at 800 MHz (the hold of ``scan_in[6]`` at SS and
-of ``trig_data[33]`` at FF) and 0.3 ps worse at 900 MHz (the hold of ``scan_in[1]`` at SS,
-0.4 ps at FF). Each grade has its own views, and the two LEF abstracts are identical. The
+block's instance without derates of its own. In the project checks of the release 1.5 runs
+the most pessimistic port reads 0.3 ps worse at SS and 0.4 ps worse at FF, on the hold of
+``scan_in[6]`` at 800 MHz and of ``scan_in[2]`` at 900 MHz. Each grade has its own views, and the two LEF abstracts are identical. The
 settings that a timer needs, and how the values in the SDCs and the models were found, are in
 the views' own notes (*Hand-off views*).
 
@@ -433,6 +432,7 @@ Power on the workload at SS, for one copy and for the 32 copies of the chip:
 =======  ===========  ===========  ===========  ===========
 Release  800 MHz      800 MHz x32  900 MHz      900 MHz x32
 =======  ===========  ===========  ===========  ===========
+1.5      43.94 mW     1,405.9 mW   46.58 mW     1,490.7 mW
 1.4      43.94 mW     1,406.1 mW   46.48 mW     1,487.4 mW
 1.3      43.96 mW     1,406.6 mW   45.77 mW     1,464.6 mW
 1.2.1    81.98 mW     2,623.3 mW   88.32 mW     2,826.1 mW
@@ -451,10 +451,6 @@ Release 1.4
 Release 1.4 builds both grades from the base layers again, with three repairs of the RTL
 (interface, Recording and Streams). For the slice:
 
-- When one index bank takes every trigger, ``trig_ready`` now stays low for one trigger slot
-  in about twelve, so that the age sweep can read that bank, and the engine takes 461
-  triggers per 1,000 cycles. Triggers spread over the banks by the index hash are taken at
-  500 per 1,000 cycles as before. The handshake rules are unchanged.
 - A trigger whose index entry is 8,192 or more positions old no longer starts a stream, a
   stream that replaces another no longer gets a unit of the old stream's budget, and the
   trigger after an idle free takes the freed stream. Otherwise the ports behave as in
@@ -463,12 +459,31 @@ Release 1.4 builds both grades from the base layers again, with three repairs of
   for byte. The Liberty views, the SDCs, the scan chain files and the spare lists are
   renewed from the new layouts.
 
+Release 1.5
+-----------
+
+Release 1.5 builds both grades from the base layers again. The index keeps the age of each
+set in flip-flops (interface, Recording), so that an entry more than one lap old never
+hits on any pattern of triggers while the engine takes one trigger every two cycles. For
+the slice:
+
+- ``trig_ready`` is high in every second cycle except during a reset and the index clear,
+  MBIST and the drain before it, whichever index banks the triggers use. The handshake
+  rules are unchanged, and the ports behave otherwise as in release 1.4.
+- The LEF abstract, the outline and the pins of both grades are those of release 1.4, byte
+  for byte. The Liberty views, the SDCs, the scan chain files and the spare lists are
+  renewed from the new layouts.
+- The table's 2,048 flip-flops raise the sequential power by 1.4 mW (800 MHz) and 1.6 mW
+  (900 MHz), and the index macros, which no sweep reads any more, draw about as much less,
+  so the workload's power stays within 0.1 mW of release 1.4. The scan chains grow to 668
+  and 669 flip-flops.
+
 Figures of the present layout
 -----------------------------
 
-These are the figures of the two layouts of release 1.4, built from commit a10eff3 in clean
+These are the figures of the two layouts of release 1.5, built from commit 2977105 in clean
 clones by ``make signoff GRADE=800`` and ``make signoff GRADE=900`` (run record *Release
-1.4*). Each run built its grade's layout, wrote the routed layout to
+1.5*). Each run built its grade's layout, wrote the routed layout to
 ``build/800/flow/final`` or ``build/900/flow/final``, and then ran the whole sign-off
 (``tpf-800`` and ``tpf-900``). Both ended in SIGNOFF PASS.
 
@@ -481,26 +496,26 @@ Clock figures
 =========================================  ==============  ==============  ==========================
 Figure                                     800 MHz         900 MHz         Source
 =========================================  ==============  ==============  ==========================
-mean clock arrival at the registers, SS    370.4           392.5           sign-off, clock arrival
-mean clock arrival at the registers, TT    267.6           283.2           sign-off, clock arrival
-mean clock arrival at the registers, FF    209.4           221.2           sign-off, clock arrival
-register arrival range, SS                 360.2 to 387.5  378.4 to 411.7  flow, ``clock.rpt``
-register arrival range, FF                 198.4 to 225.1  207.0 to 236.2  flow, ``clock.rpt``
-port registers from the mean, SS           16.0            11.3            sign-off, port skew
-port registers from the mean, TT           13.7            10.7            sign-off, port skew
-port registers from the mean, FF           11.6            11.3            sign-off, port skew
-clock skew, worst corner                   28.6            33.0            sign-off
-clock slew at TT, worst clock pin          24.4            23.1            sign-off, limit 60
-macro clock pin arrival, SS                251.5 to 275.8  271.5 to 300.9  flow, ``clock.rpt``
-macro clock pin arrival, FF                138.3 to 149.3  152.9 to 161.4  flow, ``clock.rpt``
-macro lead on the register mean, SS        94.8 to 119.1   91.9 to 121.3   flow, ``clock.rpt``
-macro lead on the register mean, FF        59.8 to 70.8    59.2 to 67.7    flow, ``clock.rpt``
+mean clock arrival at the registers, SS    347.3           358.4           sign-off, clock arrival
+mean clock arrival at the registers, TT    252.1           260.6           sign-off, clock arrival
+mean clock arrival at the registers, FF    198.2           205.1           sign-off, clock arrival
+register arrival range, SS                 335.1 to 370.5  342.5 to 374.8  flow, ``clock.rpt``
+register arrival range, FF                 186.7 to 209.4  191.0 to 217.1  flow, ``clock.rpt``
+port registers from the mean, SS           14.7            13.8            sign-off, port skew
+port registers from the mean, TT           7.5             11.8            sign-off, port skew
+port registers from the mean, FF           7.2             10.2            sign-off, port skew
+clock skew, worst corner                   35.1            32.2            sign-off
+clock slew at TT, worst clock pin          33.7            28.2            sign-off, limit 60
+macro clock pin arrival, SS                235.2 to 263.8  236.7 to 271.7  flow, ``clock.rpt``
+macro clock pin arrival, FF                133.8 to 145.5  137.2 to 145.2  flow, ``clock.rpt``
+macro lead on the register mean, SS        84.2 to 112.9   87.2 to 122.2   flow, ``clock.rpt``
+macro lead on the register mean, FF        52.7 to 64.4    59.8 to 67.8    flow, ``clock.rpt``
 =========================================  ==============  ==============  ==========================
 
-Arrivals are in ps, midway between early and late. Both grades have 8,678 registers, and
-the tree also clocks the 120 spare flip-flops, so the register figures cover 8,798 clock
-pins. The sign-off counts 196 port registers at 800 MHz and 195 at 900 MHz, and holds them
-to 62.5 ps and 55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
+Arrivals are in ps, midway between early and late. Both grades have 10,697 registers, and
+the tree also clocks the 120 spare flip-flops, so the register figures cover 10,817 clock
+pins. The sign-off counts 196 port registers at both grades, and holds them to 62.5 ps and
+55.6 ps from the mean. The clock skew is the sign-off's widest spread of the register
 arrivals over the three corners. The macro arrivals are those at the macros' clock pins,
 behind their clock gates, and every macro clock pin leads the register mean by more than
 the 40 ps at FF that `Clock`_ asks for.
@@ -521,20 +536,20 @@ figures as ``func`` at both grades.
      - 900 MHz
    * - setup, SS
      - ``func``, ``mbist``
-     - +53.6 ps, stream 19's ``request_bank_q`` to log bank 9's ``port_addr_q``
-     - +30.5 ps, stream 21's ``useless_q`` to the stream controller's ``lowest_set_q``
+     - +51.3 ps, stream 1's ``request_bank_q`` to stream 23's ``request_bank_q``
+     - +40.4 ps, stream 11's ``request_bank_q`` to stream 16's ``request_row_q``
    * - hold, FF
      - ``func``, ``mbist``
-     - +12.1 ps, scan path from stream 13's ``entry_data_q`` to stream 12's
-     - +13.2 ps, scan path from stream 7's ``entry_data_q`` to stream 6's
+     - +12.1 ps, scan path from stream 11's ``request_row_q`` to stream 9's ``pointer_q``
+     - +11.3 ps, scan path from filter entry 17's ``address_q`` to entry 2's
    * - setup, SS
      - ``shift``
-     - +6,536 ps, ``scan_in[5]`` to stream 15's ``request_row_q``
-     - +6,640 ps, ``scan_in[0]`` to the stream controller's ``idle_q``
+     - +6,526 ps, the set-age table's ``set_stale_q[40]`` to ``scan_out[1]``
+     - +6,612 ps, ``scan_in[6]`` to log bank 1's ``port_wd_q``
    * - hold, FF
      - ``shift``
      - +12.1 ps, as in ``func``
-     - +13.2 ps, as in ``func``
+     - +11.3 ps, as in ``func``
 
 Port slack
 ^^^^^^^^^^
@@ -553,67 +568,67 @@ budgets and are not the slice's to spend.
      - Hold, FF, 800 MHz
      - Hold, FF, 900 MHz
    * - ``trig_valid``, ``trig_data`` (in)
-     - +380.2 ps
-     - +336.3 ps
-     - +65.9 ps
-     - +16.5 ps
+     - +415.6 ps
+     - +262.3 ps
+     - +49.2 ps
+     - +48.8 ps
    * - ``trig_ready`` (out)
-     - +508.1 ps
-     - +387.9 ps
-     - +104.0 ps
-     - +97.6 ps
+     - +516.8 ps
+     - +346.6 ps
+     - +98.5 ps
+     - +106.1 ps
    * - ``rpt_valid``, ``rpt_data`` (in)
-     - +332.0 ps
-     - +284.1 ps
-     - +66.1 ps
-     - +21.4 ps
+     - +364.5 ps
+     - +212.6 ps
+     - +51.8 ps
+     - +42.9 ps
    * - ``pf_credit`` (in)
-     - +291.8 ps
-     - +199.5 ps
-     - +41.2 ps
-     - +26.7 ps
+     - +299.4 ps
+     - +208.2 ps
+     - +35.6 ps
+     - +23.8 ps
    * - ``pf_rst_n``, ``rst_n`` (in)
-     - +197.7 ps
-     - +169.7 ps
-     - +72.6 ps
-     - +25.8 ps
+     - +256.3 ps
+     - +108.9 ps
+     - +50.9 ps
+     - +51.2 ps
    * - ``pf_valid``, ``pf_data`` (out)
-     - +337.5 ps
-     - +173.7 ps
-     - +57.8 ps
-     - +80.4 ps
+     - +282.0 ps
+     - +153.2 ps
+     - +60.9 ps
+     - +60.1 ps
    * - ``cfg_req_valid``, ``cfg_req_data``, ``cfg_rst_n`` (in)
-     - +128.6 ps
-     - +100.1 ps
-     - +42.1 ps
-     - +19.9 ps
+     - +181.6 ps
+     - +45.5 ps
+     - +36.1 ps
+     - +20.8 ps
    * - ``cfg_req_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
-     - +323.0 ps
-     - +128.9 ps
+     - +327.5 ps
+     - +190.1 ps
+     - +62.1 ps
      - +58.5 ps
-     - +72.6 ps
    * - ``scan_in`` (in), in ``func``
-     - +160.7 ps
-     - +126.1 ps
-     - +28.7 ps
-     - +19.3 ps
+     - +253.8 ps
+     - +98.2 ps
+     - +30.8 ps
+     - +26.6 ps
    * - ``scan_out`` (out), in ``func``
-     - +172.9 ps
-     - +136.2 ps
-     - +66.0 ps
-     - +89.2 ps
+     - +150.5 ps
+     - +142.2 ps
+     - +79.0 ps
+     - +55.8 ps
    * - ``scan_in`` (in), in ``shift``
-     - +6,536 ps
-     - +6,640 ps
-     - +28.7 ps
-     - +19.3 ps
+     - +6,629 ps
+     - +6,612 ps
+     - +30.8 ps
+     - +26.6 ps
    * - ``scan_out`` (out), in ``shift``
-     - +6,548 ps
-     - +6,650 ps
-     - +66.0 ps
-     - +89.2 ps
+     - +6,526 ps
+     - +6,656 ps
+     - +79.0 ps
+     - +55.8 ps
 
-We read these from the sign-off's timing tables of the release 1.4 runs, which give the
+We read these from the sign-off's timing tables of the release 1.5 runs, which give the
 worst path to every endpoint with its start, for each mode at each corner (SS for setup, FF
 for hold). A short script assigned each row to the input port that starts its path or the
 output port that ends it, grouped the ports by interface and kept the worst slack of each
@@ -627,29 +642,31 @@ Power and drop
 =====================================  ============================  ============================
 Figure                                 800 MHz                       900 MHz
 =====================================  ============================  ============================
-power on the workload, SS              43.9 mW (about 70 mA at       46.5 mW (about 74 mA at
+power on the workload, SS              43.9 mW (about 70 mA at       46.6 mW (about 74 mA at
                                        0.63 V)                       0.63 V)
-in the 20 macros                       35.3 mW                       35.9 mW
+in the 20 macros                       33.7 mW                       34.1 mW
 in the macros, specification's figure  27.2 mW                       27.2 mW
-in the macros, typical Liberty views   8.1 mW                        8.8 mW
-in the standard cells                  8.7 mW (clock 2.9,            10.5 mW (clock 3.8,
-                                       sequential 3.6,               sequential 4.0,
-                                       combinational 2.1 mW)         combinational 2.7 mW)
-leakage, SS, cells and macros          3.4 mW (standard cells 0.9)   3.8 mW (standard cells 1.2)
-static drop, VDD                       1.01% (6.39 mV) at            1.03% (6.49 mV) at
-                                       (53.73, 27.27) um             (20.682, 143.37) um
-static drop, VSS                       1.09% (6.88 mV) at            1.19% (7.51 mV) at
-                                       (20.223, 23.22) um            (21.978, 21.06) um
+in the macros, typical Liberty views   6.5 mW                        6.9 mW
+in the standard cells                  10.3 mW (clock 3.2,           12.5 mW (clock 4.0,
+                                       sequential 5.0,               sequential 5.7,
+                                       combinational 2.1 mW)         combinational 2.8 mW)
+leakage, SS, cells and macros          3.4 mW (standard cells 0.8)   3.9 mW (standard cells 1.3)
+static drop, VDD                       1.10% (6.95 mV) at            1.33% (8.40 mV) at
+                                       (50.274, 119.07) um           (74.358, 127.17) um
+static drop, VSS                       1.41% (8.88 mV) at            1.47% (9.25 mV) at
+                                       (50.247, 140.94) um           (51.192, 132.84) um
 workload run                           8,371 ns at 1.25 ns           7,447 ns at 1.112 ns
 =====================================  ============================  ============================
 
 The power comes from the bench's workload run at the clock of the grade, and the drop from
 the same activity fed at the 81 points of each net at the bump sites of `Power`_. The worst
-points lie in the west of the block: at 800 MHz a clock buffer (VDD) and a register of the
-stream controller (VSS) near the south-west corner, and at 900 MHz a logic cell in the
-north-west (VDD) and a clock buffer near the south-west corner (VSS). The Liberty row of the
-macros and the standard cells' share of leakage are sums over the sign-off's power table of
-each instance.
+points lie in the north-west of the block, where the set-age table's flip-flops stand: at
+800 MHz a clock buffer (VDD) and a logic cell (VSS), and at 900 MHz a leaf clock buffer
+(VDD) and a logic cell (VSS). The table's 2,048 flip-flops see a clock edge in every cycle,
+which raised the sequential power from 3.6 to 5.0 mW at 800 MHz and from 4.0 to 5.7 mW at
+900 MHz, while the index macros, which no sweep reads any more, draw less Liberty power. The
+Liberty row of the macros and the standard cells' share of leakage are sums over the
+sign-off's power table of each instance.
 
 The macros' power in the sign-off is what their typical Liberty views give plus the
 specification's figure, 1.2 mW for each fakeram7_256x34 and 2.0 mW for each fakeram_256x64,
@@ -658,14 +675,14 @@ specification's figure per macro as given, at both grades and whether the macro'
 runs or not, and does not scale it with the clock. If the macros' own power scales with the
 clock from 800 MHz, it is 9/8 of that figure at 900 MHz, 30.6 mW, or 3.4 mW more than the
 900 MHz run took. We scaled each rail's drop of that run by (P + 3.4) / P, with
-P = 46.48 mW the run's total power:
+P = 46.58 mW the run's total power:
 
 =====================  ====================  ========================================
 Figure, 900 MHz        Sign-off              With the macros' 27.2 mW scaled by 9/8
 =====================  ====================  ========================================
-total power            46.5 mW               49.9 mW (about 79 mA at 0.63 V)
-static drop, VDD       1.03% (6.49 mV)       1.11% (6.96 mV)
-static drop, VSS       1.19% (7.51 mV)       1.28% (8.06 mV)
+total power            46.6 mW               50.0 mW (about 79 mA at 0.63 V)
+static drop, VDD       1.33% (8.40 mV)       1.43% (9.01 mV)
+static drop, VSS       1.47% (9.25 mV)       1.58% (9.93 mV)
 =====================  ====================  ========================================
 
 These scaled figures assume that the drop scales with the block's total current, and no
@@ -676,26 +693,23 @@ sign-off's analysis and therefore here too. Both rails stay under the limit of 3
 Caveats
 -------
 
-- The recorded sign-off runs of release 1.4 (run record *Release 1.4*) ended in SIGNOFF
+- The recorded sign-off runs of release 1.5 (run record *Release 1.5*) ended in SIGNOFF
   PASS with 29 checks passed at both grades. The frozen, antenna, levels, faults and record
-  checks were not applicable. An earlier 900 MHz run of 3257971 failed ``electrical`` on the
-  clock outputs of log banks 10 and 11's macro clock gates (385.4 and 379.9 ps against
-  320 ps at SS), two ``ICGx1`` cells; the clock tree stage now sizes those gates from
-  ``ICGx2`` up.
+  checks were not applicable.
 - The project's own checks that the same runs made afterwards passed at both grades, and
   every planted-fault case of them failed as it must. The view check's case ``late_input``
   raises the late outside delay of ``cfg_req_data[24]`` by 250 ps at 800 MHz and 160 ps at
-  900 MHz, where the port has +140.3 and +101.2 ps of margin.
+  900 MHz, where the port has +182.5 and +46.3 ps of margin.
 - The view check judges each port's functional budget on the SS model timed under the
-  hand-off SDC. The least margin is +121.0 ps at 800 MHz (``scan_out[4]``) and +82.9 ps at
-  900 MHz (``scan_out[1]``), and no margin reads better than flat timing. ``scan_en`` is
-  constant in every mode, so its budget is not judged.
+  hand-off SDC. The least margin is +101.5 ps at 800 MHz (``scan_out[1]``) and +44.5 ps at
+  900 MHz (``cfg_req_data[17]``), and no margin reads better than flat timing. ``scan_en``
+  is constant in every mode, so its budget is not judged.
 - The comparison with the RTL of release 1.2.1, which only the 800 MHz target runs, applies
-  the repairs of release 1.4 to the released RTL first and passed by random stimulus (no
-  difference at the ports in 4,800,000 cycles over 16 seeds), and its read-timing checker
-  found no SRAM read data taken late. The equivalence checker was not run on it, since it
-  compares the macros at their pins and the 20 gated clock pins differ. The ports' behaviour
-  is therefore shown by simulation and not proven.
+  the repairs of releases 1.4 and 1.5 to the released RTL first and passed by random
+  stimulus (no difference at the ports in 4,800,000 cycles over 16 seeds), and its
+  read-timing checker found no SRAM read data taken late. The equivalence checker was not
+  run on it, since it compares the macros at their pins and the 20 gated clock pins differ.
+  The ports' behaviour is therefore shown by simulation and not proven.
 - The mutant score is 29 of 30 caught (85% needed) and 19 of 20 in the control logic (70%
   needed), the same at both grades, with the mutants that sign-off's proof showed
   equivalent left out (one of the whole draw, one of the control draw). Three mutants are
@@ -714,17 +728,18 @@ Caveats
   estimates. The macros have no layout, so the GDS holds them as empty boxes and DRC and LVS
   took them as their LEF pins.
 - The kit's extraction rules hold one corner, so the SS and FF SPEF carry the same wires
-  (123.0 pF of wire at 800 MHz and 125.8 pF at 900 MHz). The corners differ only in the
+  (124.5 pF of wire at 800 MHz and 122.3 pF at 900 MHz). The corners differ only in the
   cell libraries.
 - The kit's technology LEF has no antenna rules, so the antenna check had nothing to find.
 - The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- DRC ran on 75 of the die's 374 windows at each grade. The markers in the 14 rules that
-  stock blocks break too (69,211 at 800 MHz and 73,148 at 900 MHz) were not judged.
+- DRC ran on 75 of the die's 374 windows at each grade. The markers in the rules that
+  stock blocks break too (71,508 in 14 rules at 800 MHz and 69,180 in 15 at 900 MHz) were
+  not judged.
 - Power and drop are estimates. Whether the specification's macro figure and the Liberty
   views describe the same access energy, which would make the macros' power high, was not
   established, and neither was the clock at which the specification's figure holds. With
-  the macro clock gates that figure is 27.2 of the macros' 35.3 mW at 800 MHz. The
+  the macro clock gates that figure is 27.2 of the macros' 33.7 mW at 800 MHz. The
   activity comes from a run without cell delays, so glitch power is left out, and each
   macro's current enters the drop at one point. Current density was not judged, since the
   kit has no current limits.

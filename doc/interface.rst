@@ -143,10 +143,10 @@ pipeline holds ``trig_valid`` and ``trig_data`` until the transfer.
 
 ``trig_ready`` is never high in two cycles in a row, because each trigger occupies its
 index bank for two cycles, so the engine takes at most one trigger every two cycles.
-It is also low during any reset and the index clear that follows, while MBIST runs, while
-the engine drains before MBIST, and for one trigger slot when the age sweep has fallen
-behind (Recording). A trigger with bad parity or a reserved kind is taken
-like any other (the handshake completes), then dropped and counted in ``TRIG_ERRORS``. One
+Otherwise it is high in every second cycle, except during a reset and the index clear
+that follows, while MBIST runs and while the engine drains before MBIST. A trigger with
+bad parity or a reserved kind is taken like any other (the handshake completes), then
+dropped and counted in ``TRIG_ERRORS``. One
 with bad parity is counted as bad parity only, whatever its kind. A good trigger is
 appended to the log and looked up in the index even when ``CTRL.enable`` is 0.
 
@@ -395,23 +395,17 @@ Set and tag together fix ``a[27:0]``. Addresses that differ only in ``a[33:28]``
 a trigger may then replay the other address's history. This is a known inaccuracy.
 
 A way holds a valid bit, the 13-bit position of the trigger that wrote it, and the tag. A
-way is fresh when it is valid and ``(head - pointer) mod 8192`` is below 4,096, where head
-is the position that the new trigger takes. A lookup hits on a fresh way with an equal tag,
-way 0 first. On a hit the way takes the new trigger's position. On a miss the victim is an
-invalid way (way 0 first), else the way with the older pointer.
+way is fresh when it is valid and was written fewer than 4,096 good triggers before the
+new trigger, that is, less than one lap of the log ago. A lookup hits on a fresh way with
+an equal tag, way 0 first. On a hit the way takes the new trigger's position. On a miss the
+victim is a way that is not fresh (way 0 first), else the way with the older pointer.
 
-An age sweep clears ways that are not fresh, so an entry more than one lap old never hits.
-It reads the 1,024 sets in turn, one in a cycle when ``trig_ready`` is low and the set's
-index bank takes no trigger, and writes the row back in the next cycle. It keeps a debt
-that rises by one with each good trigger and falls by three with each set read, never
-below 0. When the debt reaches 64, ``trig_ready`` stays low until the sweep has read its
-set, which costs one trigger slot. Every set is therefore read within 3,137 good triggers
-of its last read, before a way that went stale can look fresh again. Triggers that the hash
-spreads over the four index banks leave the sweep idle banks in most cycles, and the
-bench's saturated workload takes 500 triggers per 1,000 cycles. Triggers that keep the
-cursor's bank busy can cost up to one slot in every three triggers.
-When every trigger goes to one bank, the sweep takes one slot for each of that bank's
-sets, and the engine takes 461 triggers per 1,000 cycles.
+An entry more than one lap old never hits, whatever the pattern of triggers. The 13-bit
+pointer gives a way's age only modulo 8,192, so the engine also keeps the age of each set
+in flip-flops. At the end of each lap of the log (the trigger at position 4,095), every set
+that no trigger wrote during that lap is marked stale, and a lookup finds both of its ways
+empty. In a set that is not stale, the pointers give the true ages (specification,
+Memories). This takes no index cycle, so it never holds ``trig_ready`` low.
 
 Streams
 ^^^^^^^
@@ -522,8 +516,7 @@ cleared by ``rst_n`` and at the end of MBIST.
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
 
-- The engine takes one trigger every two cycles, fewer when one index bank takes every
-  trigger (Recording).
+- The engine takes one trigger every two cycles, whichever index banks the triggers use.
 - It sends one request a cycle when at least three streams have budget and log words.
 - One stream sends at most two requests in any four cycles.
 - With no contention and a credit available, the first request of a new stream leaves on
@@ -544,10 +537,6 @@ Where requests meet
      - Outcome
    * - Two triggers in one index set
      - Handled in order. The second trigger reads the set after the first has written it.
-   * - A trigger and the age sweep in one index bank
-     - The trigger has the bank. The sweep waits, and never writes back a row that a
-       trigger updated. When the sweep's debt reaches 64, ``trig_ready`` stays low until
-       the sweep has the bank.
    * - The log append and stream reads in one log bank
      - The append has the bank. Stream reads wait.
    * - Several streams in one log bank

@@ -34,8 +34,8 @@ Units
    * - ``tpf``
      - Ports, reset port registers, integration
    * - ``tpf_record``
-     - Trigger register, parity and kind check, index hash, index read-modify-write, age
-       sweep, log head, log append
+     - Trigger register, parity and kind check, index hash, index read-modify-write, set
+       ages, log head, log append
    * - ``tpf_log``
      - 16 log bank wrappers, one degree-weighted arbiter per bank, bank port registers,
        read crossbar
@@ -72,28 +72,32 @@ and writes the merged row at the next, straight from the read data through the t
 compare and the collar. The index bank is busy for two cycles per trigger, which sets the
 trigger rate at one every two cycles.
 
-The lap bit tells one lap of the log from the next only. A way goes stale 4,096 good
-triggers after it was written and looks fresh again after 8,192, so the age sweep must read
-every set within 4,096 good triggers of its last read. The sweep walks the 1,024 sets in
-turn (the cursor's low two bits are the bank). It reads a set in a cycle when
-``trig_ready`` is low and the set's bank takes no trigger read or write, and writes it back
-in the next cycle, when no trigger can read.
+The lap bit tells one lap of the log from the next only. A way's pointer gives its age
+modulo 8,192 good triggers, and a way goes stale at an age of 4,096. A sweep that reads
+the index rows cannot bound the age on every pattern, because a bank that takes every
+trigger is busy in every cycle, with each trigger's read and then its write. The age of
+each set is therefore kept in flip-flops beside the macros, two bits for each of the 1,024
+sets:
 
-A trigger holds its bank for two cycles, so a bank that takes every trigger is never idle,
-and the sweep cannot wait for idle cycles alone. It keeps a debt instead, one for each good
-trigger less three for each set read, never below 0. At a debt of 64, ``trig_ready`` stays
-low until the sweep has read its set. With no new trigger taken, the bank is free within
-three cycles, so the debt never passes 65 and one trigger slot is lost each time. Over any
-1,024 sets read, the good triggers number at most 3 x 1,024 + 65 = 3,137, under 4,096.
+- written: the set was written in the current lap of the log.
+- stale: the set was not written in the last whole lap, or not since the index clear.
 
-On hashed traffic three of the four banks are idle in a cycle with ``trig_ready`` low, so
-the cursor's bank is free in most such cycles and the sweep runs ahead of one set per three
-triggers. The workload run takes 500 triggers per 1,000 cycles, as without the debt. The
-worst case is a pattern whose every trigger goes to the cursor's bank: then every set
-needs a held slot, one in every three triggers. When every trigger goes to one bank, the sweep reads the other banks' sets without
-delay and waits at each of that bank's 256 sets until the debt reaches the limit, so it
-takes one slot in every twelve triggers, and the engine takes 461 triggers per
-1,000 cycles.
+A write marks its set written and not stale. At the write of the trigger in the last
+position of a lap (position 4,095), every set not written in that lap is marked stale and
+every written bit is cleared. The lookup reads the set's stale bit at the edge of its index
+read, and a stale set has no fresh way. Neither a lookup nor a lap end can meet a write in
+one cycle, since triggers are two cycles apart.
+
+A set that is not stale was last written fewer than 8,192 good triggers before the lookup,
+so the pointer of its newer way, the one that write set, gives its age exactly. Each write
+keeps the other way only while that way is fresh and clears its valid bit otherwise, so the
+older way is less than 4,096 good triggers older than the newer one. While the newer way is
+fresh, the older way is under 8,192 old and its pointer is exact as well. Once the newer way
+is stale, the older way is stale too, but its pointer may have wrapped. In that case its
+13-bit age ``t`` is below 4,096, the newer way's ``u`` is 4,096 or more, and ``u - 4096`` is
+larger than ``t``, which never happens for two exact ages less than 4,096 apart. Such a way
+is taken as stale. A way is therefore fresh exactly when it is less than 4,096 good triggers
+old, and the table needs no index cycle, so ``trig_ready`` is never held for it.
 
 Each macro input (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``) has one 2-input multiplexer
 as its collar, selected by the BIST-active bit. Read data goes straight to the functional
@@ -418,7 +422,10 @@ The planned size is about 57,000 cells after synthesis at ``STREAM_COUNT`` 24, w
 20 macros and before scan. It is taken from the measured design of release 1.1, whose flat
 synthesis counts 56,948 cells at 800 MHz and 57,260 at 900 MHz. The layout adds scan, the
 clock tree, port buffers and repair, and the routed design holds 66,376 and 68,858 cells.
-``STREAM_COUNT`` stays 24.
+``STREAM_COUNT`` stays 24. Release 1.5 adds the index's set-age table (Memories), 2,048
+registers with their decode, update and read logic, about 6,800 cells, so the planned size
+is now about 64,600 (64,560 cells at 800 MHz and 65,004 at 900 MHz in the sign-off of
+release 1.5).
 
 The cells of each unit come from synthesis with every module kept, which stops optimization
 at the module edges and so counts 7 to 11% more than the flat netlist. Registers are counted
@@ -558,11 +565,12 @@ Floorplan
 The outline was derived from the cell area of release 1.0.1, where the standard cells after
 scan filled 53% of the free area, the core less the macros, their halos and the keep-out.
 It is now held at 213.948 x 164.700 um for both speed grades, so that either grade drops
-into the same place on the chip. The RTL of release 1.4 starts at 59.5% of the free area
-with the spare cells at both grades, against the required 53%. Within the locked die area,
-53% would take about a tenth fewer cells, so the figure is an open item. The floorplan check
-holds the starting utilization to 53% and reports it as open while the item is listed, and
-the floorplan stage stops a netlist above 60% to catch a runaway.
+into the same place on the chip. The RTL of release 1.5, with the index's set-age table
+(Memories), starts at 68.0% of the free area with the spare cells at 800 MHz and 68.3% at
+900 MHz, against the required 53%. Within the locked die area, 53% would take about a fifth
+fewer cells, so the figure is an open item. The floorplan check holds the starting
+utilization to 53% and reports it as open while the item is listed, and the floorplan stage
+stops a netlist above 70% to catch a runaway.
 
 - Macros: 16 x 8.93 x 42 + 4 x 16.72 x 42 = 8,810 um2.
 - Halos: a 10 um pin channel between the two macros of a pair and 4 um round each pair,
@@ -588,8 +596,10 @@ outline was held.
   of the keep-out (about 105 x 56 um) and the strip under the keep-out. At 24 streams the
   band with that strip is too small for the stream logic at 65% local density, so the
   stream counters, degree and budget logic may also take the free area between the index
-  pairs, while the lookahead, crossbar and arbiters stay in the band. The placer aims at
-  57% density, so that no 10 um bin of the band is over 65% once the layout is routed.
+  pairs, while the lookahead, crossbar and arbiters stay in the band. No 10 um bin of the
+  band may be over 65% once the layout is routed. Global placement therefore sees a
+  partial blockage over the band that leaves 90% of it open, and an aim of 62% density
+  elsewhere (Spare cells).
 - The filter, output and credit registers, the configuration decoder and the BIST
   controller sit in the south strip, next to their pins.
 - The bank port registers, the collars, the BIST registers and the comparators of a pair
@@ -777,8 +787,15 @@ c34, c39 to c42), so the band's cells are reached within 25 um like the rest. Ea
 it moves logic out of such a bin rather than adding to it. The logic
 that the spares displace inside and outside the band went to the band's bins beside the
 keep-out: at the former density aim of 0.57 the densest bin held 65.4% at 800 MHz and 67.8%
-at 900 MHz after routing, none of them holding a spare. The aim is therefore 0.55, which
-leaves the band room for what the clock tree and the repairs add after placement.
+at 900 MHz after routing, none of them holding a spare. The aim became 0.55, which left the
+band room for what the clock tree and the repairs add after placement. With the set-age
+table of release 1.5 the cells need 0.567 of the placer's free area, more than that aim,
+so the placer filled the band like the rest and the densest bins reached 65.6% and 70.5%
+after routing. The band now takes a partial blockage that leaves 90% of it open for global
+placement alone, and the aim is 0.62, above the 0.585 that the cells then need. The band's
+bins then leave global placement at 52% mean and end at 63.0% (800 MHz) and 62.2% (900 MHz)
+at most after routing, while 39 and 45 of the 117 bins outside the band end over 65%
+(70.2% and 73.6% at most).
 
 Six clusters (c48, c53 to c55, c58, c59) stand close together in the column between the
 north-west index pair and the first north log pair, because that column is the only place
@@ -906,12 +923,12 @@ the Liberty power.
 
 The logic draws 8.9 mW at 800 MHz and 9.9 mW at 900 MHz. The 20 macros draw 73.1 and
 78.4 mW, of which 45.9 and 51.2 mW come from Liberty, and 43.1 and 48.4 mW of that is
-internal energy on the clock pin, 1.35 pJ per
-edge whether or not ``ce_in`` is set. Over the workload every macro clock toggles in every
-cycle, while ``ce_in`` is set in 4.4% of the cycles of each log bank and 44 to 45% of each
-index bank (the age sweep keeps the index busy in its idle cycles). The clock-pin energy of
-idle edges is therefore about 33 mW of log-bank power and 4.7 mW of index-bank power at
-800 MHz, and nothing else in the table comes near it.
+internal energy on the clock pin, 1.35 pJ per edge whether or not ``ce_in`` is set. Over
+the workload every macro clock toggles in every cycle, while ``ce_in`` is set in 4.4% of the
+cycles of each log bank and 44 to 45% of each index bank (that release's age sweep read the
+index in its idle cycles). The clock-pin energy of idle edges is therefore about 33 mW of
+log-bank power and 4.7 mW of index-bank power at 800 MHz, and nothing else in the table
+comes near it.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -931,7 +948,7 @@ read stays on ``rd_out``, so the testbench's macro model no longer makes late-us
 data unknown. The comparison with release 1.2.1 at the ports (``make check-rtl-history``),
 whose macros still see every edge, holds the rule instead, and a read-timing checker in
 that comparison's simulation holds every consumer of read data (the log banks' delayed
-grants, the compare stage, the age sweep and the BIST comparators) to a read of its macro
+grants, the compare stage and the BIST comparators) to a read of its macro
 at the edge before (test notes, RTL against the release).
 
 - Enable timing. The gate samples its enable at its own clock pin, which at SS is 68 to
@@ -945,11 +962,10 @@ at the edge before (test notes, RTL against the release).
   the 42 trigger bits among them. It had +115 ps on ``ce_in`` at 900 MHz, which the gate
   would take to about -50 ps. The index gate therefore opens on an enable of its own, taken
   from registers before the parity and kind check: the accepted trigger's bank, the compare
-  write, the sweep's start before a trigger or an update to the cursor's bank can hold it
-  back, the sweep write and the clear. It covers the chip enable, which an assertion checks
-  in every cycle, and an AO22 (``u_gate_select``) takes the BIST chip enable in its place
-  in BIST. An edge that passes without ``ce_in`` (a trigger with bad parity or kind, a sweep
-  held back) is one that release 1.2.1 clocked too.
+  write and the clear. It covers the chip enable, which an assertion checks in every cycle,
+  and an AO22 (``u_gate_select``) takes the BIST chip enable in its place in BIST. An edge
+  that passes without ``ce_in`` (a trigger with bad parity or kind) is one that release
+  1.2.1 clocked too.
 - The log read path. The log bank's read data leaves the macro at its clock pin, and the
   macro branch of the tree keeps every macro clock pin 50 to 80 ps ahead of the registers'
   mean at FF. The gate is part of that branch. Each pair buffer and the two gates of its

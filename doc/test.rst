@@ -240,38 +240,37 @@ functional period as well (1.25 ns or 1.111 ns).
 Chains of the present layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lengths and the inversion come from the 800 MHz chain file of release 1.4
+The lengths and the inversion come from the 800 MHz chain file of release 1.5
 (``views/tpf_800_scan_chains.txt``). The extents are the placement origins of each chain's
-flip-flops in the routed layout that the closing whole sign-off run of a10eff3 judged, which
+flip-flops in the routed layout that the closing whole sign-off run of 2977105 judged, which
 we read from ``build/800/flow/final/tpf.def`` with a short script.
 
 =====  =========  ========  =============
 Chain  Flops      Inverts   x (um)
 =====  =========  ========  =============
-0      542        no        2.3 to 27.3
-1      542        yes       2.8 to 46.7
-2      543        yes       14.2 to 61.7
-3      542        no        26.1 to 65.7
-4      542        no        29.6 to 81.0
-5      543        yes       57.7 to 101.8
-6      542        no        67.2 to 132.0
-7      543        yes       96.1 to 153.7
-8      542        no        109.8 to 146.1
-9      542        no        120.4 to 161.2
-10     543        yes       127.2 to 164.5
-11     542        no        133.9 to 183.9
-12     542        no        157.4 to 186.8
-13     543        yes       155.7 to 203.0
-14     542        no        168.5 to 206.8
-15     543        yes       196.1 to 210.3
+0      668        no        2.3 to 24.5
+1      669        yes       2.3 to 52.5
+2      668        no        17.5 to 42.6
+3      669        yes       16.8 to 62.2
+4      668        no        30.5 to 63.5
+5      669        yes       36.6 to 81.1
+6      668        no        49.7 to 99.6
+7      669        yes       67.0 to 121.0
+8      669        yes       96.1 to 141.8
+9      668        no        105.7 to 159.9
+10     669        yes       113.7 to 171.8
+11     668        no        124.2 to 176.0
+12     669        yes       134.7 to 190.3
+13     668        no        155.5 to 200.8
+14     669        yes       175.6 to 210.3
+15     669        yes       167.2 to 210.2
 =====  =========  ========  =============
 
-The chains differ by one flip-flop (0.2%, limit 10%). Each flip-flop inverts, so whether a chain
-inverts depends on its length and on the inverters among its repeaters, and chains of the
-same length can differ (chain 1 inverts with 542 flip-flops, chain 0 does not).
-Neighbouring strips overlap, because the walk takes whole leaves of the clock tree. Chain 6,
-which spans the keep-out's columns, covers the widest strip (65 um). The 900 MHz chains have
-the same lengths, and their strips differ by a few microns.
+The chains differ by one flip-flop (0.1%, limit 10%). Each flip-flop inverts, so whether a chain
+inverts depends on its length and on the inverters among its repeaters. Here every chain of
+669 inverts and none of 668 does. Neighbouring strips overlap, because the walk takes whole
+leaves of the clock tree. Chain 10 covers the widest strip (58 um). The 900 MHz chains have the
+same lengths.
 
 In the closing whole sign-off run at 800 MHz the worst setup slack in ``shift`` was
 +6,536 ps at SS (from ``scan_in[5]``), and the worst hold slack was +12.1 ps at FF, on a scan
@@ -333,8 +332,8 @@ word in most cycles, and the testbench's macro model no longer makes such data u
 The checker keeps one registered bit for each of the 20 macros, set when the macro's gate
 was open at an edge with its chip enable set and its write enable low. Each consumer of
 read data, a log bank's delayed grant to a stream that is not cancelled, the compare
-stage's valid bit and the sweep's pending bit with their bank selects, and the BIST
-comparators' check bits, must find that bit set for its macro; otherwise the run stops
+stage's valid bit with its bank select, and the BIST comparators' check bits, must find
+that bit set for its macro; otherwise the run stops
 with the macro and the time, and the check fails with ``SRAM read data taken late``.
 
 Against release 1.2.1 the check runs the simulation alone (``HISTORY_PROOF=0``, the
@@ -402,7 +401,7 @@ simulation alone:
        repairs
      - ``pf_valid`` differs at cycle 20,917 of seed 1, as the repairs must make it
      - 10 s
-   * - ``make check-rtl-history``, RTL of release 1.4 against release 1.2.1 with the
+   * - ``make check-rtl-history``, RTL of release 1.5 against release 1.2.1 with the
        repairs applied (``tests/history/repairs.diff``)
      - no difference in 4,800,000 cycles over 16 seeds, with 1,098,830 triggers, 789,907
        prefetches, 267,652 allocations, 280,998 confirmations, 13,827 configuration
@@ -411,10 +410,10 @@ simulation alone:
 
 The counts are those of the ports, so they come out the same on both RTLs of a row. Against
 release 1.2.1 the stimulus also writes ``CTRL.late_hold``, so those rows' counts differ from
-those of the rows against release 1.0.1. From release 1.4 the check applies the RTL part of
-the repairs of the age sweep, the budget return and the idle free to the released RTL
-before it compares, since the repairs change the ports in those cases and the comparison is
-to show every other difference.
+those of the rows against release 1.0.1. The check applies the RTL part of the repairs of
+releases 1.4 and 1.5 to the released RTL before it compares: the set-age table of the index
+in place of the age sweep, the budget return and the idle free. The repairs change the
+ports in those cases, and the comparison is to show every other difference.
 
 The check was also run once on a restructure that keeps the behaviour, an edit of the
 working tree that was then taken back: the issue arbiter read the zero test of the credit
@@ -452,10 +451,10 @@ of the last two against release 1.2.1:
        read word an edge late
      - The read-timing checker stopped seed 1 at 379 ns (log bank 1), before any port
        differed.
-   * - ``late_sweep``
-     - the age sweep's pending bit waits one more stage, so the sweep merges an index
-       bank's read word an edge late
-     - The read-timing checker stopped seed 1 at 339 ns (index bank 0, macro 16).
+   * - ``late_compare``
+     - the compare stage's valid bit waits one more stage, so the tag compare takes an
+       index bank's read word an edge late
+     - The read-timing checker stopped seed 1 at 342 ns (index bank 0, macro 16).
 
 With the checker on in the first case, the whole case run took about 16 minutes, most of it
 the checker's.
@@ -495,17 +494,17 @@ checks in ``tb/tpf_tb_stream_state.svh``.
        figures
    * - ``latency``
      - First-request latency, one stream per sequence, degree moves, the latency at the log
-       head for every stream, and the lookahead loop of every stream
+       head for every stream, and the lookahead loop of every stream, then ``trigger_rate``
    * - ``filter``
      - Filter drops, replacement of a live stream, the degree-weighted log-bank arbiters at
        the head, and the first request of a new stream in every log bank, then ``budget``
    * - ``idle``
      - Streams freed after ``STREAM_IDLE`` triggers, then ``idle_free``
    * - ``mbist``
-     - The memory test, clean, in mid-traffic and with planted stuck bits
+     - The memory test, clean, in mid-traffic and with planted stuck bits, then ``wrapped``
    * - ``wrap``
-     - The log across its end, the age sweep, every stream across the end of the log,
-       window ends, then ``sweep``
+     - The log across its end, stale index entries, every stream across the end of the
+       log, window ends, then ``sweep``
    * - ``errors``
      - Bad triggers and reports, configuration errors and error counters
    * - ``streams``
@@ -641,12 +640,12 @@ reset at 3. The new runs catch both at all 24:
 The two parts take ``streams`` from 57,848 to 62,590 cycles and ``reset_engine`` from 9,330
 to 11,047.
 
-Age sweep, budget return and idle free
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Stale entries, budget return and idle free
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Three tests in ``tb/tpf_tb_repairs.svh`` hold rules of the interface document (Recording
-and Streams) that no run reached before: the age sweep under triggers that keep one index
-bank busy, the budget unit of a candidate that is not sent while its stream is replaced,
+and Streams) that no run reached before: a stale index entry under triggers that keep one
+index bank busy, the budget unit of a candidate that is not sent while its stream is replaced,
 and the victim of an allocation just after an idle free. Each case of ``sweep`` and
 ``idle_free`` starts from all three resets, since it needs the reset values.
 
@@ -687,9 +686,8 @@ tell at the ports when the idle count acts, so it leaves the decision open and t
 judges it by the stream number of the requests and by the registers.
 
 On the RTL of release 1.3 each test fails in its run, with the first failure below, and on
-the RTL with the sweep debt, the return mask and the early free it passes. With one index
-bank busy the engine then takes 461 triggers per 1,000 cycles, with at most 4 cycles between
-two triggers, and 500 with the misses spread over the banks.
+the repaired RTL it passes. With the set-age table the engine takes 500 triggers per 1,000
+cycles in each case of ``sweep``, with at most 2 cycles between two triggers.
 
 .. list-table::
    :header-rows: 1
@@ -715,14 +713,50 @@ two triggers, and 500 with the misses spread over the banks.
 The follow-on tests take ``wrap`` from 104,901 to 157,884 cycles, ``filter`` from 108,157
 to 111,624 and ``idle`` from 3,546 to 8,473.
 
+Trigger rate and wrapped entries
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two tests in ``tb/tpf_tb_set_age.svh`` hold the trigger rate of the interface document
+(Trigger port) on the patterns that release 1.4 slowed down, and the case that the set-age
+table's wrap check exists for (specification, Memories).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - What it drives and checks
+   * - ``trigger_rate``
+     - From all three resets, once the index clear has ended, a fresh miss is offered in
+       every cycle with ``trig_ready`` high, every one in index bank 1, and then again with
+       the misses moving to the next bank each time ``trig_ready`` stays low for a trigger
+       slot. Over 4,000 cycles after 2,000 cycles of the same traffic the engine must take
+       2,000 triggers, with no slot held low.
+   * - ``wrapped``
+     - Misses taken at the first ``trig_ready`` from reset, fillers in other sets. A at
+       position 4,086 and B at 4,196 share a set, and A comes again at 12,282, where B is
+       stale and A is 8,196 behind the head but 4 by its 13-bit pointer. A must miss (no
+       allocation, no request), with A in way 0 and, with a third entry at 4,000 that B
+       replaces, in way 1. The two controls take A again at 8,100 and must hit.
+
+On the RTL of release 1.4 ``trigger_rate`` fails in both cases, with 1,846 triggers and 154
+held slots in bank 1 alone and 1,500 triggers and 500 held slots when the misses follow the
+held slots, and ``wrapped`` passes, since that release's sweep clears the way in time. On
+the present RTL both pass, with 2,000 triggers in each case. ``trigger_rate`` was also run
+once alone at ``STREAM_COUNT`` 12, outside the sign-off in a scratch copy of the RTL with
+that default (``PARAM`` read 04120c), and took 2,000 triggers with no held slot in each
+case. The other tests ran at 24 streams only. The follow-on tests take ``latency`` from
+16,581 to 29,570 cycles and ``mbist`` from 23,601 to 106,912.
+
 Mutants
 ^^^^^^^
 
 The sign-off command draws 30 mutants of the whole RTL and 20 of its control logic, and
 leaves out of the count a mutant that its own proof shows equivalent. On the RTL of release
-1.4 the bench catches 29 of the 30 and 19 of the 20 of the control logic in the recorded
-runs of a10eff3 at both grades (85% and 70% needed), where the sign-off set number 98 aside
-by its own rule and drew another. On the RTL of release 1.3 it caught the same counts in
+1.5 the bench catches 29 of the 30 and 19 of the 20 of the control logic in the recorded
+runs of 2977105 at both grades (85% and 70% needed), with the same survivors, 10 and 103,
+and number 98 set aside by the sign-off's own rule and redrawn, as in the runs of release
+1.4 on a10eff3. On the RTL of release 1.3 it caught the same counts in
 the runs of 8a88f35, where the proof settled 98 as equivalent, and 18 of 20 in those of
 6f4b1f3, where the proof ran out of time on it. The survivors are number 10 (below), number 98, bit 3 of stream 12's
 useless count inverted while the stream is not valid, which nothing reads and the next
@@ -812,15 +846,16 @@ other run of the bench. ``late_hold`` takes 24,216 cycles and ``late_hold_resets
 Bench cases
 ^^^^^^^^^^^
 
-``make check-bench-cases`` runs the bench through the sign-off command on six designs,
+``make check-bench-cases`` runs the bench through the sign-off command on eight designs,
 each in a folder of its own under ``build/<grade>/bench_cases`` and with only the run that it
 needs. It passes only if each run fails with the reason below. A fault is planted by a sed
 script of ``tests/cases/bench`` in a copy of ``rtl/``. Each case runs its test alone from a
 random start state. The target is a CI step on one thread. In release 1.2.1, where the
 cases ran on a patched copy of its RTL and the first case was the RTL of release 1.2, they
 took 18 minutes on two threads, nearly all of it three builds of the bench, and failed as
-below. The last three cases each take back one of the changes to the age sweep, the budget
-return and the idle free, and each fails as below in about four minutes on two threads.
+below. The next three cases take back the set ages of the index lookup or its wrap check,
+or hold ``trig_ready`` low for a slot, and the last two take back the budget return's mask
+and the early free. Each fails as below in about four minutes on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -839,10 +874,18 @@ return and the idle free, and each fails as below in about four minutes on two t
      - the report decode reads the bit through one more register, test ``late_hold``
      - ``round 0: a late report in the cycle after the CTRL data beat that set late_hold to
        1: stream 2 sent 5 requests``
-   * - ``sweep_stalled``
-     - the sweep debt taken out of ``tpf_record.sv``, so that ``trig_ready`` never waits for
-       the sweep, test ``sweep``
+   * - ``set_age_ignored``
+     - the lookup in ``tpf_record.sv`` without the set's stale bit, test ``sweep``
      - ``age sweep, every miss in index bank 2, x in bank 2: a stale index entry hit``
+   * - ``wrap_ignored``
+     - a way fresh by its 13-bit age alone, without the wrap check, test ``wrapped``
+     - ``wrapped index, A in way 0: a wrapped index entry hit, A (set 407) taken again 8196
+       positions after it was recorded, 4 by its pointer``
+   * - ``slot_taken``
+     - ``trig_ready`` held low for one slot in every 32 good triggers, test
+       ``trigger_rate``
+     - ``trigger rate, every miss in index bank 1: 1969 triggers in 4000 cycles and 62 slots
+       with trig_ready held low``
    * - ``return_to_owner``
      - the budget return masked by the allocation of the cycle before alone, test
        ``budget``
