@@ -66,6 +66,19 @@ release-1.4.rst             release, 800 MHz,     +53.6, sign-off      0        
                             a10eff3
 release-1.4.rst             release, 900 MHz,     +30.5, sign-off      0         +13.2, sign-off     0            0           9,664 um2
                             a10eff3
+release-1.5.rst             GDS, both grades, no  +20.1 / +15.2        0         +12.6 / +12.5       0            0           not kept
+                            band blockage (band
+                            over 65%)
+release-1.5.rst             GDS, both grades,     +36.6 / +15.9        0         +12.7 / +12.3       0            0           not kept
+                            band 85% open (800
+                            MHz band over 65%)
+release-1.5.rst             GDS, 800 MHz, band    +15.4                0         +12.4               0            0           not kept
+                            95% open (band over
+                            65%)
+release-1.5.rst             release, 800 MHz,     +51.3, sign-off      0         +12.1, sign-off     0            0           10,626 um2
+                            2977105
+release-1.5.rst             release, 900 MHz,     +40.4, sign-off      0         +11.3, sign-off     0            0           10,842 um2
+                            2977105
 ==========================  ====================  ===================  ========  ==================  ===========  ==========  ==============
 
 The synthesis row gives the cells at 24 streams before scan; the percentages are utilization of the free

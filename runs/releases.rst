@@ -50,3 +50,9 @@ out its commit and running the commands of its record.
        their bench tests; macro clock gates from ``ICGx2``; starting utilization held to
        53% and listed as open.
      - ``runs/release-1.4.rst``
+   * - 1.5
+     - 2977105
+     - Set-age table of the index in place of the age sweep, so that one trigger every two
+       cycles holds on every pattern, with its bench tests; partial blockage over the stream
+       band for global placement; starting utilization 68%, listed as open.
+     - ``runs/release-1.5.rst``
